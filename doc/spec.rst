@@ -1,0 +1,507 @@
+.. ===========================================================================
+.. spec.rst : Bloemhof-IMC block specification
+.. ===========================================================================
+
+==========================================
+Bloemhof-IMC interleave mismatch corrector
+==========================================
+
+1 Design
+========
+
+Bloemhof-IMC corrects the gain, offset and time-skew mismatch of one
+four-phase interleaved converter channel at 4 GS/s. Each clk_dp cycle the
+deserializer delivers four 12-bit phases. The block removes a programmed
+offset per phase, filters each output phase with its own row of ``TAPS``
+coefficients over the neighbouring interleaved samples, and delivers four
+corrected 14-bit samples per cycle, exactly 9 cycles after they entered.
+
+A reference converter delivers an 18-bit word every 100 cycles with a strobe.
+Each word is paired with the samples around its instant, interpolated per
+phase to that instant. Blocks of 256 pairs per phase are stored in SRAM,
+reduced to normal equations in the clk_cal domain and solved by an
+LDL-transpose factorization into a new tap set for each phase. The sample
+domain takes the new sets at the next block boundary. A register-ring client
+gives software the settings, the status and access to both memories.
+
+The block is one flat level, ``bloemhof_imc``, in ASAP7 at 1.0 GHz. The only
+sizing parameter is ``TAPS`` in ``imc_pkg`` (4 to 6, built at 5).
+
+1.1 Numbers at TAPS = 5
+-----------------------
+
+The sizes that follow from ``TAPS`` are listed below.
+
+=============================  =================  ====================
+Item                           Formula            Value at TAPS = 5
+=============================  =================  ====================
+centre tap index C             (TAPS - 1) / 2     2
+equalizer multipliers          4 x TAPS           20
+tap-set width                  18 x (TAPS + 1)    108 bits
+pair width                     16 x TAPS + 18 + 11  109 bits
+normal-equation accumulators   (T+1)(T+2)/2+T+1   27
+=============================  =================  ====================
+
+2 Data formats
+==============
+
+2.1 Samples
+-----------
+
+Phase p of a bus occupies bits [W(p+1)-1 : Wp], phase 0 being the earliest
+sample of a cycle. Full-rate sample index k = 4n + p belongs to phase p of
+cycle n. All sample values are two's complement.
+
+=============  =====  ===========================================
+Value          Bits   Unit
+=============  =====  ===========================================
+adc_data       12     converter LSB
+window sample  13     converter LSB, offset removed
+pair sample    16     1/8 converter LSB
+ref_data       18     1/64 converter LSB (same full scale)
+out_data       14     1/2 converter LSB
+tap            18     Q2.16, 65536 is unity gain
+tap offset     18     1/64 converter LSB
+=============  =====  ===========================================
+
+2.2 Tap set
+-----------
+
+A tap set holds ``TAPS`` taps and one offset. Tap j occupies bits
+[18j+17 : 18j] and the offset bits [18 TAPS + 17 : 18 TAPS] of a 128-bit
+word. Unused upper bits are written as 0 and ignored on read. The identity
+set has tap C equal to 65536, every other tap 0 and offset 0. At TAPS = 6 the
+set uses 126 bits, at TAPS = 4 90 bits.
+
+2.3 Pair
+--------
+
+A pair holds the ``TAPS`` interpolated samples of one phase, the reference
+word and an 11-bit tag, packed from bit 0 upwards.
+
+==============  ===========================  ===================================
+Field           Bits (TAPS = 5)              Content
+==============  ===========================  ===================================
+sample j        [16j+15 : 16j]               interpolated sample j, 1/8 LSB
+reference       [16T+17 : 16T]               ref_data of the strobe
+point           [16T+24 : 16T+18]            point index during capture
+over_range      [16T+25]                     a sample of the snapshot was over range
+first           [16T+26]                     first pair of a block
+last            [16T+27]                     last pair of a block
+reject          [16T+28]                     block fails the out-of-band test
+==============  ===========================  ===================================
+
+The width is 16 TAPS + 29 bits (109 at 5 taps, 125 at 6, 93 at 4), so a pair
+always fits the 128-bit SRAM word; bits above it are written as 0. The pair's
+index in its block is the SRAM address and is not stored. ``reject`` is
+meaningful only in a pair with ``last`` set.
+
+3 Sample path
+=============
+
+3.1 Pipeline
+------------
+
+A sample captured at rising edge n of clk_dp leaves on out_data after rising
+edge n + 8, so the downstream register captures it at edge n + 9. The latency
+is 9 cycles for every phase and every sample, and out_valid marks it.
+
+=====  ===================================================================
+Rank   Content
+=====  ===================================================================
+1      port registers for adc_data and adc_ovr
+2      x = adc - input_offset[p], 13 bits; the previous cycle held beside it
+3      window: cycle n-1, cycle n and cycle n+1, the last taken straight
+       from rank 1 through its own subtractors
+4-6    13 x 18 multiplications, partial products kept in carry-save form
+7      tap-row sum and the delayed offset compressed to two operands
+8      carry-propagate add
+9      round and saturate to 14 bits, output registers
+=====  ===================================================================
+
+The offset subtraction cannot overflow 13 bits, because both operands are
+12-bit. ``input_offset`` is a 12-bit signed setting per phase.
+
+3.2 Equalizer arithmetic
+------------------------
+
+With x the offset-removed full-rate stream and C = (TAPS - 1) / 2 (integer
+division), output phase p of cycle n is
+
+.. code-block:: text
+
+   s      = sum over j = 0 .. TAPS-1 of  tap[p][j] * x[4n + p + j - C]
+            + offset[p] * 1024
+   y      = (s + 16384) >> 15            (arithmetic shift)
+   out    = min(max(y, -8192), 8191)
+
+The window therefore spans x[4n - C] to x[4n + 3 + TAPS - 1 - C]. out_ovr
+for phase p is adc_ovr of the same sample (index 4n + p) delayed to the
+output; it is never set by saturation alone.
+
+3.3 Active and shadow taps
+--------------------------
+
+Each phase has an active set, used by the multipliers, and a shadow set with a
+``shadow_new`` flag. A set read from the tap store for the current point is
+written into the shadow registers and sets ``shadow_new``. At a block boundary
+(the cycle in which the dp block controller sends the last pair of a block)
+the active set takes the shadow set only if ``shadow_new`` is set, and the
+flag clears. The taps take effect on the window at rank 3 in the cycle after
+the copy; the offset is carried alongside with three register stages, so every
+output is formed from exactly one set.
+
+After a dp reset, and after a point change (section 4.5), the set that is
+read is copied into the active registers directly, with the offset at the same
+window as the taps.
+
+4 Pair capture (clk_dp)
+=======================
+
+4.1 Reference instant
+---------------------
+
+The word captured with ref_strobe at edge s belongs to the instant of phase 0
+of the sample captured at edge s - L, where L is the ``ref_latency`` setting
+(0 to 99). Strobes are expected exactly ``ref_period`` cycles apart (setting,
+default 100). A strobe is *locked* if the previous strobe came exactly
+``ref_period`` cycles earlier. A pair group is formed only for a locked
+strobe. A strobe at any other spacing aborts the block under capture
+(section 4.4) and counts as a first strobe again.
+
+4.2 Interpolation
+-----------------
+
+The instant is t = 4 (s - L). For output phase p, sample j of the pair is an
+estimate of channel q = (p + j - C) mod 4 at full-rate time t + j - C,
+computed from channel q's own samples only, so the channel's gain, offset and
+skew stay in the pair. Channel q's stream is c_q[k] = x[4k + q]. The wanted
+time lies at k = k0 - p/4 with k0 = (t + j - C - q + p) / 4, and the value is a
+6-point Lagrange interpolation over c_q[k0 - 3] .. c_q[k0 + 2]:
+
+.. code-block:: text
+
+   v = sum over m = -3 .. 2 of  W[p][m] * c_q[k0 + m]
+   pair_sample = sat16((v + 1024) >> 11)
+
+with these weights (Q2.14; each row sums to 16384).
+
+=====  ======  ======  ======  ======  ======  ======
+p      m = -3  m = -2  m = -1  m = 0   m = 1   m = 2
+=====  ======  ======  ======  ======  ======  ======
+0      0       0       0       16384   0       0
+1      126     -990    4620    13860   -1386   154
+2      192     -1600   9600    9600    -1600   192
+3      154     -1386   13860   4620    -990    126
+=====  ======  ======  ======  ======  ======  ======
+
+sat16 clamps to -32768 .. 32767. The samples used span cycles s - L - 5 to
+s - L + 3, so the history snapshot is taken when rank 2 holds cycle s - L + 3.
+Interpolation starts when the snapshot is taken and forms one sample per
+cycle. The results and the word are each held until both are present, so any
+latency from 0 to 99 cycles works and the next snapshot never overwrites a
+snapshot in use.
+
+``over_range`` is set in all four pairs of a group if adc_ovr was set for any
+sample of cycles s - L - 5 to s - L + 3.
+
+4.3 Out-of-band energy
+----------------------
+
+A channel's own stream aliases input above 500 MHz, so such a block is
+rejected. For each locked strobe the second difference of the full-rate stream
+at the instant, h = x[t-1] - 2 x[t] + x[t+1], and the centre value x[t] are
+taken. Over a block the dp block controller sums H = sum h^2 and E = sum x[t]^2.
+With ``hf_limit`` an 8-bit setting (default 88), the block is rejected when
+
+.. code-block:: text
+
+   H * 256 > E * hf_limit
+
+and ``reject`` is set in the block's last pairs. At the default a tone above
+about 500 MHz is rejected and one below about 350 MHz passes.
+
+4.4 Blocks
+----------
+
+A block is 256 pair groups. The dp block controller counts groups once dp is
+in service (section 6.2). The first group of a block carries ``first``, the
+256th carries ``last``, and the next locked strobe starts the next block. A
+strobe lost from lock, a point change or a dp reset aborts the block under
+capture; nothing marks the abort, and the next group sent carries ``first``.
+The dp block controller sends, immediately after the first group of every
+block, the four active tap sets as a *current-set* transfer (section 7.1).
+The block boundary of section 3.3 is the cycle in which the group with
+``last`` is handed to the crossing.
+
+4.5 Point change
+----------------
+
+The committed ``point`` setting selects one of 128 range and temperature
+points. When dp takes a settings copy whose point differs from its own, it
+aborts the block under capture, reads the new point's sets from the tap store
+(identity for a phase whose valid flag is clear) into the active registers, and
+starts a new block at the next locked strobe. Pairs carry the point in effect
+when they were formed.
+
+5 Calibration (clk_cal)
+=======================
+
+5.1 Pair store
+--------------
+
+Each phase has two pair SRAMs, blocks A and B, used in turn. cal writes each
+received group's four pairs, one into each phase's capture block, at the group
+address, and counts the groups. A group with ``first`` resets the address and
+the count to 0 before it is written. A group received while cal is not
+*collecting* is dropped; cal starts collecting at a group with ``first``.
+
+When the group with ``last`` is written, the block is *complete* if the count
+is 256, no cal reset happened since its first group, and the solver is idle.
+A complete block is swapped: it becomes the solve block, the other block
+becomes the capture block, and the solver starts. Any other ending drops the
+block, raises the ``block_dropped`` status and leaves the blocks unswapped.
+A dp reset shows up as a new ``first`` before ``last``, which restarts the
+count.
+
+5.2 Accumulation
+----------------
+
+For each phase in turn (0 to 3) the accumulator reads the 256 pairs of the
+solve block, one per cycle, and for every pair without ``over_range`` adds, with
+x_T = 1 standing for the offset column and r the reference word:
+
+.. code-block:: text
+
+   S[i][j] += x_i * x_j      0 <= i <= j <= TAPS   (x_TAPS = 1)
+   B[i]    += x_i * r        0 <= i <= TAPS
+
+S[T][T] is therefore the number N of used pairs. Every sum is exact in 48
+bits. The block's current set (section 7.1) for that phase is hcur.
+
+5.3 Floors
+----------
+
+The solver writes nothing for a phase, and sets that phase's bit in the
+``floor_hit`` status, when any of these holds.
+
+=============  =================================================  =========
+Floor          Test                                               Default
+=============  =================================================  =========
+count          N < count_floor                                    192
+variance       N * S[C][C] - S[C][T]^2 < var_floor * N * N        256
+pivot          a pivot D_i < A_ii >> pivot_shift (section 5.4)    6
+out of band    the block's ``reject`` bit                         
+saturation     a tap or the offset outside 18 bits                
+=============  =================================================  =========
+
+var_floor is in (1/8 LSB)^2, so 256 demands a standard deviation of 2 LSB at
+the centre sample.
+
+5.4 Solver arithmetic
+---------------------
+
+All values are integers; >> is an arithmetic shift, / divides and truncates
+toward zero, and every intermediate fits in 64 bits signed. n = TAPS + 1 and
+F = 24 fraction bits.
+
+.. code-block:: text
+
+   # equilibrate: A_ii < 2^30 after scaling
+   for i in 0..n-1:
+       L_i  = bit_length(S[i][i])
+       e[i] = max(0, (L_i - 29) // 2)    # ceil((L_i - 30) / 2) for L_i > 30
+   for i <= j:
+       A[i][j] = S[i][j] >> (e[i] + e[j])
+   u[i] = hcur tap i for i < TAPS, hcur offset for i = TAPS
+
+   # ridge toward the current set
+   for i in 0..n-1:
+       R[i]  = A[i][i] >> ridge_shift
+       g     = (i < TAPS) ? (13 - e[i]) : 0       # hcur scale
+       b[i]  = (B[i] >> e[i]) + ((R[i] * u[i]) >> g)
+       A'ii  = A[i][i] + R[i]
+
+   # LDL-transpose, column by column
+   for j in 0..n-1:
+       D[j] = A'jj - sum over k < j of (L[j][k] * G[j][k]) >> F
+       if D[j] < (A[j][j] >> pivot_shift): floor hit
+       for i in j+1..n-1:
+           G[i][j] = A[i][j] - sum over k < j of (L[j][k] * G[i][k]) >> F
+           L[i][j] = (G[i][j] << F) / D[j]
+
+   # substitution
+   for i in 0..n-1:   z[i] = b[i] - sum over k < i of (L[i][k] * z[k]) >> F
+   for i in 0..n-1:   y[i] = (z[i] << F) / D[i]
+   for i in n-1..0:   w[i] = y[i] - sum over k > i of (L[k][i] * w[k]) >> F
+
+   # back to tap units
+   tap[i]  = (w[i] + (1 << (F - 14 + e[i]))) >> (F - 13 + e[i])   for i < TAPS
+   offset  = (w[T] + (1 << (F - 1))) >> F
+
+A[i][j] for i > j means A[j][i]. Sums are formed in increasing k and each
+product is shifted before it is subtracted. The ridge shift is a 4-bit setting
+(default 8), the pivot shift a 4-bit setting (default 6). The offset column is
+not scaled in practice, because N stays below 2^30.
+
+5.5 Tap-set write
+-----------------
+
+A phase that passes every floor has its set written into the tap store at the
+block's point, the valid flag of that point and phase is set, and the write is
+announced to dp (section 7.1). The solve of a block takes at most 3,000
+clk_cal cycles per phase, against a limit of 4,000.
+
+6 Resets, service and settings
+==============================
+
+6.1 Reset of one domain
+-----------------------
+
+Each domain has its own active-low reset port. The reset is asserted
+asynchronously and released through a two-stage reset synchronizer in its own
+clock. Functional registers take the synchronized reset synchronously. A reset
+of one domain leaves the other two running.
+
+==========  =================================================================
+Reset       Effect
+==========  =================================================================
+rst_dp_n    sample pipeline and out_valid cleared, block under capture aborted,
+            dp settings copy and active taps invalid, requests to cal dropped
+rst_cal_n   collection stopped, solve abandoned without a write, valid flags
+            cleared (every point runs identity until solved or written again),
+            cal settings copy invalid
+rst_ring_n  ring client idle, staging and committed registers to their
+            defaults; dp and cal keep their copies until the next commit
+==========  =================================================================
+
+6.2 Service
+-----------
+
+After its reset a domain requests a fresh copy of the committed settings from
+the ring client and accepts no transfer until it has one. dp then reads the
+current point's sets into the active registers, clears its pipeline and only
+then raises out_valid and forms pairs. out_valid rises 9 cycles after the
+first sample that passes the active taps and stays high while dp is in
+service. cal accepts groups and ring memory accesses only once it has its copy.
+A domain whose ring client is held in reset waits in that state.
+
+6.3 Settings
+------------
+
+Settings are written into staging registers by the ring and copied into the
+committed registers by a write to COMMIT. A commit sends the committed set to
+dp and to cal, each over its own crossing. The destinations use their copies
+from the cycle in which they take them.
+
+7 Crossings
+===========
+
+7.1 Transfers
+-------------
+
+The domains are mutually asynchronous. Each transfer below is a four-phase
+handshake of level request and acknowledge with held data, bounded in the
+timing constraints by a maximum delay of 1.0 ns.
+
+=================  ========  ===================================================
+Transfer           From, to  Content
+=================  ========  ===================================================
+pair group         dp, cal   four pairs and a kind bit (0 pairs, 1 current sets)
+current sets       dp, cal   the four active sets, same crossing, kind 1
+tap read lock      dp, cal   point index; cal acknowledges with that point's
+                             four valid flags and writes no tap set until the
+                             request falls
+tap announce       cal, dp   point and phase of a tap set just written
+settings           ring, dp  committed settings
+settings           ring, cal committed settings
+settings request   dp, cal   a level to the ring: a copy is wanted
+to ring            ring
+memory access      ring, cal pair store and tap store writes and reads, through cal
+status             cal, ring counters and flags, returned with each access
+=================  ========  ===================================================
+
+7.2 Handshake rules
+-------------------
+
+An event is a rising request seen by an armed receiver. A receiver arms once
+it has seen the request low since its own reset. The sender holds its data
+from raising the request until the acknowledge rises.
+
+* An armed receiver takes the data, acts and raises acknowledge with
+  ``aborted`` low.
+* An unarmed receiver that sees a high request acknowledges it at once with
+  ``aborted`` high and does not act. The sender then drops the request. A
+  pair group so aborted is lost, which the block count catches. A read lock,
+  a settings copy and a ring access are repeated.
+* A sender's reset drops its request. If the receiver has not yet acted, no
+  event is delivered; the receiver arms when it sees the request low.
+* ``aborted`` is set before acknowledge rises and held until it falls.
+
+A reset of either side therefore neither hangs a crossing nor delivers a stale
+event.
+
+7.3 Tap store access
+--------------------
+
+cal is the only writer of the tap store (solver writes and ring writes) and dp
+the only reader. dp reads only under the read lock: it raises the lock request
+with the point, waits for the acknowledge, reads the point in both of each
+phase's SRAMs, then drops the request. cal grants the lock only between two
+writes and starts no write while the request is high. A read and a write of
+one point can therefore never overlap. When a set for dp's current point is
+announced, dp takes the lock, reads it into the shadow set and then
+acknowledges the announcement.
+
+8 Meeting points
+================
+
+Requests meet on one resource in three places. The outcome of each is fixed.
+
+=============================================  ==================================
+Meeting                                        Outcome
+=============================================  ==================================
+ring access and capture write or accumulator   the capture write and the accumulator
+read of one pair SRAM, same cycle              read go first; the ring access waits for
+                                               the next cycle with no other access
+ring write and solver write of one tap-set     order is free; each write is whole, so
+point                                          the point holds one of the two sets and
+                                               each write is announced
+dp read of a point and its rewrite             never overlap (section 7.3); dp reads
+                                               either the old or the new set whole
+=============================================  ==================================
+
+9 Clocks and test
+=================
+
+9.1 Clock controllers
+---------------------
+
+clk_dp and clk_cal each enter a controller at their root. The first mux level
+passes scan_clk while scan_en is 1 and the gated functional clock while it is
+0. The second passes the raw functional clock while test_mode is 0 and the
+test side while test_mode is 1. The gate is an ICG with its test enable tied
+low. The pulse generator, clocked by the raw functional clock, synchronizes
+scan_en and opens the gate for exactly ``test_*_pulses`` cycles (0, 1 or 2)
+after each falling edge of scan_en. The controllers' own registers are not
+scanned. clk_ring has a test mux only: scan_clk when test_mode and scan_en are
+both 1, otherwise clk_ring.
+
+9.2 Modes
+---------
+
+=========  =========  =======  ================================================
+Mode       test_mode  scan_en  Clocks timed
+=========  =========  =======  ================================================
+func       0          0        clk_dp, clk_cal, clk_ring
+shift      1          1        scan_clk at every scan register
+capture    1          0        clk_dp and clk_cal through their gates, clk_ring
+=========  =========  =======  ================================================
+
+9.3 Scan
+--------
+
+Every functional register outside the controllers and reset synchronizers is a
+scan register. The 16 chains never mix clock domains. SRAM enables are blocked
+while scan_en is 1. scan_out is driven low in the RTL and by the chains once
+they are stitched.
