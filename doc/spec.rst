@@ -505,3 +505,49 @@ Every functional register outside the controllers and reset synchronizers is a
 scan register. The 16 chains never mix clock domains. SRAM enables are blocked
 while scan_en is 1. scan_out is driven low in the RTL and by the chains once
 they are stitched.
+
+10 Budgets
+==========
+
+10.1 Clock insertion
+--------------------
+
+Insertion delay from each clock port to every register and SRAM clock pin,
+controller included, is held to 350 ps at SS in every domain, with at most
+80 ps of skew. The top balances the converter's deserializer, the acquisition
+writer and this block to one clk_dp latency, which sets the cap. The clk_dp
+budget from the SS Liberty is shared as follows.
+
+====================================  ==========
+Part                                  SS budget
+====================================  ==========
+port to controller input              20 ps
+controller, one SLVT mux level        45 ps
+trunk on M6 and M7 to the south band  70 ps
+tree to the sinks (SLVT buffers)      150 ps
+margin                                65 ps
+total                                 350 ps
+====================================  ==========
+
+In capture mode the gate and the test-side mux add about 60 ps; that figure is
+reported beside the functional one and is not capped.
+
+10.2 Ports
+----------
+
+Port budgets count from the mean clock arrival at the port registers, so the
+tree's insertion delay does not eat into them. Of the 1,000 ps clk_dp cycle,
+adc_data and adc_ovr leave 600 ps for the input buffer, the wire to the west
+port registers and their setup; ref_data and ref_strobe leave 550 ps. The
+outputs leave 550 ps from the east output registers' clock to the pins. The
+ring ports have 10 ns each way of the 20 ns clk_ring cycle.
+
+10.3 Crossings
+--------------
+
+Every crossing is a held register read through a two-flop synchronizer or
+qualified by one. Its data path is bounded by a maximum delay of 1.0 ns,
+ignoring clock latency, and has no hold check. The bound is well below the
+1.25 ns clk_cal period, so held data always settles before the synchronized
+request or acknowledge that qualifies it can be seen, which needs at least two
+destination cycles.
