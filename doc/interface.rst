@@ -103,10 +103,10 @@ Address     Name                  Bits    Acc.  Default      Function
 0x0001      CONTROL               0       RW    1            collect_enable: cal collects blocks
                                   1       RW    1            write_enable: solved sets are written
 0x0002      POINT                 6:0     RW    0            range and temperature point
-0x0003      REF_PERIOD            7:0     RW    100          strobe spacing in clk_dp cycles
+0x0003      REF_PERIOD            7:0     RW    100          strobe spacing in clk_dp cycles, 88 or more
 0x0004      REF_LATENCY           6:0     RW    0            reference latency, 0 to 99 cycles
 0x0005-08   INPUT_OFFSET_0..3     11:0    RW    0            offset removed from phase 0..3, signed
-0x0009      HF_LIMIT              7:0     RW    88           out-of-band limit, in 1/256
+0x0009      HF_LIMIT              7:0     RW    24           out-of-band limit, in 1/256
 0x000A      COUNT_FLOOR           8:0     RW    192          least used pairs per block
 0x000B      VAR_FLOOR             15:0    RW    256          least centre variance, (1/8 LSB)^2
 0x000C      PIVOT_SHIFT           3:0     RW    6            pivot floor, A_ii >> shift
@@ -115,7 +115,7 @@ Address     Name                  Bits    Acc.  Default      Function
 0x0100      CAL_STATUS            3:0     RO    0            floor hit per phase, last solved block
                                   7:4     RO    0            set written per phase, last solved block
                                   8       RO    0            solver busy
-0x0101      BLOCKS_SOLVED         15:0    RO    0            blocks solved since cal reset
+0x0101      BLOCKS_SOLVED         15:0    RO    0            blocks that reached the solver since cal reset
 0x0102      BLOCKS_DROPPED        15:0    RO    0            blocks dropped since cal reset
 0x0103      SOLVE_CYCLES          15:0    RO    0            longest phase of the last solve, clk_cal
 0x0104      GROUPS_RECEIVED       15:0    RO    0            pair groups received since cal reset
@@ -123,7 +123,7 @@ Address     Name                  Bits    Acc.  Default      Function
 0x0200      DP_STATUS             0       RO    0            in service
                                   1       RO    0            strobe locked
                                   9:2     RO    0            pair groups in the current block
-0x0201      GROUPS_SENT           15:0    RO    0            pair groups sent since dp reset
+0x0201      GROUPS_SENT           15:0    RO    0            pair groups (kind 0) sent since dp reset
 0x4000-5FFF PAIR_STORE            31:0    RW                 pair words (section 3.3)
 0x8000-9FFF TAP_STORE             31:0    RW                 tap sets (section 3.3)
 ==========  ====================  ======  ====  ===========  ==========================================

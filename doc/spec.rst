@@ -177,49 +177,70 @@ estimate of channel q = (p + j - C) mod 4 at full-rate time t + j - C,
 computed from channel q's own samples only, so the channel's gain, offset and
 skew stay in the pair. Channel q's stream is c_q[k] = x[4k + q]. The wanted
 time lies at k = k0 - p/4 with k0 = (t + j - C - q + p) / 4, and the value is a
-6-point Lagrange interpolation over c_q[k0 - 3] .. c_q[k0 + 2]:
+16-point fractional-delay interpolation over c_q[k0 - 8] .. c_q[k0 + 7]:
 
 .. code-block:: text
 
-   v = sum over m = -3 .. 2 of  W[p][m] * c_q[k0 + m]
-   pair_sample = sat16((v + 1024) >> 11)
+   v = sum over m = -8 .. 7 of  W[p][m] * c_q[k0 + m]
+   pair_sample = sat16((v + 4096) >> 13)
 
-with these weights (Q2.14; each row sums to 16384).
+sat16 clamps to -32768 .. 32767. Row 0 has W[0][0] = 65536 and every other
+weight 0, so phase 0 takes its samples as they are. Rows 1 to 3 are
+least-squares fractional-delay filters for delays of 1/4, 1/2 and 3/4 of a
+channel sample over 0 to 350 MHz, rounded to Q2.16 with each row summing to
+65536. Row 3 is row 1 reversed.
 
-=====  ======  ======  ======  ======  ======  ======
-p      m = -3  m = -2  m = -1  m = 0   m = 1   m = 2
-=====  ======  ======  ======  ======  ======  ======
-0      0       0       0       16384   0       0
-1      126     -990    4620    13860   -1386   154
-2      192     -1600   9600    9600    -1600   192
-3      154     -1386   13860   4620    -990    126
-=====  ======  ======  ======  ======  ======  ======
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+m      -8      -7      -6      -5      -4      -3      -2      -1
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+p = 1  -28     130     -391    937     -1957   3796    -7477   19477
+p = 2  -40     189     -573    1389    -2946   5872    -12277  41154
+p = 3  -29     138     -424    1040    -2245   4621    -10443  58391
+=====  ======  ======  ======  ======  ======  ======  ======  ======
 
-sat16 clamps to -32768 .. 32767. The samples used span cycles s - L - 5 to
-s - L + 3, so the history snapshot is taken when rank 2 holds cycle s - L + 3.
-Interpolation starts when the snapshot is taken and forms one sample per
-cycle. The results and the word are each held until both are present, so any
-latency from 0 to 99 cycles works and the next snapshot never overwrites a
-snapshot in use.
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+m      0       1       2       3       4       5       6       7
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+p = 1  58391   -10443  4621    -2245   1040    -424    138     -29
+p = 2  41154   -12277  5872    -2946   1389    -573    189     -40
+p = 3  19477   -7477   3796    -1957   937     -391    130     -28
+=====  ======  ======  ======  ======  ======  ======  ======  ======
+
+The filters follow a channel's own 1 GS/s stream to within -65 dB up to
+350 MHz and lose accuracy quickly above it (-25 dB at 400 MHz), so a block is
+useful for calibration only if its energy lies below about 350 MHz. Section
+4.3 rejects blocks that break this.
+
+At TAPS = 5 the samples used span cycles s - L - 9 to s - L + 8, so the history snapshot
+is taken when rank 2 holds cycle s - L + 8. Interpolation starts when the
+snapshot is taken. Four multiply-accumulate lanes form one pair sample every
+four cycles, 4 x TAPS samples in 16 TAPS cycles (80 at TAPS = 5), so
+``ref_period`` must be at least 88. The results and the word are each held
+until both are present, so any latency from 0 to 99 cycles works and the next
+snapshot never overwrites a snapshot in use.
 
 ``over_range`` is set in all four pairs of a group if adc_ovr was set for any
-sample of cycles s - L - 5 to s - L + 3.
+sample of cycles s - L - 9 to s - L + 8.
 
 4.3 Out-of-band energy
 ----------------------
 
-A channel's own stream aliases input above 500 MHz, so such a block is
-rejected. For each locked strobe the second difference of the full-rate stream
-at the instant, h = x[t-1] - 2 x[t] + x[t+1], and the centre value x[t] are
-taken. Over a block the dp block controller sums H = sum h^2 and E = sum x[t]^2.
-With ``hf_limit`` an 8-bit setting (default 88), the block is rejected when
+Content above 350 MHz makes the pairs of phases 1 to 3 wrong, so such a block
+is rejected. For each locked strobe the second difference of the full-rate
+stream at the instant, h = x[t-1] - 2 x[t] + x[t+1], and the centre value x[t]
+are taken. Over a block the dp block controller sums H = sum h^2 and
+E = sum x[t]^2, over every group of the block including those with
+``over_range``. With ``hf_limit`` an 8-bit setting (default 24), the block is
+rejected when
 
 .. code-block:: text
 
    H * 256 > E * hf_limit
 
-and ``reject`` is set in the block's last pairs. At the default a tone above
-about 500 MHz is rejected and one below about 350 MHz passes.
+and ``reject`` is set in the block's last pair (it is 0 in every other pair).
+At the default a tone above about 360 MHz is rejected and one below 350 MHz
+passes. The test is a coarse guard: a broadband block with a small share of its
+energy above 350 MHz can pass it, with a pair error of about that share.
 
 4.4 Blocks
 ----------
@@ -241,8 +262,11 @@ The committed ``point`` setting selects one of 128 range and temperature
 points. When dp takes a settings copy whose point differs from its own, it
 aborts the block under capture, reads the new point's sets from the tap store
 (identity for a phase whose valid flag is clear) into the active registers, and
-starts a new block at the next locked strobe. Pairs carry the point in effect
-when they were formed.
+starts a new block at the next locked strobe. A shadow set pending for the old
+point is discarded, and an announcement for any point other than dp's current
+point is acknowledged and ignored. Pairs carry the point in effect when they
+were formed. The current sets sent to cal for a block (section 4.4) are the
+active sets in the cycle its first group is sent.
 
 5 Calibration (clk_cal)
 =======================
@@ -259,7 +283,8 @@ the count to 0 before it is written. A group received while cal is not
 When the group with ``last`` is written, the block is *complete* if the count
 is 256, no cal reset happened since its first group, and the solver is idle.
 A complete block is swapped: it becomes the solve block, the other block
-becomes the capture block, and the solver starts. Any other ending drops the
+becomes the capture block, and the solver starts. After a cal reset block A of
+every phase is the capture block. Any other ending drops the
 block, raises the ``block_dropped`` status and leaves the blocks unswapped.
 A dp reset shows up as a new ``first`` before ``last``, which restarts the
 count.
@@ -325,7 +350,7 @@ F = 24 fraction bits.
    # LDL-transpose, column by column
    for j in 0..n-1:
        D[j] = A'jj - sum over k < j of (L[j][k] * G[j][k]) >> F
-       if D[j] < (A[j][j] >> pivot_shift): floor hit
+       if D[j] <= 0 or D[j] < (A[j][j] >> pivot_shift): floor hit, stop
        for i in j+1..n-1:
            G[i][j] = A[i][j] - sum over k < j of (L[j][k] * G[i][k]) >> F
            L[i][j] = (G[i][j] << F) / D[j]

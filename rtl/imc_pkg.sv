@@ -70,7 +70,7 @@ package imc_pkg;
     ref_period:     8'd100,
     ref_latency:    7'd0,
     input_offset:   '0,
-    hf_limit:       8'd88,
+    hf_limit:       8'd24,
     count_floor:    9'd192,
     var_floor:      16'd256,
     pivot_shift:    4'd6,
