@@ -63,18 +63,19 @@ package imc_pkg;
 
   parameter int SETTINGS_W = $bits(settings_t);
 
-  parameter settings_t SETTINGS_DEFAULT = '{
-    collect_enable: 1'b1,
-    write_enable:   1'b1,
-    point:          '0,
-    ref_period:     8'd100,
-    ref_latency:    7'd0,
-    input_offset:   '0,
-    hf_limit:       8'd24,
-    count_floor:    9'd192,
-    var_floor:      16'd256,
-    pivot_shift:    4'd6,
-    ridge_shift:    4'd8
+  // Field order as in settings_t; a plain concatenation keeps Icarus happy
+  parameter settings_t SETTINGS_DEFAULT = {
+    1'b1,       // collect_enable
+    1'b1,       // write_enable
+    7'd0,       // point
+    8'd100,     // ref_period
+    7'd0,       // ref_latency
+    48'd0,      // input_offset
+    8'd24,      // hf_limit
+    9'd192,     // count_floor
+    16'd256,    // var_floor
+    4'd6,       // pivot_shift
+    4'd8        // ridge_shift
   };
 
   // Ring access, forwarded by the ring client to dp or cal
