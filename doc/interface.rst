@@ -124,12 +124,15 @@ Address     Name                  Bits    Acc.  Default      Function
                                   1       RO    0            strobe locked
                                   9:2     RO    0            pair groups in the current block
 0x0201      GROUPS_SENT           15:0    RO    0            pair groups (kind 0) sent since dp reset
+0x0202      GROUPS_DROPPED        15:0    RO    0            pair groups lost to a busy crossing since dp reset
 0x4000-5FFF PAIR_STORE            31:0    RW                 pair words (section 3.3)
 0x8000-9FFF TAP_STORE             31:0    RW                 tap sets (section 3.3)
 ==========  ====================  ======  ====  ===========  ==========================================
 
 CAL_STATUS to TAP_VALID are held in cal and DP_STATUS and GROUPS_SENT in dp;
-the ring client forwards accesses to them over the crossings. Counters wrap.
+the ring client forwards accesses to them over the crossings. Counters wrap,
+except SOLVE_CYCLES, which saturates at 0xFFFF. A write to a read-only register
+is ignored and answered without error.
 
 3.3 Memory windows
 ------------------
