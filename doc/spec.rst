@@ -111,13 +111,18 @@ Rank   Content
 =====  ===================================================================
 1      port registers for adc_data and adc_ovr
 2      x = adc - input_offset[p], 13 bits; the previous cycle held beside it
-3      window: cycle n-1, cycle n and cycle n+1, the last taken straight
-       from rank 1 through its own subtractors
-4-6    13 x 18 multiplications, partial products kept in carry-save form
-7      tap-row sum and the delayed offset compressed to two operands
-8      carry-propagate add
-9      round and saturate to 14 bits, output registers
+3      window, registered per tap row: cycle n-1, cycle n and cycle n+1,
+       the last taken straight from the rank-1 subtractors
+4      Booth radix-4 partial products of the 13 x 18 multiplications
+5      each product reduced from 9 rows to 3 (3:2 compressors)
+6      the row's TAPS products merged from 3 TAPS rows to 5
+7      those 5 rows and the delayed offset reduced to 2
+8      carry-propagate add, the carry out of the low 15 bits held apart
+9      that carry applied, round and saturate to 14 bits, output registers
 =====  ===================================================================
+
+The rounding term and the sign-extension constants of the Booth rows are
+folded into one constant row, so they cost no adder.
 
 The offset subtraction cannot overflow 13 bits, because both operands are
 12-bit. ``input_offset`` is a 12-bit signed setting per phase.

@@ -1,0 +1,188 @@
+// ============================================================================
+// block_controller.sv : dp pair groups, block marks and rejection
+// ============================================================================
+
+module block_controller
+  import imc_pkg::*;
+(
+  input  logic                                      clk,
+  input  logic                                      rst,
+
+  // Service state and settings
+  input  logic                                      capture_enable,
+  input  logic [POINT_W-1:0]                        point,
+  input  logic [7:0]                                hf_limit,
+
+  // Resampler
+  input  logic                                      group_valid,
+  input  logic [PHASES-1:0][PAIR_SAMPLE_W*TAPS-1:0] group_samples,
+  input  logic [REF_W-1:0]                          group_word,
+  input  logic                                      group_ovr,
+  input  logic [29:0]                               group_h2,
+  input  logic [25:0]                               group_x2,
+  input  logic                                      lock_lost,
+
+  // Equalizer
+  input  logic [PHASES-1:0][WORD_W-1:0]             active_sets,
+  output logic                                      boundary,
+
+  // Pair group crossing
+  output logic                                      group_req,
+  output logic [GROUP_W-1:0]                        group_data,
+  input  logic                                      group_ack,
+  input  logic                                      group_aborted,
+  input  logic [0:0]                                group_response,
+
+  // Status
+  output logic [7:0]                                block_groups,
+  output logic [15:0]                               groups_sent,
+  output logic [15:0]                               groups_dropped
+);
+
+  // ==========================================================================
+  // Group intake
+  // ==========================================================================
+
+  logic [3:0]                                stage;
+  logic                                      sets_due;
+  logic                                      sender_busy;
+  logic                                      send_group;
+  logic                                      send_sets;
+  logic                                      send_missed;
+  logic                                      overrun;
+  logic                                      abort;
+  logic                                      accept;
+
+  logic [PHASES-1:0][PAIR_SAMPLE_W*TAPS-1:0] samples;
+  logic [REF_W-1:0]                          word;
+  logic                                      over_range;
+  logic [29:0]                               h2;
+  logic [25:0]                               x2;
+  logic                                      first;
+  logic                                      last;
+
+  // A group still in the pipeline or waiting for the crossing loses its place
+  // in the block, so the block is abandoned and the next group sent is first.
+  assign abort       = lock_lost | ~capture_enable;
+  assign overrun     = group_valid & (|stage);
+  assign accept      = group_valid & ~abort & ~overrun;
+
+  assign send_sets   = sets_due & ~abort & ~sender_busy;
+  assign send_group  = stage[3] & ~abort & ~sender_busy & ~sets_due;
+  assign send_missed = stage[3] & ~abort & (sender_busy | sets_due);
+
+  always_ff @(posedge clk) begin
+    if (accept) begin
+      samples    <= group_samples;
+      word       <= group_word;
+      over_range <= group_ovr;
+      h2         <= group_h2;
+      x2         <= group_x2;
+      first      <= (block_groups == 8'd0);
+      last       <= (block_groups == 8'd255);
+    end
+  end
+
+  // ==========================================================================
+  // Block count and pipeline
+  // ==========================================================================
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stage          <= '0;
+      sets_due       <= 1'b0;
+      block_groups   <= '0;
+      groups_sent    <= '0;
+      groups_dropped <= '0;
+    end else begin
+      if (abort | overrun | send_missed) begin
+        stage        <= '0;
+        sets_due     <= 1'b0;
+        block_groups <= '0;
+      end else begin
+        stage <= {stage[2:0], accept};
+
+        if (accept) begin
+          block_groups <= block_groups + 8'd1;
+        end
+
+        if (send_group & first) begin
+          sets_due <= 1'b1;
+        end else if (send_sets) begin
+          sets_due <= 1'b0;
+        end
+      end
+
+      if (send_group) begin
+        groups_sent <= groups_sent + 16'd1;
+      end
+
+      if (overrun | send_missed) begin
+        groups_dropped <= groups_dropped + 16'd1;
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Out-of-band energy
+  // ==========================================================================
+
+  // The block sum H * 256 - E * hf_limit is kept as one signed total, fed
+  // one group at a time over three cycles so that no stage carries more than
+  // one multiply or one add at 1 GHz.
+  logic        [33:0] product;
+  logic signed [47:0] difference;
+  logic signed [47:0] energy;
+  logic               reject;
+
+  always_ff @(posedge clk) begin
+    if (stage[0]) begin
+      product <= x2 * hf_limit;
+    end
+    if (stage[1]) begin
+      difference <= $signed({10'd0, h2, 8'd0}) - $signed({14'd0, product});
+    end
+    if (stage[2]) begin
+      energy <= first ? difference : energy + difference;
+    end
+  end
+
+  assign reject = last & (energy > 48'sd0);
+
+  // ==========================================================================
+  // Pair packing and crossing
+  // ==========================================================================
+
+  logic [PHASES-1:0][WORD_W-1:0] payload;
+  logic [GROUP_W-1:0]            send_data;
+
+  always_comb begin
+    for (int phase = 0; phase < PHASES; phase++) begin
+      payload[phase] = WORD_W'({reject, last, first, over_range, point, word, samples[phase]});
+    end
+  end
+
+  assign send_data = send_sets ? {1'b1, active_sets} : {1'b0, payload};
+  assign boundary  = send_group & last;
+
+  hs_sender #(
+    .W (GROUP_W),
+    .R (1)
+  ) u_group_sender (
+    .clk         (clk),
+    .rst         (rst),
+    .send        (send_group | send_sets),
+    .send_data   (send_data),
+    .keep        (1'b0),
+    .busy        (sender_busy),
+    .done        (),
+    .failed      (),
+    .response    (),
+    .req         (group_req),
+    .req_data    (group_data),
+    .ack         (group_ack),
+    .ack_aborted (group_aborted),
+    .ack_data    (group_response)
+  );
+
+endmodule
