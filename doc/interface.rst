@@ -103,7 +103,7 @@ Address     Name                  Bits    Acc.  Default      Function
 0x0001      CONTROL               0       RW    1            collect_enable: cal collects blocks
                                   1       RW    1            write_enable: solved sets are written
 0x0002      POINT                 6:0     RW    0            range and temperature point
-0x0003      REF_PERIOD            7:0     RW    100          strobe spacing in clk_dp cycles, 88 or more
+0x0003      REF_PERIOD            7:0     RW    100          strobe spacing in clk_dp cycles, 13 TAPS + 21 or more
 0x0004      REF_LATENCY           6:0     RW    0            reference latency, 0 to 99 cycles
 0x0005-08   INPUT_OFFSET_0..3     11:0    RW    0            offset removed from phase 0..3, signed
 0x0009      HF_LIMIT              7:0     RW    24           out-of-band limit, in 1/256

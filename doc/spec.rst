@@ -25,22 +25,24 @@ domain takes the new sets at the next block boundary. A register-ring client
 gives software the settings, the status and access to both memories.
 
 The block is one flat level, ``bloemhof_imc``, in ASAP7 at 1.0 GHz. The only
-sizing parameter is ``TAPS`` in ``imc_pkg`` (4 to 6, built at 5).
+sizing parameter is ``TAPS`` in ``imc_pkg`` (4 to 6). The block is built at
+TAPS = 4, the value whose trial synthesis came nearest the planned cell count
+(Bloemhof-IMC run records, synthesis trials of TAPS).
 
-1.1 Numbers at TAPS = 5
+1.1 Numbers at TAPS = 4
 -----------------------
 
 The sizes that follow from ``TAPS`` are listed below.
 
-=============================  =================  ====================
-Item                           Formula            Value at TAPS = 5
-=============================  =================  ====================
-centre tap index C             (TAPS - 1) / 2     2
-equalizer multipliers          4 x TAPS           20
-tap-set width                  18 x (TAPS + 1)    108 bits
-pair width                     16 x TAPS + 18 + 11  109 bits
-normal-equation accumulators   (T+1)(T+2)/2+T+1   27
-=============================  =================  ====================
+=============================  ====================  ==================
+Item                           Formula               Value at TAPS = 4
+=============================  ====================  ==================
+centre tap index C             (TAPS - 1) / 2        1
+equalizer multipliers          4 x TAPS              16
+tap-set width                  18 x (TAPS + 1)       90 bits
+pair width                     16 x TAPS + 29        93 bits
+normal-equation accumulators   (T+1)(T+2)/2 + T + 1  20
+=============================  ====================  ==================
 
 2 Data formats
 ==============
@@ -216,16 +218,21 @@ The filters follow a channel's own 1 GS/s stream to within -65 dB up to
 useful for calibration only if its energy lies below about 350 MHz. Section
 4.3 rejects blocks that break this.
 
-At TAPS = 5 the samples used span cycles s - L - 9 to s - L + 8, so the history snapshot
-is taken when rank 2 holds cycle s - L + 8. Interpolation starts when the
-snapshot is taken. Four multiply-accumulate lanes form one pair sample every
-four cycles, 4 x TAPS samples in 16 TAPS cycles (80 at TAPS = 5), so
-``ref_period`` must be at least 88. The results and the word are each held
+The samples used span cycles s - L - 9 to s - L + 8 at TAPS = 5 and 6, and
+s - L - 8 to s - L + 8 at TAPS = 4. The history snapshot holds 18 cycles and is
+taken when rank 2 holds cycle s - L + 8. Interpolation starts when the snapshot
+is taken. Four multiply lanes form a sample of phases 1 to 3 in four steps and
+a phase-0 sample in one step, and two more steps form h * h and x * x of
+section 4.3, so a group takes 13 TAPS + 2 steps. ``ref_period`` must therefore
+be at least 13 TAPS + 21 (73 at TAPS = 4, 86 at TAPS = 5), and ``ref_latency``
+must not exceed ``ref_period`` + 8. The results and the word are each held
 until both are present, so any latency from 0 to 99 cycles works and the next
-snapshot never overwrites a snapshot in use.
+snapshot never overwrites a snapshot in use. The group is handed to the block
+controller 85 - L cycles after the strobe, or one cycle after it for L of 84
+or more.
 
 ``over_range`` is set in all four pairs of a group if adc_ovr was set for any
-sample of cycles s - L - 9 to s - L + 8.
+sample of the span above.
 
 4.3 Out-of-band energy
 ----------------------

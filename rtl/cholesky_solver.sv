@@ -24,9 +24,20 @@ module cholesky_solver
   output logic [WORD_W-1:0]          solved_set
 );
 
+  function automatic int index_width(input int entries);
+    int width;
+    width = 1;
+    while ((1 << width) < entries) begin
+      width++;
+    end
+    return width;
+  endfunction
+
   localparam int F       = 24;
   localparam int LOWER   = NSYS * (NSYS - 1) / 2;
   localparam int INDEX_W = 3;
+  localparam int SUM_W   = index_width(NACC);
+  localparam int LOWER_W = index_width(LOWER);
 
   typedef enum logic [3:0] {
     IDLE,
@@ -71,6 +82,11 @@ module cholesky_solver
   logic [63:0]               variance_left;
   logic [63:0]               variance_right;
 
+  logic                      issue;
+  logic [64:0]               scaled;
+  logic [4:0]                tap_shift;
+  logic                      tap_outside;
+
   logic                      count_hit;
   logic                      variance_hit;
   logic                      pivot_hit;
@@ -80,14 +96,14 @@ module cholesky_solver
   // Index helpers
   // ==========================================================================
 
-  function automatic logic [4:0] sum_index(input logic [INDEX_W-1:0] row, input logic [INDEX_W-1:0] column);
-    logic [5:0] leading;
-    leading = 6'(row) * 6'(NSYS) - ((6'(row) * (6'(row) - 6'd1)) >> 1);
-    return 5'(leading + 6'(column) - 6'(row));
+  function automatic logic [SUM_W-1:0] sum_index(input logic [INDEX_W-1:0] row, input logic [INDEX_W-1:0] column);
+    logic [SUM_W-1:0] leading;
+    leading = SUM_W'(row) * SUM_W'(NSYS) - ((SUM_W'(row) * (SUM_W'(row) - SUM_W'(1))) >> 1);
+    return leading + SUM_W'(column) - SUM_W'(row);
   endfunction
 
-  function automatic logic [3:0] lower_index(input logic [INDEX_W-1:0] row, input logic [INDEX_W-1:0] column);
-    return 4'(((5'(row) * (5'(row) - 5'd1)) >> 1) + 5'(column));
+  function automatic logic [LOWER_W-1:0] lower_index(input logic [INDEX_W-1:0] row, input logic [INDEX_W-1:0] column);
+    return ((LOWER_W'(row) * (LOWER_W'(row) - LOWER_W'(1))) >> 1) + LOWER_W'(column);
   endfunction
 
   function automatic logic [63:0] extend_sum(input logic [ACC_W-1:0] value);
@@ -95,13 +111,17 @@ module cholesky_solver
   endfunction
 
   // ==========================================================================
-  // Sum fetch: S or B shifted by the row and column exponents
+  // Sum fetch and exponent shift
   // ==========================================================================
 
-  logic [4:0]       fetch_index;
+  logic [SUM_W-1:0] fetch_index;
   logic [4:0]       fetch_shift;
+  logic [SUM_W-1:0] fetch_index_held;
+  logic [4:0]       fetch_shift_held;
   logic [ACC_W-1:0] fetch_raw;
   logic [63:0]      fetch_value;
+  logic [1:0]       fetch_wait;
+  logic             fetch_ready;
 
   always_comb begin
     fetch_index = sum_index(i, i);
@@ -109,7 +129,7 @@ module cholesky_solver
     case (phase)
       RIDGE: begin
         if (step == FETCH) begin
-          fetch_index = 5'(NS) + 5'(i);
+          fetch_index = SUM_W'(NS) + SUM_W'(i);
           fetch_shift = 5'(exponent[i]);
         end
       end
@@ -120,31 +140,55 @@ module cholesky_solver
       default: begin
       end
     endcase
-    fetch_raw   = sums[fetch_index];
-    fetch_value = signed'(extend_sum(fetch_raw)) >>> fetch_shift;
   end
 
-  // Exponent of a diagonal sum from its bit length
-  logic [5:0] bit_length;
-  logic [3:0] diagonal_exponent;
+  // Index, selection and shift take a cycle each, so a fetch is captured
+  // in its third cycle.
+  always_ff @(posedge clk) begin
+    fetch_index_held <= fetch_index;
+    fetch_shift_held <= fetch_shift;
+    fetch_raw        <= sums[fetch_index_held];
+  end
 
-  always_comb begin
-    bit_length = '0;
-    for (int b = 0; b < ACC_W; b++) begin
-      if (fetch_raw[b]) begin
-        bit_length = 6'(b + 1);
-      end
+  assign fetch_value = signed'(extend_sum(fetch_raw)) >>> fetch_shift_held;
+  assign fetch_ready = (fetch_wait == 2'd2);
+
+  always_ff @(posedge clk) begin
+    if (rst || phase == IDLE) begin
+      fetch_wait <= 2'd0;
+    end else if ((step == FETCH || step == FETCH_BASE) && !fetch_ready) begin
+      fetch_wait <= fetch_wait + 2'd1;
+    end else begin
+      fetch_wait <= 2'd0;
     end
-    diagonal_exponent = (bit_length > 6'd29) ? 4'((bit_length - 6'd29) >> 1) : 4'd0;
+  end
+
+  // Exponents of the diagonal sums from their bit lengths
+  logic [3:0] diagonal_exponent [NSYS];
+
+  for (genvar d = 0; d < NSYS; d++) begin : g_exponent
+    localparam int DIAGONAL = s_index(d, d);
+
+    logic [5:0] bit_length;
+
+    always_comb begin
+      bit_length = '0;
+      for (int b = 0; b < ACC_W; b++) begin
+        if (sums[DIAGONAL][b]) begin
+          bit_length = 6'(b + 1);
+        end
+      end
+      diagonal_exponent[d] = (bit_length > 6'd29) ? 4'((bit_length - 6'd29) >> 1) : 4'd0;
+    end
   end
 
   // ==========================================================================
   // Multiplier operands
   // ==========================================================================
 
-  localparam logic [4:0] COUNT_INDEX  = 5'(NS - 1);
-  localparam logic [4:0] CENTER_INDEX = 5'((CENTER * NSYS) - (CENTER * (CENTER - 1)) / 2);
-  localparam logic [4:0] MEAN_INDEX   = CENTER_INDEX + 5'(TAPS - CENTER);
+  localparam int COUNT_INDEX  = s_index(TAPS, TAPS);
+  localparam int CENTER_INDEX = s_index(CENTER, CENTER);
+  localparam int MEAN_INDEX   = s_index(CENTER, TAPS);
 
   logic [63:0]        count_value;
   logic [63:0]        operand_x;
@@ -154,6 +198,11 @@ module cholesky_solver
   logic [INDEX_W-1:0] k;
   logic [63:0]        ridge;
   logic [4:0]         ridge_scale;
+  logic [63:0]        operand_x_held;
+  logic [63:0]        operand_y_held;
+  logic               exact_held;
+  logic               subtract_held;
+  logic               settled;
   logic [63:0]        current_value;
 
   assign count_value = extend_sum(sums[COUNT_INDEX]);
@@ -161,7 +210,10 @@ module cholesky_solver
   always_comb begin
     current_value = 64'(signed'(current_set[COEF_W*i +: COEF_W]));
     ridge_scale   = (i < INDEX_W'(TAPS)) ? 5'd11 + 5'(exponent[i]) : 5'd24;
-    ridge         = (signed'(ridge_base) >>> ridge_shift) << ridge_scale;
+  end
+
+  always_ff @(posedge clk) begin
+    ridge <= (signed'(ridge_base) >>> ridge_shift) << ridge_scale;
   end
 
   always_comb begin
@@ -209,11 +261,19 @@ module cholesky_solver
     endcase
   end
 
+  // Operands are registered, so an issue waits one cycle after m moves
+  always_ff @(posedge clk) begin
+    operand_x_held <= operand_x;
+    operand_y_held <= operand_y;
+    exact_held     <= exact;
+    subtract_held  <= subtract;
+    settled        <= (step == ISSUE) && !issue;
+  end
+
   // ==========================================================================
   // Multiplier, running total and divider
   // ==========================================================================
 
-  logic        issue;
   logic        multiplier_ready;
   logic        result_valid;
   logic [63:0] result;
@@ -227,17 +287,17 @@ module cholesky_solver
   logic        divide_start;
   logic        divider_done;
   logic [63:0] quotient;
-  logic [63:0] divisor;
+  logic [30:0] divisor;
 
-  assign issue = (phase != IDLE) && (step == ISSUE) && (m != products) && multiplier_ready;
+  assign issue = (phase != IDLE) && (step == ISSUE) && settled && (m != products) && multiplier_ready;
 
   solver_multiplier u_multiplier (
     .clk          (clk),
     .rst          (rst),
     .issue        (issue),
-    .operand_a    (operand_x),
-    .operand_b    (operand_y),
-    .exact        (exact),
+    .operand_a    (operand_x_held),
+    .operand_b    (operand_y_held),
+    .exact        (exact_held),
     .ready        (multiplier_ready),
     .result_valid (result_valid),
     .result       (result)
@@ -250,7 +310,7 @@ module cholesky_solver
   logic [63:0]        load_value;
 
   always_ff @(posedge clk) begin
-    sign_delay <= {sign_delay[LATENCY-2:0], subtract};
+    sign_delay <= {sign_delay[LATENCY-2:0], subtract_held};
   end
 
   assign subtract_result = sign_delay[LATENCY-1];
@@ -293,7 +353,7 @@ module cholesky_solver
     .carry_out (total_carry)
   );
 
-  assign divisor = pivot[(phase == ROW) ? j : i];
+  assign divisor = pivot[(phase == ROW) ? j : i][30:0];
 
   sequential_divider u_divider (
     .clk       (clk),
@@ -309,9 +369,6 @@ module cholesky_solver
   // Tap conversion
   // ==========================================================================
 
-  logic [64:0] scaled;
-  logic [4:0]  tap_shift;
-  logic        tap_outside;
 
   // The rounding add runs on the total adder, and the shift and range check
   // follow in the next cycle.
@@ -383,14 +440,9 @@ module cholesky_solver
         end
 
         EXPONENT: begin
-          exponent[i] <= diagonal_exponent;
-          if (i == INDEX_W'(NSYS - 1)) begin
-            phase <= VARIANCE;
-            step  <= LOAD;
-            i     <= '0;
-          end else begin
-            i <= i + 3'd1;
-          end
+          exponent <= diagonal_exponent;
+          phase    <= VARIANCE;
+          step     <= LOAD;
         end
 
         FINISH: begin
@@ -422,13 +474,17 @@ module cholesky_solver
         default: begin
           case (step)
             FETCH_BASE: begin
-              ridge_base <= fetch_value;
-              step       <= FETCH;
+              if (fetch_ready) begin
+                ridge_base <= fetch_value;
+                step       <= FETCH;
+              end
             end
 
             FETCH: begin
-              fetched <= fetch_value;
-              step    <= LOAD;
+              if (fetch_ready) begin
+                fetched <= fetch_value;
+                step    <= LOAD;
+              end
             end
 
             LOAD: begin
@@ -484,7 +540,10 @@ module cholesky_solver
                 ROW: begin
                   if (j == i) begin
                     pivot[i] <= total;
-                    if (signed'(total) <= 0 || signed'(total) < signed'(signed'(fetched) >>> pivot_shift)) begin
+                    // A pivot can exceed its ridged diagonal, which is below 2^31,
+                    // only after a wrap, so such a pivot fails as well. That
+                    // keeps the divisor within 31 bits.
+                    if (signed'(total) <= 0 || total[63:31] != '0 || signed'(total) < signed'(signed'(fetched) >>> pivot_shift)) begin
                       pivot_hit <= 1'b1;
                       phase     <= FINISH;
                     end else if (i == INDEX_W'(NSYS - 1)) begin

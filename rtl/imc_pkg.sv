@@ -5,7 +5,7 @@
 package imc_pkg;
 
   // Sizing
-  parameter int TAPS        = 5;
+  parameter int TAPS        = 4;
   parameter int CENTER      = (TAPS - 1) / 2;
   parameter int PHASES      = 4;
 

@@ -5,8 +5,8 @@
 module input_stage
   import imc_pkg::*;
 #(
-  localparam int HISTORY     = 8,
-  localparam int HISTORY_OVR = 9
+  localparam int HISTORY     = 18,
+  localparam int HISTORY_OVR = 18
 ) (
   input  logic                                       clk,
   input  logic [PHASES*ADC_W-1:0]                    adc_data,

@@ -10,14 +10,14 @@ module sequential_divider
 
   input  logic        start,
   input  logic [63:0] numerator,
-  input  logic [63:0] divisor,
+  input  logic [30:0] divisor,
   output logic        done,
   output logic [63:0] quotient
 );
 
   typedef enum logic [1:0] {
     IDLE,
-    MAGNITUDE,
+    SETUP,
     ITERATE,
     SIGN
   } state_t;
@@ -27,45 +27,42 @@ module sequential_divider
   logic        negative;
   logic [63:0] magnitude;
   logic [87:0] dividend;
-  logic [63:0] remainder;
+  logic [30:0] remainder;
   logic [63:0] bits;
-  logic [64:0] minuend;
-  logic [64:0] subtrahend;
-  logic [64:0] difference;
-  logic        unused_carry;
+  logic [63:0] negate_input;
+  logic [63:0] negated;
+  logic [32:0] difference;
+  logic        unused_negate_carry;
+  logic        unused_trial_carry;
 
-  // Shared subtractor: magnitude, trial subtraction, then sign
-  always_comb begin
-    case (state)
-      ITERATE: begin
-        minuend    = {remainder, dividend[87]};
-        subtrahend = {1'b0, divisor};
-      end
-      SIGN: begin
-        minuend    = '0;
-        subtrahend = {1'b0, bits};
-      end
-      default: begin
-        minuend    = '0;
-        subtrahend = {numerator[63], numerator};
-      end
-    endcase
-  end
+  // Negation of the numerator on entry and of the quotient on exit
+  assign negate_input = (state == SIGN) ? bits : numerator;
 
   prefix_adder #(
-    .WIDTH (65)
-  ) u_subtract (
-    .a         (minuend),
-    .b         (~subtrahend),
+    .WIDTH (64)
+  ) u_negate (
+    .a         ('0),
+    .b         (~negate_input),
+    .carry_in  (1'b1),
+    .sum       (negated),
+    .carry_out (unused_negate_carry)
+  );
+
+  // Trial subtraction
+  // The caller keeps the divisor below 2^31, so the remainder needs 31 bits
+  // and the trial difference 33.
+  prefix_adder #(
+    .WIDTH (33)
+  ) u_trial (
+    .a         ({1'b0, remainder, dividend[87]}),
+    .b         (~{2'b00, divisor}),
     .carry_in  (1'b1),
     .sum       (difference),
-    .carry_out (unused_carry)
+    .carry_out (unused_trial_carry)
   );
 
   // Sequence
-  // The divisor is positive, so the remainder stays below 2^63 and the
-  // trial difference needs one bit above it. Numerators below 2^40 skip
-  // the 24 leading quotient bits, which are zero.
+  // Numerators below 2^40 skip the 24 leading quotient bits, which are zero.
   always_ff @(posedge clk) begin
     if (rst) begin
       state <= IDLE;
@@ -76,13 +73,13 @@ module sequential_divider
       case (state)
         IDLE: begin
           if (start) begin
-            state    <= MAGNITUDE;
-            negative <= numerator[63];
-            magnitude <= numerator[63] ? difference[63:0] : numerator;
+            state     <= SETUP;
+            negative  <= numerator[63];
+            magnitude <= numerator[63] ? negated : numerator;
           end
         end
 
-        MAGNITUDE: begin
+        SETUP: begin
           state     <= ITERATE;
           remainder <= '0;
           if (magnitude[63:40] == '0) begin
@@ -96,11 +93,11 @@ module sequential_divider
 
         ITERATE: begin
           dividend <= {dividend[86:0], 1'b0};
-          bits     <= {bits[62:0], ~difference[64]};
-          if (difference[64]) begin
-            remainder <= minuend[63:0];
+          bits     <= {bits[62:0], ~difference[32]};
+          if (difference[32]) begin
+            remainder <= {remainder[29:0], dividend[87]};
           end else begin
-            remainder <= difference[63:0];
+            remainder <= difference[30:0];
           end
           count <= count - 7'd1;
           if (count == 7'd1) begin
@@ -111,7 +108,7 @@ module sequential_divider
         SIGN: begin
           state    <= IDLE;
           done     <= 1'b1;
-          quotient <= negative ? difference[63:0] : bits;
+          quotient <= negative ? negated : bits;
         end
 
         default: begin

@@ -1,0 +1,240 @@
+// ============================================================================
+// resampler.sv : strobe lock, history snapshot and pair group
+// ============================================================================
+
+module resampler
+  import imc_pkg::*;
+#(
+  localparam int HISTORY     = 18,
+  localparam int HISTORY_OVR = 18
+) (
+  input  logic                                      clk,
+  input  logic                                      rst,
+  input  logic [HISTORY-1:0][PHASES-1:0][WIN_W-1:0] history,        // from input_stage
+  input  logic [HISTORY_OVR-1:0][PHASES-1:0]        history_ovr,    // from input_stage
+  input  logic                                      strobe,         // from input_stage, rank 1
+  input  logic [REF_W-1:0]                          strobe_word,    // from input_stage, rank 1
+  input  logic                                      enable,         // dp in service
+  input  logic [7:0]                                ref_period,
+  input  logic [6:0]                                ref_latency,
+  output logic                                      group_valid,    // one cycle per locked strobe
+  output logic [PHASES-1:0][PAIR_SAMPLE_W*TAPS-1:0] group_samples,  // pair samples, sample j at [16j+15:16j]
+  output logic [REF_W-1:0]                          group_word,
+  output logic                                      group_ovr,
+  output logic [29:0]                               group_h2,       // h * h, unsigned
+  output logic [25:0]                               group_x2,       // x[t] * x[t], unsigned
+  output logic                                      locked,
+  output logic                                      lock_lost       // one cycle, after the strobe cycle
+);
+
+  localparam int NEWEST_AFTER_INSTANT = 8;
+  localparam int RANK2_BEHIND_STROBE  = 1;
+  localparam int SNAPSHOT_LEAD        = NEWEST_AFTER_INSTANT + RANK2_BEHIND_STROBE;
+
+  // ==========================================================================
+  // Snapshot instant
+  // ==========================================================================
+
+  // An early snapshot is counted from the previous strobe. A latency above
+  // ref_period + 8 would need it before that strobe, so none is taken.
+  logic       snapshot_early;
+  logic       snapshot_possible;
+  logic       snapshot_at_strobe;
+  logic [7:0] snapshot_count;
+  logic [8:0] early_count;
+
+  assign early_count = 9'(ref_period) + 9'(SNAPSHOT_LEAD) - 9'(ref_latency);
+
+  always_ff @(posedge clk) begin
+    snapshot_early     <= (ref_latency > 7'(SNAPSHOT_LEAD));
+    snapshot_possible  <= (ref_latency <= 7'(SNAPSHOT_LEAD)) || (!early_count[8] && early_count != '0);
+    snapshot_at_strobe <= (ref_latency == 7'(SNAPSHOT_LEAD));
+    if (ref_latency > 7'(SNAPSHOT_LEAD)) begin
+      snapshot_count <= early_count[7:0];
+    end else begin
+      snapshot_count <= 8'(SNAPSHOT_LEAD) - 8'(ref_latency);
+    end
+  end
+
+  // ==========================================================================
+  // Strobe spacing
+  // ==========================================================================
+
+  // Both compares are made a cycle ahead on the next count, to keep them
+  // off the snapshot enable.
+  logic [7:0] count;
+  logic [7:0] count_next;
+  logic       period_reached;
+  logic       snapshot_reached;
+  logic       seen;
+  logic       strobe_locked;
+  logic       strobe_wrong;
+  logic       strobe_late;
+  logic       lost;
+
+  always_comb begin
+    if (rst || !enable) begin
+      count_next = '0;
+    end else if (strobe) begin
+      count_next = 8'd1;
+    end else if (count != 8'hff) begin
+      count_next = count + 8'd1;
+    end else begin
+      count_next = count;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    count            <= count_next;
+    period_reached   <= (count_next == ref_period);
+    snapshot_reached <= (count_next == snapshot_count);
+  end
+
+  assign strobe_locked = enable && strobe && seen && period_reached;
+  assign strobe_wrong  = enable && strobe && seen && !period_reached;
+  assign strobe_late   = enable && !strobe && seen && period_reached;
+  assign lost          = strobe_wrong || strobe_late;
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable) begin
+      seen <= 1'b0;
+    end else if (strobe) begin
+      seen <= 1'b1;
+    end else if (strobe_late) begin
+      seen <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable) begin
+      locked    <= 1'b0;
+      lock_lost <= 1'b0;
+    end else begin
+      locked    <= strobe_locked || (locked && !lost);
+      lock_lost <= lost;
+    end
+  end
+
+  logic snapshot_due;
+
+  always_comb begin
+    if (snapshot_early) begin
+      snapshot_due = enable && seen && !strobe && snapshot_reached && snapshot_possible;
+    end else if (snapshot_at_strobe) begin
+      snapshot_due = strobe_locked;
+    end else begin
+      snapshot_due = enable && locked && !strobe && snapshot_reached;
+    end
+  end
+
+  // ==========================================================================
+  // Word and results of one group
+  // ==========================================================================
+
+  logic word_ready;
+  logic snapshot_pending;
+  logic results_ready;
+  logic word_next;
+  logic pending_next;
+  logic results_next;
+  logic take_word;
+  logic start;
+  logic abort;
+  logic done;
+
+  assign group_valid = word_ready && results_ready;
+
+  // An early snapshot waits for its strobe, a late one follows it. Anything
+  // that does not fit that order drops the group rather than pair a word
+  // with samples of another instant.
+  always_comb begin
+    word_next    = word_ready;
+    pending_next = snapshot_pending;
+    results_next = results_ready;
+    take_word    = 1'b0;
+    start        = 1'b0;
+    abort        = 1'b0;
+
+    if (group_valid) begin
+      word_next    = 1'b0;
+      pending_next = 1'b0;
+      results_next = 1'b0;
+    end
+
+    if (snapshot_early) begin
+      if (snapshot_due) begin
+        start        = 1'b1;
+        word_next    = 1'b0;
+        pending_next = 1'b1;
+        results_next = 1'b0;
+      end
+      if (strobe_locked && word_next) begin
+        abort        = 1'b1;
+        word_next    = 1'b0;
+        pending_next = 1'b0;
+        results_next = 1'b0;
+      end else if (strobe_locked && pending_next) begin
+        take_word = 1'b1;
+        word_next = 1'b1;
+      end
+    end else begin
+      if (strobe_locked) begin
+        abort        = 1'b1;
+        take_word    = 1'b1;
+        word_next    = 1'b1;
+        pending_next = 1'b0;
+        results_next = 1'b0;
+      end
+      if (snapshot_due && word_next && !pending_next) begin
+        start        = 1'b1;
+        pending_next = 1'b1;
+      end
+    end
+
+    if (done && !start && !abort && pending_next) begin
+      results_next = 1'b1;
+    end
+
+    if (rst || !enable || lost) begin
+      take_word    = 1'b0;
+      start        = 1'b0;
+      abort        = 1'b1;
+      word_next    = 1'b0;
+      pending_next = 1'b0;
+      results_next = 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    word_ready       <= word_next;
+    snapshot_pending <= pending_next;
+    results_ready    <= results_next;
+  end
+
+  always_ff @(posedge clk) begin
+    if (take_word) begin
+      group_word <= strobe_word;
+    end
+    if (start) begin
+      group_ovr <= |history_ovr;
+    end
+  end
+
+  // ==========================================================================
+  // Interpolator
+  // ==========================================================================
+
+  interpolator interpolate (
+    .clk     (clk),
+    .rst     (rst),
+    .capture (snapshot_due),
+    .start   (start),
+    .abort   (abort),
+    .history (history),
+    .samples (group_samples),
+    .h2      (group_h2),
+    .x2      (group_x2),
+    .done    (done)
+  );
+
+endmodule
