@@ -1,0 +1,228 @@
+.. ===========================================================================
+.. verification.rst : testbench runs and what each one checks
+.. ===========================================================================
+
+==================================
+Bloemhof-IMC verification plan
+==================================
+
+1 Testbench
+===========
+
+The self-checking testbench ``bloemhof_imc_tb`` drives one instance of
+``bloemhof_imc`` through its ports only. It is built from the Bloemhof-IMC
+specification, the Bloemhof-IMC interface document and the vector files of
+the Bloemhof-IMC reference model (section 2), and never looks inside the
+design. Each run reads one case from ``tests/cases/<case>/`` with
+``$readmemh`` and writes no file.
+
+The bench is made of three modules.
+
+==================  ==========================================================
+Module              Content
+==================  ==========================================================
+bloemhof_imc_tb     clocks, resets, stimulus rows, settings, run sequences
+ring_master         ring packets, one request outstanding, own time-out
+sample_checker      output checks against tap-set generations, latency
+==================  ==========================================================
+
+1.1 Clocks and resets
+---------------------
+
+The clocks below are mutually asynchronous. clk_dp takes its period from
+``+period_ns``, and every other clock is detuned by a few picoseconds and
+started at its own phase, both drawn from the run name, so the domains slide
+against each other during a run. scan_clk toggles in every run with
+test_mode and scan_en held at 0.
+
+==========  ===================  ===========================
+Clock       Period               Detuning per run
+==========  ===================  ===========================
+clk_dp      ``+period_ns``       none
+clk_cal     1.25 ns              up to 6 ps
+clk_ring    20 ns                up to 80 ps
+scan_clk    10 ns                up to 40 ps
+==========  ===================  ===========================
+
+Every reset is asserted and released at a random fraction of a nanosecond,
+away from any fixed edge pattern. A run starts as the reference model,
+section 2.3, prescribes: rst_ring_n and rst_cal_n are released, the initial
+settings are written, and rst_dp_n follows. Row 0 is applied in the cycle
+after out_valid first rises.
+
+1.2 Ring master
+---------------
+
+The master sends 8-byte packets with hop count 0, changes bytes on the
+falling edge of clk_ring and keeps one request outstanding. A response must
+carry hop count 255 and the request's address, must not start before the
+request has ended and must arrive within 1,000 ring cycles, or the run fails.
+Every frame on ring_out must be exactly 8 cycles long. Frames cut by a ring
+reset are dropped for four ring cycles after the reset.
+
+Settings groups of a case are written at their rows. A write that leaves a
+staged value unchanged is skipped, because a full group of fourteen writes
+takes about 5,300 rows of ring time and a group must take effect within
+2,000 rows.
+
+1.3 Output checks
+-----------------
+
+Every cycle with out_valid high is compared bit-exactly, out_data and
+out_ovr together, with the current tap-set generation or the next one
+(reference model, section 2.6). A switch must fall inside its window, all
+four phases must switch in the same cycle, and the generation at the end must
+be the one in ``summary.hex``. Where a run changes the settings or the sets
+itself, or the rows lie outside the model's columns, the bench computes the
+expected value with its own copy of the equalizer arithmetic (specification,
+section 3.2) from the sets it expects. Inside the model's rows that copy must
+agree with ``expected.hex``.
+
+The latency is measured afresh after every rise of out_valid: the first 16
+valid cycles are matched against every latency from 2 to 40 cycles, and
+exactly one must fit. It must be 9 cycles, and every later sample is checked
+at that latency. out_valid must fall within 2 cycles of rst_dp_n falling,
+must stay low until dp is in service, must never fall while dp is in service,
+and the first valid sample must have been captured after dp left reset.
+
+2 Runs
+======
+
+The runs are selected with ``+test=<name>``, and each reads the case of the
+same name. The table below gives what each run checks beyond the output
+checks of section 1.3, and the part of the specification or the review
+finding that it covers. Review findings are named as in the Bloemhof-IMC
+design review.
+
+.. list-table:: Runs
+   :header-rows: 1
+   :widths: 12 58 30
+
+   * - Run
+     - Checks
+     - Covers
+   * - workload
+     - Three blocks and two generations. CAL_STATUS after every solve. Pairs
+       of every block are read while it is solved and while the next one is
+       captured, with block 1 in SRAM A after the cal reset and the blocks in
+       turn after it. Tap store and TAP_VALID of all 128 points at the end.
+       The figures of section 3.
+     - specification 3, 4.4 and 5; R3, R11
+   * - reset_dp
+     - Four dp resets inside block 1, one 3 cycles after a strobe and three
+       around the pair-group transfer (9 + 16 TAPS - ref_latency cycles
+       after it), one of them across a DP_STATUS read in flight. DP_STATUS
+       is refused and BLOCKS_SOLVED served during the others. The access in
+       the ring cycle after release is served or refused, then served.
+       Outputs stay as the model and the latency is measured again after
+       each reset. GROUPS_SENT and the DP_STATUS count follow the locked
+       strobes. The aborted block is never solved, and a second clean pass
+       is solved exactly as the model.
+     - specification 6 and 7.2; R4, R6, S1, S3, S6
+   * - reset_cal
+     - Three cal resets inside block 1, two around the group transfer and
+       one across a ring read in flight. BLOCKS_SOLVED is refused and
+       DP_STATUS served during each. TAP_VALID, CAL_STATUS and BLOCKS_SOLVED
+       are cleared and the outputs do not change. The interrupted block is
+       never solved, and a clean second pass is solved as the model with
+       only its own sets valid at the end.
+     - specification 5.1, 6 and 7.2; R4, R5, R6, S1
+   * - reset_ring
+     - Ring resets after a strobe, while idle, across a read and across a
+       COMMIT, each followed by the access in the ring cycle after release.
+       Every setting and the commit count return to their defaults while dp
+       and cal keep their copies, so outputs and the solve of the block stay
+       as the model. A dp reset with the ring held in reset keeps out_valid
+       low until the ring is released.
+     - specification 6 and 7.2; interface 4; R4
+   * - ring
+     - ID, settings, CAL_STATUS, counters and DP_STATUS before the first
+       solve. Twelve undecoded addresses and five bad commands get the
+       error status and write nothing. Requests with hop counts 1, 2, 7 and
+       254 leave one cycle later with the count decreased, and two
+       responses pass unchanged. PAIR_STORE is written and read back in both
+       SRAMs, with words 0 to 2 held until word 3. A TAP_STORE set for the
+       current point is used from the next block boundary. Pairs are read
+       during the accumulation, and ring writes race the solver's write of
+       one point, which must then hold either set whole. Every setting is
+       written with all ones and with a pattern, committed, read back and
+       restored, and a set for another point is stored but never used.
+     - interface 3; specification 7.3 and 8
+   * - floors
+     - Quiet, all-over-range and strobe-locked tone blocks write nothing,
+       with the floor bits of CAL_STATUS after each. The output stays at
+       generation 0.
+     - specification 5.3; R1, R2, R12
+   * - tone
+     - Broadband blocks are written and the tone block writes nothing, so
+       only generations 1 and 2 appear.
+     - specification 5.4; R2, R12, S4
+   * - latency
+     - Blocks at ref_latency 95 and 2 are both solved as the model.
+     - specification 4.1 and 4.2; R14, S5
+   * - point
+     - Point change in mid-block. The set solved for the old point never
+       becomes active, and block 2 is written to point 1.
+     - specification 4.5; R13, S3, S4
+   * - outofband
+     - The 600 to 900 MHz block is rejected and nothing is written.
+     - specification 4.3; S2
+   * - overrange
+     - A high-gain set written to point 1 gives saturated outputs and
+       out_ovr as the model.
+     - specification 3.2; interface 2
+
+In every case run the points that ``store.hex`` does not name are read
+from TAP_VALID while the ring is otherwise idle and must read 0. The
+workload run completes this scan of all 128 points at the end.
+
+Every run prints ``FIGURE latency_cycles`` once it has seen corrected
+samples, and ends with ``BENCH PASS`` only when no check has failed. A
+watchdog ends a run that is still going after 300 us of simulated time.
+
+3 Figures
+=========
+
+The workload run prints the figures below.
+
+=====================  =====================================================
+Figure                 Measurement
+=====================  =====================================================
+samples_per_cycle      4 x valid cycles / cycles from the first valid output
+                       to the end of the run
+latency_cycles         capture edge of an input sample to the edge that
+                       captures its output downstream
+solve_cycles           largest SOLVE_CYCLES read after any solve, clk_cal
+                       cycles of the longest phase
+block_solve_ns         capture edge of block 1's last strobe to the end of
+                       the first BLOCKS_SOLVED poll that shows the block
+=====================  =====================================================
+
+block_solve_ns includes the polling delay of up to one ring access (about
+400 ns), so it is an upper bound. The solve of block 1 is polled with
+nothing else on the ring. Later blocks are read for their pairs while they
+are solved and are left out of the figure.
+
+4 Limits
+========
+
+The bench forces none of the exact collisions of specification, section 8.
+Pair reads meet the capture writes and the accumulator reads at whatever
+cycle the ring delivers them, and a ring write meets the solver's write of
+the same point only if the solver writes while the ring writes are repeated.
+The outcome checked is the one the specification fixes: correct pair data,
+and either set whole in the tap store and in the active registers.
+
+A read started in the ring cycle after rst_ring_n is released reaches the
+client while its own reset synchronizer still holds it, so it may be lost.
+The bench accepts a lost request there if the client stays silent and the
+next access is served. After a dp or cal reset the same access must be
+answered, either served or refused.
+
+The group counts of GROUPS_SENT and DP_STATUS are checked to within two
+groups of the locked strobes since dp entered service, because the first
+strobe after service cannot lock and the last group may still be in flight.
+
+A pair of a complete block is read only while that block still holds its
+SRAM. Once the block after next is about to start, the read is skipped with
+a note.

@@ -1,0 +1,1828 @@
+// ============================================================================
+// bloemhof_imc_tb.sv : self-checking top-level testbench
+// ============================================================================
+
+`timescale 1ns / 1ps
+
+module bloemhof_imc_tb;
+
+  import imc_pkg::*;
+
+  // ==========================================================================
+  // Register map
+  // ==========================================================================
+
+  localparam logic [15:0] REG_ID              = 16'h0000;
+  localparam logic [15:0] REG_CONTROL         = 16'h0001;
+  localparam logic [15:0] REG_POINT           = 16'h0002;
+  localparam logic [15:0] REG_REF_PERIOD      = 16'h0003;
+  localparam logic [15:0] REG_REF_LATENCY     = 16'h0004;
+  localparam logic [15:0] REG_INPUT_OFFSET    = 16'h0005;
+  localparam logic [15:0] REG_HF_LIMIT        = 16'h0009;
+  localparam logic [15:0] REG_COUNT_FLOOR     = 16'h000A;
+  localparam logic [15:0] REG_VAR_FLOOR       = 16'h000B;
+  localparam logic [15:0] REG_PIVOT_SHIFT     = 16'h000C;
+  localparam logic [15:0] REG_RIDGE_SHIFT     = 16'h000D;
+  localparam logic [15:0] REG_COMMIT          = 16'h0010;
+  localparam logic [15:0] REG_CAL_STATUS      = 16'h0100;
+  localparam logic [15:0] REG_BLOCKS_SOLVED   = 16'h0101;
+  localparam logic [15:0] REG_BLOCKS_DROPPED  = 16'h0102;
+  localparam logic [15:0] REG_SOLVE_CYCLES    = 16'h0103;
+  localparam logic [15:0] REG_GROUPS_RECEIVED = 16'h0104;
+  localparam logic [15:0] REG_TAP_VALID       = 16'h0180;
+  localparam logic [15:0] REG_DP_STATUS       = 16'h0200;
+  localparam logic [15:0] REG_GROUPS_SENT     = 16'h0201;
+  localparam logic [15:0] PAIR_BASE           = 16'h4000;
+  localparam logic [15:0] TAP_BASE            = 16'h8000;
+
+  localparam logic [7:0]  CMD_READ            = 8'h01;
+  localparam logic [7:0]  CMD_WRITE           = 8'h02;
+
+  localparam int          SETTINGS_TOP        = 16;
+  localparam int          MAX_ROWS            = 131072;
+  localparam int          MAX_BLOCKS          = 8;
+  localparam int          STROBE_SPACING      = 100;
+  localparam int          SOLVE_LIMIT         = 4000;
+  localparam int          SOLVE_WAIT_CYCLES   = 16000;
+  localparam int          REPORT_LIMIT        = 20;
+
+  // ==========================================================================
+  // Ports
+  // ==========================================================================
+
+  logic        clk_dp          = 1'b0;
+  logic        clk_cal         = 1'b0;
+  logic        clk_ring        = 1'b0;
+  logic        scan_clk        = 1'b0;
+  logic        rst_dp_n        = 1'b0;
+  logic        rst_cal_n       = 1'b0;
+  logic        rst_ring_n      = 1'b0;
+  logic        scan_en         = 1'b0;
+  logic        test_mode       = 1'b0;
+  logic [1:0]  test_dp_pulses  = 2'd0;
+  logic [1:0]  test_cal_pulses = 2'd0;
+  logic [15:0] scan_in         = 16'h0;
+  logic [47:0] adc_data        = 48'h0;
+  logic [3:0]  adc_ovr         = 4'h0;
+  logic [17:0] ref_data        = 18'h0;
+  logic        ref_strobe      = 1'b0;
+
+  logic [55:0] out_data;
+  logic [3:0]  out_ovr;
+  logic        out_valid;
+  logic [7:0]  ring_in_data;
+  logic        ring_in_frame;
+  logic [7:0]  ring_out_data;
+  logic        ring_out_frame;
+  logic [15:0] scan_out;
+
+  // ==========================================================================
+  // Design and bench units
+  // ==========================================================================
+
+  bloemhof_imc dut (
+    .clk_dp          (clk_dp),
+    .adc_data        (adc_data),
+    .adc_ovr         (adc_ovr),
+    .ref_data        (ref_data),
+    .ref_strobe      (ref_strobe),
+    .out_data        (out_data),
+    .out_ovr         (out_ovr),
+    .out_valid       (out_valid),
+    .clk_cal         (clk_cal),
+    .clk_ring        (clk_ring),
+    .ring_in_data    (ring_in_data),
+    .ring_in_frame   (ring_in_frame),
+    .ring_out_data   (ring_out_data),
+    .ring_out_frame  (ring_out_frame),
+    .rst_dp_n        (rst_dp_n),
+    .rst_cal_n       (rst_cal_n),
+    .rst_ring_n      (rst_ring_n),
+    .scan_clk        (scan_clk),
+    .scan_en         (scan_en),
+    .test_mode       (test_mode),
+    .test_dp_pulses  (test_dp_pulses),
+    .test_cal_pulses (test_cal_pulses),
+    .scan_in         (scan_in),
+    .scan_out        (scan_out)
+  );
+
+  ring_master ring (
+    .clk_ring       (clk_ring),
+    .rst_ring_n     (rst_ring_n),
+    .ring_in_data   (ring_in_data),
+    .ring_in_frame  (ring_in_frame),
+    .ring_out_data  (ring_out_data),
+    .ring_out_frame (ring_out_frame)
+  );
+
+  sample_checker samples (
+    .clk_dp    (clk_dp),
+    .rst_dp_n  (rst_dp_n),
+    .adc_data  (adc_data),
+    .adc_ovr   (adc_ovr),
+    .out_data  (out_data),
+    .out_ovr   (out_ovr),
+    .out_valid (out_valid)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name   = "";
+  string       case_name   = "";
+  real         dp_period   = 1.0;
+  int unsigned random_state = 32'h1234_5678;
+  int          errors      = 0;
+  bit          finished    = 1'b0;
+
+  // Figures
+  int          solve_cycles_max   = -1;
+  real         block_solve_ns_max = -1.0;
+
+  function automatic int unsigned next_random();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_range(input int low, input int high);
+    return low + int'(next_random() % (high - low + 1));
+  endfunction
+
+  task automatic fail(input string message);
+    errors++;
+    if (errors <= REPORT_LIMIT) begin
+      $display("ERROR dp cycle %0d: %s", samples.edge_count, message);
+    end
+  endtask
+
+  task automatic note(input string message);
+    $display("NOTE  dp cycle %0d: %s", samples.edge_count, message);
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  // Every clock but clk_dp is detuned by a few ps per run and every clock
+  // starts at its own phase, so the domains slide against each other.
+  real dp_half;
+  real cal_half;
+  real ring_half;
+  real scan_half;
+
+  initial begin
+    real dp_start;
+    real cal_start;
+    real ring_start;
+    real scan_start;
+
+    if (!$value$plusargs("test=%s", test_name)) begin
+      test_name = "workload";
+    end
+    if (!$value$plusargs("period_ns=%f", dp_period)) begin
+      dp_period = 1.0;
+    end
+    for (int i = 0; i < test_name.len(); i++) begin
+      random_state = random_state * 31 + int'(test_name[i]);
+    end
+    void'(next_random());
+
+    dp_half    = dp_period / 2.0;
+    cal_half   = 0.625 + real'(random_range(-3, 3)) / 1000.0;
+    ring_half  = 10.0 + real'(random_range(-40, 40)) / 1000.0;
+    scan_half  = 5.0 + real'(random_range(-20, 20)) / 1000.0;
+    dp_start   = real'(random_range(200, 600)) / 1000.0;
+    cal_start  = real'(random_range(50, 1200)) / 1000.0;
+    ring_start = real'(random_range(1000, 19000)) / 1000.0;
+    scan_start = real'(random_range(100, 9000)) / 1000.0;
+
+    fork
+      begin
+        #(dp_start);
+        forever #(dp_half) clk_dp = ~clk_dp;
+      end
+      begin
+        #(cal_start);
+        forever #(cal_half) clk_cal = ~clk_cal;
+      end
+      begin
+        #(ring_start);
+        forever #(ring_half) clk_ring = ~clk_ring;
+      end
+      begin
+        #(scan_start);
+        forever #(scan_half) scan_clk = ~scan_clk;
+      end
+    join_none
+  end
+
+  // ==========================================================================
+  // Case files
+  // ==========================================================================
+
+  logic [75:0]  stimulus      [MAX_ROWS];
+  logic [511:0] sets_file     [4];
+  logic [143:0] store_file    [512];
+  logic [127:0] pairs_file    [8192];
+  logic [79:0]  settings_file [256];
+  logic [31:0]  summary       [16];
+
+  int           stimulus_rows = 0;
+  int           settings_lines = 0;
+  int           store_lines   = 0;
+  int           model_gens    = 1;
+  int           complete_blocks = 0;
+
+  // Blocks as the stimulus forms them
+  int           block_first_row [MAX_BLOCKS];
+  int           block_last_row  [MAX_BLOCKS];
+  int           derived_blocks  = 0;
+
+  task automatic load_case(input string name);
+    string folder;
+    folder    = {"tests/cases/", name, "/"};
+    case_name = name;
+    for (int i = 0; i < 16; i++) begin
+      summary[i] = 32'h0;
+    end
+    for (int i = 0; i < 256; i++) begin
+      settings_file[i] = '0;
+    end
+    $readmemh({folder, "summary.hex"}, summary);
+    $readmemh({folder, "stimulus.hex"}, stimulus);
+    $readmemh({folder, "sets.hex"}, sets_file);
+    $readmemh({folder, "settings.hex"}, settings_file);
+    if (summary[5] != 0) begin
+      $readmemh({folder, "store.hex"}, store_file);
+    end
+    if (summary[6] != 0) begin
+      $readmemh({folder, "pairs.hex"}, pairs_file);
+    end
+    samples.load_expected({folder, "expected.hex"}, int'(summary[0]), int'(summary[1]));
+
+    stimulus_rows   = int'(summary[0]);
+    model_gens      = int'(summary[1]);
+    settings_lines  = int'(summary[4]);
+    store_lines     = int'(summary[5]);
+    complete_blocks = int'(summary[6]);
+
+    if (summary[3] != TAPS) begin
+      fail($sformatf("case %s was written for TAPS = %0d, the design has %0d", name, summary[3],
+                     TAPS));
+    end
+    if (stimulus_rows <= 0 || stimulus_rows > MAX_ROWS || model_gens < 1 || model_gens > 4) begin
+      fail($sformatf("case %s: summary.hex is not usable (rows %0d, generations %0d)", name,
+                     stimulus_rows, model_gens));
+      stimulus_rows = 0;
+    end
+    derive_blocks();
+    note($sformatf("case %s: %0d rows, %0d generations, %0d complete blocks", name, stimulus_rows,
+                   model_gens, complete_blocks));
+  endtask
+
+  // Locked strobes counted as the dp block controller counts them. A new
+  // POINT aborts the block under capture.
+  task automatic derive_blocks();
+    int          previous;
+    int          groups;
+    bit          in_block;
+    int          next_setting;
+    logic [31:0] point;
+    previous       = -1;
+    groups         = 0;
+    in_block       = 1'b0;
+    derived_blocks = 0;
+    next_setting   = 0;
+    point          = 32'h0;
+    for (int i = 0; i < MAX_BLOCKS; i++) begin
+      block_first_row[i] = 0;
+      block_last_row[i]  = 0;
+    end
+    for (int r = 0; r < stimulus_rows; r++) begin
+      while (next_setting < settings_lines && int'(settings_file[next_setting][79:48]) <= r) begin
+        if (settings_file[next_setting][47:32] == REG_POINT) begin
+          if (settings_file[next_setting][79:48] != 0 && settings_file[next_setting][31:0] != point) begin
+            in_block = 1'b0;
+          end
+          point = settings_file[next_setting][31:0];
+        end
+        next_setting++;
+      end
+      if (!stimulus[r][20]) begin
+        continue;
+      end
+      if (previous >= 0 && r - previous == STROBE_SPACING) begin
+        if (in_block) begin
+          groups++;
+          if (groups == BLOCK_PAIRS) begin
+            in_block = 1'b0;
+            derived_blocks++;
+            if (derived_blocks < MAX_BLOCKS) begin
+              block_last_row[derived_blocks] = r;
+            end
+          end
+        end else begin
+          in_block = 1'b1;
+          groups   = 1;
+          if (derived_blocks + 1 < MAX_BLOCKS) begin
+            block_first_row[derived_blocks + 1] = r;
+          end
+        end
+      end else begin
+        in_block = 1'b0;
+      end
+      previous = r;
+    end
+    if (derived_blocks != complete_blocks) begin
+      note($sformatf("the stimulus forms %0d complete blocks, summary.hex gives %0d", derived_blocks,
+                     complete_blocks));
+    end
+  endtask
+
+  function automatic logic [127:0] model_set(input int k, input int phase);
+    return sets_file[k][128 * phase +: 128];
+  endfunction
+
+  // ==========================================================================
+  // Stimulus driver
+  // ==========================================================================
+
+  bit     streaming     = 1'b0;
+  longint rows_driven   = 0;
+  longint pass_edge     = 0;
+  int     passes        = 0;
+  bit     model_on_pass = 1'b1;
+  real    block_last_time [MAX_BLOCKS];
+  longint last_strobe_edge = 0;
+
+  initial begin
+    for (int i = 0; i < MAX_BLOCKS; i++) begin
+      block_last_time[i] = 0.0;
+    end
+  end
+
+  // Rows change on the falling edge and are captured by the next rising edge
+  always @(negedge clk_dp) begin
+    logic [75:0] word;
+    if (streaming) begin
+      if (rows_driven == 0) begin
+        pass_edge = samples.edge_count + 1;
+        start_model_pass(pass_edge);
+      end
+      word       = stimulus[int'(rows_driven)];
+      adc_ovr    = word[75:72];
+      adc_data   = word[71:24];
+      ref_strobe = word[20];
+      ref_data   = word[17:0];
+      if (ref_strobe) begin
+        last_strobe_edge = samples.edge_count + 1;
+      end
+      for (int b = 1; b < MAX_BLOCKS; b++) begin
+        if (b <= derived_blocks && rows_driven == block_last_row[b]) begin
+          block_last_time[b] = $realtime + dp_half;
+        end
+      end
+      rows_driven++;
+      if (rows_driven >= stimulus_rows) begin
+        streaming = 1'b0;
+      end
+    end else begin
+      adc_ovr    = 4'h0;
+      adc_data   = 48'h0;
+      ref_strobe = 1'b0;
+      ref_data   = 18'h0;
+    end
+  end
+
+  // Model generations of a pass, placed at the switch rows of summary.hex
+  task automatic start_model_pass(input longint first_edge);
+    logic [127:0] sets [PHASES];
+    longint       switch_row;
+    if (!model_on_pass) begin
+      return;
+    end
+    samples.row_edge      = first_edge;
+    samples.expected_rows = stimulus_rows;
+    samples.model_gens    = model_gens;
+    samples.gen_count     = 1;
+    samples.generation    = 0;
+    for (int p = 0; p < PHASES; p++) begin
+      samples.gen_sets[0][p] = model_set(0, p);
+    end
+    for (int k = 1; k < model_gens; k++) begin
+      for (int p = 0; p < PHASES; p++) begin
+        sets[p] = model_set(k, p);
+      end
+      switch_row = longint'(summary[8 + k]);
+      samples.next_generation(sets, first_edge + switch_row - 8, first_edge + switch_row + 128);
+    end
+  endtask
+
+  task automatic play_pass();
+    rows_driven = 0;
+    streaming   = 1'b1;
+    passes++;
+    wait (!streaming);
+  endtask
+
+  task automatic wait_row(input longint target);
+    while (streaming && rows_driven < target) begin
+      @(negedge clk_dp);
+    end
+  endtask
+
+  task automatic wait_dp(input int cycles);
+    repeat (cycles) @(negedge clk_dp);
+  endtask
+
+  // The model's values stop here; later rows are judged by the reference
+  // equalizer with the sets the bench expects.
+  task automatic leave_model();
+    if (samples.row_edge + samples.expected_rows > samples.edge_count) begin
+      samples.expected_rows = int'(samples.edge_count - samples.row_edge);
+    end
+    if (samples.expected_rows < 0) begin
+      samples.expected_rows = 0;
+    end
+  endtask
+
+  // ==========================================================================
+  // Settings and tap-store mirror
+  // ==========================================================================
+
+  logic [31:0]  setting_mask    [SETTINGS_TOP + 1];
+  logic [31:0]  setting_default [SETTINGS_TOP + 1];
+  logic [31:0]  staged          [SETTINGS_TOP + 1];
+  logic [31:0]  committed       [SETTINGS_TOP + 1];
+  logic [31:0]  dp_copy         [SETTINGS_TOP + 1];
+  int           commit_count  = 0;
+
+  logic [127:0] store_set   [POINTS][PHASES];
+  logic [3:0]   store_valid [POINTS];
+  logic [127:0] word_held;
+
+  initial begin
+    for (int a = 0; a <= SETTINGS_TOP; a++) begin
+      setting_mask[a]    = 32'h0;
+      setting_default[a] = 32'h0;
+    end
+    setting_mask[REG_CONTROL]     = 32'h3;
+    setting_mask[REG_POINT]       = 32'h7F;
+    setting_mask[REG_REF_PERIOD]  = 32'hFF;
+    setting_mask[REG_REF_LATENCY] = 32'h7F;
+    for (int p = 0; p < PHASES; p++) begin
+      setting_mask[REG_INPUT_OFFSET + p] = 32'hFFF;
+    end
+    setting_mask[REG_HF_LIMIT]    = 32'hFF;
+    setting_mask[REG_COUNT_FLOOR] = 32'h1FF;
+    setting_mask[REG_VAR_FLOOR]   = 32'hFFFF;
+    setting_mask[REG_PIVOT_SHIFT] = 32'hF;
+    setting_mask[REG_RIDGE_SHIFT] = 32'hF;
+
+    setting_default[REG_CONTROL]     = 32'h3;
+    setting_default[REG_REF_PERIOD]  = 32'd100;
+    setting_default[REG_HF_LIMIT]    = 32'd24;
+    setting_default[REG_COUNT_FLOOR] = 32'd192;
+    setting_default[REG_VAR_FLOOR]   = 32'd256;
+    setting_default[REG_PIVOT_SHIFT] = 32'd6;
+    setting_default[REG_RIDGE_SHIFT] = 32'd8;
+
+    for (int a = 0; a <= SETTINGS_TOP; a++) begin
+      staged[a]    = setting_default[a];
+      committed[a] = setting_default[a];
+      dp_copy[a]   = setting_default[a];
+    end
+    for (int point = 0; point < POINTS; point++) begin
+      store_valid[point] = 4'h0;
+      for (int p = 0; p < PHASES; p++) begin
+        store_set[point][p] = samples.identity_set();
+      end
+    end
+    word_held = '0;
+  end
+
+  function automatic bit is_setting(input logic [15:0] address);
+    return address <= SETTINGS_TOP && setting_mask[address] != 0;
+  endfunction
+
+  function automatic logic [ADC_W-1:0] copy_offset(input int phase);
+    return dp_copy[REG_INPUT_OFFSET + phase][ADC_W-1:0];
+  endfunction
+
+  // Sets that dp loads for a point: identity where the valid flag is clear
+  function automatic logic [127:0] point_set(input int point, input int phase);
+    if (store_valid[point][phase]) begin
+      return store_set[point][phase];
+    end
+    return samples.identity_set();
+  endfunction
+
+  task automatic mirror_write(input logic [15:0] address, input logic [31:0] data);
+    int point;
+    int phase;
+    if (is_setting(address)) begin
+      staged[address] = data & setting_mask[address];
+    end else if (address == REG_COMMIT) begin
+      for (int a = 0; a <= SETTINGS_TOP; a++) begin
+        committed[a] = staged[a];
+      end
+      commit_count++;
+    end else if (address >= TAP_BASE && address < TAP_BASE + 16'h0800) begin
+      word_held[32 * address[1:0] +: 32] = data;
+      if (address[1:0] == 2'd3) begin
+        phase = int'(address[10:9]);
+        point = int'(address[8:2]);
+        store_set[point][phase]   = word_held;
+        store_valid[point][phase] = 1'b1;
+      end
+    end else if (address >= PAIR_BASE && address < PAIR_BASE + 16'h2000) begin
+      word_held[32 * address[1:0] +: 32] = data;
+    end
+  endtask
+
+  // dp takes the committed settings; the output is left unchecked while
+  // the copy may be in flight
+  task automatic dp_takes_copy(input longint first, input longint last);
+    logic [ADC_W-1:0] offsets [PHASES];
+    for (int a = 0; a <= SETTINGS_TOP; a++) begin
+      dp_copy[a] = committed[a];
+    end
+    for (int p = 0; p < PHASES; p++) begin
+      offsets[p] = copy_offset(p);
+    end
+    samples.set_offsets(offsets, first, last);
+  endtask
+
+  task automatic ring_reset_mirror();
+    for (int a = 0; a <= SETTINGS_TOP; a++) begin
+      staged[a]    = setting_default[a];
+      committed[a] = setting_default[a];
+    end
+    commit_count = 0;
+  endtask
+
+  // ==========================================================================
+  // Ring accesses with the mirror
+  // ==========================================================================
+
+  // Writes until the client accepts, for accesses that a domain may refuse
+  // while it takes its settings copy
+  task automatic write_retry(input logic [15:0] address, input logic [31:0] data);
+    logic [7:0]  status;
+    logic [31:0] read_data;
+    bit          done;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      ring.access(CMD_WRITE, address, data, status, read_data, done);
+      if (done && status == 8'h82) begin
+        mirror_write(address, data);
+        if (attempt > 2) begin
+          note($sformatf("write of %04h accepted after %0d refusals", address, attempt));
+        end
+        return;
+      end
+      if (done && status != 8'hC2) begin
+        fail($sformatf("write of %04h gave status %02h", address, status));
+        return;
+      end
+    end
+    fail($sformatf("write of %04h refused 20 times", address));
+  endtask
+
+  task automatic write_tracked(input logic [15:0] address, input logic [31:0] data);
+    ring.write(address, data);
+    mirror_write(address, data);
+  endtask
+
+  task automatic read_register(input logic [15:0] address, output logic [31:0] data);
+    ring.read(address, data);
+  endtask
+
+  task automatic expect_register(input logic [15:0] address, input logic [31:0] expected,
+                                 input logic [31:0] mask, input string name);
+    ring.read_expect(address, expected, mask, name);
+  endtask
+
+  // Commit, with dp taking its copy somewhere between the request and a
+  // margin after the response
+  task automatic commit_tracked();
+    longint first;
+    first = samples.edge_count;
+    open_blackout(first);
+    write_tracked(REG_COMMIT, 32'h0);
+    dp_takes_copy(first, samples.edge_count + 200);
+  endtask
+
+  // dp may take the copy before the response arrives, so the output goes
+  // unchecked from the request on
+  task automatic open_blackout(input longint first);
+    logic [ADC_W-1:0] offsets [PHASES];
+    for (int p = 0; p < PHASES; p++) begin
+      offsets[p] = copy_offset(p);
+    end
+    samples.set_offsets(offsets, first, first + 64'd1_000_000_000);
+  endtask
+
+  task automatic read_set(input int point, input int phase, output logic [127:0] set);
+    ring.read_word(TAP_BASE + 16'(phase << 9) + 16'(point << 2), set);
+  endtask
+
+  task automatic write_set(input int point, input int phase, input logic [127:0] set);
+    for (int i = 0; i < 4; i++) begin
+      write_tracked(TAP_BASE + 16'(phase << 9) + 16'(point << 2) + 16'(i), set[32 * i +: 32]);
+    end
+  endtask
+
+  function automatic logic [15:0] pair_address(input int phase, input int sram, input int index,
+                                               input int word);
+    return PAIR_BASE + 16'(phase << 11) + 16'(sram << 10) + 16'(index << 2) + 16'(word);
+  endfunction
+
+  // ==========================================================================
+  // Resets
+  // ==========================================================================
+
+  task automatic drive_reset(input int domain, input logic level);
+    case (domain)
+      0:       rst_dp_n   = level;
+      1:       rst_cal_n  = level;
+      default: rst_ring_n = level;
+    endcase
+  endtask
+
+  // Assert and release away from any clock edge pattern, each at a random
+  // fraction of a nanosecond
+  task automatic assert_reset(input int domain);
+    #(real'(random_range(1, 997)) / 1000.0);
+    drive_reset(domain, 1'b0);
+    if (domain == 2) begin
+      ring_reset_mirror();
+    end
+  endtask
+
+  task automatic release_reset(input int domain);
+    #(real'(random_range(1, 997)) / 1000.0);
+    drive_reset(domain, 1'b1);
+  endtask
+
+  task automatic pulse_reset(input int domain, input real hold_ns);
+    assert_reset(domain);
+    #(hold_ns);
+    release_reset(domain);
+  endtask
+
+  // ==========================================================================
+  // Start of a case
+  // ==========================================================================
+
+  task automatic bring_up();
+    logic [ADC_W-1:0] offsets [PHASES];
+    logic [127:0]     sets [PHASES];
+    int               point;
+
+    #(40.0);
+    samples.armed = 1'b1;
+    #(real'(random_range(1, 19000)) / 1000.0);
+    rst_ring_n = 1'b1;
+    #(real'(random_range(1, 40000)) / 1000.0);
+    rst_cal_n = 1'b1;
+    ring.idle(3);
+
+    for (int i = 0; i < settings_lines; i++) begin
+      if (settings_file[i][79:48] == 0) begin
+        write_retry(settings_file[i][47:32], settings_file[i][31:0]);
+      end
+    end
+    for (int a = 0; a <= SETTINGS_TOP; a++) begin
+      dp_copy[a] = committed[a];
+    end
+    for (int p = 0; p < PHASES; p++) begin
+      offsets[p] = copy_offset(p);
+    end
+    samples.set_offsets(offsets, 0, -1);
+
+    point = int'(dp_copy[REG_POINT]);
+    for (int p = 0; p < PHASES; p++) begin
+      sets[p] = point_set(point, p);
+      if (sets[p] != model_set(0, p)) begin
+        fail($sformatf("generation 0 of phase %0d differs from the sets of point %0d written", p,
+                       point));
+      end
+    end
+
+    #(real'(random_range(1, 3000)) / 1000.0);
+    rst_dp_n = 1'b1;
+    wait_service(20000);
+    @(negedge clk_dp);
+  endtask
+
+  task automatic wait_service(input int limit);
+    int waited;
+    waited = 0;
+    while (!samples.valid_seen && waited < limit) begin
+      @(negedge clk_dp);
+      waited++;
+    end
+    if (!samples.valid_seen) begin
+      fail($sformatf("out_valid did not rise within %0d cycles", limit));
+    end
+  endtask
+
+  // ==========================================================================
+  // Solves
+  // ==========================================================================
+
+  // Polls BLOCKS_SOLVED until it reaches the target; returns the time at
+  // which the poll that showed it completed
+  task automatic poll_solved(input int target, input int limit, output real seen_at,
+                             output bit reached);
+    logic [31:0] data;
+    reached = 1'b0;
+    seen_at = 0.0;
+    for (int i = 0; i < limit; i++) begin
+      read_register(REG_BLOCKS_SOLVED, data);
+      if (int'(data[15:0]) >= target) begin
+        reached = 1'b1;
+        seen_at = $realtime;
+        if (int'(data[15:0]) > blocks_ended()) begin
+          fail($sformatf("BLOCKS_SOLVED is %0d, but only %0d blocks have ended", data[15:0],
+                         blocks_ended()));
+        end
+        return;
+      end
+    end
+  endtask
+
+  function automatic int blocks_ended();
+    int count;
+    count = 0;
+    for (int b = 1; b <= derived_blocks && b < MAX_BLOCKS; b++) begin
+      if (!streaming || rows_driven > longint'(block_last_row[b])) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  task automatic wait_idle_solver(input int limit);
+    logic [31:0] data;
+    for (int i = 0; i < limit; i++) begin
+      read_register(REG_CAL_STATUS, data);
+      if (!data[8]) begin
+        return;
+      end
+    end
+    fail("CAL_STATUS reports the solver busy for too long");
+  endtask
+
+  task automatic read_solve_cycles();
+    logic [31:0] data;
+    read_register(REG_SOLVE_CYCLES, data);
+    if (int'(data[15:0]) > solve_cycles_max) begin
+      solve_cycles_max = int'(data[15:0]);
+    end
+    if (data[15:0] == 0 || int'(data[15:0]) > SOLVE_LIMIT) begin
+      fail($sformatf("SOLVE_CYCLES is %0d, expected 1 to %0d", data[15:0], SOLVE_LIMIT));
+    end
+  endtask
+
+  // ==========================================================================
+  // Pair store
+  // ==========================================================================
+
+  int block_sram [MAX_BLOCKS];
+
+  initial begin
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      block_sram[b] = -1;
+    end
+  end
+
+  function automatic logic [127:0] pair_mask(input logic [127:0] pair);
+    logic [127:0] mask;
+    mask = '1;
+    if (!pair[PAIR_LAST_BIT]) begin
+      mask[PAIR_REJECT_BIT] = 1'b0;
+    end
+    return mask;
+  endfunction
+
+  // Reads one pair of complete block b (from 1) and compares it with the
+  // model. The first read of a block finds its SRAM, and the next block must
+  // sit in the other one.
+  task automatic check_pair(input int block, input int phase, input int index);
+    logic [127:0] expected;
+    logic [127:0] word;
+    logic [127:0] mask;
+    int           sram;
+    int           line;
+
+    line     = 1024 * (block - 1) + 256 * phase + index;
+    expected = pairs_file[line];
+    mask     = pair_mask(expected);
+
+    // A block leaves its SRAM when the block after the next one starts
+    if (block + 1 <= derived_blocks && streaming &&
+        rows_driven + 400 > longint'(block_last_row[block + 1])) begin
+      note($sformatf("pair %0d of phase %0d, block %0d, not read: its SRAM is about to be reused",
+                     index, phase, block));
+      return;
+    end
+
+    if (block_sram[block] < 0) begin
+      for (int s = 0; s < 2; s++) begin
+        ring.read_word(pair_address(phase, s, index, 0), word);
+        if (((word ^ expected) & mask) == 0) begin
+          block_sram[block] = s;
+          break;
+        end
+      end
+      if (block_sram[block] < 0) begin
+        fail($sformatf("pair %0d of phase %0d, block %0d, is in neither SRAM (expected %032h, last read %032h)",
+                       index, phase, block, expected, word));
+        return;
+      end
+      if (block_sram[block] != (block - 1) % 2) begin
+        fail($sformatf("block %0d is in pair SRAM %0d, expected %0d counting from block A after the cal reset",
+                       block, block_sram[block], (block - 1) % 2));
+      end
+      return;
+    end
+    sram = block_sram[block];
+    ring.read_word(pair_address(phase, sram, index, 0), word);
+    if (((word ^ expected) & mask) != 0) begin
+      fail($sformatf("pair %0d of phase %0d, block %0d (SRAM %0d): read %032h, expected %032h",
+                     index, phase, block, sram, word, expected));
+    end
+  endtask
+
+  // ==========================================================================
+  // End of a case
+  // ==========================================================================
+
+  task automatic hold_until_solved();
+    real seen_at;
+    bit  reached;
+    wait (!streaming);
+    if (complete_blocks > 0) begin
+      poll_solved(complete_blocks, SOLVE_WAIT_CYCLES / 300 + 20, seen_at, reached);
+      if (!reached) begin
+        fail($sformatf("BLOCKS_SOLVED did not reach %0d after the last row", complete_blocks));
+      end
+    end
+    wait_idle_solver(60);
+  endtask
+
+  // Status, counters, flags and stores against summary.hex and store.hex
+  task automatic check_final(input bit all_points, input logic [3:0] valid_expected [POINTS],
+                             input bit check_dropped);
+    logic [31:0]  data;
+    logic [127:0] set;
+    logic [143:0] entry;
+    int           point;
+    int           phase;
+
+    expect_register(REG_CAL_STATUS, {24'h0, summary[8][7:0]}, 32'h1FF, "CAL_STATUS at the end");
+    expect_register(REG_BLOCKS_SOLVED, summary[6], 32'hFFFF, "BLOCKS_SOLVED at the end");
+    if (check_dropped) begin
+      expect_register(REG_BLOCKS_DROPPED, summary[7], 32'hFFFF, "BLOCKS_DROPPED at the end");
+    end
+    if (dp_copy[REG_POINT] != summary[15]) begin
+      fail($sformatf("the bench ends at point %0d, summary.hex at %0d", dp_copy[REG_POINT],
+                     summary[15]));
+    end
+    if (complete_blocks > 0) begin
+      read_solve_cycles();
+    end
+
+    for (int i = 0; i < store_lines; i++) begin
+      entry = store_file[i];
+      point = int'(entry[134:128]);
+      phase = int'(entry[137:136]);
+      if (!valid_expected[point][phase]) begin
+        continue;
+      end
+      read_set(point, phase, set);
+      if (set[SET_W-1:0] != entry[SET_W-1:0]) begin
+        fail($sformatf("TAP_STORE point %0d phase %0d: read %032h, expected %032h", point, phase,
+                       set, entry[127:0]));
+      end
+    end
+
+    for (int q = 0; q < POINTS; q++) begin
+      if ((all_points && !valid_scanned[q]) || valid_expected[q] != 0 || q < 2 ||
+          q == POINTS - 1 || q == int'(summary[15])) begin
+        expect_register(REG_TAP_VALID + 16'(q), {28'h0, valid_expected[q]}, 32'hF,
+                        $sformatf("TAP_VALID[%0d]", q));
+      end
+    end
+
+    if (samples.generation != int'(summary[2]) && samples.model_gens == model_gens) begin
+      fail($sformatf("generation %0d active at the end, expected %0d", samples.generation,
+                     summary[2]));
+    end
+  endtask
+
+  // Valid flags that store.hex implies
+  task automatic model_valid(output logic [3:0] flags [POINTS]);
+    logic [143:0] entry;
+    for (int q = 0; q < POINTS; q++) begin
+      flags[q] = 4'h0;
+    end
+    for (int i = 0; i < store_lines; i++) begin
+      entry = store_file[i];
+      flags[int'(entry[134:128])][int'(entry[137:136])] = 1'b1;
+    end
+  endtask
+
+  // ==========================================================================
+  // Ring activity during a case
+  // ==========================================================================
+
+  int scan_point = 0;
+  bit valid_scanned [POINTS];
+
+  initial begin
+    for (int q = 0; q < POINTS; q++) begin
+      valid_scanned[q] = 1'b0;
+    end
+  end
+
+  // Settings groups at their rows, a poll of every complete block for its
+  // solve time and status, and pair reads of that block while it is solved
+  task automatic case_ring_activity(input bit read_pairs);
+    int          line;
+    int          block;
+    logic [31:0] data;
+    real         seen_at;
+    bit          reached;
+    bit          polling;
+    longint      group_row;
+
+    line  = 0;
+    block = 1;
+    while (line < settings_lines && settings_file[line][79:48] == 0) begin
+      line++;
+    end
+
+    while (streaming || block <= derived_blocks) begin
+      // Settings due
+      if (line < settings_lines && streaming && rows_driven >= longint'(settings_file[line][79:48])) begin
+        group_row = longint'(settings_file[line][79:48]);
+        while (line < settings_lines && longint'(settings_file[line][79:48]) == group_row) begin
+          // Writes that leave a staged value unchanged are skipped. A full
+          // group of fourteen writes takes about 5,300 rows of ring time,
+          // and the group must take effect within 2,000.
+          if (!is_setting(settings_file[line][47:32]) ||
+              staged[settings_file[line][47:32]] !=
+              (settings_file[line][31:0] & setting_mask[settings_file[line][47:32]])) begin
+            write_tracked(settings_file[line][47:32], settings_file[line][31:0]);
+          end
+          if (settings_file[line][47:32] == REG_COMMIT) begin
+            dp_takes_copy(0, -1);
+          end
+          line++;
+        end
+        continue;
+      end
+
+      // Solve of the next complete block
+      polling = block <= derived_blocks &&
+                (!streaming || rows_driven > longint'(block_last_row[block]));
+      if (polling && !(line < settings_lines && streaming &&
+                       longint'(settings_file[line][79:48]) < rows_driven + 2500)) begin
+        if (read_pairs && block >= 2) begin
+          for (int p = PHASES - 1; p >= 0; p--) begin
+            check_pair(block, p, BLOCK_PAIRS - 1);
+          end
+        end
+        poll_solved(block, 100, seen_at, reached);
+        if (!reached) begin
+          fail($sformatf("block %0d not solved within 100 polls", block));
+        end else if (!(read_pairs && block >= 2)) begin
+          if (seen_at - block_last_time[block] > block_solve_ns_max) begin
+            block_solve_ns_max = seen_at - block_last_time[block];
+          end
+        end
+        wait_idle_solver(60);
+        if (block <= 3) begin
+          expect_register(REG_CAL_STATUS, {24'h0, summary[11 + block][7:0]}, 32'h1FF,
+                          $sformatf("CAL_STATUS after block %0d", block));
+        end
+        read_solve_cycles();
+
+        // The next block under capture, then this one until the next completes
+        if (read_pairs && block < derived_blocks) begin
+          for (int p = 0; p < PHASES; p++) begin
+            check_pair(block + 1, p, 5 + p);
+          end
+          for (int p = 0; p < PHASES; p++) begin
+            check_pair(block, p, (block == 1) ? 0 : 1 + (37 * block + 11 * p) % (BLOCK_PAIRS - 2));
+          end
+        end
+        block++;
+        continue;
+      end
+
+      if (!streaming && block > derived_blocks) begin
+        break;
+      end
+
+      // Points that no entry of store.hex names, read while the ring is idle
+      if (scan_point < POINTS && !(line < settings_lines && streaming &&
+                                   longint'(settings_file[line][79:48]) < rows_driven + 2500)) begin
+        scan_valid(scan_point);
+        continue;
+      end
+      ring.idle(1);
+    end
+  endtask
+
+  // Reads TAP_VALID of the next point that must stay clear
+  task automatic scan_valid(inout int point);
+    logic [3:0] flags [POINTS];
+    model_valid(flags);
+    while (point < POINTS && flags[point] != 0) begin
+      point++;
+    end
+    if (point < POINTS) begin
+      expect_register(REG_TAP_VALID + 16'(point), 32'h0, 32'hF, $sformatf("TAP_VALID[%0d]", point));
+      valid_scanned[point] = 1'b1;
+      point++;
+    end
+  endtask
+
+  // ==========================================================================
+  // Runs
+  // ==========================================================================
+
+  // --------------------------------------------------------------------------
+  // Model cases without intervention
+  // --------------------------------------------------------------------------
+
+  task automatic run_case_plain(input string name);
+    logic [3:0] flags [POINTS];
+    load_case(name);
+    bring_up();
+    fork
+      play_pass();
+      case_ring_activity(1'b0);
+    join
+    hold_until_solved();
+    model_valid(flags);
+    check_final(1'b0, flags, 1'b1);
+  endtask
+
+  task automatic run_overrange();
+    run_case_plain("overrange");
+  endtask
+
+  task automatic run_workload();
+    logic [3:0] flags [POINTS];
+    real        rate;
+    load_case("workload");
+    bring_up();
+    fork
+      play_pass();
+      case_ring_activity(1'b1);
+    join
+    hold_until_solved();
+    model_valid(flags);
+    check_final(1'b1, flags, 1'b1);
+
+    rate = 4.0 * real'(samples.valid_cycles) / real'(samples.window_cycles);
+    $display("FIGURE samples_per_cycle %0.3f", rate);
+    if (rate < 4.0) begin
+      fail($sformatf("%0.3f corrected samples per cycle, expected 4", rate));
+    end
+    if (solve_cycles_max >= 0) begin
+      $display("FIGURE solve_cycles %0d", solve_cycles_max);
+    end else begin
+      fail("no solve was measured");
+    end
+    if (block_solve_ns_max >= 0.0) begin
+      $display("FIGURE block_solve_ns %0.1f", block_solve_ns_max);
+    end else begin
+      fail("no block solve time was measured");
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Reset helpers
+  // --------------------------------------------------------------------------
+
+  // A domain register that the ring must refuse while its domain is in reset
+  function automatic logic [15:0] probe_of(input int domain);
+    return (domain == 0) ? REG_DP_STATUS : REG_BLOCKS_SOLVED;
+  endfunction
+
+  // The access started in the ring cycle after release is served or
+  // refused, and a later access is served within a bounded number of tries
+  task automatic access_after_release(input int domain);
+    logic [31:0] data;
+    bit          served;
+    ring.read_either(probe_of(domain), data, served);
+    for (int i = 0; i < 100 && !served; i++) begin
+      ring.read_either(probe_of(domain), data, served);
+    end
+    if (!served) begin
+      fail($sformatf("register %04h still refused 100 accesses after its reset", probe_of(domain)));
+    end
+    if (served && domain == 0 && !data[0]) begin
+      fail($sformatf("DP_STATUS %08h served without the in-service bit", data));
+    end
+  endtask
+
+  // One reset of dp or cal at a chosen distance after a strobe, with the
+  // refused access inside it, the access in the ring cycle after release
+  // and the return to service
+  task automatic reset_at_strobe(input int domain, input int after_strobe, input bit overlap_access);
+    logic [31:0] data;
+    logic [7:0]  status;
+    bit          done;
+    real         asserted_at;
+    real         held;
+
+    wait_after_strobe(after_strobe);
+
+    if (overlap_access) begin
+      fork
+        begin
+          logic [31:0] value;
+          bit          ok;
+          ring.read_either(probe_of(domain), value, ok);
+        end
+        begin
+          #(real'(random_range(100, 500)));
+          assert_reset(domain);
+          asserted_at = $realtime;
+        end
+      join
+    end else begin
+      assert_reset(domain);
+      asserted_at = $realtime;
+      #(60.0);
+      ring.access(CMD_READ, probe_of(domain), 32'h0, status, data, done);
+      if (done && status != 8'hC1) begin
+        fail($sformatf("register %04h gave status %02h while its domain is in reset",
+                       probe_of(domain), status));
+      end
+      ring.read(probe_of(1 - domain), data);
+    end
+    if ($realtime < asserted_at + 300.0) begin
+      #(asserted_at + 300.0 - $realtime);
+    end
+
+    release_reset(domain);
+    held = $realtime - asserted_at;
+    access_after_release(domain);
+    note($sformatf("%s reset %0d cycles after a strobe, held %0.0f ns", domain == 0 ? "dp" : "cal",
+                   after_strobe, held));
+    if (domain == 0) begin
+      wait_service(20000);
+    end
+  endtask
+
+  // Cycles from a strobe to its pair group at the crossing: the snapshot
+  // when rank 2 holds s - L + 8, then 16 TAPS cycles of interpolation
+  function automatic int group_flight();
+    int ready;
+    ready = 9 + 16 * TAPS - int'(dp_copy[REG_REF_LATENCY]);
+    return (ready < 2) ? 2 : ready;
+  endfunction
+
+  // Locked strobes of the pass captured between two edges
+  function automatic int locked_strobes_after(input longint edge_from, input longint edge_to);
+    int count;
+    int previous;
+    count    = 0;
+    previous = -1;
+    for (int r = 0; r < stimulus_rows; r++) begin
+      if (!stimulus[r][20]) begin
+        continue;
+      end
+      if (previous >= 0 && r - previous == STROBE_SPACING &&
+          pass_edge + r > edge_from && pass_edge + r <= edge_to) begin
+        count++;
+      end
+      previous = r;
+    end
+    return count;
+  endfunction
+
+  // --------------------------------------------------------------------------
+  // reset_dp
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_dp();
+    logic [3:0]  flags [POINTS];
+    logic [31:0] data;
+    int          locked;
+
+    load_case("reset_dp");
+    bring_up();
+    fork
+      play_pass();
+      begin
+        wait_row(longint'(block_first_row[1]) + 1000);
+        expect_register(REG_DP_STATUS, 32'h3, 32'h3, "DP_STATUS in service and locked");
+        reset_at_strobe(0, 3, 1'b0);
+        reset_at_strobe(0, group_flight() - 2, 1'b1);
+        reset_at_strobe(0, group_flight() + 1, 1'b0);
+        reset_at_strobe(0, group_flight() + 4, 1'b0);
+        // The first strobe after service may count as unlocked, and the
+        // last group may still be in flight
+        wait_row(longint'(block_last_row[1]) - 2000);
+        read_register(REG_DP_STATUS, data);
+        locked = locked_strobes_after(samples.rise_edge - 9, samples.edge_count);
+        if (data[1:0] != 2'b11 || int'(data[9:2]) < locked - 2 || int'(data[9:2]) > locked) begin
+          fail($sformatf("DP_STATUS %08h counts %0d groups in the block, %0d locked strobes since dp entered service",
+                         data, data[9:2], locked));
+        end
+        read_register(REG_GROUPS_SENT, data);
+        locked = locked_strobes_after(samples.rise_edge - 9, samples.edge_count);
+        if (int'(data[15:0]) < locked - 2 || int'(data[15:0]) > locked) begin
+          fail($sformatf("GROUPS_SENT %0d after the last dp reset, %0d locked strobes since dp entered service",
+                         data[15:0], locked));
+        end
+      end
+    join
+
+    // The aborted block must not be solved
+    wait_dp(1000);
+    expect_register(REG_BLOCKS_SOLVED, 32'h0, 32'hFFFF, "BLOCKS_SOLVED after the aborted block");
+
+    fork
+      play_pass();
+      case_ring_activity(1'b0);
+    join
+    hold_until_solved();
+    model_valid(flags);
+    check_final(1'b0, flags, 1'b0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_cal
+  // --------------------------------------------------------------------------
+
+  task automatic run_reset_cal();
+    logic [3:0]  flags [POINTS];
+    logic [3:0]  written;
+    int          end_point;
+
+    load_case("reset_cal");
+    bring_up();
+    fork
+      play_pass();
+      begin
+        wait_row(longint'(block_first_row[1]) + 1000);
+        reset_at_strobe(1, 3, 1'b0);
+        clear_valid_mirror();
+        check_valid_cleared();
+        reset_at_strobe(1, group_flight() + 2, 1'b0);
+        clear_valid_mirror();
+        reset_at_strobe(1, group_flight() + 5, 1'b1);
+        clear_valid_mirror();
+        check_valid_cleared();
+        expect_register(REG_BLOCKS_SOLVED, 32'h0, 32'hFFFF, "BLOCKS_SOLVED after a cal reset");
+        expect_register(REG_CAL_STATUS, 32'h0, 32'h1FF, "CAL_STATUS after a cal reset");
+      end
+    join
+
+    // cal was reset inside the block, so it must not be solved
+    wait_dp(1000);
+    expect_register(REG_BLOCKS_SOLVED, 32'h0, 32'hFFFF, "BLOCKS_SOLVED after the interrupted block");
+
+    fork
+      play_pass();
+      case_ring_activity(1'b0);
+    join
+    hold_until_solved();
+
+    // Only the sets of the last solve are valid after the resets
+    end_point = int'(summary[15]);
+    written   = summary[8][7:4];
+    for (int q = 0; q < POINTS; q++) begin
+      flags[q] = 4'h0;
+    end
+    flags[end_point] = written;
+    check_final(1'b0, flags, 1'b0);
+  endtask
+
+  task automatic clear_valid_mirror();
+    for (int q = 0; q < POINTS; q++) begin
+      store_valid[q] = 4'h0;
+    end
+  endtask
+
+  task automatic check_valid_cleared();
+    int point;
+    point = int'(dp_copy[REG_POINT]);
+    expect_register(REG_TAP_VALID + 16'(point), 32'h0, 32'hF,
+                    $sformatf("TAP_VALID[%0d] after a cal reset", point));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // reset_ring
+  // --------------------------------------------------------------------------
+
+  // Every setting and the commit count must read their defaults
+  task automatic check_ring_defaults();
+    expect_register(REG_ID, 32'h494D4300 + TAPS, 32'hFFFFFFFF, "ID");
+    for (int a = 1; a <= SETTINGS_TOP; a++) begin
+      if (is_setting(16'(a))) begin
+        expect_register(16'(a), setting_default[a], 32'hFFFFFFFF,
+                        $sformatf("setting %04h after a ring reset", a));
+      end
+    end
+    expect_register(REG_COMMIT, 32'h0, 32'hFFFFFFFF, "COMMIT count after a ring reset");
+  endtask
+
+  // The request started in the ring cycle after release may be lost while
+  // the client's own synchronizer still holds it in reset. It must not be
+  // answered wrongly, and the next access must be served.
+  task automatic ring_access_after_release(input bit every_register);
+    logic [63:0] packet;
+    int unsigned sent;
+    int unsigned seen;
+    bit          found;
+    ring.send(ring.request(8'd0, CMD_READ, REG_ID, 32'h0), sent);
+    ring.receive(200, packet, seen, found);
+    if (found) begin
+      if (packet[63:56] != 8'hFF || packet[47:32] != REG_ID ||
+          !(packet[55:48] == 8'h81 || packet[55:48] == 8'hC1)) begin
+        fail($sformatf("answer %016h to the read of ID just after a ring reset", packet));
+      end else if (packet[55:48] == 8'h81 && packet[31:0] != 32'h494D4300 + TAPS) begin
+        fail($sformatf("ID read %08h just after a ring reset", packet[31:0]));
+      end
+    end else begin
+      note("the read started in the cycle after the ring reset was not answered");
+    end
+    if (every_register) begin
+      check_ring_defaults();
+    end else begin
+      expect_register(REG_POINT, setting_default[REG_POINT], 32'hFFFFFFFF, "POINT after a ring reset");
+      expect_register(REG_COMMIT, 32'h0, 32'hFFFFFFFF, "COMMIT count after a ring reset");
+    end
+  endtask
+
+  // Stages the initial settings again, so a commit changes nothing in dp
+  task automatic restage_initial();
+    for (int i = 0; i < settings_lines; i++) begin
+      if (settings_file[i][79:48] == 0 && is_setting(settings_file[i][47:32])) begin
+        write_tracked(settings_file[i][47:32], settings_file[i][31:0]);
+      end
+    end
+  endtask
+
+  task automatic run_reset_ring();
+    logic [3:0]   flags [POINTS];
+    logic [127:0] sets  [PHASES];
+    logic [31:0]  data;
+    logic [7:0]   status;
+    bit           done;
+
+    load_case("reset_ring");
+    bring_up();
+    fork
+      play_pass();
+      begin
+        // Right after a strobe, then with the ring idle
+        wait_row(longint'(block_first_row[1]) + 500);
+        reset_ring_at_strobe(group_flight());
+        ring_access_after_release(1'b1);
+        pulse_reset(2, 200.0);
+        ring_access_after_release(1'b0);
+
+        // A read in flight
+        fork
+          ring.access(CMD_READ, REG_BLOCKS_SOLVED, 32'h0, status, data, done);
+          begin
+            #(real'(random_range(60, 300)));
+            pulse_reset(2, 300.0);
+          end
+        join
+        ring.flush();
+        ring_access_after_release(1'b0);
+
+        // A commit in flight, of the values dp and cal already hold
+        restage_initial();
+        fork
+          ring.access(CMD_WRITE, REG_COMMIT, 32'h0, status, data, done);
+          begin
+            #(real'(random_range(120, 200)));
+            pulse_reset(2, 200.0);
+          end
+        join
+        ring.flush();
+        ring_access_after_release(1'b0);
+      end
+    join
+    hold_until_solved();
+    mirror_from_model();
+    model_valid(flags);
+    check_final(1'b0, flags, 1'b1);
+
+    // dp reset while the ring is held: dp waits for a settings copy
+    mirror_from_design(int'(setting_default[REG_POINT]));
+    rst_ring_n = 1'b0;
+    ring_reset_mirror();
+    ring.idle(3);
+    pulse_reset(0, 100.0);
+    wait_dp(3000);
+    if (samples.valid_seen) begin
+      fail("out_valid rose while the ring client was held in reset");
+    end
+    for (int p = 0; p < PHASES; p++) begin
+      sets[p] = point_set(int'(committed[REG_POINT]), p);
+    end
+    samples.jump_generation(sets);
+    dp_takes_copy(0, -1);
+    #(real'(random_range(1, 997)) / 1000.0);
+    rst_ring_n = 1'b1;
+    wait_service(20000);
+    wait_dp(200);
+    expect_register(REG_DP_STATUS, 32'h1, 32'h1, "DP_STATUS in service after the ring is released");
+  endtask
+
+  task automatic reset_ring_at_strobe(input int after_strobe);
+    wait_after_strobe(after_strobe);
+    pulse_reset(2, 150.0);
+  endtask
+
+  // The next strobe plus a number of cycles, or the end of the pass
+  task automatic wait_after_strobe(input int cycles);
+    longint strobe;
+    strobe = last_strobe_edge;
+    while (last_strobe_edge == strobe && streaming) begin
+      @(negedge clk_dp);
+    end
+    if (last_strobe_edge == strobe) begin
+      fail("the stimulus ended before the reset was placed");
+    end
+    while (samples.edge_count < last_strobe_edge + cycles) begin
+      @(negedge clk_dp);
+    end
+  endtask
+
+  // The tap store of one point as the design holds it
+  task automatic mirror_from_design(input int point);
+    logic [31:0]  data;
+    logic [127:0] set;
+    read_register(REG_TAP_VALID + 16'(point), data);
+    store_valid[point] = data[3:0];
+    for (int p = 0; p < PHASES; p++) begin
+      if (data[p]) begin
+        read_set(point, p, set);
+        store_set[point][p] = set;
+      end
+    end
+  endtask
+
+  // The tap store as the model leaves it
+  task automatic mirror_from_model();
+    logic [143:0] entry;
+    for (int i = 0; i < store_lines; i++) begin
+      entry = store_file[i];
+      store_set[int'(entry[134:128])][int'(entry[137:136])]   = entry[127:0];
+      store_valid[int'(entry[134:128])][int'(entry[137:136])] = 1'b1;
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ring
+  // --------------------------------------------------------------------------
+
+  // Undecoded addresses and commands other than read and write
+  task automatic ring_errors();
+    logic [15:0] holes [12];
+    logic [7:0]  commands [5];
+    holes = '{16'h000E, 16'h000F, 16'h0011, 16'h00FF, 16'h0105, 16'h017F,
+              16'h0203, 16'h02FF, 16'h2000, 16'h3FFF, 16'h6000, 16'hC000};
+    commands = '{8'h00, 8'h03, 8'h04, 8'h10, 8'h3F};
+    foreach (holes[i]) begin
+      ring.expect_error(CMD_READ, holes[i], 32'h0, "undecoded read");
+      ring.expect_error(CMD_WRITE, holes[i], 32'h1234_5678, "undecoded write");
+    end
+    foreach (commands[i]) begin
+      ring.expect_error(commands[i], REG_POINT, 32'h0000_007F, "bad command");
+    end
+    expect_register(REG_POINT, committed[REG_POINT], 32'hFFFFFFFF, "POINT after bad commands");
+  endtask
+
+  // Requests for later clients and passing responses
+  task automatic ring_forwarding();
+    ring.forward(ring.request(8'd1, CMD_WRITE, REG_POINT, 32'h0000_0055));
+    ring.forward(ring.request(8'd2, CMD_READ, REG_ID, 32'h0));
+    ring.forward(ring.request(8'd254, CMD_WRITE, REG_COMMIT, 32'h0));
+    ring.forward(ring.request(8'd7, 8'h03, 16'hABCD, 32'hDEAD_BEEF));
+    ring.forward({8'hFF, 8'h81, 16'h0101, 32'h0000_0003});
+    ring.forward({8'hFF, 8'hC2, 16'h8000, 32'h0});
+    expect_register(REG_POINT, committed[REG_POINT], 32'hFFFFFFFF, "POINT after forwarding");
+    expect_register(REG_COMMIT, commit_count, 32'hFFFF, "COMMIT count after forwarding");
+  endtask
+
+  // Register readings while the first block is captured
+  task automatic ring_status_reads();
+    logic [31:0] data;
+    int          fewest;
+    int          most;
+    longint      start;
+
+    expect_register(REG_ID, 32'h494D4300 + TAPS, 32'hFFFFFFFF, "ID");
+    for (int a = 1; a <= SETTINGS_TOP; a++) begin
+      if (is_setting(16'(a))) begin
+        expect_register(16'(a), committed[a], 32'hFFFFFFFF, $sformatf("setting %04h", a));
+      end
+    end
+    expect_register(REG_COMMIT, commit_count, 32'hFFFFFFFF, "COMMIT count");
+    expect_register(REG_CAL_STATUS, 32'h0, 32'hFFFFFFFF, "CAL_STATUS fewest the first solve");
+    expect_register(REG_BLOCKS_SOLVED, 32'h0, 32'hFFFFFFFF, "BLOCKS_SOLVED");
+    expect_register(REG_BLOCKS_DROPPED, 32'h0, 32'hFFFFFFFF, "BLOCKS_DROPPED");
+    expect_register(REG_SOLVE_CYCLES, 32'h0, 32'hFFFFFFFF, "SOLVE_CYCLES");
+    expect_register(REG_DP_STATUS, 32'h3, 32'h3, "DP_STATUS in service and locked");
+
+    start  = samples.edge_count;
+    read_register(REG_GROUPS_SENT, data);
+    fewest = locked_strobes_after(0, start);
+    most  = locked_strobes_after(0, samples.edge_count);
+    if (int'(data[15:0]) < fewest - 1 || int'(data[15:0]) > most + 1) begin
+      fail($sformatf("GROUPS_SENT %0d, expected %0d to %0d", data[15:0], fewest, most));
+    end
+    start  = samples.edge_count;
+    read_register(REG_GROUPS_RECEIVED, data);
+    fewest = locked_strobes_after(0, start);
+    most  = locked_strobes_after(0, samples.edge_count);
+    if (int'(data[15:0]) < fewest - 1 || int'(data[15:0]) > most + 1) begin
+      fail($sformatf("GROUPS_RECEIVED %0d, expected %0d to %0d", data[15:0], fewest, most));
+    end
+  endtask
+
+  // A pair word written through the window, read back, and the hold of
+  // words 0 to 2 until word 3 is written
+  task automatic ring_pair_store();
+    logic [127:0] word;
+    logic [127:0] first;
+    logic [127:0] second;
+    logic [31:0]  data;
+    int           index;
+
+    index = BLOCK_PAIRS - 3;
+    for (int s = 0; s < 2; s++) begin
+      first = {32'h0000_0A5C ^ 32'(s), 32'h1357_9BDF, 32'h2468_ACE0, 32'h0F1E_2D3C ^ 32'(s << 8)};
+      ring.write_word(pair_address(1 + s, s, index, 0), first);
+      ring.read_word(pair_address(1 + s, s, index, 0), word);
+      if (word != first) begin
+        fail($sformatf("PAIR_STORE phase %0d SRAM %0d index %0d read %032h, written %032h",
+                       1 + s, s, index, word, first));
+      end
+    end
+
+    first  = {32'h0000_0A5C, 32'h1357_9BDF, 32'h2468_ACE0, 32'h0F1E_2D3C};
+    second = {32'h0000_05A3, 32'h1357_9BDF, 32'h2468_ACE0, 32'h7654_3210};
+    ring.write(pair_address(1, 0, index, 0), second[31:0]);
+    ring.read(pair_address(1, 0, index, 0), data);
+    if (data != first[31:0]) begin
+      fail($sformatf("PAIR_STORE word 0 read %08h after a write of word 0 alone, expected %08h",
+                     data, first[31:0]));
+    end
+    ring.write(pair_address(1, 0, index, 3), second[127:96]);
+    ring.read_word(pair_address(1, 0, index, 0), word);
+    if (word != second) begin
+      fail($sformatf("PAIR_STORE read %032h after a write of word 3, expected %032h", word, second));
+    end
+  endtask
+
+  function automatic logic [127:0] test_set(input int variant);
+    logic [127:0] set;
+    set = samples.identity_set();
+    set[COEF_W * CENTER +: COEF_W] = 18'(65536 - 3000 - 1000 * variant);
+    set[COEF_W * (CENTER + 1) +: COEF_W] = 18'(1200 + 100 * variant);
+    set[COEF_W * (CENTER - 1) +: COEF_W] = 18'(-700);
+    set[COEF_W * TAPS +: COEF_W] = 18'(-25 - variant);
+    return set;
+  endfunction
+
+  task automatic run_ring();
+    logic [127:0] sets  [PHASES];
+    logic [127:0] set;
+    logic [127:0] solver_set;
+    logic [31:0]  data;
+    int           point;
+    int           other;
+    logic [31:0]  initial_values [SETTINGS_TOP + 1];
+    logic [31:0]  pattern;
+
+    load_case("ring");
+    bring_up();
+    point = int'(dp_copy[REG_POINT]);
+    other = (point + 37) % POINTS;
+
+    fork
+      play_pass();
+      begin
+        // A set for the current point takes over at the end of the block
+        wait_row(longint'(block_first_row[1]) + 200);
+        write_set(point, 2, test_set(1));
+        read_set(point, 2, set);
+        if (set != test_set(1)) begin
+          fail($sformatf("TAP_STORE point %0d phase 2 read %032h, written %032h", point, set,
+                         test_set(1)));
+        end
+        expect_register(REG_TAP_VALID + 16'(point), {28'h0, store_valid[point]}, 32'hF,
+                        "TAP_VALID of the current point");
+        for (int p = 0; p < PHASES; p++) begin
+          sets[p] = samples.gen_sets[samples.generation][p];
+        end
+        sets[2] = test_set(1);
+        samples.next_generation(sets, pass_edge + block_last_row[1] - 8,
+                                pass_edge + block_last_row[1] + 128);
+
+        // Pair words are written where the capture overwrites them later
+        ring_pair_store();
+        ring_status_reads();
+      end
+    join
+
+    // Pair reads against the accumulator, then ring writes against the
+    // solver's writes of the same point
+    for (int p = 0; p < PHASES; p++) begin
+      check_pair(1, p, BLOCK_PAIRS - 1);
+      check_pair(1, p, 100 + 31 * p);
+    end
+    for (int i = 0; i < 40; i++) begin
+      write_set(point, 3, test_set(3));
+      read_register(REG_CAL_STATUS, data);
+      if (!data[8]) begin
+        break;
+      end
+    end
+    hold_until_solved();
+    read_register(REG_CAL_STATUS, data);
+    if (data[7:0] != summary[8][7:0]) begin
+      fail($sformatf("CAL_STATUS %02h after the solve, expected %02h", data[7:0], summary[8][7:0]));
+    end
+    read_solve_cycles();
+
+    mirror_from_model();
+    for (int p = 0; p < PHASES; p++) begin
+      read_set(point, p, set);
+      if (p == 3) begin
+        solver_set = store_set[point][3];
+        if (set != test_set(3) && !(summary[8][7] && set == solver_set)) begin
+          fail($sformatf("TAP_STORE point %0d phase 3 holds %032h, neither the ring's %032h nor the solver's %032h",
+                         point, set, test_set(3), solver_set));
+        end
+      end else if (p == 2 && !summary[8][6]) begin
+        if (set != test_set(1)) begin
+          fail($sformatf("TAP_STORE point %0d phase 2 holds %032h, expected the ring's %032h", point,
+                         set, test_set(1)));
+        end
+      end else if (summary[8][4 + p] && set != store_set[point][p]) begin
+        fail($sformatf("TAP_STORE point %0d phase %0d holds %032h, expected %032h", point, p, set,
+                       store_set[point][p]));
+      end
+      store_set[point][p] = set;
+    end
+    // Later checks follow the flags the design holds
+    read_register(REG_TAP_VALID + 16'(point), data);
+    if (data[3:0] != (summary[8][7:4] | 4'b1100)) begin
+      fail($sformatf("TAP_VALID[%0d] %01h at the end, expected %01h", point, data[3:0],
+                     summary[8][7:4] | 4'b1100));
+    end
+    store_valid[point] = data[3:0];
+
+    ring_errors();
+    ring_forwarding();
+
+    // A set for another point is stored but never used
+    write_set(other, 1, test_set(2));
+    read_set(other, 1, set);
+    if (set != test_set(2)) begin
+      fail($sformatf("TAP_STORE point %0d phase 1 read %032h, written %032h", other, set,
+                     test_set(2)));
+    end
+    expect_register(REG_TAP_VALID + 16'(other), 32'h2, 32'hF, "TAP_VALID of the other point");
+    wait_dp(2000);
+
+    // Settings: masks, commit and read back, then the initial values again
+    for (int a = 0; a <= SETTINGS_TOP; a++) begin
+      initial_values[a] = committed[a];
+    end
+    for (int round = 0; round < 2; round++) begin
+      for (int a = 1; a <= SETTINGS_TOP; a++) begin
+        if (!is_setting(16'(a))) begin
+          continue;
+        end
+        pattern = (round == 0) ? 32'hFFFF_FFFF : 32'hAAAA_AAAA;
+        if (a == REG_REF_LATENCY && round == 0) begin
+          pattern = 32'hFFFF_FFDF;
+        end
+        write_tracked(16'(a), pattern);
+      end
+      commit_and_follow();
+      for (int a = 1; a <= SETTINGS_TOP; a++) begin
+        if (is_setting(16'(a))) begin
+          expect_register(16'(a), committed[a], 32'hFFFFFFFF, $sformatf("setting %04h", a));
+        end
+      end
+      expect_register(REG_COMMIT, commit_count, 32'hFFFFFFFF, "COMMIT count");
+      wait_dp(300);
+    end
+    for (int a = 1; a <= SETTINGS_TOP; a++) begin
+      if (is_setting(16'(a))) begin
+        write_tracked(16'(a), initial_values[a]);
+      end
+    end
+    commit_and_follow();
+    expect_register(REG_COMMIT, commit_count, 32'hFFFFFFFF, "COMMIT count");
+    wait_dp(300);
+
+    expect_register(REG_BLOCKS_SOLVED, summary[6], 32'hFFFF, "BLOCKS_SOLVED at the end");
+  endtask
+
+  // A commit that may move dp to another point: the new point's sets are
+  // loaded straight into the active registers
+  task automatic commit_and_follow();
+    logic [127:0] sets [PHASES];
+    longint       first;
+    int           old_point;
+    old_point = int'(dp_copy[REG_POINT]);
+    first     = samples.edge_count;
+    open_blackout(first);
+    write_tracked(REG_COMMIT, 32'h0);
+    dp_takes_copy(first, samples.edge_count + 200);
+    if (int'(dp_copy[REG_POINT]) != old_point) begin
+      for (int p = 0; p < PHASES; p++) begin
+        sets[p] = point_set(int'(dp_copy[REG_POINT]), p);
+      end
+      samples.next_generation(sets, first, samples.edge_count + 400);
+    end
+  endtask
+
+  // ==========================================================================
+  // Watchdog
+  // ==========================================================================
+
+  initial begin
+    real limit_ns;
+    limit_ns = 300000.0;
+    void'($value$plusargs("watchdog_ns=%f", limit_ns));
+    #(limit_ns);
+    if (!finished) begin
+      $display("ERROR watchdog: run %s still going after %0.0f ns", test_name, limit_ns);
+      $display("BENCH FAIL");
+      $finish;
+    end
+  end
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    int total;
+    #(0.001);
+
+    case (test_name)
+      "workload":   run_workload();
+      "reset_dp":   run_reset_dp();
+      "reset_cal":  run_reset_cal();
+      "reset_ring": run_reset_ring();
+      "ring":       run_ring();
+      "floors":     run_case_plain("floors");
+      "tone":       run_case_plain("tone");
+      "latency":    run_case_plain("latency");
+      "point":      run_case_plain("point");
+      "outofband":  run_case_plain("outofband");
+      "overrange":  run_overrange();
+      default:      fail($sformatf("unknown run %s", test_name));
+    endcase
+
+    // Latency of every service period
+    if (samples.latency_max >= 0) begin
+      $display("FIGURE latency_cycles %0d", samples.latency_max);
+      if (samples.latency_min != samples.latency_max) begin
+        fail($sformatf("latency varied from %0d to %0d cycles", samples.latency_min,
+                       samples.latency_max));
+      end
+    end else if (samples.samples_checked == 0 && samples.services == 0) begin
+      fail("no corrected sample was seen");
+    end
+
+    total = errors + samples.errors + ring.errors;
+    $display("SUMMARY run %s: %0d rows checked against the model, %0d samples checked, %0d ring accesses, %0d errors",
+             test_name, samples.rows_checked, samples.samples_checked, ring.accesses, total);
+    finished = 1'b1;
+    if (total == 0) begin
+      $display("BENCH PASS");
+    end else begin
+      $display("BENCH FAIL");
+    end
+    $finish;
+  end
+
+endmodule
