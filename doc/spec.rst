@@ -275,8 +275,7 @@ points. When dp takes a settings copy whose point differs from its own, it
 aborts the block under capture, reads the new point's sets from the tap store
 (identity for a phase whose valid flag is clear) into the active registers, and
 starts a new block at the next locked strobe. A shadow set pending for the old
-point is discarded, and an announcement for any point other than dp's current
-point is acknowledged and ignored. Pairs carry the point in effect when they
+point is discarded. Pairs carry the point in effect when they
 were formed. The current sets sent to cal for a block (section 4.4) are the
 active sets in the cycle its first group is sent.
 
@@ -296,10 +295,12 @@ When the group with ``last`` is written, the block is *complete* if the count
 is 256, no cal reset happened since its first group, and the solver is idle.
 A complete block is swapped: it becomes the solve block, the other block
 becomes the capture block, and the solver starts. After a cal reset block A of
-every phase is the capture block. Any other ending drops the
-block, raises the ``block_dropped`` status and leaves the blocks unswapped.
-A dp reset shows up as a new ``first`` before ``last``, which restarts the
-count.
+every phase is the capture block. A block that ends with ``last`` but is not
+complete is dropped: BLOCKS_DROPPED counts it and the blocks stay unswapped. A
+block that dp aborts shows up as a new ``first`` before ``last``, which restarts
+the address and the count and is not counted as dropped. The current sets of
+section 4.4 are taken only while collecting with exactly one group written, and
+a block is complete only if they were taken.
 
 5.2 Accumulation
 ----------------
@@ -486,9 +487,16 @@ the only reader. dp reads only under the read lock: it raises the lock request
 with the point, waits for the acknowledge, reads the point in both of each
 phase's SRAMs, then drops the request. cal grants the lock only between two
 writes and starts no write while the request is high. A read and a write of
-one point can therefore never overlap. When a set for dp's current point is
-announced, dp takes the lock, reads it into the shadow set and then
-acknowledges the announcement.
+one point can therefore never overlap.
+
+Every write is announced. An announcement makes dp take the lock, read its
+own current point into the shadow set and then acknowledge, whatever point the
+announcement names, so a set solved for another point never reaches the
+equalizer. cal never waits for an announcement before its next write. It keeps
+at most one announcement pending behind the one in flight, which carries the
+latest write's point and phase. An announcement that comes back aborted, or that
+meets dp before it is in service, is not repeated, because dp reads its current
+point when it enters service.
 
 8 Meeting points
 ================
