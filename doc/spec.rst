@@ -377,8 +377,12 @@ F = 24 fraction bits.
    tap[i]  = (w[i] + (1 << (F - 14 + e[i]))) >> (F - 13 + e[i])   for i < TAPS
    offset  = (w[T] + (1 << (F - 1))) >> F
 
-A[i][j] for i > j means A[j][i]. Sums are formed in increasing k and each
-product is shifted before it is subtracted. The ridge shift is a 4-bit setting
+A[i][j] for i > j means A[j][i]. Sums are formed in increasing k. Every
+product is wrapped to 64 bits signed before it is shifted and subtracted, and
+G << F and z << F are wrapped to 64 bits before they are divided. A pivot of
+2^31 or more is also a pivot floor hit, which keeps the divisor to 31 bits; it
+cannot occur for sums of 256 pairs, because D_j <= A'_jj < 2^31. A set is
+formed only when every floor passes. The ridge shift is a 4-bit setting
 (default 8), the pivot shift a 4-bit setting (default 6). The offset column is
 not scaled in practice, because N stays below 2^30.
 
