@@ -99,10 +99,7 @@ module cal_control
 
   logic                  announce_send;
   logic                  announce_busy;
-  logic                  announce_done;
-  logic                  announce_failed;
   logic                  announce_due;
-  logic                  announce_sent;
   logic [1+POINT_W:0]    announce_next;
 
   hs_receiver #(
@@ -189,8 +186,8 @@ module cal_control
     .send_data   (announce_next),
     .keep        (1'b0),
     .busy        (announce_busy),
-    .done        (announce_done),
-    .failed      (announce_failed),
+    .done        (),
+    .failed      (),
     .response    (),
     .req         (announce_req),
     .req_data    (announce_data),
@@ -272,11 +269,11 @@ module cal_control
   assign write_address  = start_block ? '0 : pair_count[PAIR_ADDR_W-1:0];
 
   // A block is solved only with all 256 pairs and the current sets that
-  // followed its first group. A new first ends a block as well.
+  // followed its first group. Only a block that ends with last counts as
+  // dropped. One that dp aborts is restarted by the next first instead.
   assign complete       = continue_block & group_last & sets_taken & ~solve_busy
                         & (pair_count == 9'(BLOCK_PAIRS - 1));
-  assign dropped        = (start_block & collecting) | overflow
-                        | (write_group & group_last & ~complete);
+  assign dropped        = write_group & group_last & ~complete;
 
   logic [15:0]                     groups_received;
   logic [15:0]                     blocks_dropped;
@@ -492,16 +489,16 @@ module cal_control
   // Tap store writes
   // ==========================================================================
 
-  // No write starts while dp holds or asks for the read lock, and no write
-  // starts before the previous one has been announced.
-  logic tap_free;
-  logic ring_tap_grant;
-  logic tap_write;
-  logic [1:0] write_phase;
+  // No write starts while dp asks for or holds the read lock. Writes never
+  // wait for their announcement, so a dp in reset cannot stall the ring.
+  logic               tap_free;
+  logic               ring_tap_grant;
+  logic               tap_write;
+  logic [1:0]         write_phase;
   logic [POINT_W-1:0] write_point;
-  logic [WORD_W-1:0] write_set;
+  logic [WORD_W-1:0]  write_set;
 
-  assign tap_free           = ~lock_pending & ~lock_held & ~announce_due;
+  assign tap_free           = ~lock_pending & ~lock_held;
   assign solver_write_grant = solver_write_request & tap_free;
   assign ring_tap_grant     = access_open & access_tap_write & tap_free & ~solver_write_request;
   assign tap_write          = solver_write_grant | ring_tap_grant;
@@ -537,30 +534,22 @@ module cal_control
     .read_flags (read_flags)
   );
 
-  // A failed announce went to a dp that had just left reset, so it is sent
-  // again. The dp then reads the point under the lock in any case.
+  // One announcement waits behind the one in flight and a later write
+  // overwrites it. An aborted announcement is not sent again, because dp
+  // reads its own point when it enters service.
   always_ff @(posedge clk) begin
     if (rst) begin
       announce_due  <= 1'b0;
-      announce_sent <= 1'b0;
       announce_next <= '0;
-    end else begin
-      if (tap_write) begin
-        announce_due  <= 1'b1;
-        announce_next <= {write_phase, write_point};
-      end else if (announce_done) begin
-        announce_due <= 1'b0;
-      end
-
-      if (announce_send) begin
-        announce_sent <= 1'b1;
-      end else if (announce_done | announce_failed) begin
-        announce_sent <= 1'b0;
-      end
+    end else if (tap_write) begin
+      announce_due  <= 1'b1;
+      announce_next <= {write_phase, write_point};
+    end else if (announce_send) begin
+      announce_due  <= 1'b0;
     end
   end
 
-  assign announce_send = announce_due & ~announce_sent & ~announce_busy;
+  assign announce_send = announce_due & ~announce_busy;
 
   // ==========================================================================
   // Ring access responses

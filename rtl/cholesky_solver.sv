@@ -52,14 +52,16 @@ module cholesky_solver
     FINISH
   } phase_t;
 
-  typedef enum logic [2:0] {
+  typedef enum logic [3:0] {
     FETCH_BASE,
     FETCH,
     LOAD,
     ISSUE,
     DRAIN,
     STORE,
-    DIVIDE
+    MAGNITUDE,
+    DIVIDE,
+    PLACE
   } step_t;
 
   phase_t                    phase;
@@ -83,7 +85,9 @@ module cholesky_solver
   logic [63:0]               variance_right;
 
   logic                      issue;
-  logic [64:0]               scaled;
+  logic                      negative;
+  logic [63:0]               numerator;
+  logic [63:0]               scaled;
   logic [4:0]                tap_shift;
   logic                      tap_outside;
 
@@ -97,13 +101,13 @@ module cholesky_solver
   // ==========================================================================
 
   function automatic logic [SUM_W-1:0] sum_index(input logic [INDEX_W-1:0] row, input logic [INDEX_W-1:0] column);
-    logic [SUM_W-1:0] leading;
-    leading = SUM_W'(row) * SUM_W'(NSYS) - ((SUM_W'(row) * (SUM_W'(row) - SUM_W'(1))) >> 1);
-    return leading + SUM_W'(column) - SUM_W'(row);
+    int leading;
+    leading = int'(row) * NSYS - (int'(row) * (int'(row) - 1)) / 2;
+    return SUM_W'(leading + int'(column) - int'(row));
   endfunction
 
   function automatic logic [LOWER_W-1:0] lower_index(input logic [INDEX_W-1:0] row, input logic [INDEX_W-1:0] column);
-    return ((LOWER_W'(row) * (LOWER_W'(row) - LOWER_W'(1))) >> 1) + LOWER_W'(column);
+    return LOWER_W'((int'(row) * (int'(row) - 1)) / 2 + int'(column));
   endfunction
 
   function automatic logic [63:0] extend_sum(input logic [ACC_W-1:0] value);
@@ -163,7 +167,8 @@ module cholesky_solver
     end
   end
 
-  // Exponents of the diagonal sums from their bit lengths
+  // Exponents of the diagonal sums from their bit lengths, zero for a sum
+  // that is not positive
   logic [3:0] diagonal_exponent [NSYS];
 
   for (genvar d = 0; d < NSYS; d++) begin : g_exponent
@@ -174,7 +179,7 @@ module cholesky_solver
     always_comb begin
       bit_length = '0;
       for (int b = 0; b < ACC_W; b++) begin
-        if (sums[DIAGONAL][b]) begin
+        if (sums[DIAGONAL][b] && !sums[DIAGONAL][ACC_W-1]) begin
           bit_length = 6'(b + 1);
         end
       end
@@ -282,8 +287,7 @@ module cholesky_solver
   logic [63:0] adder_b;
   logic        adder_carry;
   logic [63:0] adder_sum;
-  logic        total_carry;
-  logic        total_top;
+  logic        unused_carry;
   logic        divide_start;
   logic        divider_done;
   logic [63:0] quotient;
@@ -304,7 +308,7 @@ module cholesky_solver
   );
 
   // Each product's sign travels beside it, matching the multiplier latency
-  localparam int LATENCY = 7;
+  localparam int LATENCY = 6;
 
   logic [LATENCY-1:0] sign_delay;
   logic [63:0]        load_value;
@@ -337,6 +341,14 @@ module cholesky_solver
       if (phase == ROW && j == i) begin
         adder_b = signed'(fetched) >>> ridge_shift;
       end
+    end else if (step == MAGNITUDE) begin
+      adder_a     = numerator[63] ? '0 : numerator;
+      adder_b     = numerator[63] ? ~numerator : '0;
+      adder_carry = numerator[63];
+    end else if (step == DIVIDE) begin
+      adder_a     = negative ? '0 : quotient;
+      adder_b     = negative ? ~quotient : '0;
+      adder_carry = negative;
     end else if (result_valid) begin
       adder_b     = subtract_result ? ~result : result;
       adder_carry = subtract_result;
@@ -350,16 +362,17 @@ module cholesky_solver
     .b         (adder_b),
     .carry_in  (adder_carry),
     .sum       (adder_sum),
-    .carry_out (total_carry)
+    .carry_out (unused_carry)
   );
 
-  assign divisor = pivot[(phase == ROW) ? j : i][30:0];
+  assign divisor   = pivot[(phase == ROW) ? j : i][30:0];
+  assign numerator = {total[39:0], 24'd0};
 
   sequential_divider u_divider (
     .clk       (clk),
     .rst       (rst),
     .start     (divide_start),
-    .numerator (total),
+    .magnitude (total),
     .divisor   (divisor),
     .done      (divider_done),
     .quotient  (quotient)
@@ -374,8 +387,8 @@ module cholesky_solver
   // follow in the next cycle.
   always_comb begin
     tap_shift   = (i < INDEX_W'(TAPS)) ? 5'(F - 13) + 5'(exponent[i]) : 5'(F);
-    scaled      = signed'({total_top, total}) >>> tap_shift;
-    tap_outside = (scaled[64:COEF_W-1] != '0) && (scaled[64:COEF_W-1] != '1);
+    scaled      = signed'(total) >>> tap_shift;
+    tap_outside = (scaled[63:COEF_W-1] != '0) && (scaled[63:COEF_W-1] != '1);
   end
 
   // ==========================================================================
@@ -415,7 +428,9 @@ module cholesky_solver
 
       if (phase == CONVERT && step == FETCH) begin
         total <= adder_sum;
-      end else if (step == LOAD) begin
+      end else if (step == LOAD || step == MAGNITUDE) begin
+        total <= adder_sum;
+      end else if (step == DIVIDE && divider_done) begin
         total <= adder_sum;
       end else if (result_valid) begin
         total <= adder_sum;
@@ -440,7 +455,9 @@ module cholesky_solver
         end
 
         EXPONENT: begin
-          exponent <= diagonal_exponent;
+          for (int d = 0; d < NSYS; d++) begin
+            exponent[d] <= diagonal_exponent[d];
+          end
           phase    <= VARIANCE;
           step     <= LOAD;
         end
@@ -455,8 +472,7 @@ module cholesky_solver
 
         CONVERT: begin
           if (step == FETCH) begin
-            total_top <= vector[i][63] ^ total_carry;
-            step      <= STORE;
+            step <= STORE;
           end else begin
             solved_set[COEF_W*i +: COEF_W] <= scaled[COEF_W-1:0];
             step                           <= FETCH;
@@ -540,9 +556,10 @@ module cholesky_solver
                 ROW: begin
                   if (j == i) begin
                     pivot[i] <= total;
-                    // A pivot can exceed its ridged diagonal, which is below 2^31,
-                    // only after a wrap, so such a pivot fails as well. That
-                    // keeps the divisor within 31 bits.
+                    // A pivot of zero fails even when its floor is zero, to avoid a
+                    // division by zero. A pivot of 2^31 or more can only follow a
+                    // wrap, because the ridged diagonal is below 2^31. It fails as
+                    // well, which keeps the divisor within 31 bits.
                     if (signed'(total) <= 0 || total[63:31] != '0 || signed'(total) < signed'(signed'(fetched) >>> pivot_shift)) begin
                       pivot_hit <= 1'b1;
                       phase     <= FINISH;
@@ -556,8 +573,7 @@ module cholesky_solver
                     end
                   end else begin
                     row_value[j] <= total;
-                    divide_start <= 1'b1;
-                    step         <= DIVIDE;
+                    step         <= MAGNITUDE;
                   end
                 end
 
@@ -573,8 +589,7 @@ module cholesky_solver
                 end
 
                 SCALE: begin
-                  divide_start <= 1'b1;
-                  step         <= DIVIDE;
+                  step <= MAGNITUDE;
                 end
 
                 BACKWARD: begin
@@ -593,20 +608,33 @@ module cholesky_solver
               endcase
             end
 
+            // The divider works on magnitudes, and the total adder removes
+            // and restores the sign around it. The numerator is the total
+            // shifted left by 24 and wrapped to 64 bits.
+            MAGNITUDE: begin
+              negative     <= numerator[63];
+              divide_start <= 1'b1;
+              step         <= DIVIDE;
+            end
+
             DIVIDE: begin
               if (divider_done) begin
-                if (phase == ROW) begin
-                  lower_factor[lower_index(i, j)] <= quotient;
-                  j    <= j + 3'd1;
-                  step <= FETCH;
+                step <= PLACE;
+              end
+            end
+
+            PLACE: begin
+              if (phase == ROW) begin
+                lower_factor[lower_index(i, j)] <= total;
+                j    <= j + 3'd1;
+                step <= FETCH;
+              end else begin
+                vector[i] <= total;
+                step      <= LOAD;
+                if (i == INDEX_W'(NSYS - 1)) begin
+                  phase <= BACKWARD;
                 end else begin
-                  vector[i] <= quotient;
-                  step      <= LOAD;
-                  if (i == INDEX_W'(NSYS - 1)) begin
-                    phase <= BACKWARD;
-                  end else begin
-                    i <= i + 3'd1;
-                  end
+                  i <= i + 3'd1;
                 end
               end
             end

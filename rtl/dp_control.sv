@@ -81,7 +81,6 @@ module dp_control
   logic                  settings_respond;
 
   logic                  announce_pending;
-  logic [1+POINT_W:0]    announce_event;
   logic                  announce_respond;
 
   logic                  access_pending;
@@ -123,7 +122,7 @@ module dp_control
     .req          (announce_req),
     .req_data     (announce_data),
     .pending      (announce_pending),
-    .event_data   (announce_event),
+    .event_data   (),
     .respond      (announce_respond),
     .respond_data (1'b0),
     .held         (),
@@ -201,9 +200,7 @@ module dp_control
   logic               take_settings;
   logic               point_change;
 
-  logic [POINT_W-1:0] announce_point;
   logic               announce_early;
-  logic               announce_other;
   logic               start_shadow;
 
   logic               access_tap;
@@ -219,14 +216,12 @@ module dp_control
   assign take_settings  = settings_pending & idle;
   assign point_change   = take_settings & ((state == WAIT_SETTINGS) | (settings_next.point != settings.point));
 
-  // An announce that reaches dp before it is in service needs no read,
-  // because the load that puts dp in service takes the lock after the write.
-  assign announce_point = announce_event[POINT_W-1:0];
+  // Every announcement in service rereads dp's own point, whatever point it
+  // names, so a set written for another point never reaches the equalizer.
+  // One that arrives before service needs no read, because the load that
+  // puts dp in service takes the lock after the write.
   assign announce_early = announce_pending & ~in_service;
-  assign announce_other = announce_pending & in_service & (state == READY) & ~settings_pending
-                        & (announce_point != settings.point);
-  assign start_shadow   = announce_pending & in_service & (state == READY) & ~settings_pending
-                        & (announce_point == settings.point);
+  assign start_shadow   = announce_pending & in_service & (state == READY) & ~settings_pending;
 
   // Register reads and every error are answered at once. A tap-store read
   // waits for the sequencer, since it needs the read lock.
@@ -379,7 +374,7 @@ module dp_control
   end
 
   assign settings_respond = take_settings;
-  assign announce_respond = announce_early | announce_other | load_shadow;
+  assign announce_respond = announce_early | load_shadow;
   assign access_respond   = access_now | ((state == TAKE) & (job == JOB_WORD));
 
   assign settings_dp_want = (state == WAIT_SETTINGS);

@@ -124,7 +124,7 @@ module ls_accumulator
     );
   end
 
-  // Offset column: sums of samples and reference, and the pair count
+  // Offset column sums and pair count
   for (genvar i = 0; i < TAPS; i++) begin : g_linear
     assign product_sum[s_index(i, TAPS)]   = ACC_W'(signed'(sample_digits[i]));
     assign product_carry[s_index(i, TAPS)] = '0;

@@ -158,7 +158,6 @@ module solve_sequencer
   // Status
   // ==========================================================================
 
-  // The phase count saturates, since a write can wait on a dp held in reset.
   always_ff @(posedge clk) begin
     if (rst) begin
       publish       <= 1'b0;

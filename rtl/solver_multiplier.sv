@@ -1,5 +1,5 @@
 // ============================================================================
-// solver_multiplier.sv : 64 x 64 product in four 32-bit passes
+// solver_multiplier.sv : 64 x 64 product modulo 2^64 in three passes
 // ============================================================================
 
 module solver_multiplier
@@ -17,7 +17,7 @@ module solver_multiplier
   output logic [63:0] result
 );
 
-  localparam int PRODUCT_W = 88;
+  localparam int PRODUCT_W = 64;
 
   logic [63:0]          held_a;
   logic [63:0]          held_b;
@@ -33,7 +33,7 @@ module solver_multiplier
   logic [PRODUCT_W-1:0] tree_carry;
   logic [PRODUCT_W-1:0] pass_sum;
   logic [PRODUCT_W-1:0] pass_carry;
-  logic [1:0]           pass_shift;
+  logic                 pass_shift;
   logic                 pass_first;
   logic                 pass_last;
   logic                 pass_valid;
@@ -49,13 +49,14 @@ module solver_multiplier
   logic [PRODUCT_W-1:0] product;
   logic                 unused_carry;
 
-  assign ready = ~active | (pass == 2'd3);
+  assign ready = ~active | (pass == 2'd2);
 
   // ==========================================================================
   // Operands and passes
   // ==========================================================================
 
-  // Pass order: low x low, low x high, high x low, high x high
+  // Pass order: low x low, low x high, high x low. High x high only reaches
+  // bits 64 and up.
   always_ff @(posedge clk) begin
     if (rst) begin
       active <= 1'b0;
@@ -65,7 +66,7 @@ module solver_multiplier
       pass   <= 2'd0;
     end else if (active) begin
       pass   <= pass + 2'd1;
-      active <= (pass != 2'd3);
+      active <= (pass != 2'd2);
     end
   end
 
@@ -114,9 +115,9 @@ module solver_multiplier
   always_ff @(posedge clk) begin
     pass_sum   <= tree_sum;
     pass_carry <= tree_carry;
-    pass_shift <= 2'(pass[0]) + 2'(pass[1]);
+    pass_shift <= pass[0] | pass[1];
     pass_first <= (pass == 2'd0);
-    pass_last  <= (pass == 2'd3);
+    pass_last  <= (pass == 2'd2);
     pass_exact <= held_exact;
   end
 
@@ -124,8 +125,8 @@ module solver_multiplier
   // Pass accumulation in carry-save form
   // ==========================================================================
 
-  assign shifted_sum   = pass_sum << (32 * pass_shift);
-  assign shifted_carry = pass_carry << (32 * pass_shift);
+  assign shifted_sum   = pass_shift ? {pass_sum[31:0], 32'd0} : pass_sum;
+  assign shifted_carry = pass_shift ? {pass_carry[31:0], 32'd0} : pass_carry;
 
   always_comb begin
     logic [PRODUCT_W-1:0] upper;
@@ -157,6 +158,7 @@ module solver_multiplier
 
   // ==========================================================================
   // Carry-propagate add and output window
+  // A shifted product is the wrapped 64-bit product shifted right by 24.
   // ==========================================================================
 
   prefix_adder #(
@@ -179,7 +181,7 @@ module solver_multiplier
 
   always_ff @(posedge clk) begin
     if (product_valid) begin
-      result <= product_exact ? product[63:0] : product[87:24];
+      result <= product_exact ? product[63:0] : 64'(signed'(product[63:24]));
     end
   end
 

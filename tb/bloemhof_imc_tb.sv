@@ -824,9 +824,10 @@ module bloemhof_imc_tb;
     expected = pairs_file[line];
     mask     = pair_mask(expected);
 
-    // A block leaves its SRAM when the block after the next one starts
+    // A block leaves its SRAM when the block after the next one starts. The
+    // margin covers the four ring reads of one word, about 2,000 dp cycles.
     if (block + 1 <= derived_blocks && streaming &&
-        rows_driven + 400 > longint'(block_last_row[block + 1])) begin
+        rows_driven + 3000 > longint'(block_last_row[block + 1])) begin
       note($sformatf("pair %0d of phase %0d, block %0d, not read: its SRAM is about to be reused",
                      index, phase, block));
       return;
@@ -1221,6 +1222,8 @@ module bloemhof_imc_tb;
     logic [3:0]  flags [POINTS];
     logic [31:0] data;
     int          locked;
+    int          fewest;
+    longint      issued;
 
     load_case("reset_dp");
     bring_up();
@@ -1236,17 +1239,23 @@ module bloemhof_imc_tb;
         // The first strobe after service may count as unlocked, and the
         // last group may still be in flight
         wait_row(longint'(block_last_row[1]) - 2000);
+        // dp samples a counter somewhere between the request and the
+        // response, which are about 500 dp cycles apart
+        issued = samples.edge_count;
         read_register(REG_DP_STATUS, data);
+        fewest = locked_strobes_after(samples.rise_edge - 9, issued);
         locked = locked_strobes_after(samples.rise_edge - 9, samples.edge_count);
-        if (data[1:0] != 2'b11 || int'(data[9:2]) < locked - 2 || int'(data[9:2]) > locked) begin
-          fail($sformatf("DP_STATUS %08h counts %0d groups in the block, %0d locked strobes since dp entered service",
-                         data, data[9:2], locked));
+        if (data[1:0] != 2'b11 || int'(data[9:2]) < fewest - 2 || int'(data[9:2]) > locked) begin
+          fail($sformatf("DP_STATUS %08h counts %0d groups in the block, %0d to %0d locked strobes since dp entered service",
+                         data, data[9:2], fewest, locked));
         end
+        issued = samples.edge_count;
         read_register(REG_GROUPS_SENT, data);
+        fewest = locked_strobes_after(samples.rise_edge - 9, issued);
         locked = locked_strobes_after(samples.rise_edge - 9, samples.edge_count);
-        if (int'(data[15:0]) < locked - 2 || int'(data[15:0]) > locked) begin
-          fail($sformatf("GROUPS_SENT %0d after the last dp reset, %0d locked strobes since dp entered service",
-                         data[15:0], locked));
+        if (int'(data[15:0]) < fewest - 2 || int'(data[15:0]) > locked) begin
+          fail($sformatf("GROUPS_SENT %0d after the last dp reset, %0d to %0d locked strobes since dp entered service",
+                         data[15:0], fewest, locked));
         end
       end
     join
