@@ -474,7 +474,11 @@ module cholesky_solver
           if (step == FETCH) begin
             step <= STORE;
           end else begin
-            solved_set[COEF_W*i +: COEF_W] <= scaled[COEF_W-1:0];
+            for (int field = 0; field < NSYS; field++) begin
+              if (i == INDEX_W'(field)) begin
+                solved_set[COEF_W*field +: COEF_W] <= scaled[COEF_W-1:0];
+              end
+            end
             step                           <= FETCH;
             if (tap_outside) begin
               range_hit <= 1'b1;
