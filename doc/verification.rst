@@ -13,8 +13,8 @@ The self-checking testbench ``bloemhof_imc_tb`` drives one instance of
 ``bloemhof_imc`` through its ports only. It is built from the Bloemhof-IMC
 specification, the Bloemhof-IMC interface document and the vector files of
 the Bloemhof-IMC reference model (section 2), and never looks inside the
-design. Each run reads one case from ``tests/cases/<case>/`` with
-``$readmemh`` and writes no file.
+design. Every run but capture reads one case from ``tests/cases/<case>/``
+with ``$readmemh``, and no run writes a file.
 
 The bench is made of three modules.
 
@@ -32,8 +32,8 @@ sample_checker      output checks against tap-set generations, latency
 The clocks below are mutually asynchronous. clk_dp takes its period from
 ``+period_ns``, and every other clock is detuned by a few picoseconds and
 started at its own phase, both drawn from the run name, so the domains slide
-against each other during a run. scan_clk toggles in every run with
-test_mode and scan_en held at 0.
+against each other during a run. scan_clk toggles in every run. Every run
+but capture holds test_mode and scan_en at 0.
 
 ==========  ===================  ===========================
 Clock       Period               Detuning per run
@@ -88,8 +88,8 @@ and the first valid sample must have been captured after dp left reset.
 2 Runs
 ======
 
-The runs are selected with ``+test=<name>``, and each reads the case of the
-same name. The table below gives what each run checks beyond the output
+The runs are selected with ``+test=<name>``, and each but capture reads the
+case of the same name. The table below gives what each run checks beyond the output
 checks of section 1.3, and the part of the specification or the review
 finding that it covers. Review findings are named as in the Bloemhof-IMC
 design review.
@@ -171,6 +171,57 @@ design review.
      - A high-gain set written to point 1 gives saturated outputs and
        out_ovr as the model.
      - specification 3.2; interface 2
+   * - capture
+     - Runs on the bench's own rows (section 2.1) with no case. A set written
+       to one phase of point 5 sets only that phase's TAP_VALID bit. The
+       move to point 5 makes it active, and a cal reset followed by a whole
+       block of locked strobes leaves it active. Shift and capture follow
+       (section 2.2), then a reset of every domain returns the block to
+       functional mode and the output is checked again.
+     - specification 5.5, 6.1, 7.3 and 9
+
+2.1 Bench rows
+--------------
+
+Where a run needs rows beyond a case, the bench makes its own. Each phase
+is a pseudo-random sample within +-1,600 LSB, new every cycle, so an
+identity set never saturates the output. Strobes, when enabled, come every
+100 cycles with an arbitrary reference word. These rows are checked with
+the bench's own equalizer arithmetic.
+
+2.2 Shift and capture
+---------------------
+
+The capture run switches test_mode and every mux of the clock controllers
+only while clk_dp and scan_clk are both low, to avoid a glitch that the
+bench would then count as an edge. Six captures are made with the pulse
+counts and scan_en timing below. Each starts with 12 scan_clk cycles of
+shift, during which out_data must move at 10 or more scan_clk edges and at
+no other time. After scan_en falls, out_data must move at exactly
+test_dp_pulses clk_dp edges within 30 clk_dp cycles, with scan_clk still
+toggling and the input changing every cycle.
+
+The following table gives the six captures.
+
+=======  ==============  ===============  =============================
+Capture  test_dp_pulses  test_cal_pulses  scan_en falls, clk_dp period
+=======  ==============  ===============  =============================
+1        0               2                0.05
+2        1               0                0.30
+3        2               1                0.55
+4        2               2                0.80
+5        1               1                0.15
+6        0               0                0.70
+=======  ==============  ===============  =============================
+
+The clk_cal pulses have no effect that the ports show within a capture.
+After the last capture a read of BLOCKS_SOLVED is sent with clk_ring
+running and clk_cal stopped. It must not be answered with a success
+status within 150 ring cycles, because a cal register crossing needs clk_cal
+edges. A response with the error status, or none, is accepted.
+
+2.3 Common checks
+-----------------
 
 In every case run the points that ``store.hex`` does not name are read
 from TAP_VALID while the ring is otherwise idle and must read 0. The
@@ -197,6 +248,12 @@ solve_cycles           largest SOLVE_CYCLES read after any solve, clk_cal
 block_solve_ns         capture edge of block 1's last strobe to the end of
                        the first BLOCKS_SOLVED poll that shows the block
 =====================  =====================================================
+
+SOLVE_CYCLES is checked after every solve and must lie between 1 and 3,000.
+A solve that writes all four phases takes the same time whatever the data,
+so every later full solve of a run must read within 16 cycles of the first
+one, which allows for the tap-store lock traffic. Four times the value, in
+clk_cal periods, must also fit in block_solve_ns of block 1.
 
 block_solve_ns includes the polling delay of up to one ring access (about
 400 ns), so it is an upper bound. The solve of block 1 is polled with
@@ -226,3 +283,24 @@ strobe after service cannot lock and the last group may still be in flight.
 A pair of a complete block is read only while that block still holds its
 SRAM. Once the block after next is about to start, the read is skipped with
 a note.
+
+Some changes to the design are invisible at the ports or show only as a few
+cycles of SOLVE_CYCLES, and no run is planned for them.
+
+* A solver write that sets the valid flag of a phase it did not write. The
+  solver writes all four phases or none in every case. A block in which
+  only some phases pass the floors needs a low-variance channel, which
+  fails the pivot floor of the other phases or the out-of-band test.
+  Ring writes set the flag of their own phase only, which the capture run
+  checks.
+* An announcement sent without a write. dp then rereads its own point
+  under the read lock, which gives the sets it already holds, and the
+  extra lock traffic delays a solve by about 8 clk_cal cycles, inside the
+  SOLVE_CYCLES tolerance.
+* An SRAM enable that is wrong only for reads that nothing uses, or a
+  scan_en block that is lost. With the ring idle and no strobe, no SRAM
+  access is requested in shift, so a missing block leaves nothing that a
+  read-back could show.
+* A start condition of the sequential divider that differs only in cycles
+  where the divider result is not taken. Every solved set of the cases is
+  compared bit for bit, and no change was seen there.

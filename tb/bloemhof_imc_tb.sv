@@ -42,7 +42,8 @@ module bloemhof_imc_tb;
   localparam int          MAX_ROWS            = 131072;
   localparam int          MAX_BLOCKS          = 8;
   localparam int          STROBE_SPACING      = 100;
-  localparam int          SOLVE_LIMIT         = 4000;
+  localparam int          SOLVE_PHASE_MAX     = 3000;
+  localparam int          SOLVE_SPREAD        = 16;
   localparam int          SOLVE_WAIT_CYCLES   = 16000;
   localparam int          REPORT_LIMIT        = 20;
 
@@ -365,6 +366,36 @@ module bloemhof_imc_tb;
     end
   end
 
+  // Rows of the bench's own making, for runs that go beyond a case. Samples
+  // stay within +-1600 LSB, so an identity set never saturates the output.
+  bit          synthetic        = 1'b0;
+  bit          synthetic_strobe = 1'b0;
+  int unsigned pattern_state    = 32'h2545_F491;
+  longint      synthetic_rows   = 0;
+  int          strobe_countdown = 0;
+
+  task automatic synthetic_row();
+    for (int p = 0; p < PHASES; p++) begin
+      pattern_state ^= pattern_state << 13;
+      pattern_state ^= pattern_state >> 17;
+      pattern_state ^= pattern_state << 5;
+      adc_data[ADC_W * p +: ADC_W] = ADC_W'(int'(pattern_state % 3201) - 1600);
+    end
+    adc_ovr    = 4'h0;
+    ref_strobe = 1'b0;
+    ref_data   = 18'h0;
+    if (synthetic_strobe) begin
+      if (strobe_countdown == 0) begin
+        ref_strobe       = 1'b1;
+        ref_data         = 18'(pattern_state);
+        strobe_countdown = STROBE_SPACING;
+        last_strobe_edge = samples.edge_count + 1;
+      end
+      strobe_countdown--;
+    end
+    synthetic_rows++;
+  endtask
+
   // Rows change on the falling edge and are captured by the next rising edge
   always @(negedge clk_dp) begin
     logic [75:0] word;
@@ -390,6 +421,8 @@ module bloemhof_imc_tb;
       if (rows_driven >= stimulus_rows) begin
         streaming = 1'b0;
       end
+    end else if (synthetic) begin
+      synthetic_row();
     end else begin
       adc_ovr    = 4'h0;
       adc_data   = 48'h0;
@@ -707,7 +740,7 @@ module bloemhof_imc_tb;
     point = int'(dp_copy[REG_POINT]);
     for (int p = 0; p < PHASES; p++) begin
       sets[p] = point_set(point, p);
-      if (sets[p] != model_set(0, p)) begin
+      if (stimulus_rows > 0 && sets[p] != model_set(0, p)) begin
         fail($sformatf("generation 0 of phase %0d differs from the sets of point %0d written", p,
                        point));
       end
@@ -778,14 +811,30 @@ module bloemhof_imc_tb;
     fail("CAL_STATUS reports the solver busy for too long");
   endtask
 
-  task automatic read_solve_cycles();
+  // A solve that writes all four phases takes the same number of cycles
+  // whatever the data, give or take the tap-store lock traffic
+  int first_full_solve = -1;
+
+  task automatic read_solve_cycles(output int cycles, output bit full);
     logic [31:0] data;
+    read_register(REG_CAL_STATUS, data);
+    full = data[7:4] == 4'hF && !data[8];
     read_register(REG_SOLVE_CYCLES, data);
-    if (int'(data[15:0]) > solve_cycles_max) begin
-      solve_cycles_max = int'(data[15:0]);
+    cycles = int'(data[15:0]);
+    if (cycles > solve_cycles_max) begin
+      solve_cycles_max = cycles;
     end
-    if (data[15:0] == 0 || int'(data[15:0]) > SOLVE_LIMIT) begin
-      fail($sformatf("SOLVE_CYCLES is %0d, expected 1 to %0d", data[15:0], SOLVE_LIMIT));
+    if (cycles == 0 || cycles > SOLVE_PHASE_MAX) begin
+      fail($sformatf("SOLVE_CYCLES is %0d, expected 1 to %0d", cycles, SOLVE_PHASE_MAX));
+    end
+    if (!full) begin
+      return;
+    end
+    if (first_full_solve < 0) begin
+      first_full_solve = cycles;
+    end else if (cycles > first_full_solve + SOLVE_SPREAD || cycles < first_full_solve - SOLVE_SPREAD) begin
+      fail($sformatf("SOLVE_CYCLES is %0d after a full solve, %0d after the first one", cycles,
+                     first_full_solve));
     end
   endtask
 
@@ -885,6 +934,8 @@ module bloemhof_imc_tb;
     logic [143:0] entry;
     int           point;
     int           phase;
+    int           cycles;
+    bit           full;
 
     expect_register(REG_CAL_STATUS, {24'h0, summary[8][7:0]}, 32'h1FF, "CAL_STATUS at the end");
     expect_register(REG_BLOCKS_SOLVED, summary[6], 32'hFFFF, "BLOCKS_SOLVED at the end");
@@ -896,7 +947,7 @@ module bloemhof_imc_tb;
                      summary[15]));
     end
     if (complete_blocks > 0) begin
-      read_solve_cycles();
+      read_solve_cycles(cycles, full);
     end
 
     for (int i = 0; i < store_lines; i++) begin
@@ -962,6 +1013,8 @@ module bloemhof_imc_tb;
     bit          reached;
     bit          polling;
     longint      group_row;
+    int          cycles;
+    bit          full;
 
     line  = 0;
     block = 1;
@@ -1013,7 +1066,14 @@ module bloemhof_imc_tb;
           expect_register(REG_CAL_STATUS, {24'h0, summary[11 + block][7:0]}, 32'h1FF,
                           $sformatf("CAL_STATUS after block %0d", block));
         end
-        read_solve_cycles();
+        read_solve_cycles(cycles, full);
+
+        // Full solve against the measured block time
+        if (full && !(read_pairs && block >= 2) &&
+            4.0 * real'(cycles) * 2.0 * cal_half > seen_at - block_last_time[block]) begin
+          fail($sformatf("SOLVE_CYCLES %0d: four phases take longer than the %0.0f ns block %0d took to solve",
+                         cycles, seen_at - block_last_time[block], block));
+        end
 
         // The next block under capture, then this one until the next completes
         if (read_pairs && block < derived_blocks) begin
@@ -1624,6 +1684,8 @@ module bloemhof_imc_tb;
     int           other;
     logic [31:0]  initial_values [SETTINGS_TOP + 1];
     logic [31:0]  pattern;
+    int           cycles;
+    bit           full;
 
     load_case("ring");
     bring_up();
@@ -1674,7 +1736,7 @@ module bloemhof_imc_tb;
     if (data[7:0] != summary[8][7:0]) begin
       fail($sformatf("CAL_STATUS %02h after the solve, expected %02h", data[7:0], summary[8][7:0]));
     end
-    read_solve_cycles();
+    read_solve_cycles(cycles, full);
 
     mirror_from_model();
     for (int p = 0; p < PHASES; p++) begin
@@ -1772,6 +1834,181 @@ module bloemhof_imc_tb;
     end
   endtask
 
+  // --------------------------------------------------------------------------
+  // capture
+  // --------------------------------------------------------------------------
+
+  int  changes_on_edge  = 0;
+  int  changes_off_edge = 0;
+  bit  counting_changes = 1'b0;
+  bit  counting_shift   = 1'b0;
+  real dp_rise_time     = -1.0;
+  real scan_rise_time   = -1.0;
+
+  always @(posedge clk_dp) begin
+    dp_rise_time = $realtime;
+  end
+
+  always @(posedge scan_clk) begin
+    scan_rise_time = $realtime;
+  end
+
+  // Shift moves out_data at scan_clk edges only, capture at clk_dp edges only
+  always @(out_data) begin
+    if (counting_changes) begin
+      if ($realtime == (counting_shift ? scan_rise_time : dp_rise_time)) begin
+        changes_on_edge++;
+      end else begin
+        changes_off_edge++;
+      end
+    end
+  end
+
+  task automatic count_changes(input bit shift);
+    changes_on_edge  = 0;
+    changes_off_edge = 0;
+    counting_shift   = shift;
+    counting_changes = 1'b1;
+  endtask
+
+  // Both clocks low, so a controller mux switches without a glitch
+  task automatic clocks_low();
+    @(negedge scan_clk);
+    @(negedge clk_dp);
+    #(0.05);
+  endtask
+
+  // A shift that refills the pipeline from the changing input, then scan_en
+  // falls at a fraction of the clk_dp period
+  task automatic capture_pulses(input int dp_pulses, input int cal_pulses, input real phase);
+    @(negedge scan_clk);
+    #(0.1);
+    scan_en         = 1'b1;
+    test_dp_pulses  = 2'(dp_pulses);
+    test_cal_pulses = 2'(cal_pulses);
+
+    count_changes(1'b1);
+    repeat (12) @(negedge scan_clk);
+    counting_changes = 1'b0;
+    if (changes_on_edge < 10 || changes_off_edge != 0) begin
+      fail($sformatf("shift: out_data moved at %0d scan_clk edges of 12 and %0d times elsewhere",
+                     changes_on_edge, changes_off_edge));
+    end
+
+    @(posedge clk_dp);
+    #(phase * dp_period);
+    count_changes(1'b0);
+    scan_en = 1'b0;
+    wait_dp(30);
+    counting_changes = 1'b0;
+    if (changes_on_edge != dp_pulses || changes_off_edge != 0) begin
+      fail($sformatf("capture with %0d clk_dp pulses, scan_en falling %0.2f into the period: out_data moved at %0d clk_dp edges and %0d times elsewhere",
+                     dp_pulses, phase, changes_on_edge, changes_off_edge));
+    end
+  endtask
+
+  // A cal register cannot be served with clk_cal stopped, because the
+  // crossing needs clk_cal edges
+  task automatic cal_stopped_read();
+    logic [63:0] packet;
+    int unsigned sent;
+    int unsigned seen;
+    bit          found;
+    ring.send(ring.request(8'd0, CMD_READ, REG_BLOCKS_SOLVED, 32'h0), sent);
+    ring.receive(150, packet, seen, found);
+    if (found && packet[63:56] == 8'hFF && packet[55:48] == 8'h81) begin
+      fail("BLOCKS_SOLVED was served in capture mode after the clk_cal pulses");
+    end
+  endtask
+
+  task automatic run_capture();
+    logic [127:0] sets [PHASES];
+    logic [127:0] set;
+    int           point;
+    real          phases [6];
+    int           dp_counts [6];
+    int           cal_counts [6];
+
+    synthetic = 1'b1;
+    bring_up();
+    point = 5;
+
+    // One phase of an unused point
+    write_set(point, 2, test_set(4));
+    expect_register(REG_TAP_VALID + 16'(point), 32'h4, 32'hF, "TAP_VALID after a write of phase 2");
+    read_set(point, 2, set);
+    if (set != test_set(4)) begin
+      fail($sformatf("TAP_STORE point %0d phase 2 read %032h, written %032h", point, set,
+                     test_set(4)));
+    end
+    expect_register(REG_TAP_VALID + 16'(point + 1), 32'h0, 32'hF, "TAP_VALID of the next point");
+
+    // Move to that point with solved sets kept out of the store
+    write_tracked(REG_CONTROL, 32'h1);
+    write_tracked(REG_POINT, 32'(point));
+    commit_and_follow();
+
+    // A cal reset clears the flags but never the active sets, even across
+    // a block boundary
+    wait_dp(600);
+    pulse_reset(1, 200.0);
+    clear_valid_mirror();
+    access_after_release(1);
+    expect_register(REG_TAP_VALID + 16'(point), 32'h0, 32'hF, "TAP_VALID after a cal reset");
+    strobe_countdown = 0;
+    synthetic_strobe = 1'b1;
+    wait (synthetic_rows > 0);
+    while (synthetic_rows < longint'(STROBE_SPACING) * (BLOCK_PAIRS + 2) + 400) begin
+      wait_dp(100);
+    end
+    synthetic_strobe = 1'b0;
+    expect_register(REG_DP_STATUS, 32'h1, 32'h1, "DP_STATUS after the block");
+
+    // Shift and capture
+    samples.armed = 1'b0;
+    ring.idle(4);
+    clocks_low();
+    scan_en = 1'b1;
+    clocks_low();
+    test_mode = 1'b1;
+    phases     = '{0.05, 0.30, 0.55, 0.80, 0.15, 0.70};
+    dp_counts  = '{0, 1, 2, 2, 1, 0};
+    cal_counts = '{2, 0, 1, 2, 1, 0};
+    for (int i = 0; i < 6; i++) begin
+      capture_pulses(dp_counts[i], cal_counts[i], phases[i]);
+    end
+    cal_stopped_read();
+
+    // Back to functional mode through a reset of every domain
+    assert_reset(2);
+    assert_reset(1);
+    assert_reset(0);
+    clocks_low();
+    test_mode      = 1'b0;
+    test_dp_pulses  = 2'd0;
+    test_cal_pulses = 2'd0;
+    wait_dp(20);
+    ring.flush();
+    clear_valid_mirror();
+    for (int a = 0; a <= SETTINGS_TOP; a++) begin
+      dp_copy[a] = committed[a];
+    end
+    for (int p = 0; p < PHASES; p++) begin
+      sets[p] = samples.identity_set();
+    end
+    samples.jump_generation(sets);
+    samples.armed = 1'b1;
+    release_reset(2);
+    release_reset(1);
+    ring.idle(3);
+    release_reset(0);
+    wait_service(20000);
+    expect_register(REG_DP_STATUS, 32'h1, 32'h1, "DP_STATUS after the return to functional mode");
+    expect_register(REG_TAP_VALID + 16'(point), 32'h0, 32'hF, "TAP_VALID after the return");
+    wait_dp(2000);
+    synthetic = 1'b0;
+  endtask
+
   // ==========================================================================
   // Watchdog
   // ==========================================================================
@@ -1808,6 +2045,7 @@ module bloemhof_imc_tb;
       "point":      run_case_plain("point");
       "outofband":  run_case_plain("outofband");
       "overrange":  run_overrange();
+      "capture":    run_capture();
       default:      fail($sformatf("unknown run %s", test_name));
     endcase
 
