@@ -1,0 +1,301 @@
+.. ===========================================================================
+.. floorplan.rst : die, bands, SRAMs, pins, power grid and scan plan
+.. ===========================================================================
+
+================================
+Bloemhof-IMC floorplan
+================================
+
+1 Design
+========
+
+``bloemhof_imc`` is placed as one flat level in ASAP7 on a rectangular die
+with a width to height ratio of 1.25. The core is sized for 53% utilization
+at the floorplan, standard cells and SRAMs together. The layout follows the
+data flow of the Bloemhof-IMC specification, section 1: samples enter at
+the west edge and leave at the east edge, the cal domain and its pair
+SRAMs sit in the north, and the sample path runs along the south. Each of
+the four phases owns one column, phase 0 in the west.
+
+The scripts in ``flow/`` build the stages below. Each runs as
+``openroad -threads $THREADS -no_init -exit flow/<stage>.tcl`` from the
+repository root, and the numbers they share are in ``flow/floorplan.cfg``.
+
+==================  ====================  ===================================
+Script              Product               Content
+==================  ====================  ===================================
+floorplan.tcl       2_floorplan.odb       die, tracks, SRAMs, pins, taps
+pdn.tcl             3_pdn.odb             rails, straps, SRAM grids
+scan_swap.tcl       4_scan.odb            scan flops, scan plan by domain
+place.tcl           5_place.odb           placement, repair, reports
+picture.tcl         pictures/place.png    layout pictures
+check_floorplan.py                        CI check of the reports
+==================  ====================  ===================================
+
+2 Die and core
+==============
+
+The core area is the synthesized standard-cell area plus the SRAM area,
+divided by the utilization. Both areas are read from the netlist by
+``floorplan.tcl``, so the die follows every new synthesis. The die is the
+core with a margin of 2.16 um on each side, which is eight rows and forty
+sites, so the core origin lies on the row, site and M4 track grids. With
+a die height h, margin m and aspect a, the core area A fixes h through
+
+.. code-block:: text
+
+   (a h - 2 m) (h - 2 m) = A
+
+The core height is then rounded to whole rows (0.27 um) and the core width
+to whole sites (0.054 um). The figures of the current netlist are these.
+
+==========================  ==============================
+Item                        Value
+==========================  ==============================
+standard cells              15,704.4 um2 (116,460 cells)
+SRAMs                       13,483.0 um2
+core area target            55,070 um2
+core                        262.980 x 209.520 um (776 rows)
+die                         267.300 x 213.840 um
+utilization at floorplan    52.97%
+die aspect                  1.2500
+==========================  ==============================
+
+The SRAM area counts eight fakeram_256x128 (16.72 x 84.0 um) and eight
+fakeregfile_128x64 (8.36 x 33.6 um). Note that the cell count is more than
+twice the 53,000 of the architecture plan, so the core is larger than the
+232 x 186 um estimated there.
+
+3 Bands and SRAMs
+=================
+
+3.1 Bands
+---------
+
+The core is divided into three bands from south to north. The north band
+holds the pair SRAMs, the middle band the accumulator, the solver and the
+tap SRAMs at its south edge, and the south band the sample path, the ring
+client and test control.
+
+=======  ==================  ======  =====================================
+Band     y (um)              Height  Derivation
+=======  ==================  ======  =====================================
+north    125.44 to 211.68    86.24   pair SRAM height, halo, grid remainder
+middle   58.48 to 125.44     66.96   55% of the rest
+south    2.16 to 58.48       56.32   45% of the rest
+=======  ==================  ======  =====================================
+
+The pair SRAMs stand as high as the macro grid allows. Their origins lie on
+multiples of 2.16 um, the least common multiple of the row height and the
+0.048 um M4 pitch, so that every SRAM pin on M4 is on a track. This leaves
+0.24 um above them, which lies inside the halo, so no short row is cut off
+there. The split of the rest follows the architecture plan (55 and 45 um),
+and the boundary is moved up to the halo under the tap SRAMs, whose origins
+are on the same 2.16 um grid.
+
+3.2 Columns
+-----------
+
+Each column holds its phase's two pair SRAMs (``u_pair_p<p>_a`` and
+``u_pair_p<p>_b``) in the north band and its two tap SRAMs
+(``u_taps_p<p>_lo`` and ``u_taps_p<p>_hi``) at the south edge of the middle
+band. Every SRAM has its pins on one edge (west in R0), so the west SRAM of
+each pair is mirrored (MY) and the two pin edges face a channel in the
+middle of the column. The outer pair SRAMs are flush with the west and east
+edges of the core, and the width left after the pin channels separates the
+columns. With SRAM width w, pin channel c and core width W, the gap g
+between columns is
+
+.. code-block:: text
+
+   g = (W - 8 w - 4 c) / 3,      column pitch = 2 w + c + g
+
+The sizes that follow are listed below.
+
+========================  =========  ====================================
+Item                      Value      Note
+========================  =========  ====================================
+pair pin channel c        20.00 um   column write register and read mux
+column gap g              16.41 um   clk_cal and cal controller at 1 to 2
+column pitch              69.85 um
+tap SRAM pin channel      12.00 um   centred on the pair channel
+halo                      2.00 um    every side of every SRAM
+pair SRAM origin y        127.44 um
+tap SRAM origin y         60.48 um
+========================  =========  ====================================
+
+The instances are found by master name and by the patterns
+``u_pair_p([0-3])_([ab])`` and ``u_taps_p([0-3])_(lo|hi)``, and any other
+macro stops the floorplan. The rows under each halo are removed by
+``tapcell``, and the halo is also stored with each instance. A gap between
+SRAMs that leaves less than 10 um of rows gets a soft placement blockage,
+because the placer fills such gaps with logic and the router then overflows
+at their mouths. At the current core no gap is that narrow.
+
+4 Pins
+======
+
+Pins follow the edges of the Bloemhof-IMC interface document, section 1.
+West and east pins are on M4 and spread evenly over the height of the south
+band, where the sample path is. North and south pins are on M5.
+
+=====  ===================================================================
+Edge   Pins, in order along the edge
+=====  ===================================================================
+west   from south to north: phase 0 to 3 of adc_data, each followed by
+       its adc_ovr bit, then clk_dp, ref_data[0] to [17] and ref_strobe
+east   from south to north: phase 0 to 3 of out_data, each followed by
+       its out_ovr bit, then out_valid
+north  clk_cal, in the gap between columns 1 and 2
+south  every other port in netlist order, spread over the core width
+=====  ===================================================================
+
+Every pin is 0.024 um wide and 0.084 um deep and is snapped to a track of
+its layer.
+
+5 Rows, taps and tracks
+=======================
+
+Rows use the asap7sc7p5t site. TAPCELL_ASAP7_75t_L is placed by
+``tapcell`` as a checkerboard at a distance of 25 um and as the end cap of
+every row segment, so every cell has a tap within 30 um on both of its
+wells. The routing tracks are those of the kit (M1 to M9). M2 carries
+seven tracks in every 0.27 um row, on the offsets of the cell library.
+Signals route on M2 to M7, and nothing is routed above M7 but supply.
+
+6 Power grid
+============
+
+The grid is built by ``pdn.tcl`` with pdngen. Standard-cell rails on M1 and
+M2 follow the rows, straps on M5 to M8 cover the core, and the supply pins
+of the block are the M8 straps.
+
+=====  =======  ========  =========  ========  ==========================
+Layer  Width    Spacing   Pitch      Offset    Grid
+=====  =======  ========  =========  ========  ==========================
+M1     0.018                                   rails on every row
+M2     0.018                                   rails on every row
+M5     0.120    0.072     5.40       0.300     core
+M6     0.288    0.096     5.40       0.513     core, over the SRAMs too
+M7     0.544    0.160     10.80      1.200     core
+M8     1.600    0.400     21.60      3.000     core, block supply pins
+M5     0.120    0.072     2.16       0.600     over each SRAM
+=====  =======  ========  =========  ========  ==========================
+
+Both SRAMs bring VDD and VSS as M4 bars across their full width. A grid for
+each SRAM lays M5 straps across the bars and connects M4 to M5 and M5 to
+the M6 straps of the core grid. The vias between M6 and M7 and between M7
+and M8 are given a cut pitch of 0.08 um, because the default arrays of
+pdngen place the cuts 34 nm apart where the rule asks for 45 nm. The kit
+gives M8 and M9 no resistance, so an IR analysis of this grid needs
+``set_layer_rc`` on M8 first (8.4e-3 ohm per square).
+
+VDD and VSS must pass ``check_power_grid`` after the grid and again after
+placement.
+
+7 Scan
+======
+
+The flops are swapped before placement by ``scan_swap.tcl``. Every
+DFFHQNx1, DFFHQNx2 and DFFHQNx3 becomes SDFH of the same drive and
+threshold flavour, and keeps its name and its D, CLK and QN nets. SE is
+connected to scan_en and SI to one tie-low net, which placement splits
+into local tie cells. The chains are stitched at a later stage. The
+clock controllers' and reset synchronizers' flops keep their asynchronous
+reset and are not swapped. They are DFFASRHQNx1 cells, and instances under
+``u_dp_clock``, ``u_cal_clock``, ``u_ring_clock`` and the three reset
+synchronizers are also excluded by name.
+
+Each swapped flop is assigned to the functional clock that reaches its
+clock pin in func mode. The 16 chains never mix domains. Each domain gets
+one chain, and each further chain goes to the domain whose chains are
+currently longest, so the split follows the flop counts and the longest
+chain is as short as it can be. The share below is 16 chains in proportion
+to the flops, and every domain stays within one chain of its share.
+
+==========  ======  =====  ======  =============
+Domain      Flops   Share  Chains  Longest chain
+==========  ======  =====  ======  =============
+clk_dp      10,370  8.84   9       1,153
+clk_cal     7,286   6.21   6       1,215
+clk_ring    1,105   0.94   1       1,105
+==========  ======  =====  ======  =============
+
+All 18,761 DFFHQNx1 cells of the netlist were swapped, and the 18
+asynchronous flops were left as they are.
+
+8 Placement
+===========
+
+``place.tcl`` loads the SS and FF views and the func constraints, then
+runs timing- and routability-driven global placement at a target density
+of 0.60, splits the tie nets, repairs slew, capacitance and long wires,
+legalizes with one site of padding on each side of every cell, repairs
+setup at SS and hold at FF, and legalizes again. It then reports the
+figures of section 9 to ``reports/place.json`` and exits with an error if
+any of these holds:
+
+* an endpoint is unconstrained or a constraint matches nothing,
+* a macro is off the placement grid, outside the core or overlapping,
+* a standard cell lies inside a halo or beyond the reach of a tap,
+* a band is above 75% density,
+* VDD or VSS fails ``check_power_grid`` or a supply pin is on no net,
+* global routing gives no overflow figure.
+
+9 Floorplan check
+=================
+
+``flow/check_floorplan.py`` reads ``floorplan.json``, ``scan.json`` and
+``place.json`` from the report folder, the settings in
+``flow/floorplan.cfg`` and the port table of the interface document, and
+fails on any of the limits below. A missing or incomplete report is a
+failure. The case in ``tests/cases/floorplan_bad`` must fail it, and
+``tests/flow/test_check_floorplan.py`` runs that case.
+
+=================================  ======================================
+Item                               Limit
+=================================  ======================================
+utilization at the floorplan       53 +- 2%
+die aspect                         1.25 +- 0.01
+band density                       75% at most in each band
+halos                              2 um on every side, no cell inside
+pin edges                          as the interface document, section 1
+phase order                        phase 0 southernmost on west and east
+SRAM orientation                   west of each pair MY, east R0
+SRAM columns                       phase p in column p from the west
+scan chains                        16, none mixing domains, split as in
+                                   section 7
+signal layers                      M1 to M7, pins included
+=================================  ======================================
+
+10 Results
+==========
+
+The current netlist was taken through every stage above on four threads.
+The stage times and the figures of ``reports/place.json`` are listed below.
+Slack is measured before the clock tree, with ideal clocks and placement
+parasitics, and paths through the SRAMs rest on their typical-only views,
+so all timing figures are estimates.
+
+==============================  ============================================
+Item                            Value
+==============================  ============================================
+floorplan, grid, scan stages    RUNTIME_FP s, RUNTIME_PDN s, RUNTIME_SCAN s
+placement stage                 RUNTIME_PLACE min
+cells after placement           CELLS (taps and ties included)
+utilization after placement     UTIL_PLACE
+band density south              DENSITY_SOUTH
+band density middle             DENSITY_MIDDLE
+band density north              DENSITY_NORTH
+worst setup slack at SS         SETUP_SS
+total negative slack at SS      TNS_SS
+worst hold slack at FF          HOLD_FF
+global route overflow           OVERFLOW
+farthest cell from a tap        TAP_REACH
+==============================  ============================================
+
+Global routing for the overflow figure leaves out the clock roots and
+scan_en, whose fanout of 7,000 to 19,000 pins the tree builder and the
+scan stitching rebuild. Routed with them, the estimate did not end within
+50 minutes. The 18,761 SI pins get a tie cell each, which adds about
+19,000 cells until the chains are stitched.
