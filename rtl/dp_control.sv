@@ -377,7 +377,14 @@ module dp_control
   assign announce_respond = announce_early | load_shadow;
   assign access_respond   = access_now | ((state == TAKE) & (job == JOB_WORD));
 
-  assign settings_dp_want = (state == WAIT_SETTINGS);
+  // Registered, because the level is synchronized in clk_ring
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      settings_dp_want <= 1'b1;
+    end else begin
+      settings_dp_want <= (state == WAIT_SETTINGS);
+    end
+  end
 
   // ==========================================================================
   // Block controller
