@@ -12,7 +12,7 @@ Bloemhof-IMC floorplan
 ``bloemhof_imc`` is placed as one flat level in ASAP7 on a rectangular die
 with a width to height ratio of 1.25. The core is sized for 53% utilization
 at the floorplan, standard cells and SRAMs together. The layout follows the
-data flow of the Bloemhof-IMC specification, section 1: samples enter at
+data flow of the Bloemhof-IMC specification, section 1. Samples enter at
 the west edge and leave at the east edge, the cal domain and its pair
 SRAMs sit in the north, and the sample path runs along the south. Each of
 the four phases owns one column, phase 0 in the west.
@@ -62,9 +62,9 @@ die aspect                  1.2500
 ==========================  ==============================
 
 The SRAM area counts eight fakeram_256x128 (16.72 x 84.0 um) and eight
-fakeregfile_128x64 (8.36 x 33.6 um). Note that the cell count is more than
-twice the 53,000 of the architecture plan, so the core is larger than the
-232 x 186 um estimated there.
+fakeregfile_128x64 (8.36 x 33.6 um). Note that the netlist has more than
+twice the 53,000 cells planned for the block, so the core is larger than
+the 232 x 186 um first estimated.
 
 3 Bands and SRAMs
 =================
@@ -75,7 +75,8 @@ twice the 53,000 of the architecture plan, so the core is larger than the
 The core is divided into three bands from south to north. The north band
 holds the pair SRAMs, the middle band the accumulator, the solver and the
 tap SRAMs at its south edge, and the south band the sample path, the ring
-client and test control.
+client and test control. The units are not fenced. The placer puts them by
+connectivity, and the bands are the areas over which density is reported.
 
 =======  ==================  ======  =====================================
 Band     y (um)              Height  Derivation
@@ -89,9 +90,9 @@ The pair SRAMs stand as high as the macro grid allows. Their origins lie on
 multiples of 2.16 um, the least common multiple of the row height and the
 0.048 um M4 pitch, so that every SRAM pin on M4 is on a track. This leaves
 0.24 um above them, which lies inside the halo, so no short row is cut off
-there. The split of the rest follows the architecture plan (55 and 45 um),
-and the boundary is moved up to the halo under the tap SRAMs, whose origins
-are on the same 2.16 um grid.
+there. The rest is split 55 to 45 between the middle and south bands, and
+the boundary is moved up to the halo under the tap SRAMs, whose origins are
+on the same 2.16 um grid.
 
 3.2 Columns
 -----------
@@ -280,22 +281,22 @@ so all timing figures are estimates.
 ==============================  ============================================
 Item                            Value
 ==============================  ============================================
-floorplan, grid, scan stages    RUNTIME_FP s, RUNTIME_PDN s, RUNTIME_SCAN s
-placement stage                 RUNTIME_PLACE min
-cells after placement           CELLS (taps and ties included)
-utilization after placement     UTIL_PLACE
-band density south              DENSITY_SOUTH
-band density middle             DENSITY_MIDDLE
-band density north              DENSITY_NORTH
-worst setup slack at SS         SETUP_SS
-total negative slack at SS      TNS_SS
-worst hold slack at FF          HOLD_FF
-global route overflow           OVERFLOW
-farthest cell from a tap        TAP_REACH
+floorplan, grid, scan stages    9 s, 175 s, 31 s
+placement stage                 52 min
+cells after placement           145,641 (taps and ties included)
+utilization after placement     57.8% (18,341 um2 of cells)
+band density south              52.2%
+band density middle             48.0%
+band density north              45.7%
+worst setup slack at SS         clk_dp -0.4 ps, clk_cal +3.7 ps, clk_ring +9,296 ps
+total negative slack at SS      -0.4 ps
+worst hold slack at FF          clk_dp +0.4 ps, clk_cal +10.1 ps, clk_ring +18.3 ps
+global route overflow           0 (16.8% of M2 to M7 used, 1.12 m of wire)
+farthest cell from a tap        12.5 um
 ==============================  ============================================
 
 Global routing for the overflow figure leaves out the clock roots and
 scan_en, whose fanout of 7,000 to 19,000 pins the tree builder and the
-scan stitching rebuild. Routed with them, the estimate did not end within
-50 minutes. The 18,761 SI pins get a tie cell each, which adds about
+scan stitching rebuild. Routed with them, the estimate had not ended after
+35 minutes. The 18,761 SI pins get a tie cell each, which adds about
 19,000 cells until the chains are stitched.
