@@ -232,7 +232,7 @@ CAL_STATUS bit 8 to clear before it reads the status and the stores.
 2.9 Cases
 ---------
 
-The cases below are written by ``python3 model/gen_cases.py`` (497,240 rows
+The cases below are written by ``python3 model/gen_cases.py`` (522,840 rows
 in all). The signals and the converter mismatch are given in section 3.
 The first strobe is at row 150 and the reference latency is 40 cycles
 unless stated otherwise.
@@ -241,7 +241,7 @@ unless stated otherwise.
 Case        Rows     K   Blocks  Content
 ==========  =======  ==  ======  =========================================================
 workload    77,400   3   3       broadband input, generations 1 and 2 from blocks 1 and 2
-floors      77,400   1   3       quiet block, all-over-range block, strobe-locked tone
+floors      103,000  1   4       quiet block, all-over-range block, strobe-locked tone, weak channel 3
 tone        77,400   3   3       two broadband blocks, then a 97.3 MHz tone block
 latency     54,200   2   2       block at ref_latency 95, gap, block at ref_latency 2
 point       77,840   1   2       point 1 committed in mid-block, displaced strobe, block
@@ -308,7 +308,10 @@ about 1.7, so it never clips. Every block used for calibration is kept below
 has 0.8 LSB rms of the same band, about 0.95 LSB rms with the converter
 noise. The all-over-range block is a 37 MHz sine of 8000 LSB, and the
 strobe-locked tone is 30 MHz at -3 dBFS, so every strobe sees the same
-phase of it. The single tone of ``tone`` is 97.3 MHz at -3 dBFS.
+phase of it. Block 4 of ``floors`` is the broadband input at 128 LSB rms
+with channel 3 at 0.2 of its gain, and the case sets HF_LIMIT to 200, one
+step above that block's ratio H x 256 / E. The single tone of ``tone`` is
+97.3 MHz at -3 dBFS.
 
 4 Results
 =========
@@ -327,6 +330,7 @@ Block                  Used pairs  H x 256 / E  Floors hit         Written
 floors, quiet          256         2346         variance, band     no
 floors, over range     0           0            count, pivot       no
 floors, locked tone    256         0.1          variance, pivot    no
+floors, weak channel   256         199.99       saturation         phases 0-2
 tone, 97.3 MHz         256         0.6          pivot              no
 outofband              256         423          band               no
 workload, blocks 1-3   256         3.6 to 3.7   none               all
@@ -336,7 +340,8 @@ The quiet block is also rejected as out of band, because converter noise is
 white. Had it been written, its taps would have differed from identity by up
 to 49,277 (0.75 of unity), and those of the out-of-band block by up to
 71,225. In the other floored blocks the factorization stops at a pivot, so
-no set is formed.
+no set is formed. In the weak-channel block only phase 3 hits a floor, with
+a centre tap of 171,599 (2.6 of unity), and phases 0 to 2 are written.
 
 4.2 Correction
 --------------

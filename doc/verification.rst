@@ -85,6 +85,16 @@ at that latency. out_valid must fall within 2 cycles of rst_dp_n falling,
 must stay low until dp is in service, must never fall while dp is in service,
 and the first valid sample must have been captured after dp left reset.
 
+1.4 Out-of-band sums
+--------------------
+
+The floors and latency runs compute the sums H and E of a block from
+``stimulus.hex`` as the specification, section 4.3, defines them, with the
+ref_latency and input offsets in effect at each strobe. A run that sets
+HF_LIMIT next to a block's ratio takes the ratio from these sums. A block
+whose ratio is an exact integer or lies outside 1 to 254 fails the run,
+because no limit then lies one step on either side of it.
+
 2 Runs
 ======
 
@@ -102,11 +112,11 @@ design review.
      - Checks
      - Covers
    * - workload
-     - Three blocks and two generations. CAL_STATUS after every solve. Pairs
-       of every block are read while it is solved and while the next one is
-       captured, with block 1 in SRAM A after the cal reset and the blocks in
-       turn after it. Tap store and TAP_VALID of all 128 points at the end.
-       The figures of section 3.
+     - Three blocks and two generations. CAL_STATUS and SOLVE_CYCLES after
+       every solve. Pairs of every block are read while it is solved and
+       while the next one is captured, with block 1 in SRAM A after the cal
+       reset and the blocks in turn after it. Tap store and TAP_VALID of all
+       128 points at the end. The figures of section 3.
      - specification 3, 4.4 and 5; R3, R11
    * - reset_dp
      - Four dp resets inside block 1, one 3 cycles after a strobe and three
@@ -150,16 +160,23 @@ design review.
      - interface 3; specification 7.3 and 8
    * - floors
      - Quiet, all-over-range and strobe-locked tone blocks write nothing,
-       with the floor bits of CAL_STATUS after each. The output stays at
-       generation 0.
-     - specification 5.3; R1, R2, R12
+       with the floor bits of CAL_STATUS after each. Block 4, with channel 3
+       at 0.2 of its gain, writes phases 0 to 2 only (CAL_STATUS 0x78,
+       TAP_VALID 0x7 at point 0). The case's HF_LIMIT must lie one step above
+       the ratio of block 4 as the bench computes it. The output stays at
+       generation 0 until a dp reset at the end, which loads the sets of
+       phases 0 to 2 and identity for phase 3.
+     - specification 4.3, 4.5, 5.3 and 5.5; R1, R2, R12
    * - tone
      - Broadband blocks are written and the tone block writes nothing, so
-       only generations 1 and 2 appear.
+       only generations 1 and 2 appear. SOLVE_CYCLES as in workload.
      - specification 5.4; R2, R12, S4
    * - latency
-     - Blocks at ref_latency 95 and 2 are both solved as the model.
-     - specification 4.1 and 4.2; R14, S5
+     - Blocks at ref_latency 95 and 2. HF_LIMIT lies one step above the
+       ratio of block 1, which is written as the model, and one step below
+       that of block 2, which is rejected (CAL_STATUS 0x0F) and leaves the
+       sets of block 1 in the store. SOLVE_CYCLES as in workload.
+     - specification 4.1, 4.2 and 4.3; R14, S5
    * - point
      - Point change in mid-block. The set solved for the old point never
        becomes active, and block 2 is written to point 1.
@@ -250,10 +267,13 @@ block_solve_ns         capture edge of block 1's last strobe to the end of
 =====================  =====================================================
 
 SOLVE_CYCLES is checked after every solve and must lie between 1 and 3,000.
-A solve that writes all four phases takes the same time whatever the data,
-so every later full solve of a run must read within 16 cycles of the first
-one, which allows for the tap-store lock traffic. Four times the value, in
-clk_cal periods, must also fit in block_solve_ns of block 1.
+A solve that writes all four phases takes the same time whatever the data
+(1,778 cycles at TAPS = 4). In the workload, tone and latency runs nothing
+but the solver touches the tap store during a solve, so every later full
+solve there must read exactly the value of the first. In the other runs ring
+writes and point changes add lock traffic, and a reading within 16 cycles of
+the first is accepted. Four times the value, in clk_cal periods, must also
+fit in block_solve_ns of block 1.
 
 block_solve_ns includes the polling delay of up to one ring access (about
 400 ns), so it is an upper bound. The solve of block 1 is polled with
@@ -287,16 +307,14 @@ a note.
 Some changes to the design are invisible at the ports or show only as a few
 cycles of SOLVE_CYCLES, and no run is planned for them.
 
-* A solver write that sets the valid flag of a phase it did not write. The
-  solver writes all four phases or none in every case. A block in which
-  only some phases pass the floors needs a low-variance channel, which
-  fails the pivot floor of the other phases or the out-of-band test.
-  Ring writes set the flag of their own phase only, which the capture run
-  checks.
-* An announcement sent without a write. dp then rereads its own point
-  under the read lock, which gives the sets it already holds, and the
-  extra lock traffic delays a solve by about 8 clk_cal cycles, inside the
-  SOLVE_CYCLES tolerance.
+* An announcement sent without a write, in runs with lock traffic of
+  their own. dp then rereads its own point under the read lock, which
+  gives the sets it already holds, and the solve takes up to 8 clk_cal
+  cycles longer, inside the tolerance of those runs.
+* A change to the update of the phase-3 valid flag that shows neither in
+  TAP_VALID nor in the sets that dp loads. Block 4 of floors writes phases
+  0 to 2 alone, and after it TAP_VALID and the sets reloaded by a dp reset
+  both match the writes.
 * An SRAM enable that is wrong only for reads that nothing uses, or a
   scan_en block that is lost. With the ring idle and no strobe, no SRAM
   access is requested in shift, so a missing block leaves nothing that a

@@ -52,20 +52,20 @@ def block_end(block):
 
 
 def assemble(name, taps, rows, program, strobe_rows, latencies, commits, seed,
-             initial_store=None, extra_writes=None, converter=WORKLOAD_CONVERTER):
-    adc, ovr = sample(program, rows, converter, seed)
+             initial_store=None, extra_writes=None, converter=WORKLOAD_CONVERTER, gain_steps=()):
+    adc, ovr = sample(program, rows, converter, seed, gain_steps)
     words = reference(program, strobe_rows, latencies, converter, seed + 1)
     strobes = [(int(row), int(word)) for row, word in zip(strobe_rows, words)]
     return Case(name, taps, adc, ovr, strobes, commits,
                 initial_store or {}, extra_writes or [])
 
 
-def uniform(name, taps, blocks, program, latency, seed, tail=450, **settings):
+def uniform(name, taps, blocks, program, latency, seed, tail=450, gain_steps=(), **settings):
     strobe_rows = strobe_train(FIRST_STROBE, 256 * blocks + 1)
     rows = strobe_rows[-1] + tail
     commits = [(0, Settings(ref_latency=latency, **settings))]
     return assemble(name, taps, rows, program, strobe_rows, [latency] * len(strobe_rows),
-                    commits, seed)
+                    commits, seed, gain_steps=gain_steps)
 
 
 def segment_start(block, latency):
@@ -103,13 +103,31 @@ def case_workload(taps):
     return uniform("workload", taps, 3, Program([(0, broadband(11))]), LATENCY, 100)
 
 
+# Channel 3 at 0.2 of its gain drives the centre tap of phase 3 past the
+# 18-bit range, so block 4 of floors writes phases 0 to 2 only. At 0.4 the
+# neighbouring taps take up enough of the gain to keep it in range.
+WEAK_CHANNEL_GAIN = WORKLOAD_CONVERTER.gain[:3] + (-0.8,)
+WEAK_BLOCK_RMS    = 128.0
+
+
 def case_floors(taps):
     program = Program([
         (0,                            band(*BROADBAND_MHZ, 0.8, seed=21)),
         (segment_start(1, LATENCY),    tone(37.0, 8000.0)),
         (segment_start(2, LATENCY),    tone(30.0, SINE_RMS_3DBFS * np.sqrt(2.0))),
+        (segment_start(3, LATENCY),    band(*BROADBAND_MHZ, WEAK_BLOCK_RMS, seed=22)),
     ])
-    return uniform("floors", taps, 3, program, LATENCY, 200)
+    steps = [(segment_start(3, LATENCY), WEAK_CHANNEL_GAIN)]
+
+    # The weak channel reads as out-of-band energy, so HF_LIMIT is set one
+    # step above the ratio of block 4. At this low level a few LSB of error
+    # in the sums moves the ratio past that step.
+    trial = uniform("floors", taps, 4, program, LATENCY, 200, gain_steps=steps, hf_limit=255)
+    high, energy = settle(trial)[0].blocks[3].band
+    limit = high * 256 // energy + 1
+    if limit > 255:
+        raise ValueError(f"floors: block 4 needs HF_LIMIT {limit}")
+    return uniform("floors", taps, 4, program, LATENCY, 200, gain_steps=steps, hf_limit=limit)
 
 
 def case_tone(taps):

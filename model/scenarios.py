@@ -104,14 +104,21 @@ class Program:
         return value
 
 
-def sample(program, rows, converter, seed):
-    """12-bit words and over-range flags of the four phases, (rows, 4) each."""
+def sample(program, rows, converter, seed, gain_steps=()):
+    """12-bit words and over-range flags of the four phases, (rows, 4) each.
+
+    gain_steps holds (row, gains) pairs, and each gain tuple replaces the
+    converter's own from its row on.
+    """
     rng = np.random.default_rng(seed)
     value = np.zeros((rows, PHASES))
     for phase in range(PHASES):
         delay = phase * CYCLE_NS / PHASES + converter.skew_ps[phase] * 1e-3
         value[:, phase] = program.uniform(rows, delay)
-    value = value * (1 + np.asarray(converter.gain)) + np.asarray(converter.offset)
+    gain = np.tile(np.asarray(converter.gain, dtype=float), (rows, 1))
+    for row, gains in gain_steps:
+        gain[row:] = gains
+    value = value * (1 + gain) + np.asarray(converter.offset)
     value += rng.normal(0.0, converter.noise, value.shape)
     code = np.rint(value).astype(np.int64)
     limit = 1 << (ADC_W - 1)

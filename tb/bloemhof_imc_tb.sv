@@ -237,6 +237,9 @@ module bloemhof_imc_tb;
   int           store_lines   = 0;
   int           model_gens    = 1;
   int           complete_blocks = 0;
+  logic [7:0]   block_status [MAX_BLOCKS];
+  bit           status_known [MAX_BLOCKS];
+  logic [7:0]   final_status  = 8'h0;
 
   // Blocks as the stimulus forms them
   int           block_first_row [MAX_BLOCKS];
@@ -270,6 +273,15 @@ module bloemhof_imc_tb;
     settings_lines  = int'(summary[4]);
     store_lines     = int'(summary[5]);
     complete_blocks = int'(summary[6]);
+    final_status    = summary[8][7:0];
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      status_known[b] = b >= 1 && b <= 3 && b <= complete_blocks;
+      block_status[b] = status_known[b] ? summary[11 + b][7:0] : 8'h0;
+    end
+    if (complete_blocks >= 1 && complete_blocks < MAX_BLOCKS) begin
+      status_known[complete_blocks] = 1'b1;
+      block_status[complete_blocks] = final_status;
+    end
 
     if (summary[3] != TAPS) begin
       fail($sformatf("case %s was written for TAPS = %0d, the design has %0d", name, summary[3],
@@ -346,6 +358,33 @@ module bloemhof_imc_tb;
 
   function automatic logic [127:0] model_set(input int k, input int phase);
     return sets_file[k][128 * phase +: 128];
+  endfunction
+
+  // Values a run writes in place of the case's own, by row and address
+  int          override_count = 0;
+  int          override_row     [8];
+  logic [15:0] override_address [8];
+  logic [31:0] override_data    [8];
+
+  task automatic override_setting(input int row, input logic [15:0] address, input logic [31:0] data);
+    if (override_count >= 8) begin
+      fail("too many settings overrides");
+      return;
+    end
+    override_row[override_count]     = row;
+    override_address[override_count] = address;
+    override_data[override_count]    = data;
+    override_count++;
+  endtask
+
+  function automatic logic [31:0] case_data(input int line);
+    for (int i = 0; i < override_count; i++) begin
+      if (int'(settings_file[line][79:48]) == override_row[i] &&
+          settings_file[line][47:32] == override_address[i]) begin
+        return override_data[i];
+      end
+    end
+    return settings_file[line][31:0];
   endfunction
 
   // ==========================================================================
@@ -726,7 +765,7 @@ module bloemhof_imc_tb;
 
     for (int i = 0; i < settings_lines; i++) begin
       if (settings_file[i][79:48] == 0) begin
-        write_retry(settings_file[i][47:32], settings_file[i][31:0]);
+        write_retry(settings_file[i][47:32], case_data(i));
       end
     end
     for (int a = 0; a <= SETTINGS_TOP; a++) begin
@@ -762,6 +801,79 @@ module bloemhof_imc_tb;
     if (!samples.valid_seen) begin
       fail($sformatf("out_valid did not rise within %0d cycles", limit));
     end
+  endtask
+
+  // ==========================================================================
+  // Out-of-band sums
+  // ==========================================================================
+
+  // Value of a setting after the case's lines up to a row
+  function automatic logic [31:0] case_setting_at(input int row, input logic [15:0] address);
+    logic [31:0] value;
+    value = setting_default[address];
+    for (int i = 0; i < settings_lines; i++) begin
+      if (int'(settings_file[i][79:48]) <= row && settings_file[i][47:32] == address) begin
+        value = case_data(i);
+      end
+    end
+    return value;
+  endfunction
+
+  // Offset-removed full-rate sample of the stimulus; inputs are low outside its rows
+  function automatic longint case_x(input longint index, input int row);
+    longint                  cycle;
+    int                      phase;
+    logic signed [ADC_W-1:0] adc;
+    logic signed [ADC_W-1:0] removed;
+    cycle   = index >>> 2;
+    phase   = int'(index & 3);
+    adc     = '0;
+    if (cycle >= 0 && cycle < stimulus_rows) begin
+      adc = stimulus[int'(cycle)][24 + ADC_W * phase +: ADC_W];
+    end
+    removed = ADC_W'(case_setting_at(row, REG_INPUT_OFFSET + 16'(phase)));
+    return longint'(adc) - longint'(removed);
+  endfunction
+
+  // H and E of complete block b over its 256 groups
+  task automatic block_band(input int block, output longint high, output longint energy);
+    int     row;
+    longint instant;
+    longint centre;
+    longint second;
+    high   = 0;
+    energy = 0;
+    for (int g = 0; g < BLOCK_PAIRS; g++) begin
+      row = block_first_row[block] + STROBE_SPACING * g;
+      if (!stimulus[row][20]) begin
+        fail($sformatf("block %0d has no strobe at row %0d", block, row));
+      end
+      instant = 4 * longint'(row - int'(case_setting_at(row, REG_REF_LATENCY)));
+      centre  = case_x(instant, row);
+      second  = case_x(instant - 1, row) - 2 * centre + case_x(instant + 1, row);
+      high   += second * second;
+      energy += centre * centre;
+    end
+  endtask
+
+  // HF_LIMIT one step above the block's own ratio H * 256 / E, which
+  // passes it, or one step below, which rejects it
+  task automatic band_limit(input int block, input bit accept, output logic [31:0] limit);
+    longint high;
+    longint energy;
+    longint ratio;
+    block_band(block, high, energy);
+    if (energy == 0) begin
+      fail($sformatf("block %0d: E is 0", block));
+      limit = 32'd0;
+      return;
+    end
+    ratio = (high * 256) / energy;
+    note($sformatf("block %0d: H * 256 / E = %0.3f", block, real'(high * 256) / real'(energy)));
+    if (ratio < 1 || ratio > 254 || (high * 256) % energy == 0) begin
+      fail($sformatf("block %0d: no HF_LIMIT lies next to its ratio %0d", block, ratio));
+    end
+    limit = 32'(accept ? ratio + 1 : ratio);
   endtask
 
   // ==========================================================================
@@ -812,8 +924,11 @@ module bloemhof_imc_tb;
   endtask
 
   // A solve that writes all four phases takes the same number of cycles
-  // whatever the data, give or take the tap-store lock traffic
+  // whatever the data. Runs in which nothing but the solver touches the tap
+  // store during a solve set solve_exact; elsewhere ring writes and point
+  // changes add lock traffic.
   int first_full_solve = -1;
+  bit solve_exact      = 1'b0;
 
   task automatic read_solve_cycles(output int cycles, output bit full);
     logic [31:0] data;
@@ -832,6 +947,9 @@ module bloemhof_imc_tb;
     end
     if (first_full_solve < 0) begin
       first_full_solve = cycles;
+    end else if (solve_exact && cycles != first_full_solve) begin
+      fail($sformatf("SOLVE_CYCLES is %0d after a full solve, %0d after the first one", cycles,
+                     first_full_solve));
     end else if (cycles > first_full_solve + SOLVE_SPREAD || cycles < first_full_solve - SOLVE_SPREAD) begin
       fail($sformatf("SOLVE_CYCLES is %0d after a full solve, %0d after the first one", cycles,
                      first_full_solve));
@@ -937,7 +1055,7 @@ module bloemhof_imc_tb;
     int           cycles;
     bit           full;
 
-    expect_register(REG_CAL_STATUS, {24'h0, summary[8][7:0]}, 32'h1FF, "CAL_STATUS at the end");
+    expect_register(REG_CAL_STATUS, {24'h0, final_status}, 32'h1FF, "CAL_STATUS at the end");
     expect_register(REG_BLOCKS_SOLVED, summary[6], 32'hFFFF, "BLOCKS_SOLVED at the end");
     if (check_dropped) begin
       expect_register(REG_BLOCKS_DROPPED, summary[7], 32'hFFFF, "BLOCKS_DROPPED at the end");
@@ -1032,8 +1150,8 @@ module bloemhof_imc_tb;
           // and the group must take effect within 2,000.
           if (!is_setting(settings_file[line][47:32]) ||
               staged[settings_file[line][47:32]] !=
-              (settings_file[line][31:0] & setting_mask[settings_file[line][47:32]])) begin
-            write_tracked(settings_file[line][47:32], settings_file[line][31:0]);
+              (case_data(line) & setting_mask[settings_file[line][47:32]])) begin
+            write_tracked(settings_file[line][47:32], case_data(line));
           end
           if (settings_file[line][47:32] == REG_COMMIT) begin
             dp_takes_copy(0, -1);
@@ -1062,8 +1180,8 @@ module bloemhof_imc_tb;
           end
         end
         wait_idle_solver(60);
-        if (block <= 3) begin
-          expect_register(REG_CAL_STATUS, {24'h0, summary[11 + block][7:0]}, 32'h1FF,
+        if (block < MAX_BLOCKS && status_known[block]) begin
+          expect_register(REG_CAL_STATUS, {24'h0, block_status[block]}, 32'h1FF,
                           $sformatf("CAL_STATUS after block %0d", block));
         end
         read_solve_cycles(cycles, full);
@@ -1124,9 +1242,8 @@ module bloemhof_imc_tb;
   // Model cases without intervention
   // --------------------------------------------------------------------------
 
-  task automatic run_case_plain(input string name);
+  task automatic play_case();
     logic [3:0] flags [POINTS];
-    load_case(name);
     bring_up();
     fork
       play_pass();
@@ -1137,14 +1254,93 @@ module bloemhof_imc_tb;
     check_final(1'b0, flags, 1'b1);
   endtask
 
+  task automatic run_case_plain(input string name);
+    load_case(name);
+    play_case();
+  endtask
+
+  task automatic run_tone();
+    load_case("tone");
+    solve_exact = 1'b1;
+    play_case();
+  endtask
+
   task automatic run_overrange();
     run_case_plain("overrange");
+  endtask
+
+  // The case sets HF_LIMIT one step above the ratio of block 4, whose
+  // weak channel 3 saturates phase 3 while phases 0 to 2 are written
+  task automatic run_floors();
+    logic [127:0] sets [PHASES];
+    logic [31:0]  limit;
+    int           point;
+    load_case("floors");
+    if (complete_blocks != 4) begin
+      fail($sformatf("the floors case has %0d complete blocks, expected 4", complete_blocks));
+    end else begin
+      band_limit(4, 1'b1, limit);
+      if (case_setting_at(0, REG_HF_LIMIT) != limit) begin
+        fail($sformatf("the floors case sets HF_LIMIT %0d, one step above block 4 is %0d",
+                       case_setting_at(0, REG_HF_LIMIT), limit));
+      end
+    end
+    play_case();
+
+    // A dp reset reloads the point under the read lock: the sets of block 4
+    // for phases 0 to 2, identity for phase 3
+    mirror_from_model();
+    point = int'(dp_copy[REG_POINT]);
+    for (int p = 0; p < PHASES; p++) begin
+      sets[p] = point_set(point, p);
+    end
+    synthetic = 1'b1;
+    assert_reset(0);
+    wait_dp(20);
+    samples.jump_generation(sets);
+    release_reset(0);
+    wait_service(20000);
+    wait_dp(2000);
+    synthetic = 1'b0;
+    expect_register(REG_TAP_VALID + 16'(point), {28'h0, store_valid[point]}, 32'hF,
+                    $sformatf("TAP_VALID[%0d] after the dp reset", point));
+  endtask
+
+  // HF_LIMIT passes block 1 by one step and rejects block 2 by one step.
+  // Block 2 ends the case, so the store keeps the sets of block 1.
+  task automatic run_latency();
+    logic [31:0] limit;
+    int          later;
+
+    load_case("latency");
+    solve_exact = 1'b1;
+    later = -1;
+    for (int i = 0; i < settings_lines && later < 0; i++) begin
+      if (settings_file[i][79:48] != 0) begin
+        later = int'(settings_file[i][79:48]);
+      end
+    end
+    if (later < 0 || complete_blocks != 2 || model_gens != 2 || final_status != 8'hF0) begin
+      fail("the latency case no longer has two written blocks and a later settings group");
+    end
+    band_limit(1, 1'b1, limit);
+    override_setting(0, REG_HF_LIMIT, limit);
+    band_limit(2, 1'b0, limit);
+    override_setting(later, REG_HF_LIMIT, limit);
+    block_status[2] = 8'h0F;
+    final_status    = 8'h0F;
+    for (int i = 0; i < store_lines; i++) begin
+      store_file[i][127:0] = model_set(1, int'(store_file[i][137:136]));
+    end
+
+    play_case();
   endtask
 
   task automatic run_workload();
     logic [3:0] flags [POINTS];
     real        rate;
     load_case("workload");
+    solve_exact = 1'b1;
     bring_up();
     fork
       play_pass();
@@ -1442,7 +1638,7 @@ module bloemhof_imc_tb;
   task automatic restage_initial();
     for (int i = 0; i < settings_lines; i++) begin
       if (settings_file[i][79:48] == 0 && is_setting(settings_file[i][47:32])) begin
-        write_tracked(settings_file[i][47:32], settings_file[i][31:0]);
+        write_tracked(settings_file[i][47:32], case_data(i));
       end
     end
   endtask
@@ -2039,9 +2235,9 @@ module bloemhof_imc_tb;
       "reset_cal":  run_reset_cal();
       "reset_ring": run_reset_ring();
       "ring":       run_ring();
-      "floors":     run_case_plain("floors");
-      "tone":       run_case_plain("tone");
-      "latency":    run_case_plain("latency");
+      "floors":     run_floors();
+      "tone":       run_tone();
+      "latency":    run_latency();
       "point":      run_case_plain("point");
       "outofband":  run_case_plain("outofband");
       "overrange":  run_overrange();
