@@ -26,8 +26,8 @@ SDC_FILES := constraints/interfaces.sdc constraints/func.sdc \
              constraints/shift.sdc constraints/capture.sdc
 PLATFORM  := flow/platform.tcl
 
-# Add mutants here once every bench run passes
-FAST_CHECKS := lock,design,bench
+# Mutants run since every bench run passes; coverage joins at RTL freeze
+FAST_CHECKS := lock,design,bench,mutants
 
 .PHONY: all model synth floorplan pdn scan place check early \
         signoff-fast mutants test-model ci clean FORCE

@@ -141,13 +141,13 @@ proc bound_handshakes {} {
     bound_crossing [crossing_cells {u_cal_control/lock_aborted* u_cal_control/lock_response*}] \
                    [get_clocks clk_dp]
 
-    # Tap announce, cal to dp
+    # Tap announce, cal to dp. dp rereads its own point whatever the
+    # announcement names, and cal never repeats one, so neither the announced
+    # point nor the aborted flag is read and neither has a path to bound.
     bound_crossing [crossing_cells u_cal_control/announce_req*] \
                    [crossing_cells u_dp_control/u_announce_receiver.u_req_sync.first*]
-    bound_crossing [crossing_cells u_cal_control/announce_data*] [get_clocks clk_dp]
     bound_crossing [crossing_cells u_dp_control/announce_ack*] \
                    [crossing_cells u_cal_control/u_announce_sender.u_ack_sync.first*]
-    bound_crossing [crossing_cells u_dp_control/announce_aborted*] [get_clocks clk_cal]
 
     # Settings copy, ring to dp
     bound_crossing [crossing_cells u_ring_client/settings_dp_req*] \
