@@ -48,7 +48,7 @@ verification plan).
      - serious
      - The last-of-block mark travels inside the 256th group, and cal swaps
        after writing it (sections 2.3, 5.1).
-     - run ``workload``; four-state reset simulation
+     - run ``workload``; the four-state reset simulation is not yet written
    * - R4
      - A toggle crossing delivers a false event when its sender is reset
        alone (about 22% of resets with legal routes).
@@ -62,7 +62,7 @@ verification plan).
      - serious
      - cal counts the groups of a block and solves only a block of 256 groups
        with no cal reset since its first group (section 5.1).
-     - run ``reset_cal``; four-state reset simulation
+     - run ``reset_cal``; the four-state reset simulation is not yet written
    * - R6
      - A reset of dp or cal alone returns its settings copy to defaults while
        the ring shows another point, so pairs are tagged and sets written for
@@ -79,14 +79,16 @@ verification plan).
      - serious
      - The controller's ICG has its test enable tied low, so its output is low
        whenever the pulse generator is idle (section 9.1).
-     - controller simulation on the netlist, scan_en falling at several phases
+     - run ``capture`` (RTL, scan_en falling at six phases); the netlist
+       simulation of the controllers is not yet written
    * - R8
      - RVT muxes and tree cells at SS give 345 to 386 ps of clk_dp insertion
        in functional mode, against a cap of 350 ps.
      - serious
      - SLVT controller and tree cells, one mux level on the functional path,
        tap SRAMs next to the south band.
-     - insertion and skew script at SS and FF after every clock-tree run
+     - insertion and skew script at SS and FF, to be written with the clock
+       trees; not yet covered
    * - R9
      - The middle band is packed to 64 to 71% while the north channels are
        nearly empty.
@@ -149,7 +151,8 @@ was fixed in the specification before the RTL was written.
      - An unarmed receiver acknowledges a high request at once with an
        ``aborted`` flag and does not act; the sender drops the request and
        repeats or abandons the transfer (section 7.2).
-     - runs ``reset_cal``, ``reset_dp``; handshake unit test
+     - runs ``reset_cal``, ``reset_dp`` (resets at several phases against
+       a group transfer in flight)
    * - S2
      - The reference instant falls at one place in the cycle, so phases must be
        interpolated from their own 1 GS/s streams, which alias above 500 MHz;

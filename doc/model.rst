@@ -347,31 +347,33 @@ a centre tap of 171,599 (2.6 of unity), and phases 0 to 2 are written.
 --------------
 
 The figures below were produced by ``python3 model/figures.py
---exact-pairs`` at TAPS = 5 in about 6 s. Each applies one generation of the
-``workload`` case to fresh records of 8,192 cycles from the same converter:
-broadband 1 to 300 MHz, and a 97.29 MHz tone at -3 dBFS from which the gain,
-offset and skew of each output phase are fitted. SNDR counts every error
-against the ideal output, converter noise included. The exact-pairs column
-solves the same blocks with each pair sample taken from the analog model of
-its channel at the wanted instant instead of from the interpolation.
+--exact-pairs`` at TAPS = 4, the built size, in about 6 s. Each applies one
+generation of the ``workload`` case to fresh records of 8,192 cycles from the
+same converter: broadband 1 to 300 MHz, and a 97.29 MHz tone at -3 dBFS from
+which the gain, offset and skew of each output phase are fitted. SNDR counts
+every error against the ideal output, converter noise included. The
+exact-pairs column solves the same blocks with each pair sample taken from the
+analog model of its channel at the wanted instant instead of from the
+interpolation.
 
 =========================  ============  ============  ============
 Figure                     Identity      Generation 2  Exact pairs
 =========================  ============  ============  ============
-SNDR, broadband, phase 0   42.0 dB       64.4 dB       64.5 dB
-SNDR, broadband, phase 1   45.0 dB       64.5 dB       64.6 dB
-SNDR, broadband, phase 2   39.7 dB       64.3 dB       64.4 dB
-SNDR, broadband, phase 3   41.3 dB       64.2 dB       64.3 dB
-SNDR, broadband, all       41.6 dB       64.3 dB       64.4 dB
-worst spur, 97.29 MHz      -42.7 dBc     -80.0 dBc     -79.4 dBc
+SNDR, broadband, phase 0   42.0 dB       64.0 dB       64.0 dB
+SNDR, broadband, phase 1   45.0 dB       64.2 dB       64.4 dB
+SNDR, broadband, phase 2   39.7 dB       63.3 dB       63.5 dB
+SNDR, broadband, phase 3   41.3 dB       63.5 dB       63.6 dB
+SNDR, broadband, all       41.6 dB       63.7 dB       63.9 dB
+worst spur, 97.29 MHz      -42.7 dBc     -74.2 dBc     -75.0 dBc
 =========================  ============  ============  ============
 
-Every phase is corrected to within 0.1 dB of the exact-pair result. Noise
-and rounding set the limit of 64.7 dB: the converter noise of 0.5 LSB rms,
+Every phase is corrected to within 0.2 dB of the exact-pair result. Noise
+and rounding set the limit near 64.7 dB: the converter noise of 0.5 LSB rms,
 the 12-bit rounding of the converter and the rounding of the output to
-1/2 LSB. Generation 1 gives the same figures within 0.2 dB. A record of 1 to
-450 MHz, outside the calibrated band, gives 61.8 dB with generation 2 and
-62.1 dB with exact pairs.
+1/2 LSB. Generation 1 gives 63.8 dB. A record of 1 to 450 MHz, outside the
+calibrated band, gives 60.6 dB with generation 2 and 60.8 dB with exact
+pairs. At TAPS = 5 the same run gives 64.3 dB, so building four taps costs
+0.6 dB.
 
 The fitted errors of each output phase at 97.29 MHz are given below, before
 correction and with generation 2.
@@ -380,11 +382,11 @@ correction and with generation 2.
 Phase  Gain        Offset       Skew       Gain        Offset       Skew
        before      before       before     after       after        after
 =====  ==========  ===========  =========  ==========  ===========  ==========
-0      +0.698 %    +2.99 LSB    +2.01 ps   -0.016 %    +0.08 LSB    -0.09 ps
-1      -0.501 %    -1.99 LSB    -1.49 ps   -0.001 %    +0.05 LSB    +0.03 ps
-2      +0.899 %    +3.99 LSB    +2.99 ps   -0.018 %    +0.03 LSB    -0.15 ps
-3      -0.800 %    -1.48 LSB    -2.50 ps   -0.001 %    +0.10 LSB    +0.13 ps
+0      +0.698 %    +2.99 LSB    +2.01 ps   -0.025 %    +0.05 LSB    -0.00 ps
+1      -0.501 %    -1.99 LSB    -1.49 ps   +0.008 %    -0.02 LSB    -0.02 ps
+2      +0.899 %    +3.99 LSB    +2.99 ps   -0.031 %    +0.04 LSB    -0.03 ps
+3      -0.800 %    -1.48 LSB    -2.50 ps   +0.014 %    +0.03 LSB    +0.03 ps
 =====  ==========  ===========  =========  ==========  ===========  ==========
 
-With sets solved from exact pairs, every phase is within 0.010 % in gain,
-0.10 LSB in offset and 0.16 ps in skew.
+With sets solved from exact pairs, every phase is within 0.022 % in gain,
+0.06 LSB in offset and 0.04 ps in skew.

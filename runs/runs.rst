@@ -1,0 +1,48 @@
+.. ===========================================================================
+.. runs.rst : table of flow runs and their figures
+.. ===========================================================================
+
+==================
+Bloemhof-IMC runs
+==================
+
+Each row is one run of the flow. Timing of placed runs is from OpenROAD after
+placement repair, with ideal clocks and placement parasitics, at SS for setup
+(worst of clk_dp and clk_cal) and FF for hold. A dash marks a figure that the
+run did not produce. Cells are mapped cells after synthesis and all
+instances after placement.
+
+=====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
+Run    Commit   Stage        Cells     WNS (ps)  TNS (ps)  Hold      Overflow  DRC    Area (um2)
+=====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
+S1-4   42d6353  synthesis    115,995   -         -         -         -         -      28,881
+S1     42d6353  synthesis    135,972   -         -         -         -         -      31,608
+S1-6   42d6353  synthesis    155,374   -         -         -         -         -      34,317
+P1     1eb912b  synthesis    114,575   -         -         -         -         -      28,693
+P1     1eb912b  placement    142,522   +1.5      0.0       +0.4      0         -      54,672
+=====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
+
+The placed area is the core. Records: run S1 in the synthesis trials of
+TAPS, run P1 in the first placement record.
+
+The runs of the ``signoff`` command that the documents cite are listed below.
+Each used ``--only``, so none is a sign-off.
+
+=====  =======  ==========================  ==========================================
+Run    Commit   Checks                      Result
+=====  =======  ==========================  ==========================================
+F0     0ee897a  lock, design, bench         pass; 4.000 samples per cycle, latency 9
+C1     56e5cb6  coverage, mutants           coverage 98.0% lines, 96.8% branches;
+                                            mutants 19 of 30 and 15 of 20
+M2     a3229fb  mutants                     23 of 30, 15 of 20 (capture run added)
+M3     c5fd720  mutants                     25 of 30, 16 of 20
+P1     1eb912b  lock, design, bench, early  design and bench pass; early: placement,
+                                            sdc and constrained pass, exceptions fail
+                                            (eight bounds matched no path)
+=====  =======  ==========================  ==========================================
+
+The first mutant run (C1) also showed that the unmutated design failed the
+workload run as Yosys reads it: Verilator evaluated the word-level write mask
+that Yosys emits for the solver's runtime part-select at 18 bits, so only
+tap 0 of a solved set was stored. Commit 56e5cb6 writes each tap field under
+a constant index, which both tools read alike.
