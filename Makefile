@@ -105,7 +105,7 @@ mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
 
 test-model:
-	python3 -m pytest -p no:cacheprovider tests/model
+	python3 -m pytest -p no:cacheprovider tests/model tests/flow
 
 # Pytest goes last, so that its summary closes the log
 ci:
