@@ -82,7 +82,7 @@ A pair holds the ``TAPS`` interpolated samples of one phase, the reference
 word and an 11-bit tag, packed from bit 0 upwards.
 
 ==============  ===========================  ===================================
-Field           Bits (TAPS = 5)              Content
+Field           Bits (T = TAPS)              Content
 ==============  ===========================  ===================================
 sample j        [16j+15 : 16j]               interpolated sample j, 1/8 LSB
 reference       [16T+17 : 16T]               ref_data of the strobe
@@ -391,8 +391,12 @@ not scaled in practice, because N stays below 2^30.
 
 A phase that passes every floor has its set written into the tap store at the
 block's point, the valid flag of that point and phase is set, and the write is
-announced to dp (section 7.1). The solve of a block takes at most 3,000
-clk_cal cycles per phase, against a limit of 4,000.
+announced to dp (section 7.3). The solve of a phase, from its first pair read
+to its tap-set write, takes 1,778 clk_cal cycles at TAPS = 4 (256 reads, the
+accumulator's drain and 1,511 solver cycles), against a budget of 3,000 and a
+limit of 4,000. Its length does not depend on the data unless a floor stops
+the factorization early. SOLVE_CYCLES reports the longest phase of the last
+solve.
 
 6 Resets, service and settings
 ==============================
