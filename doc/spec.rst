@@ -430,7 +430,12 @@ current point's sets into the active registers, clears its pipeline and only
 then raises out_valid and forms pairs. out_valid rises 9 cycles after the
 first sample that passes the active taps and stays high while dp is in
 service. cal accepts groups and ring memory accesses only once it has its copy.
-A domain whose ring client is held in reset waits in that state.
+A domain whose ring client is held in reset waits in that state. dp takes a
+settings copy only between two tap-store reads, and it also waits for the
+read lock while cal is held in reset. cal grants the lock from the end of its
+own reset, because its valid flags are clear then and it writes nothing before
+its settings copy. While dp reloads after a point change, groups are not
+formed, but out_valid stays high and the strobe lock is kept.
 
 6.3 Settings
 ------------
@@ -495,7 +500,8 @@ the only reader. dp reads only under the read lock: it raises the lock request
 with the point, waits for the acknowledge, reads the point in both of each
 phase's SRAMs, then drops the request. cal grants the lock only between two
 writes and starts no write while the request is high. A read and a write of
-one point can therefore never overlap.
+one point can therefore never overlap. When the solver and a ring access both
+wait to write, the solver's write goes first.
 
 Every write is announced. An announcement makes dp take the lock, read its
 own current point into the shadow set and then acknowledge, whatever point the
