@@ -53,7 +53,9 @@ The early sign-off run passed placement (taps), sdc and constrained in all
 three modes at both corners, and failed exceptions: eight of 126 exceptions
 matched no path. They bounded the announcement's point and aborted flag,
 which nothing reads since dp rereads its own point on every announcement.
-Commit f8f18e5 removes them.
+Commit f8f18e5 removes them, and run E2 (the early run with that commit's
+constraints on this database) passes sdc, constrained and exceptions in
+every mode and corner.
 
 Not checked in this run: clock trees, routing, parasitics, IR drop, DRC and
 LVS. The timing above has no clock tree, and the SRAMs have typical views

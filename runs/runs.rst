@@ -39,6 +39,10 @@ M3     c5fd720  mutants                     25 of 30, 16 of 20
 P1     1eb912b  lock, design, bench, early  design and bench pass; early: placement,
                                             sdc and constrained pass, exceptions fail
                                             (eight bounds matched no path)
+F2     f8f18e5  lock, design, bench,        lock, design and bench pass; mutants open
+                mutants                     at 25 of 30 and 16 of 20 (exit 0)
+E2     f8f18e5  early, on P1's database     placement, sdc, constrained and exceptions
+                                            pass in every mode and corner
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the
