@@ -29,7 +29,7 @@ PLATFORM  := flow/platform.tcl
 # Mutants run since every bench run passes; coverage joins at RTL freeze
 FAST_CHECKS := lock,design,bench,mutants
 
-.PHONY: all model synth floorplan pdn scan place check early \
+.PHONY: all model synth floorplan pdn scan place check early fourstate \
         signoff-fast mutants test-model ci clean FORCE
 
 all: place
@@ -103,6 +103,10 @@ signoff-fast:
 
 mutants:
 	$(SIGNOFF) --only mutants --out build/signoff/mutants
+
+# Icarus, every register starting unknown; no control output may stay unknown
+fourstate:
+	python3 tests/fourstate/run.py
 
 test-model:
 	python3 -m pytest -p no:cacheprovider tests/model tests/flow

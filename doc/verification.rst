@@ -322,3 +322,137 @@ cycles of SOLVE_CYCLES, and no run is planned for them.
 * A start condition of the sequential divider that differs only in cycles
   where the divider result is not taken. Every solved set of the cases is
   compared bit for bit, and no change was seen there.
+
+5 Four-state reset simulation
+=============================
+
+The testbench ``reset_tb`` in ``tests/fourstate/`` shows that no control
+output of ``bloemhof_imc`` is unknown after a reset. Icarus Verilog 13
+(``iverilog -g2012``) starts every register and every SRAM word unknown, so
+only the resets can make the outputs known. The design is built from the
+files listed in ``design.json``, the two SRAM models in ``models/`` and
+behavioural models of the three kit cells that the RTL instantiates
+(``AO22x1_ASAP7_75t_SL``, ``INVx1_ASAP7_75t_SL`` and
+``ICGx1_ASAP7_75t_SL``). Those models in ``asap7_cells.v`` follow the
+function and statetable entries of the SLVT SS Liberty files. The bench
+drives the ports only.
+
+5.1 Stimulus
+------------
+
+The clocks run at their own periods and start at odd phases, so no two of
+them share an edge.
+
+==========  ========  ===========
+Clock       Period    First edge
+==========  ========  ===========
+clk_dp      1.0 ns    0.137 ns
+clk_cal     1.25 ns   0.411 ns
+clk_ring    20 ns     3.73 ns
+scan_clk    10 ns     1.91 ns
+==========  ========  ===========
+
+test_mode, scan_en, both pulse counts and scan_in are held at 0 and
+ring_in_frame is low outside packets. adc_data, adc_ovr and ref_data hold
+constant values and ref_strobe stays low. A changing sample input would
+spend most of the run time in the equalizer multipliers (about 100 s per
+microsecond of simulated time, against under 2 s).
+
+The run follows the steps below. Reset edges fall at fractions of a
+nanosecond away from the clock edges.
+
+=====  =====================================================================
+Step   Action
+=====  =====================================================================
+1      all three resets asserted from time 0 for 200 ns
+2      rst_ring_n released, then rst_cal_n 50 ns later and rst_dp_n 50 ns
+       after that
+3      rst_dp_n alone asserted for 150 ns during ring traffic
+4      rst_cal_n alone, the same way
+5      rst_ring_n alone, the same way, cutting a packet on the ring
+=====  =====================================================================
+
+The ring traffic of steps 3 to 5 is a write of COMMIT followed by reads of
+ID, DP_STATUS and CAL_STATUS, as packets of the Bloemhof-IMC interface
+document, section 3.1, with hop count 0. The reset is asserted 230 ns after
+the traffic starts for dp and cal and 130 ns after it for the ring.
+
+5.2 Checks
+----------
+
+The settle time of 100 ns covers the two stages of the reset synchronizer
+and the output register in clk_ring (three ring cycles, 60 ns) with margin.
+The nine ranks of the sample pipeline need only 11 ns of it. The checks
+below are made after every release in steps 2 to 5.
+
+=================  ==========================================================
+Check              Pass condition
+=================  ==========================================================
+outputs            out_valid, out_ovr, ring_out_frame, ring_out_data and
+                   scan_out are 0 or 1 at the settle time, and out_data too
+                   when out_valid is high
+DP_STATUS          a read of 0x0200 is answered with every response byte
+                   known and is served (status 0x81) within 40 tries
+CAL_STATUS         the same for a read of 0x0100
+monitor            the same outputs are known at every falling edge of their
+                   clock from the first settle time to the end of the run
+=================  ==========================================================
+
+A read refused with the error status while the domain returns to service is
+repeated after 10 ring cycles. It must still carry known bytes. A read must be
+answered within 150 ring cycles.
+
+5.3 Running
+-----------
+
+The check is started from the repository root.
+
+.. code-block:: sh
+
+   python3 tests/fourstate/run.py
+
+The script exits non-zero unless every check passes. A missing tool or file,
+an Icarus release other than 13, a compiler line other than the known
+sensitivity note, a simulator line it cannot parse, a non-zero exit or a
+run longer than 120 s per tool are failures. The note is printed for the 107
+``always_*`` processes in which Icarus makes a constant select sensitive to
+the whole vector. It costs run time and changes no value. Build products go
+to ``build/fourstate/run``.
+
+The bad input ``tests/fourstate/bad_reset.patch`` removes the reset of the
+solve sequencer state. It is applied to a copy of the RTL only.
+
+.. code-block:: sh
+
+   mkdir -p build/fourstate/bad
+   cp -r rtl build/fourstate/bad/
+   patch -p1 -d build/fourstate/bad < tests/fourstate/bad_reset.patch
+   python3 tests/fourstate/run.py --rtl build/fourstate/bad/rtl \
+       --build build/fourstate/bad_run
+
+5.4 Results
+-----------
+
+The table below gives both runs. Times are wall-clock times of the script,
+compile included, for 12.98 us of simulated time.
+
+==============  ========  =====================================  ======
+RTL             Result    Checks missed                          Time
+==============  ========  =====================================  ======
+rtl/            pass      none                                   10 s
+bad input       fail      four CAL_STATUS reads and the monitor  12 s
+==============  ========  =====================================  ======
+
+With the bad input the solve sequencer state stays unknown through every
+reset, so the solver busy bit of CAL_STATUS (bit 8) is unknown. Every
+CAL_STATUS response then carries an unknown byte 6 (``ff81010000000X00``)
+and the monitor sees ring_out_data unknown in that byte. No output of the
+real RTL was unknown at any sample.
+
+5.5 Limits
+----------
+
+No reference strobes are applied, so strobe lock, pair capture, the group
+crossing, collection and the solve never run. Their registers are checked
+only where they reach DP_STATUS and CAL_STATUS. Test mode, shift and capture
+are not covered, and out_data is checked only while out_valid is high.
