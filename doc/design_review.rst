@@ -48,7 +48,7 @@ verification plan).
      - serious
      - The last-of-block mark travels inside the 256th group, and cal swaps
        after writing it (sections 2.3, 5.1).
-     - run ``workload``; the four-state reset simulation is not yet written
+     - run ``workload``; four-state reset simulation (make fourstate)
    * - R4
      - A toggle crossing delivers a false event when its sender is reset
        alone (about 22% of resets with legal routes).
@@ -62,7 +62,7 @@ verification plan).
      - serious
      - cal counts the groups of a block and solves only a block of 256 groups
        with no cal reset since its first group (section 5.1).
-     - run ``reset_cal``; the four-state reset simulation is not yet written
+     - run ``reset_cal``; four-state reset simulation (make fourstate)
    * - R6
      - A reset of dp or cal alone returns its settings copy to defaults while
        the ring shows another point, so pairs are tagged and sets written for

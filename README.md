@@ -71,8 +71,10 @@ Open, each with its figure in `signoff/pending` or below:
   input has its own tie cell until then.
 * Clock trees, routing, GDS and the full sign-off run in all three modes,
   the insertion-delay and skew script, the controllers' netlist simulation,
-  the four-state reset simulation, the scan shift simulation and the IR drop
-  are not done. RTL freeze has not been declared.
+  the scan shift simulation and the IR drop are not done. RTL freeze has not
+  been declared. The four-state reset simulation (`make fourstate`) runs on
+  the RTL only, with constant samples and no strobes, and is not yet part of
+  CI.
 * The announcement's point and phase are carried across the crossing but no
   longer read by dp.
 
