@@ -20,10 +20,15 @@ S1     42d6353  synthesis    135,972   -         -         -         -         -
 S1-6   42d6353  synthesis    155,374   -         -         -         -         -      34,317
 P1     1eb912b  synthesis    114,575   -         -         -         -         -      28,693
 P1     1eb912b  placement    142,522   +1.5      0.0       +0.4      0         -      54,672
+P2     f8f18e5  synthesis    114,536   -         -         -         -         -      28,684
+P2     f8f18e5  placement    143,125   +0.4      0.0       +0.3      0         -      54,672
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Records: run S1 in the synthesis trials of
-TAPS, run P1 in the first placement record.
+TAPS, run P1 in the first placement record. Run P2 repeated P1 on commit
+f8f18e5 from a clean clone with the locked limits beside it; its placed
+timing is clk_dp +0.4 ps and clk_cal +3.4 ps at SS, clk_dp +0.4 ps and
+clk_cal +0.3 ps at FF, with the same die and band densities within 0.2%.
 
 The runs of the ``signoff`` command that the documents cite are listed below.
 Each used ``--only``, so none is a sign-off.
@@ -43,6 +48,10 @@ F2     f8f18e5  lock, design, bench,        lock, design and bench pass; mutants
                 mutants                     at 25 of 30 and 16 of 20 (exit 0)
 E2     f8f18e5  early, on P1's database     placement, sdc, constrained and exceptions
                                             pass in every mode and corner
+P2     f8f18e5  CI command, clean clone     lock, design, bench pass, mutants open;
+                with the locked limits      early passes in every mode and corner;
+                beside it                   floorplan check and 52 model tests pass;
+                                            exit 0 after 68 minutes
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the

@@ -29,20 +29,21 @@ Each figure names the run that made it; the runs are listed in
 | solve of one phase's block | 4,000 clk_cal cycles | 1,778 | P1 (bench, workload) |
 | four phases solved after a block | 25,600 ns | 9,229 ns (upper bound, includes ring polling) | P1 (bench, workload) |
 | correction, reference model | | SNDR 41.6 to 63.7 dB, worst spur -42.7 to -74.2 dBc | model/figures.py, TAPS 4 |
-| setup at SS, 5% OCV, placed | 0 ps | clk_dp +1.5 ps, clk_cal +5.5 ps (ideal clocks) | P1 |
-| hold at FF, placed | 0 ps | clk_dp +0.4 ps, clk_cal +3.5 ps (ideal clocks) | P1 |
-| cells | about 53,000 planned | 114,575 synthesized, 142,522 placed instances | P1 |
-| utilization at floorplan, aspect | 53%, 1.25:1 | 53.0%, 1.2499 | P1 |
+| setup at SS, 5% OCV, placed | 0 ps | clk_dp +0.4 ps, clk_cal +3.4 ps (ideal clocks) | P2 |
+| hold at FF, placed | 0 ps | clk_dp +0.4 ps, clk_cal +0.3 ps (ideal clocks) | P2 |
+| cells | about 53,000 planned | 114,536 synthesized, 143,125 placed instances | P2 |
+| utilization at floorplan, aspect | 53%, 1.25:1 | 53.0%, 1.2499 | P2 |
 | SLVT share | 25% of cells | 0.4% | P1 |
 | scan chains | 16, never mixing domains | planned 9, 6, 1 by domain; not yet stitched | P1 |
 | insertion delay, skew | 350 ps, 80 ps | not measured: no clock tree yet | |
 | static IR drop | 2% per rail | not measured | |
 | testbench coverage | 90% lines and branches | 98.0% lines, 96.8% branches | C1 |
-| mutants | 85% of 30, 70% of 20 | 83.3% (25 of 30), 80% (16 of 20) | M3 |
+| mutants | 85% of 30, 70% of 20 | 83.3% (25 of 30), 80% (16 of 20) | M3, P2 |
 
-Run P1 is the CI command on a clean clone of commit 1eb912b (runs/place_p1.rst),
-C1 the coverage check at commit 56e5cb6 and M3 the mutant check at commit
-c5fd720 (runs/runs.rst). Placed timing is read before the clock tree, and the
+Runs P1 and P2 are the CI command on clean clones of commits 1eb912b
+(runs/place_p1.rst) and f8f18e5, C1 the coverage check at commit 56e5cb6 and
+M3 the mutant check at commit c5fd720 (runs/runs.rst). P2 passed end to end in
+68 minutes; the SLVT share is measured on P1's database. Placed timing is read before the clock tree, and the
 SRAMs have typical views only, so the timing figures are estimates.
 
 ## What is closed and what is open
