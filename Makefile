@@ -186,11 +186,15 @@ OWN   := build/own
 SPEFS := --spef SS=build/signoff/full/parasitics/SS.spef \
          --spef FF=build/signoff/full/parasitics/FF.spef
 
+# SIGNOFF_FLAGS passes extra options to the full run, e.g. --record once a
+# run's figures are to become the reference of the check 'record'
+SIGNOFF_FLAGS ?=
+
 # Every check runs even after a failure; the target fails if any did
 signoff: $(BUILD)/10_final.gds
 	mkdir -p $(OWN)
 	status=0; \
-	$(SIGNOFF) --out build/signoff/full 2>&1 | tee $(OWN)/signoff.log || status=1; \
+	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full 2>&1 | tee $(OWN)/signoff.log || status=1; \
 	python3 tests/fourstate/run.py > $(OWN)/fourstate.log 2>&1 || status=1; \
 	python3 tests/controller/run.py --source $(FINAL) --tree --build $(OWN)/controller > $(OWN)/controller.log 2>&1 || status=1; \
 	python3 flow/clock_report.py --odb $(FINAL) --out $(OWN)/clock $(SPEFS) > $(OWN)/clock.log 2>&1 || status=1; \
