@@ -71,7 +71,7 @@ $(BUILD)/7_cts.hash: $(BUILD)/6_stitch.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/cts_shift.tcl $(BACKEND)
 
 $(BUILD)/8_groute.hash: $(BUILD)/7_cts.odb FORCE
-	@$(STAMP) $@ $< flow/groute.tcl flow/groute_route.tcl $(BACKEND)
+	@$(STAMP) $@ $< flow/groute.tcl flow/groute_route.tcl flow/repair.tcl $(BACKEND)
 
 $(BUILD)/9_route.hash: $(BUILD)/8_groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl $(BACKEND)

@@ -1,0 +1,172 @@
+# ============================================================================
+# repair.tcl : port buffers, clock leaf splits and timing repair
+# ============================================================================
+#
+# Procedures of the repair after global route (groute_route.tcl). Each one
+# stops the run with an error where its result cannot be checked. They work
+# on the timing of whatever parasitics the session has loaded.
+
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+
+# Inputs that switch and meet logic with no buffer between get one at their
+# pin. Clock ports feed the tree's root buffers or the clock controllers'
+# muxes, and test_mode and scan_en are held by case analysis in every mode.
+proc buffer_bare_inputs {block buffer stage} {
+    set skip {clk_dp clk_cal clk_ring scan_clk test_mode scan_en}
+    set count 0
+    set dbu  [$block getDbUnitsPerMicron]
+    set core [$block getCoreArea]
+    foreach bterm [$block getBTerms] {
+        set name [$bterm getName]
+        if {[$bterm getIoType] ne "INPUT" || [lsearch -exact $skip $name] >= 0} {
+            continue
+        }
+        set net [$bterm getNet]
+        if {$net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        set bare 0
+        foreach iterm [$net getITerms] {
+            if {![string match {BUF*} [[[$iterm getInst] getMaster] getName]]} {
+                set bare 1
+            }
+        }
+        if {!$bare} {
+            continue
+        }
+        set box [$bterm getBBox]
+        set x [expr {min(max(([$box xMin] + [$box xMax]) / 2, [$core xMin]), [$core xMax] - $dbu)}]
+        set y [expr {min(max(([$box yMin] + [$box yMax]) / 2, [$core yMin]), [$core yMax] - $dbu)}]
+        set sta_net [get_nets -quiet [$net getName]]
+        if {[llength $sta_net] != 1} {
+            puts "$stage: port net [$net getName] not found by the timer"
+            exit 1
+        }
+        insert_buffer -buffer_cell $buffer -net $sta_net \
+            -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+            -buffer_name port_buf_$count -net_name port_net_$count
+        # The port must now reach the new buffer alone (the buffer takes the
+        # loads' net, and the port gets the new one)
+        set iterms [[$bterm getNet] getITerms]
+        set first [expr {[llength $iterms] ? [[lindex $iterms 0] getInst] : "NULL"}]
+        if {[llength $iterms] != 1 ||
+                [[$first getMaster] getName] ne $buffer ||
+                ![string match "*port_buf_$count*" [$first getName]]} {
+            puts "$stage: port $name meets [llength $iterms] pins after buffering"
+            exit 1
+        }
+        puts "$stage: $name buffered by [$first getName]"
+        incr count
+    }
+    puts "$stage: $count input ports buffered"
+    return $count
+}
+
+# ----------------------------------------------------------------------------
+# Clock leaf nets
+# ----------------------------------------------------------------------------
+
+proc worst_sink_slew_ps {net_name} {
+    set worst 0
+    foreach pin [get_pins -of_objects [get_nets $net_name]] {
+        if {[get_property $pin direction] eq "input"} {
+            set worst [expr {max($worst, [get_property $pin slew_max])}]
+        }
+    }
+    return $worst
+}
+
+# A leaf net whose slowest sink edge exceeds limit_ps at the slow corner is
+# split in two along the longer side of its sinks' box. The half away from
+# the driver gets a new buffer, driven by the same net, at its centroid, so
+# both halves stay at the same depth of the tree; both drivers become the
+# given master. The tree builder names its nets clknet_*; a leaf net has a
+# sink that is not a tree buffer. Returns the number of nets split.
+proc split_slow_clock_leaves {block master_name limit_ps stage} {
+    set leaves {}
+    foreach net [$block getNets] {
+        if {[string match {clknet_*} [$net getName]] && ![is_trunk $net]} {
+            lappend leaves $net
+        }
+    }
+    if {[llength $leaves] == 0} {
+        puts "$stage: no clock leaf net found"
+        exit 1
+    }
+    set master [[ord::get_db] findMaster $master_name]
+    if {$master eq "NULL"} {
+        puts "$stage: no master $master_name"
+        exit 1
+    }
+    set count 0
+    foreach leaf $leaves {
+        set driver [driver_iterm $leaf]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+            continue
+        }
+        set sinks {}
+        foreach iterm [$leaf getITerms] {
+            if {![$iterm isOutputSignal]} {
+                lappend sinks $iterm
+            }
+        }
+        set worst [worst_sink_slew_ps [$leaf getName]]
+        if {$worst <= $limit_ps || [llength $sinks] < 2} {
+            continue
+        }
+        # Split along the longer side of the sinks' box, at the median
+        set xs {}
+        set ys {}
+        foreach iterm $sinks {
+            lassign [pin_centre $iterm] x y
+            lappend xs $x
+            lappend ys $y
+        }
+        set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]) >=
+                        ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 0 : 1}]
+        set ordered [lsort -integer -index 1 [lmap iterm $sinks {
+            list $iterm [lindex [pin_centre $iterm] $axis]}]]
+        set half [expr {[llength $ordered] / 2}]
+        set low  [lmap pair [lrange $ordered 0 [expr {$half - 1}]] {lindex $pair 0}]
+        set high [lmap pair [lrange $ordered $half end] {lindex $pair 0}]
+        # The driver keeps the half on its side
+        set dcoord [lindex [pin_centre $driver] $axis]
+        set median [lindex $ordered $half 1]
+        set moved [expr {$dcoord < $median ? $high : $low}]
+        set sx 0
+        set sy 0
+        foreach iterm $moved {
+            lassign [pin_centre $iterm] x y
+            incr sx $x
+            incr sy $y
+        }
+        set n [llength $moved]
+        set old_inst [$driver getInst]
+        set upstream [[$old_inst findITerm A] getNet]
+        if {$upstream eq "NULL"} {
+            puts "$stage: cannot split [$leaf getName]"
+            exit 1
+        }
+        set new_inst [odb::dbInst_create $block $master clk_split_$count]
+        set new_net [odb::dbNet_create $block clk_split_net_$count]
+        $new_net setSigType CLOCK
+        $new_inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+        $new_inst setPlacementStatus PLACED
+        [$new_inst findITerm A] connect $upstream
+        [$new_inst findITerm Y] connect $new_net
+        foreach iterm $moved {
+            $iterm disconnect
+            $iterm connect $new_net
+        }
+        if {[[$old_inst getMaster] getName] ne $master_name} {
+            $old_inst swapMaster $master
+        }
+        puts [format "%s: split %s (%d sinks, worst %.1f ps): %d sinks to %s" \
+            $stage [$leaf getName] [llength $sinks] $worst $n [$new_inst getName]]
+        incr count
+    }
+    puts "$stage: $count of [llength $leaves] clock leaf nets split"
+    return $count
+}
