@@ -2,9 +2,24 @@
 # repair.tcl : port buffers, clock leaf splits and timing repair
 # ============================================================================
 #
-# Procedures of the repair after global route (groute_route.tcl). Each one
-# stops the run with an error where its result cannot be checked. They work
-# on the timing of whatever parasitics the session has loaded.
+# Settings and procedures of the repair after global route
+# (groute_route.tcl). Each procedure stops the run with an error where its
+# result cannot be checked, and works on the timing of whatever parasitics
+# the session has loaded.
+
+# ----------------------------------------------------------------------------
+# Settings
+# ----------------------------------------------------------------------------
+
+# The clock-pin slew limit is 60 ps at TT; SS edges are about 1.29 times the
+# TT ones on the routed leaf nets of run B1 (121.3 against 94.1 ps on the
+# same pin), so leaves are split above 62 ps at SS, about 48 ps at TT.
+set repair(clock_sink_slew_ss) 62
+set repair(clock_leaf_buffer)  BUFx12f_ASAP7_75t_SL
+set repair(port_buffer)        BUFx2_ASAP7_75t_R
+set repair(slew_margin)        10
+set repair(cap_margin)         10
+set repair(setup_margin)       10
 
 # ----------------------------------------------------------------------------
 # Port buffers
