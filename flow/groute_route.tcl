@@ -58,6 +58,10 @@ estimate_parasitics -global_routing
 report_flow_timing groute_before $build/reports/groute_before.json
 
 global_route -start_incremental
+# The placement is legal already; this pass sets up the legalizer, which
+# insert_buffer calls for each new buffer (without it openroad stops on a
+# floating-point exception in dpl::Opendp::pointOffMacro)
+detailed_placement
 buffer_bare_inputs $block $repair(port_buffer) groute
 split_slow_clock_leaves $block $repair(clock_leaf_buffer) $repair(clock_sink_slew_ss) groute
 estimate_parasitics -global_routing
