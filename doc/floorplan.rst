@@ -434,3 +434,69 @@ clock wire at M5's resistance, while the trunks are routed on M6 and M7
 with about 40% less resistance per um, which is one likely part of the
 difference. The parts were not separated. Only the routed figures count
 against the cap.
+
+12 Routing and repair
+=====================
+
+12.1 Stages
+-----------
+
+==================  ====================  ===========================================
+Script              Product               Content
+==================  ====================  ===========================================
+groute.tcl          8_groute_in.odb       scan_en buffer tree, legalization
+groute_route.tcl    8_groute.odb          global route, repair on its parasitics,
+                                          incremental global route
+droute.tcl          9_route.odb           fill, detailed route
+eco.tcl             9_eco.odb             extraction, timing and electrical reports
+final.tcl           10_final.odb, .def,   final views and outline figures
+                    .v
+stream.py           10_final.gds          GDS through the kit's layer map
+==================  ====================  ===========================================
+
+Global route runs first in a session without timing views, since with them
+each congestion iteration took about 40 s against 2 s. The views and the
+func constraints are read after it, and the repair works on the parasitics
+of the global routes.
+
+12.2 Repair after global route
+------------------------------
+
+Run B1 repaired only on placement parasitics. On its routed wires setup
+missed by 662.7 ps at SS and 718 pins broke the slew limit, 64 register
+clock pins saw over 60 ps of slew at TT, and 15 inputs met logic with no
+buffer. A repair round on the routed database (trial B2) broke the detailed
+router, so the repair moved ahead of detailed routing
+(``flow/groute_route.tcl`` and ``flow/repair.tcl``):
+
+1. Each input that switches and meets logic with no buffer gets a BUFx2 at
+   its pin. Clock ports, test_mode and scan_en are left out.
+2. Each clock leaf net (a tree net with a sink that is not a tree buffer)
+   whose slowest sink edge is over 62 ps at SS is split at the median of
+   its sinks' longer side. The half away from the driver gets a new
+   BUFx12f at its centroid, driven by the same net, so that both halves
+   stay at the same depth; the old driver becomes a BUFx12f too. SS edges
+   were about 1.29 times the TT ones on B1's routed leaves, so 62 ps at SS
+   is about 48 ps at TT, against the 60 ps limit.
+3. repair_design with 10% slew and capacitance margins, repair_timing for
+   setup with a 10 ps margin, and hold repair with a 5 ps margin.
+4. Legalization, then the incremental global route of the changed nets,
+   which must end with no overflow.
+
+On run R1's global routes the repair took setup at SS from -715.5 ps
+(clk_cal) and -29.0 ps (clk_dp) to -4.7 ps and -19.9 ps, with TNS from
+-39,657.9 ps to -45.4 ps. It buffered 15 ports, split 23 of 985 leaf nets
+and left hold at FF at -1.8 ps in clk_cal. Seven pins stayed over the slew
+limit, all on the test_mode net, which the repair does not see because
+case analysis holds it.
+
+12.3 ECO stage
+--------------
+
+``eco.tcl`` extracts the routed database with the platform's RC rules,
+times SS and FF with the func constraints and writes the figures
+(``reports/eco.json``), the electrical misses and the worst paths. It
+changes nothing. Trial B2 ran a repair round there (incremental global
+route, wires of the changed nets destroyed, detailed route), and the
+detailed router's first iteration ended with 4,196,810 violations
+(runs/trial_b2.rst). That round is not used until its cause is known.

@@ -4,7 +4,10 @@
 #
 # The ECO stage extracts parasitics with the platform's rules, times SS and
 # FF, and writes the figures and the electrical misses to build/reports. It
-# changes nothing: 9_eco.odb is the routed database as it stands.
+# changes nothing: 9_eco.odb is a file copy of 9_route.odb. The extracted
+# database is not written, because the extractor reorders the routed wires,
+# and in run R1 the database written after extraction had lost 24 patch
+# shapes on M2, which the sign-off's lvs check then missed in the GDS.
 #
 # A repair round here (incremental global route, wires of the touched nets
 # destroyed, detailed route) was tried on run B1's routed database as trial
@@ -40,4 +43,4 @@ report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_el
 report_checks -path_delay max -scenes SS -group_path_count 5 > $build/reports/eco_setup.rpt
 report_checks -path_delay min -scenes FF -group_path_count 5 > $build/reports/eco_hold.rpt
 
-write_db $build/9_eco.odb
+file copy -force $build/9_route.odb $build/9_eco.odb

@@ -163,11 +163,16 @@ and it reroutes the 1,319 nets it touched. That run had not finished when
 this record was written, so none of its figures is signed.
 
 The ``rtl`` check compares the final netlist with the RTL register by
-register. Synthesis renamed or merged 851 registers of the accumulator's
-carry-save pipeline, so 3,400 registers have no partner and the 49 sums
-behind them are compared with free inputs. The synthesized netlist is
-proved equal to the final one, and both pass every bench run. The next
-synthesis must keep register names.
+register. 851 registers of the RTL and 394 of the final netlist have no
+partner, 3,400 registers are listed as unmatched, and 49 (sums of the
+accumulator and carries between its slices) differ. The synthesized
+netlist is proved equal to the final one, and both pass every bench run.
+This record first put the cause down to register names lost in synthesis;
+that was wrong, since ``flow/synth.tcl`` already runs splitnets and renames
+the registers after their nets before dfflibmap. The largest groups
+without a partner are bits of the accumulator's addends, the equalizer's
+Booth digits and the slice carries (``carry_in[3][0]`` in the netlist, an
+unpacked array in the RTL). The cause is not settled.
 
 The project's own checks on the final database all passed: the four-state
 reset simulation, the clock controller simulation (66 checks at SS and FF

@@ -166,9 +166,13 @@ make signoff THREADS=8
 
 `make signoff` rebuilds every stage that is out of date, from synthesis
 through scan stitching (`6_stitch.odb`), clock trees (`7_cts.odb`), global
-and detailed route (`8_groute.odb`, `9_route.odb`) to the final database and
-GDS (`10_final.odb`, `10_final.gds`), then runs the `signoff` command on all
-checks and the project's own checks, each of which fails when it cannot run:
+route with the repair on its parasitics (`8_groute.odb`: port buffers,
+clock leaf splits, slew, capacitance, setup and hold), detailed route
+(`9_route.odb`), the extracted timing report (`9_eco.odb`) and the final
+database and GDS (`10_final.odb`, `10_final.gds`), then runs the `signoff`
+command on all checks and the project's own checks, each of which fails
+when it cannot run. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
+the reference of the check `record`, which is then committed.
 
 | Check | Script |
 |---|---|
@@ -179,8 +183,9 @@ checks and the project's own checks, each of which fails when it cannot run:
 | SLVT share, outline, chains | `flow/check_floorplan.py --final` |
 
 Their results go to `runs/signoff.rst` (written by `flow/record_signoff.py`).
-From a clean checkout the flow takes about four hours at 8 threads, most of
-it in placement and detailed routing, and the sign-off run about an hour.
+Run R1 (runs/run_r1.rst) took about three hours from
+a clean clone to GDS at 10 and 14 threads, most of it in placement, global
+route with repair and detailed routing, and the sign-off run about an hour.
 
 ## Layout of the repository
 
@@ -193,7 +198,7 @@ it in placement and detailed routing, and the sign-off run about an hour.
 | `model/` | bit-exact Python reference model and the vector generator |
 | `tests/` | vectors written by the model and the bad inputs of the own checks (`tests/cases/`), the own checks, unit tests |
 | `constraints/` | SDC for the modes func, shift and capture |
-| `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, route, ECO and GDS scripts |
+| `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, route and repair, extracted timing and GDS scripts |
 | `signoff/` | sign-off configuration, the locked limits and open items |
 | `runs/` | run table, run records, layout pictures |
 
