@@ -65,7 +65,14 @@ detailed_placement
 buffer_bare_inputs $block $repair(port_buffer) groute
 split_slow_clock_leaves $block $repair(clock_leaf_buffer) $repair(clock_sink_slew_ss) groute
 estimate_parasitics -global_routing
+# test_mode and scan_en are held by case analysis in every mode, so
+# repair_design does not see the nets they drive to the three clock
+# controllers (0.35 to 0.50 ns of slew at SS in runs B1 and R1). The
+# constants are lifted for this repair, as for scan_en in groute.tcl, and
+# set again.
+unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
+set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $route(hold_margin)
 detailed_placement
