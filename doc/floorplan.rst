@@ -390,27 +390,28 @@ must fail on all three domains.
 11.4 Results
 ------------
 
-The routed database of run B1 was measured with the parasitics that the
-sign-off run extracted at SS and FF. Every one of the 18,572 sinks has
-exactly one clock in func and capture mode, and every domain meets the cap
-and the skew limit at SS in func mode. The figures per domain are listed
-below (insertion in ps).
+The routed database of run R1 was measured with the parasitics that its
+sign-off run extracted at SS and FF. Every domain meets the cap and the
+skew limit at SS in func mode. Run R1 splits 23 leaf nets after global
+route (section 12.2), which run B1 did not; B1's figures at SS in func
+mode were 303.5, 338.6 and 204.2 ps at the latest sink and 64.9, 58.4 and
+52.7 ps of skew. The figures per domain are listed below (insertion in ps).
 
 ========  ======  ========  ======  ======  ======  ======  ======
 Mode      Corner  Domain    Sinks   Min     Mean    Max     Skew
 ========  ======  ========  ======  ======  ======  ======  ======
-func      SS      clk_dp    10,380  238.6   269.7   303.5   64.9
-func      SS      clk_cal   7,085   280.2   293.3   338.6   58.4
-func      SS      clk_ring  1,107   151.5   168.1   204.2   52.7
-func      FF      clk_dp    10,380  155.8   175.8   202.7   47.0
-func      FF      clk_cal   7,085   181.7   191.6   225.7   44.0
-func      FF      clk_ring  1,107   94.4    108.2   136.1   41.7
-capture   SS      clk_dp    10,380  285.1   358.9   392.8   107.7
-capture   SS      clk_cal   7,085   323.2   392.4   437.7   114.5
-capture   FF      clk_dp    10,380  187.2   224.4   251.4   64.1
-capture   FF      clk_cal   7,085   215.7   246.2   280.4   64.7
-shift     SS      scan_clk  18,560  183.6   332.0   393.9   210.3
-shift     FF      scan_clk  18,560  116.1   206.8   251.2   135.1
+func      SS      clk_dp    10,380  249.6   277.1   297.6   48.0
+func      SS      clk_cal   7,085   278.5   293.5   323.6   45.0
+func      SS      clk_ring  1,107   150.3   171.6   215.5   65.2
+func      FF      clk_dp    10,380  163.7   181.6   203.1   39.4
+func      FF      clk_cal   7,085   182.3   191.9   216.0   33.7
+func      FF      clk_ring  1,107   93.8    111.4   145.9   52.1
+capture   SS      clk_dp    10,380  285.8   367.7   388.2   102.5
+capture   SS      clk_cal   7,085   323.1   394.1   417.9   94.9
+capture   FF      clk_dp    10,380  187.5   231.0   252.5   65.0
+capture   FF      clk_cal   7,085   215.5   247.3   266.3   50.9
+shift     SS      scan_clk  18,560  185.0   337.6   374.8   189.8
+shift     FF      scan_clk  18,560  117.2   211.0   237.5   120.3
 ========  ======  ========  ======  ======  ======  ======  ======
 
 In capture mode the earliest sinks are the pulse generator flops on the raw
@@ -421,11 +422,17 @@ listed below (func mode, scan_clk in shift mode, in ps).
 ==========  =======  =======  =======  =======  =======  =======
 Port        SS mean  SS min   SS max   FF mean  FF min   FF max
 ==========  =======  =======  =======  =======  =======  =======
-clk_dp      269.7    238.6    303.5    175.8    155.8    202.7
-clk_cal     293.3    280.2    338.6    191.6    181.7    225.7
-clk_ring    168.1    151.5    204.2    108.2     94.4    136.1
-scan_clk    332.0    183.6    393.9    206.8    116.1    251.2
+clk_dp      277.1    249.6    297.6    181.6    163.7    203.1
+clk_cal     293.5    278.5    323.6    191.9    182.3    216.0
+clk_ring    171.6    150.3    215.5    111.4     93.8    145.9
+scan_clk    337.6    185.0    374.8    211.0    117.2    237.5
 ==========  =======  =======  =======  =======  =======  =======
+
+The ``signoff`` command's own figure clock_latency_ns equals the largest of
+its figures clock_arrival_* (0.385 ns in R1, clk_cal in capture mode at
+SS), which are per-domain mean arrivals; its clock_skew_ns was 0.186 ns.
+Neither is the latest-sink insertion or the per-domain skew that this
+section limits.
 
 The same trees measured before routing, with placement parasitics and
 clock wires estimated on M5, gave 361.0 ps in clk_dp and 385.0 ps in
@@ -479,7 +486,11 @@ router, so the repair moved ahead of detailed routing
    were about 1.29 times the TT ones on B1's routed leaves, so 62 ps at SS
    is about 48 ps at TT, against the 60 ps limit.
 3. repair_design with 10% slew and capacitance margins, repair_timing for
-   setup with a 10 ps margin, and hold repair with a 5 ps margin.
+   setup with a 10 ps margin, and hold repair with a 5 ps margin. During
+   repair_design the case analysis on test_mode and scan_en is lifted, so
+   that their nets to the clock controllers are repaired too (added after
+   run R1; on run B1's global routes it left no pin over the slew limit,
+   against 7 without it).
 4. Legalization, then the incremental global route of the changed nets,
    which must end with no overflow.
 

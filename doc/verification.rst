@@ -654,6 +654,7 @@ Netlist                                    Result  Chains missed                
 ``6_stitch.odb``                           pass    none                                         289 s
 ``7_cts.odb``                              pass    none                                         302 s
 ``10_final.odb``, routed                   pass    none                                         276 s
+``10_final.odb``, run R1                   pass    none                                         254 s
 ``6_stitch.odb``, ``scan_broken.tcl``      fail    chain 5, 677 scan flops on no chain          282 s
 ``6_stitch.odb``, ``scan_crossed.tcl``     fail    chains 7 and 9, each ending at the other's   262 s
                                                    scan_in, 16 signature bits wrong
@@ -875,7 +876,8 @@ clk_cal register    377 ps  255 ps
 ==================  ======  ======
 
 The global-route stage now builds the scan_en buffer tree before routing,
-and on the routed database of run B1 all 66 checks pass at SS and FF. The
+and on the routed databases of runs B1 and R1 all 66 checks pass at SS
+and FF. The
 delay buffers named above belong to the branch of the controller's own
 flops, which the tree builder pads to the depth of the root's tree; the
 path from port to root holds the port tree's two buffers and the mux.

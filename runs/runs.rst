@@ -24,13 +24,21 @@ P2     f8f18e5  synthesis    114,536   -         -         -         -         -
 P2     f8f18e5  placement    143,125   +0.4      0.0       +0.3      0         -      54,672
 B1     5585148  tree         123,457   -1.1      -5.5      +8.8      -         -      54,672
 B1     5585148  route        125,063   -662      -31,800   -6.0      0         0      54,672
+R1     fa888d5  synthesis    114,536   -         -         -         -         -      28,684
+R1     72cb9c6  groute       125,753   -19.9     -45.4     -1.8      0         -      54,672
+R1     d73281d  route        125,753   -47.9     -88.9     -0.3      0         0      54,672
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from
 P2's placement: its tree row is OpenROAD's after the tree and the shift-mode
 hold repair on placement parasitics, and its route row is the ``signoff``
 command's on extracted parasitics at SS for setup (TNS over 265 endpoints)
-and FF for hold, with the router's own violation count. Records: run S1 in the synthesis trials of
+and FF for hold, with the router's own violation count. Run R1 (runs/run_r1.rst) is ``make`` in a clean clone;
+its synthesis and everything up to global route are byte for byte those
+of B1, its groute row is OpenROAD's after the repair on global-route
+parasitics, and its route row is the ``signoff`` command's. Trial B2
+(runs/trial_b2.rst), a repair round on B1's routed database, was stopped
+in detailed routing and has no row. Records: run S1 in the synthesis trials of
 TAPS, run P1 in the first placement record. Run P2 repeated P1 on commit
 f8f18e5 from a clean clone with the locked limits beside it; its placed
 timing is clk_dp +0.4 ps and clk_cal +3.4 ps at SS, clk_dp +0.4 ps and
@@ -70,6 +78,11 @@ C2     5585148  lock, design, bench,        pass; 98.5% lines, 97.5% branches
                 coverage
 F3     d41fa61  lock, design, bench,        all pass; 98.5% lines, 97.5% branches;
                 coverage, mutants           mutants 26 of 30 and 17 of 20
+K1     d73281d  clocks, electrical, slack,  on R1's final database with the pending
+                record                      rows of the landing commit: clocks (27 of 27)
+                                            and record (within 2% of the
+                                            recorded figures) pass; electrical
+                                            and slack open
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the

@@ -14,11 +14,17 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off.** The RTL is frozen at commit a3a28e3. Run B1 took
-the full-size block from the placed database through scan stitching, clock
-trees, routing, fill and GDS. Its `signoff` verdict is SIGNOFF FAIL, with 24
-checks passed and rtl, slack, clocks, electrical and record failed; every
-miss stands in `signoff/pending` with its figure (`runs/signoff.rst`).
+**Status: not signed off.** The RTL is frozen at commit a3a28e3. Run R1
+(runs/run_r1.rst) built the full-size block with `make` in a clean clone,
+from synthesis to GDS, and ran the `signoff` command and the project's own
+checks on it. Its verdict is SIGNOFF FAIL: 24 checks pass, among them
+lvs, drc, clocks' tree and slew items, equiv, gatesim, coverage and mutants;
+slack (-47.9 ps setup at SS, -0.3 ps hold at FF), electrical slew (23 pins
+at SS) and rtl are open with their figures in `signoff/pending`, and the
+electrical, clocks and record checks fail only on four pending rows that R1
+left with nothing to cover (removed after the run). The run was made with `--record`, so
+`runs/signoff.csv` holds its 18 main figures as the reference of the check
+`record`.
 
 ## RTL freeze and outline
 
@@ -47,34 +53,37 @@ Each figure names the run that made it; the runs are listed in
 
 | Target | Limit | Result | Run |
 |---|---|---|---|
-| throughput | 4 samples per clk_dp cycle | 4.000 | F3, B1 (bench, workload) |
-| latency, sample port to corrected port | 9 cycles, fixed | 9 in every run, spread 0 | F3, B1 (bench) |
-| solve of one phase's block | 4,000 clk_cal cycles | 1,778 | F3, B1 (bench, workload) |
-| four phases solved after a block | 25,600 ns | 9,229 ns (upper bound, includes ring polling) | F3, B1 (bench, workload) |
+| throughput | 4 samples per clk_dp cycle | 4.000 | R1 (bench, workload) |
+| latency, sample port to corrected port | 9 cycles, fixed | 9 in every run, spread 0 | R1 (bench) |
+| solve of one phase's block | 4,000 clk_cal cycles | 1,778 | R1 (bench, workload) |
+| four phases solved after a block | 25,600 ns | 9,229 ns (upper bound, includes ring polling) | R1 (bench, workload) |
 | correction, reference model | | SNDR 41.6 to 63.7 dB, worst spur -42.7 to -74.2 dBc | model/figures.py, TAPS 4 |
-| setup at SS, 5% OCV, extracted | 0 ps | -662.7 ps (265 endpoints); TT -256.8 ps, FF -15.7 ps | B1 (signoff) |
-| hold at FF, extracted | 0 ps | -6.0 ps (2 endpoints) | B1 (signoff) |
-| slew, capacitance | Liberty and SDC limits | 718 pins over slew, 5 over capacitance | B1 (signoff) |
-| clock slew at TT | 60 ps | 101.6 ps, 64 of 18,548 pins over | B1 (signoff) |
-| insertion delay at SS, func | 350 ps per domain | clk_dp 303.5, clk_cal 338.6, clk_ring 204.2 ps without derates; `signoff` figure 383 ps | B1 (clock report, extracted) |
-| skew at SS, func | 80 ps per domain | clk_dp 64.9, clk_cal 58.4, clk_ring 52.7 ps | B1 (clock report, extracted) |
-| cells | about 53,000 planned, 159,000 at most synthesized | 114,536 synthesized, 125,063 routed without taps and fill | B1 |
-| utilization at floorplan, aspect | 53%, 1.25:1 | 53.0%, 1.2499 | P2, B1 |
-| SLVT share | 25% of cells | 1.5% (1,847 of 125,063) | B1 |
-| scan chains | 16, never mixing domains | 9, 6, 1 by domain, flushed on the final netlist | B1 (scan shift simulation) |
-| static IR drop | 2% per rail | 1.73% | B1 (signoff) |
-| DRC, LVS, routing | no marker beyond a stock block's | DRC and LVS pass; router 0 violations | B1 (signoff) |
-| testbench coverage | 90% lines and branches | 98.5% lines, 97.5% branches | F3, B1 |
-| mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20) | F3, B1 |
+| setup at SS, 5% OCV, extracted | 0 ps | -47.9 ps (3 endpoints, 88.9 ps in all); TT +173.9 ps, FF +229.4 ps | R1 (signoff) |
+| hold at FF, extracted | 0 ps | -0.3 ps (1 endpoint); SS +19.5 ps, TT +7.8 ps | R1 (signoff) |
+| slew, capacitance | Liberty and SDC limits | 23 pins over slew at SS, 13 at FF, none at TT; capacitance met | R1 (signoff) |
+| clock slew at TT | 60 ps | 48.2 ps | R1 (signoff) |
+| insertion delay at SS, func | 350 ps per domain | clk_dp 297.6, clk_cal 323.6, clk_ring 215.5 ps at the latest sink, without derates | R1 (clock report, extracted) |
+| skew at SS, func | 80 ps per domain | clk_dp 48.0, clk_cal 45.0, clk_ring 65.2 ps | R1 (clock report, extracted) |
+| cells | about 53,000 planned, 159,000 at most synthesized | 114,536 synthesized, 125,753 routed without taps and fill | R1 |
+| utilization at floorplan, aspect | 53%, 1.25:1 | 53.0%, 1.2499 | P2, R1 |
+| SLVT share | 25% of cells | 1.9% (2,359 of 125,753) | R1 |
+| scan chains | 16, never mixing domains | 9, 6, 1 by domain, all 18,530 scan flops flushed on the final netlist | R1 (scan shift simulation) |
+| static IR drop | 2% per rail | 1.35% | R1 (signoff) |
+| power at the workload, TT | | 154.0 mW (SRAMs 114.1 mW, clock 12.8 mW) | R1 (signoff) |
+| DRC, LVS, routing | no marker beyond a stock block's | DRC, LVS and routing pass; router 0 violations | R1 (signoff) |
+| testbench coverage | 90% lines and branches | 98.5% lines, 97.5% branches | R1 (signoff) |
+| mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20) | R1 (signoff) |
 
-Run B1 is the first full pass (runs/backend_b1.rst): the placement of run P2
-(commit f8f18e5, RTL as frozen) continued through stitching, trees, routing
-and GDS with the scripts of commit 5585148, and the `signoff` command ran on
-its final database and GDS with the configuration and bench of commit
-d41fa61 (runs/signoff.rst). F3 is the CI group of checks at commit d41fa61.
-Insertion and skew are the project's clock report on the parasitics that
-the `signoff` run extracted, with the constraints' derates removed. The
-SRAMs have typical views only, so every timing figure is an estimate.
+Run R1 (runs/run_r1.rst) is `make` in a clean clone: through the clock
+trees at commit fa888d5 (byte for byte the same databases as run B1), from
+global route on at commit 72cb9c6, and the ECO report, final views, GDS and
+the `signoff` command with `--record` at commit d73281d (runs/signoff.rst).
+Commits after d73281d change the documents, the pending rows and one line
+of the repair after global route (the case analysis lifted during
+repair_design), which has been tried at global route only. Insertion and
+skew are the project's clock report on the parasitics that the `signoff`
+run extracted, with the constraints' derates removed. The SRAMs have
+typical views only, so every timing figure is an estimate.
 
 ## What is closed and what is open
 
@@ -88,54 +97,70 @@ Closed:
   pass on the RTL and, in the `signoff` gate-level check, on the synthesized
   and the final netlist from four starts each.
 * Coverage 98.5% of lines and 97.5% of branches, and mutants 26 of 30 and
-  17 of 20; both now run in CI.
-* The flow from synthesis to GDS: 16 scan chains stitched by location, clock
-  trees with SLVT cells, the SRAM clock pins on the register trees and
-  spaced trunks on M6 and M7, global route with no overflow, detailed route
-  with no violation, fill in every row, GDS through the kit's layer map with
-  the SRAMs as black boxes (run B1).
-* In run B1 the `signoff` command passes, among others, equivalence of the
-  synthesized and final netlists, crossings, placement, grid, macros, power,
-  IR drop (1.73%), DRC, LVS, sdc, constrained and exceptions in all three
-  modes.
-* The project's own checks on the final database all pass: four-state
-  reset simulation, clock controller simulation with SDF at SS and FF,
-  insertion and skew per domain (within 350 ps and 80 ps at SS by its measure), scan shift
-  through all 16 chains, and the SLVT, outline and chain check.
+  17 of 20; both run in CI.
+* The flow from synthesis to GDS, run by `make` in a clean clone (run R1):
+  16 scan chains stitched by location, clock trees with SLVT cells, the
+  SRAM clock pins on the register trees and spaced trunks on M6 and M7,
+  global route with no overflow, repair on the global routes' parasitics
+  (15 port buffers, 23 clock leaves split, slew, capacitance, setup and
+  hold), detailed route with no violation, fill in every row, GDS through
+  the kit's layer map with the SRAMs as black boxes.
+* In run R1 the `signoff` command passes lock, design, bench, coverage,
+  mutants, gatesim, size, equiv, structure, crossings, placement, macros,
+  grid, routing, power, ir (1.35%), drc, lvs, corners, parasitics, sdc,
+  constrained, exceptions and goals, and every clock item (tree, slew
+  48.2 ps at TT, port skew). The port buffer and capacitance items pass.
+* The project's own checks on R1's final database all pass: four-state
+  reset simulation, clock controller simulation with SDF at SS and FF (66
+  checks), insertion and skew per domain (within 350 ps and 80 ps at SS in
+  func mode), scan shift through all 16 chains (18,530 flops), and the
+  SLVT, outline and chain check (SLVT 1.9%).
 
-Open, each with its figure in `signoff/pending`:
+Open, each with its figure in `signoff/pending` where the `signoff`
+command judges it:
 
-* Setup misses by 662.7 ps at SS and hold by 6.0 ps at FF, and 718 pins
-  break the slew limit, 5 the capacitance limit. They sit on long routed
-  nets, chiefly the pair SRAMs' write data and the accumulator, which were
-  repaired on placement estimates only. The ECO stage (`flow/eco.tcl`, on
-  the routed database with extracted parasitics) is written but has not
-  completed a run. It now stands between route and final in the flow, so
-  the next `make signoff` redoes the ECO, final and GDS stages; run B1's
-  final database was made before it.
-* Clock slew at TT reaches 101.6 ps at 64 register clock pins (60 ps
-  allowed), and 15 ports (the ring input data among them) meet logic with
-  no buffer.
-* The insertion cap is met by the project's clock report, which removes the
-  constraints' 5% derates (Bloemhof-IMC floorplan, section 11.2). With them
-  clk_cal's latest sink would come to about 355 ps. The `signoff` run's own
-  figures are clock_latency_ns 0.383 and clock_skew_ns 0.195; their
-  definition (modes, corners and derates taken) was not reconciled with the
-  report's, so the cap is not settled.
-* The `signoff` run of B1 was made without `--record`, so the record check
-  has no baseline yet.
-* The `rtl` check leaves 3,449 registers unproved against the RTL, because
-  synthesis renamed or merged 851 registers of the accumulator's pipeline.
-  The synthesized and final netlists are proved equal and pass every bench
-  run; the next synthesis must keep register names.
+* Setup misses by 47.9 ps at SS at three endpoints of the ring access
+  response path in clk_cal, and hold by 0.3 ps at FF at one scan input.
+  Both were met within a few ps on the global routes' parasitics, and
+  routing moved them; the repair needs more margin, or the response path a
+  shorter route.
+* 23 pins break the slew limit at SS (worst 0.354 ns against 0.32 ns): five
+  on the test_mode net, which case analysis hides from repair_design, and
+  the rest on accumulator and controller nets that routing lengthened. The
+  repair after global route now lifts the case analysis on test_mode and
+  scan_en (no pin over the limit at global route in a trial), which has not
+  yet been through routing and sign-off.
+* R1's verdict is FAIL rather than OPEN only because four pending rows
+  (capacitance, port buffers, clock slew and record) had nothing left to
+  cover; those rows are removed. A run of the clocks, electrical, slack and record
+  checks on R1's final database with the new rows (run K1, `--only`,
+  commit d73281d with this commit's pending rows) read clocks and record
+  PASS, electrical and slack OPEN.
+* The `rtl` check leaves 3,448 registers unproved against the RTL; 851
+  registers of the RTL and 394 of the final netlist have no partner. The
+  synthesized and final netlists are proved equal and pass every bench run.
+  Register names are kept in synthesis, so the cause lies elsewhere (bits
+  that synthesis removed or merged, unpacked arrays, recoded handshake
+  states) and is not settled.
+* The repair round on the routed database (trial B2, runs/trial_b2.rst)
+  broke the detailed router (4.2 million violations after its first
+  iteration), so the ECO stage only extracts and reports; a post-route
+  repair is open.
+* The `signoff` command's clock_latency_ns (0.385 ns in R1) equals the
+  largest of its per-domain mean arrival figures (clock_arrival_*, here
+  clk_cal in capture mode at SS). The 350 ps cap of the requirements holds
+  for every flop and macro clock pin, at SS in functional mode as the plan
+  states, which is what the project's clock report measures (Bloemhof-IMC
+  floorplan, section 11): clk_cal's latest sink is 323.6 ps there, about
+  340 ps with the constraints' 5% late derate added. The mean figure is
+  not the cap's measure, and it has no limit in the configuration; this
+  reading is the project's, and is listed here so that it can be checked.
 * The cell count is more than twice the planned 53,000
   (runs/synthesis_taps.rst); the solver and the accumulator are the places
   to save cells.
-* Run B1 is not one run from a clean checkout: it continued from run P2's
-  placement, and its stages ran one at a time, several more than once
-  (runs/backend_b1.rst). `make signoff` from a clean checkout has not been
-  run end to end.
-
+* Run R1 ran as three `make` calls in one clean clone, with the clone moved
+  to a later commit between them (runs/run_r1.rst); a single `make signoff`
+  from a clean checkout of one commit has not been run.
 
 ## Tools
 
@@ -183,9 +208,10 @@ the reference of the check `record`, which is then committed.
 | SLVT share, outline, chains | `flow/check_floorplan.py --final` |
 
 Their results go to `runs/signoff.rst` (written by `flow/record_signoff.py`).
-Run R1 (runs/run_r1.rst) took about three hours from
-a clean clone to GDS at 10 and 14 threads, most of it in placement, global
-route with repair and detailed routing, and the sign-off run about an hour.
+Run R1 (runs/run_r1.rst) took about two and a half
+hours from a clean clone to GDS at 10 and 14 threads, most of it in
+placement, global route with repair and detailed routing; the sign-off run
+took 57 minutes and the own checks 17 more.
 
 ## Layout of the repository
 
