@@ -3,7 +3,8 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned 53,000 placed cells; twice that as the synthesis ceiling
+# Twice the specification's first estimate of 53,000 placed cells;
+# synthesis may hold 1.5 times this setting
 cells = 106000
 
 [limits]
@@ -103,3 +104,9 @@ max    = 4000
 [[goal]]
 figure = "bench_block_solve_ns"
 max    = 25600
+
+# Outline fixed at RTL freeze: 53% starting utilization of the frozen
+# netlist's cells and the sixteen SRAMs, at 1.25:1 (die 266.274 x 213.030 um)
+[[goal]]
+figure = "die_area_um2"
+max    = 56725

@@ -111,11 +111,3 @@ from   = ["u_cal_control.lock_aborted", "u_cal_control.lock_response",
           "u_dp_control.access_dp_aborted", "u_dp_control.access_dp_response",
           "u_cal_control.access_cal_aborted", "u_cal_control.access_cal_response"]
 reason = "The aborted flag and the response are set before the acknowledge rises and held until it falls, and the sender reads them once its synchronized acknowledge is high."
-
-# ----------------------------------------------------------------------------
-# Outline at RTL freeze
-# ----------------------------------------------------------------------------
-
-[[goal]]
-figure = "die_area_um2"
-max    = 56725.0
