@@ -74,7 +74,7 @@ unset_case_analysis [get_ports {test_mode scan_en}]
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100
-repair_timing -hold -hold_margin $route(hold_margin)
+repair_timing -hold -hold_margin $repair(hold_margin)
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose} message]} {

@@ -17,9 +17,17 @@
 set repair(clock_sink_slew_ss) 62
 set repair(clock_leaf_buffer)  BUFx12f_ASAP7_75t_SL
 set repair(port_buffer)        BUFx2_ASAP7_75t_R
-set repair(slew_margin)        10
-set repair(cap_margin)         10
-set repair(setup_margin)       10
+
+# Margins from the shift between run R1's global routes and its extracted
+# sign-off parasitics (flow/shift.tcl and flow/shift.py). Slew grew by up
+# to 1.36 times at SS, so pins are repaired to 70% of their limit. Outside
+# the ring access responses, which the RTL now registers in stages, setup
+# lost up to 42.8 ps. Hold lost up to 10.7 ps but at one scan input (19.5
+# ps), which the post-route ECO takes.
+set repair(slew_margin)        30
+set repair(cap_margin)         20
+set repair(setup_margin)       45
+set repair(hold_margin)        12
 
 # ----------------------------------------------------------------------------
 # Port buffers
