@@ -12,7 +12,6 @@
     "rtl/cholesky_solver.sv",
     "rtl/clock_controller.sv",
     "rtl/clock_mux.sv",
-    "rtl/controller_gate.sv",
     "rtl/dp_control.sv",
     "rtl/equalizer.sv",
     "rtl/hs_receiver.sv",

@@ -24,14 +24,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode selection
 # ----------------------------------------------------------------------------
 
-# clk_dp and clk_cal reach their registers through the controller gates and
-# both mux levels, and the ring mux passes clk_ring
+# clk_dp and clk_cal reach their registers through the root gates, which pass
+# only the pulses that the enable latches allow, and the ring mux passes
+# clk_ring
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers, derates, resets and crossings
 source constraints/interfaces.sdc
 bound_handshakes
+gate_enable_checks
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -24,14 +24,16 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # Mode selection
 # ----------------------------------------------------------------------------
 
-# Both controller muxes pass the raw functional clock and the ring mux passes
-# clk_ring, so scan_clk reaches no register in this mode
+# The root gates pass the raw functional clock, their enable latches held
+# open, and the ring mux passes clk_ring, so scan_clk reaches no register in
+# this mode
 set_case_analysis 0 [get_ports test_mode]
 set_case_analysis 0 [get_ports scan_en]
 
 # Drivers, derates, resets and crossings
 source constraints/interfaces.sdc
 bound_handshakes
+gate_enable_checks
 
 # ----------------------------------------------------------------------------
 # Port budgets

@@ -189,3 +189,29 @@ proc bound_handshakes {} {
     bound_crossing [crossing_cells u_cal_control/have_settings*] \
                    [crossing_cells u_ring_client/u_cal_want_sync.first*]
 }
+
+# ----------------------------------------------------------------------------
+# Controller enable latches
+# ----------------------------------------------------------------------------
+
+# OpenSTA infers no clock gating check on the AO32 root gate, so the latched
+# enable gets its gating checks as data checks against the functional clock
+# at the gate. It must settle before that clock rises and hold until it falls.
+proc gate_enable_checks {} {
+    foreach controller {u_dp_clock u_cal_clock} {
+        set gate_clock  [get_pins $controller.u_root_gate/A1]
+        set gate_enable [get_pins $controller.u_root_gate/A2]
+
+        # Enable settled before the clock rises at the gate, held until it falls
+        set_data_check -rise_from $gate_clock -to $gate_enable -setup 0
+        set_data_check -fall_from $gate_clock -to $gate_enable -hold 0
+
+        # Setup at the rising edge after the falling edge that opened the latch
+        set_multicycle_path -setup 1 -to $gate_enable
+
+        # Hold at that falling edge, not a cycle later. The controller
+        # simulation with SDF at SS and FF checks the pulses that this guards
+        # (their count, none under 45% of the period).
+        set_multicycle_path -hold -1 -to $gate_enable
+    }
+}

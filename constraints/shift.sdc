@@ -25,7 +25,9 @@ if {[info exists ::clock_tree_built] && $::clock_tree_built} {
 # ----------------------------------------------------------------------------
 
 # scan_clk reaches every scan register and SRAM through the test side of all
-# three roots. clk_dp and clk_cal still clock the controllers' own flops.
+# three roots. clk_dp and clk_cal still clock the pulse generators and the
+# enable latches, but the root gates hold their functional terms closed, so
+# the latched enables need no gating check in this mode.
 set_case_analysis 1 [get_ports test_mode]
 set_case_analysis 1 [get_ports scan_en]
 

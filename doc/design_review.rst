@@ -77,8 +77,9 @@ verification plan).
        while the clock is high gives a runt capture pulse, and a cal pattern
        still clocks dp once.
      - serious
-     - The controller's ICG has its test enable tied low, so its output is low
-       whenever the pulse generator is idle (section 9.1).
+     - The controller's enable latch takes the pulse generator's enable and
+       never scan_en, so the root gate is closed whenever the generator is
+       idle (section 9.1).
      - run ``capture`` (RTL, scan_en falling at six phases); clock
        controller simulation on the netlist with SDF at SS and FF, scan_en
        falling in eight phase bins (verification plan, section 7)
@@ -191,3 +192,34 @@ was fixed in the specification before the RTL was written.
        (section 7.3).
      - run ``reset_dp`` (dp reset during solves); the exact collision is not
        forced by the bench
+
+3 Review of run R1
+==================
+
+The clock report of run R1 raised one more case, which the specification
+now covers.
+
+.. list-table:: Findings of the review of run R1
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - T1
+     - In capture mode a pulse crosses the controller's clock gate and two
+       mux levels, while the functional clock crosses one. At SS run R1 has
+       388.2 ps of clk_dp insertion with 102.5 ps of skew and 417.9 ps of
+       clk_cal insertion with 94.9 ps of skew, against 297.6 and 48.0 ps and
+       323.6 and 45.0 ps in func mode. The cap of 350 ps and the skew limit of
+       80 ps name no mode.
+     - serious
+     - One AO32 root gate carries both the functional clock and the capture
+       pulses, with a latched enable, and the cap and skew limit hold in func
+       and capture mode (sections 9.1, 10.1).
+     - clock insertion and skew report, which caps func and capture at SS and
+       fails on run R1 in capture (floorplan, section 11); gating checks on
+       the latched enable in the func and capture constraints; clock
+       controller simulation (verification plan, section 7)

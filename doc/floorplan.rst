@@ -418,10 +418,29 @@ shift     SS      scan_clk  18,560  185.0   337.6   374.8   189.8
 shift     FF      scan_clk  18,560  117.2   211.0   237.5   120.3
 ========  ======  ========  ======  ======  ======  ======  ======
 
-In capture mode the earliest sinks are the pulse generator flops on the raw
-clock, which is why the capture skew is large, and clk_ring is the same as
-in func. The insertion at each port, for the balancing at the top, is
-listed below (func mode, scan_clk in shift mode, in ps).
+Run R1 misses the cap and the skew limit in capture mode in clk_dp and
+clk_cal. Its controllers sent a capture pulse through a clock gate and two
+mux levels, while the functional clock crossed one mux (design review
+finding T1), and its earliest sinks in capture are the pulse generator
+flops on the raw clock. clk_ring is the same as in func. Measured with the
+constraints of run R1, because the present ones name root gate pins that
+run R1 lacks, the report now fails as below.
+``tests/cases/clock_report_r1/clock_report.json`` keeps that report as a
+bad input for ``--check``.
+
+.. code-block:: text
+
+   clock_report: FAIL capture SS: clk_dp insertion 388.2 ps is above 350 ps (at u_dp_control/settings_event[68]$_DFFE_PP_/CLK)
+   clock_report: FAIL capture SS: clk_dp skew 102.5 ps is above 80 ps
+   clock_report: FAIL capture SS: clk_cal insertion 417.9 ps is above 350 ps (at u_ls_accumulator/sums[638]$_SDFF_PP0_/CLK)
+   clock_report: FAIL capture SS: clk_cal skew 94.9 ps is above 80 ps
+
+The root gate of the Bloemhof-IMC specification, section 9.1, has not been
+through the back end yet. On the functional path it replaces one AO22 by
+one AO32, which is 31.5 ps against 30.0 ps at SS into a 2 fF load, so the
+func figures are expected to stay close to those of run R1. The insertion at
+each port, for the balancing at the top, is listed below (func mode,
+scan_clk in shift mode, in ps).
 
 ==========  =======  =======  =======  =======  =======  =======
 Port        SS mean  SS min   SS max   FF mean  FF min   FF max

@@ -81,7 +81,10 @@ its place. Any other request leaves with its hop count decreased by one, and a
 response (hop count 255) leaves unchanged. Forwarding takes one clk_ring cycle
 per byte, so a passing packet appears on ring_out one cycle after ring_in.
 The client sends its own response once the access has completed, in the
-first cycle with no packet passing.
+first cycle with no packet passing. An access to cal completes 4 clk_cal
+cycles after cal takes it, or 5 for a pair-store read, plus any cycles in
+which it waits for its SRAM or for the tap-store write port (specification,
+section 7.4).
 
 Commands are 0x01 (read) and 0x02 (write). Any other command gets the error
 status. The status byte is 0x80 plus the command for success and 0xC0 plus the

@@ -279,6 +279,16 @@ At the default a tone above about 360 MHz is rejected and one below 350 MHz
 passes. The test is a coarse guard: a broadband block with a small share of its
 energy above 350 MHz can pass it, with a pair error of about that share.
 
+The block controller keeps H * 256 - E * hf_limit as one signed 48-bit total
+and adds each group to it in the three clk_dp cycles before the group is
+handed to the crossing. The first cycle forms x[t]^2 times each 4-bit half of
+``hf_limit``, the second merges the two halves while h^2 * 256 is added to the
+total, and the third subtracts the merged product. The total of the last group
+is therefore complete when its pairs are packed. The product is split because
+run R1's sign-off setup report at SS (func mode) left the single-cycle 26 x 8
+product with 12.1 ps of slack, after it had been 19.9 ps short at global
+route.
+
 4.4 Blocks
 ----------
 
@@ -526,7 +536,10 @@ with the point, waits for the acknowledge, reads the point in both of each
 phase's SRAMs, then drops the request. cal grants the lock only between two
 writes and starts no write while the request is high. A read and a write of
 one point can therefore never overlap. When the solver and a ring access both
-wait to write, the solver's write goes first.
+wait to write, the solver's write goes first. The write data, point and phase
+follow the solver's request and only the write enables follow the lock, because
+run R1's global routes put the tap SRAMs' write data 4.7 ps short of setup at
+SS behind the lock gating.
 
 Every write is announced. An announcement makes dp take the lock, read its
 own current point into the shadow set and then acknowledge, whatever point the
@@ -536,6 +549,35 @@ at most one announcement pending behind the one in flight, which carries the
 latest write's point and phase. An announcement that comes back aborted, or that
 meets dp before it is in service, is not repeated, because dp reads its current
 point when it enters service.
+
+7.4 Ring access timing
+----------------------
+
+cal acts on a ring access in the first clk_cal cycle after it takes the event,
+unless the access waits for its pair SRAM (section 8) or for the tap-store
+write port (section 7.3). A pair-store read has its data one cycle later. The
+response then passes two registers. The first holds one 32-bit word per column
+of pair SRAMs, selected from that column's two SRAMs, and the second selects
+the column or the register data. The acknowledge is raised only after the
+second register is loaded.
+
+The acknowledge rises the number of clk_cal cycles below after the edge that
+takes the event, plus one cycle for every cycle the access waits.
+
+============================  ======
+Access                        Cycles
+============================  ======
+register read or write        4
+pair-store read               5
+pair-store write              4
+tap-store write               4
+refused, error status         4
+============================  ======
+
+The two registers follow run R1's sign-off setup report at SS (func mode). The
+response, with the pair SRAM read mux, the word select and the register mux,
+was gathered across the die in one clk_cal cycle and missed setup by 47.9 ps
+at three endpoints, and by 715.5 ps before the repair at global route.
 
 8 Meeting points
 ================
@@ -561,15 +603,31 @@ dp read of a point and its rewrite             never overlap (section 7.3); dp r
 9.1 Clock controllers
 ---------------------
 
-clk_dp and clk_cal each enter a controller at their root. The first mux level
-passes scan_clk while scan_en is 1 and the gated functional clock while it is
-0. The second passes the raw functional clock while test_mode is 0 and the
-test side while test_mode is 1. The gate is an ICG with its test enable tied
-low. The pulse generator, clocked by the raw functional clock, synchronizes
-scan_en and opens the gate for exactly ``test_*_pulses`` cycles (0, 1 or 2)
-after each falling edge of scan_en. The controllers' own registers are not
-scanned. clk_ring has a test mux only: scan_clk when test_mode and scan_en are
-both 1, otherwise clk_ring.
+clk_dp and clk_cal each enter a controller, whose output is the root of the
+domain's tree. The output is driven by one SLVT AO32 cell, the root gate, so
+the functional clock and the capture pulses cross the same cell and see the
+same insertion delay. Its inputs are listed below.
+
+=====  ===============================================================
+Pin    Signal
+=====  ===============================================================
+A1     raw functional clock
+A2     enable, held in a latch that is transparent while A1 is low
+A3     inverse of (test_mode and scan_en)
+B1     scan_clk
+B2     test_mode and scan_en
+=====  ===============================================================
+
+The latch input is 1 whenever test_mode is 0, so in functional mode the root
+passes every clock pulse. In test mode it follows the pulse generator, which
+is clocked by the raw functional clock, synchronizes scan_en and sets its
+enable flop for exactly ``test_*_pulses`` cycles (0, 1 or 2) after each
+falling edge of scan_en. The latch moves the enable only in the low phase of
+the clock, so every capture pulse is a whole high phase. scan_en never
+reaches the latch directly. In shift the A3 input closes the functional term
+and scan_clk passes on the B term. The pulse generator flops and the latch are
+not scanned. clk_ring has a test mux only: scan_clk when test_mode and
+scan_en are both 1, otherwise clk_ring.
 
 9.2 Modes
 ---------
@@ -616,23 +674,25 @@ scan_clk cycles to load or unload.
 
 Insertion delay from each clock port to every register and SRAM clock pin,
 controller included, is held to 350 ps at SS in every domain, with at most
-80 ps of skew. The top balances the converter's deserializer, the acquisition
-writer and this block to one clk_dp latency, which sets the cap. The clk_dp
-budget from the SS Liberty is shared as follows.
+80 ps of skew. The cap and the skew limit hold in functional and in capture
+mode. The top balances the converter's deserializer, the acquisition writer
+and this block to one clk_dp latency, which sets the cap. The clk_dp budget
+from the SS Liberty is shared as follows.
 
 ====================================  ==========
 Part                                  SS budget
 ====================================  ==========
 port to controller input              20 ps
-controller, one SLVT mux level        45 ps
+controller, one SLVT root gate        45 ps
 trunk on M6 and M7 to the south band  70 ps
 tree to the sinks (SLVT buffers)      150 ps
 margin                                65 ps
 total                                 350 ps
 ====================================  ==========
 
-In capture mode the gate and the test-side mux add about 60 ps; that figure is
-reported beside the functional one and is not capped.
+scan_clk is a test clock for shift only. Its insertion is reported without a
+cap, because shift runs at 100 MHz and its hold is signed off with the shift
+constraints.
 
 10.2 Ports
 ----------

@@ -381,9 +381,9 @@ output of ``bloemhof_imc`` is unknown after a reset. Icarus Verilog 13
 (``iverilog -g2012``) starts every register and every SRAM word unknown, so
 only the resets can make the outputs known. The design is built from the
 files listed in ``design.json``, the two SRAM models in ``models/`` and
-behavioural models of the three kit cells that the RTL instantiates
-(``AO22x1_ASAP7_75t_SL``, ``INVx1_ASAP7_75t_SL`` and
-``ICGx1_ASAP7_75t_SL``). Those models in ``asap7_cells.v`` follow the
+behavioural models of the four kit cells that the RTL instantiates
+(``AO22x1_ASAP7_75t_SL``, ``AO32x1_ASAP7_75t_SL``, ``INVx1_ASAP7_75t_SL``
+and ``DLLx1_ASAP7_75t_SL``). Those models in ``asap7_cells.v`` follow the
 function and statetable entries of the SLVT SS Liberty files. The bench
 drives the ports only.
 
@@ -527,7 +527,7 @@ neighbour in the edge that shifts it.
 ------------
 
 The ports are held in shift mode for the whole run, as the following table
-gives. Only the clock muxes of the controllers can then move a register
+gives. Only the root gates of the controllers can then move a register
 (Bloemhof-IMC specification, section 9.1).
 
 ================================  ===============
@@ -686,30 +686,39 @@ it shows the connection and the order of the chains but no shift timing,
 which is left to the shift mode constraints. Capture is not simulated.
 
 The functional clocks stay low, so the flops of the controllers' pulse
-generators stay unknown. They are on no chain, and the first mux level
-deselects their gate in shift. The trace accepts only buffers and inverters
+generators stay unknown. They are on no chain, and in shift the root gate
+closes its functional term whatever the enable latch holds. The trace accepts only buffers and inverters
 between two flops of a chain, so a chain through any other cell fails it
 even if it shifts correctly.
 
 7 Clock controller simulation
 =============================
 
-The check in ``tests/controller/`` simulates the gates of both clock
-controllers and of the ring clock mux at the block's input ports, with the
-delays of the layout, and shows that a capture gives exactly the programmed
-number of full-width clock pulses and passes no scan_clk edge. It covers the
-scan_en timing of design review finding R7 on the netlist.
+The check in ``tests/controller/`` simulates the root gates of both clock
+controllers and the ring clock mux at the block's input ports, with SDF
+delays, and shows that a capture gives exactly the programmed number of
+full-width clock pulses and passes no scan_clk edge. It covers the scan_en
+timing of design review finding R7 and the enable latch of finding T1.
 
 7.1 Netlist and delays
 ----------------------
 
-``extract.tcl`` loads a database (or the synthesized netlist) in OpenROAD at
-one corner, reads the capture constraints and keeps the root mux of each
-controller together with every cell in its input cone back to the ports. The
-cut netlist has 65 cells at placement and 53 in the synthesized netlist. Kept
-cells get plain names, because the Icarus SDF reader splits an escaped name at
-its dots. The SDF is written by OpenSTA with parasitics estimated from
-placement.
+The source is an RTL folder, the synthesized netlist of the block or a
+database. From an RTL folder (``rtl/`` by default) ``synth.tcl`` maps the
+two controllers and the ring mux alone in Yosys, under the wrapper
+``controller_roots.sv``, which keeps the block's instance names and mapping
+steps. The check then needs no flow stage. Each root output carries the
+input pin of one tree root buffer (BUFx12f) as its load, and the ports have
+the driving cells of the block's constraints.
+
+``extract.tcl`` loads the netlist or database in OpenROAD at one corner,
+reads the capture constraints for the block and keeps the root gate of each
+controller and the ring mux, together with every cell in its input cone
+back to the ports. The cut netlist has 47 cells, from the RTL and from the
+block's synthesized netlist alike. Kept cells get plain names, because the Icarus
+SDF reader splits an escaped name at its dots. The SDF is written by OpenSTA,
+with parasitics estimated from placement for a database and without
+parasitics for a netlist.
 
 Before the clock trees are built, the clock roots and scan_en each drive
 thousands of pins through one cell, and their arcs in the full design take
@@ -732,6 +741,7 @@ corner FF               early values of the FF analysis
 IOPATH, INTERCONNECT    annotated (``-gspecify -ginterconnect``)
 COND entries            dropped, the unconditional arc is annotated
 timing checks           dropped, Icarus does not support them
+wires into top outputs  dropped, Icarus has no module path for them
 negative delays         set to 0 (one inverter fall arc at FF)
 ======================  ======================================================
 
@@ -799,20 +809,33 @@ ring        every clk_ring_root edge in a capture window follows clk_ring
 
 The check is started from the repository root. It exits non-zero unless every
 check passes at every corner. A missing tool or file, an Icarus release other
-than 13, a failed extraction, a compiler line other than the timing-check
-notes, an SDF message, a simulator line it cannot parse, a non-zero exit or a
-run longer than 600 s per tool are failures. Build products go to
-``build/pulsesim/run``.
+than 13, a failed synthesis or extraction, a bad-input edit that is not made,
+a compiler line other than the timing-check notes, an SDF message, a
+simulator line it cannot parse, a non-zero exit or a run longer than 600 s
+per tool are failures. Build products go to ``build/pulsesim/run``.
 
 .. code-block:: sh
 
    python3 tests/controller/run.py
    python3 tests/controller/run.py --source build/flow/1_synth.v
-   python3 tests/controller/run.py --source build/flow/7_cts.odb --tree
+   python3 tests/controller/run.py --source build/flow/10_final.odb --tree
 
-The bad input ``tests/cases/controller_bad/netlist_edits.json`` connects the
-test enable of both controller gates to scan_en, which is the design that
-finding R7 rejects. The edit is applied to the cut netlist only.
+A bad input is a folder with ``netlist_edits.json``. Its edits name
+instances as the database does and are made in OpenROAD before any delay is
+written, so a changed cell or wire has its own delays. An edit moves a pin
+to a named net or to the net of another pin, or swaps a cell for one with
+the same pins. The bad inputs are listed below.
+
+==========================  ===================================================
+Input                       Edit in both controllers
+==========================  ===================================================
+``controller_bad/``         enable latch replaced by a rising-edge flop
+                            (DFFHQx4)
+``controller_unlatched/``   root gate enable taken from the latch input, so
+                            from the pulse generator flop
+``controller_scan_en/``     latch input on the inverse of raw scan_en (the A3
+                            net), the design that finding R7 rejects
+==========================  ===================================================
 
 .. code-block:: sh
 
@@ -822,65 +845,40 @@ finding R7 rejects. The edit is applied to the cut netlist only.
 7.5 Results
 -----------
 
-The table below gives the runs at SS and FF. Times are wall-clock times of the
-script, nearly all of them spent in OpenROAD.
+The table below gives the runs at SS and FF on the RTL. Times are wall-clock
+times of the script.
 
-===================  =========  ======  ====================================  ======
-Source               Input      Result  Checks missed                         Time
-===================  =========  ======  ====================================  ======
-5_place.odb          good       pass    none                                  98 s
-5_place.odb          bad        fail    count and width of both controllers   104 s
-1_synth.v (SS only)  good       pass    none                                  40 s
-7_cts.odb            good       fail    capture checks of every probe         306 s
-10_final.odb         good       pass    none (66 checks)                      -
-===================  =========  ======  ====================================  ======
+==========  ========================  ======  ===================================  ======
+Source      Input                     Result  Checks missed                        Time
+==========  ========================  ======  ===================================  ======
+``rtl/``    good                      pass    none (34 checks)                     30 s
+``rtl/``    ``controller_bad/``       fail    count and width of both controllers  29 s
+``rtl/``    ``controller_unlatched/`` fail    count and width of both controllers  34 s
+``rtl/``    ``controller_scan_en/``   fail    count of both controllers            34 s
+==========  ========================  ======  ===================================  ======
 
-On the placed database both controllers give exactly 1 or 2 pulses, or none,
-in all 48 captures at both corners. The narrowest phase of any capture pulse is
-0.491 T at SS and 0.496 T at FF, and no scan_clk edge reaches either output in
-a capture window. The controller adds 21 ps (SS) and 11 ps (FF) from the
-clock port to its output in functional mode.
+On the RTL both controllers give exactly 1 or 2 pulses, or none, in all 48
+captures at both corners, with scan_en falling in all eight phase bins. The
+narrowest phase of any capture pulse is 0.500 T at SS and at FF, and no
+scan_clk edge reaches either output in a capture window. The delay from the
+clock port to the controller output in functional mode is 46 ps at SS and
+24 ps at FF, driver and root gate included. The block's synthesized
+netlist, with the same controller RTL, passes all 34 checks as well (63 s).
 
-With the bad input a scan_en fall in the high phase of the clock leaves the
-gate open until the clock falls. The test mux then passes the rest of that
-high phase, so 21 of the 48 captures of clk_dp at SS have an extra pulse, and
-the narrowest high phase is 0.040 T of clk_dp and 0.080 T of clk_cal. A fall in
-the low phase gives the right pulses.
+With the flop in place of the latch the enable changes just after the clock
+rises at the root gate. The first capture pulse of clk_dp is then 0.442 T
+wide at SS and a runt of 0.061 T follows the last, so every capture with
+pulses programmed has one pulse too many. Without the latch the figures are 0.423 T and 0.075 T. With
+raw scan_en at the latch the gate stays open for the whole window and clk_dp
+gives 39 or 40 pulses where 1 is programmed.
 
-On the database with clock trees every capture fails at both corners,
-because scan_en has no buffer tree. Its estimated wire delay from the port to
-the controllers is 50 to 72 ns at SS and 20 to 27 ns at FF, against a capture
-window of 40 ns. The test muxes therefore keep passing scan_clk through most
-or all of each window, clk_ring_root does the same, and the outputs are
-unknown for a few nanoseconds after test_mode and scan_en first change. The
-SDF lines below are from the SS run.
-
-.. code-block:: text
-
-   (INTERCONNECT scan_en u_dp_clock_u_test_mux_u_mux/A2 (69530.749) (50725.415))
-   (IOPATH A2 Y (11668.965) (11238.045))
-
-The functional-mode delays of that run are given below, from the clock port
-to the controller output and to the clock pin of one register behind it
-(``u_input_stage/adc_flag[0]`` for clk_dp, ``u_cal_control/settings[6]`` for
-clk_cal, seven tree cells each). The clock port now drives a tree and a
-chain of delay buffers ahead of the controller.
-
-==================  ======  ======
-Probe               SS      FF
-==================  ======  ======
-clk_dp_root         151 ps  110 ps
-clk_dp register     378 ps  258 ps
-clk_cal_root        168 ps  120 ps
-clk_cal register    377 ps  255 ps
-==================  ======  ======
-
-The global-route stage now builds the scan_en buffer tree before routing,
-and on the routed databases of runs B1 and R1 all 66 checks pass at SS
-and FF. The
-delay buffers named above belong to the branch of the controller's own
-flops, which the tree builder pads to the depth of the root's tree; the
-path from port to root holds the port tree's two buffers and the mux.
+The earlier runs on the placed and routed databases of runs B1 and R1 were
+made on the previous controller (an ICG and two AO22 mux levels). All 66
+checks passed on the routed databases at SS and FF. On a database with clock
+trees but without the scan_en buffer tree, which the global-route stage now
+builds, every capture failed, because scan_en reached the controllers 50 to
+72 ns late at SS against a capture window of 40 ns. No database with the
+root gate exists yet, so the check with ``--tree`` has not been run on it.
 
 7.6 Limits
 ----------
@@ -890,6 +888,7 @@ edge is resolved one way or the other and never goes metastable. The
 synchronizer's two stages cover that case in silicon. Module path delays are
 inertial, so a glitch shorter than a cell delay is filtered by the cell that
 sees it and never reaches the probe. Delays are single values at each corner
-and do not follow the input slew of the moment. The placed database has no
-clock tree, so its delays end at the controller output. Only one register
-clock pin per domain is simulated behind the tree.
+and do not follow the input slew of the moment. The RTL source and the placed
+database have no clock tree, so their delays end at the controller output,
+and the RTL source has no wires. Only one register clock pin per domain is
+simulated behind the tree.

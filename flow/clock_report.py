@@ -21,7 +21,8 @@ SCRIPT = ROOT / "flow" / "clock_report.tcl"
 
 MODES = ("func", "capture", "shift")
 CORNERS = ("SS", "FF")
-CHECKED_MODE = "func"
+# The caps name no mode, so they hold wherever the functional clocks run
+CHECKED_MODES = ("func", "capture")
 CHECKED_CORNER = "SS"
 
 # Targets of the Bloemhof-IMC specification, section 10.1, and the tree test
@@ -212,12 +213,20 @@ def check_figures(report):
             if corner not in sessions.get(mode, {}):
                 failures.append(f"{mode} {corner}: no figures in the report")
 
-    checked = sessions.get(CHECKED_MODE, {}).get(CHECKED_CORNER)
-    if checked is None:
-        missing = f"{CHECKED_MODE} {CHECKED_CORNER}: no figures in the report"
-        return failures if missing in failures else failures + [missing]
+    for mode in CHECKED_MODES:
+        checked = sessions.get(mode, {}).get(CHECKED_CORNER)
+        where = f"{mode} {CHECKED_CORNER}"
+        if checked is None:
+            missing = f"{where}: no figures in the report"
+            if missing not in failures:
+                failures.append(missing)
+            continue
+        failures += check_session(where, checked, limits)
+    return failures
 
-    where = f"{CHECKED_MODE} {CHECKED_CORNER}"
+
+def check_session(where, checked, limits):
+    failures = []
     if checked.get("unclocked_count", 1):
         failures.append(f"{where}: {checked.get('unclocked_count')} sink(s) with no clock, "
                         f"such as {', '.join(checked.get('unclocked', [])[:3])}")
@@ -400,9 +409,10 @@ def main():
     modes = [mode for mode in args.modes.split(",") if mode]
     corners = [corner for corner in args.corners.split(",") if corner]
     unknown = [name for name in modes + corners if name not in MODES + CORNERS]
-    if unknown or CHECKED_MODE not in modes or CHECKED_CORNER not in corners:
+    if unknown or set(CHECKED_MODES) - set(modes) or CHECKED_CORNER not in corners:
         print(f"clock_report: FAIL modes {modes} and corners {corners} must be among "
-              f"{MODES} and {CORNERS} and include {CHECKED_MODE} {CHECKED_CORNER}")
+              f"{MODES} and {CORNERS} and include {' and '.join(CHECKED_MODES)} at "
+              f"{CHECKED_CORNER}")
         return 1
     args.spef = dict(args.spef)
     args.root = args.root.absolute()

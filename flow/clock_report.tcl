@@ -44,9 +44,10 @@ if {$spef eq ""} {
 
 # Register clock pins come from the timing graph. The tap SRAMs' wclk has no
 # check of its own there, so every clock pin of a macro is added from the
-# database as well.
+# database as well. The controllers' enable latches are part of their root
+# gates, like the latch inside a clock gate cell, so latches are no sinks.
 set sinks [dict create]
-foreach pin [all_registers -clock_pins] {
+foreach pin [all_registers -clock_pins -edge_triggered] {
     dict set sinks [get_full_name $pin] $pin
 }
 

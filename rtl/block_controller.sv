@@ -127,23 +127,37 @@ module block_controller
   // Out-of-band energy
   // ==========================================================================
 
-  // The block sum H * 256 - E * hf_limit is kept as one signed total, fed
-  // one group at a time over three cycles so that no stage carries more than
-  // one multiply or one add at 1 GHz.
+  // The block sum H * 256 - E * hf_limit is kept as one signed total. Each
+  // group's product is formed from the two halves of hf_limit, and the total
+  // takes h2 and the product in separate cycles, so that no path carries more
+  // than a 26 x 4 product or one add at 1 GHz. The total of the last group is
+  // complete in stage 3, when its pairs are packed.
+  logic        [29:0] product_low;
+  logic        [29:0] product_high;
   logic        [33:0] product;
-  logic signed [47:0] difference;
   logic signed [47:0] energy;
   logic               reject;
 
+  // Each half is summed from four shifted rows. The Booth mapping of a
+  // 26 x 4 product is hardly faster than that of the whole 26 x 8 one.
+  function automatic logic [29:0] times_half(input logic [25:0] value, input logic [3:0] half);
+    times_half = '0;
+    for (int row = 0; row < 4; row++) begin
+      times_half = times_half + (half[row] ? 30'(value) << row : 30'd0);
+    end
+  endfunction
+
   always_ff @(posedge clk) begin
     if (stage[0]) begin
-      product <= x2 * hf_limit;
+      product_low  <= times_half(x2, hf_limit[3:0]);
+      product_high <= times_half(x2, hf_limit[7:4]);
     end
     if (stage[1]) begin
-      difference <= $signed({10'd0, h2, 8'd0}) - $signed({14'd0, product});
+      product <= {product_high, 4'd0} + 34'(product_low);
+      energy  <= first ? $signed({10'd0, h2, 8'd0}) : energy + $signed({10'd0, h2, 8'd0});
     end
     if (stage[2]) begin
-      energy <= first ? difference : energy + difference;
+      energy <= energy - $signed({14'd0, product});
     end
   end
 

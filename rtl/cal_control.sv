@@ -413,6 +413,8 @@ module cal_control
   logic [1:0]             tap_phase;
   logic [POINT_W-1:0]     tap_point;
 
+  logic                   access_taken;
+  logic                   access_live;
   logic                   access_open;
   logic                   access_counter;
   logic                   access_valid_flags;
@@ -426,7 +428,8 @@ module cal_control
   assign tap_phase          = access_event.address[10:9];
   assign tap_point          = access_event.address[8:2];
 
-  assign access_open        = access_pending & have_settings;
+  assign access_live        = access_pending & ~access_taken;
+  assign access_open        = access_live & have_settings;
   assign access_counter     = (access_event.address >= 16'h0100) & (access_event.address <= 16'h0104);
   assign access_valid_flags = (access_event.address[15:7] == 9'h003);
   assign access_pair        = (access_event.address[15:13] == 3'b010);
@@ -446,7 +449,7 @@ module cal_control
   logic [2*PHASES-1:0]    read_hit;
   logic [2*PHASES-1:0]    ring_hit;
 
-  assign ring_pair_request = access_open & access_pair & ~ring_pair_wait;
+  assign ring_pair_request = access_open & access_pair;
 
   always_comb begin
     for (int sram = 0; sram < 2*PHASES; sram++) begin
@@ -503,9 +506,12 @@ module cal_control
   assign ring_tap_grant     = access_open & access_tap_write & tap_free & ~solver_write_request;
   assign tap_write          = solver_write_grant | ring_tap_grant;
 
-  assign write_phase        = solver_write_grant ? solve_phase       : tap_phase;
-  assign write_point        = solver_write_grant ? solve_point       : tap_point;
-  assign write_set          = solver_write_grant ? solver_solved_set : access_event.data;
+  // Data and address follow the solver's request, not its grant, so the
+  // lock gating reaches only the write enables. A ring write never goes
+  // while the solver asks.
+  assign write_phase        = solver_write_request ? solve_phase       : tap_phase;
+  assign write_point        = solver_write_request ? solve_point       : tap_point;
+  assign write_set          = solver_write_request ? solver_solved_set : access_event.data;
 
   always_comb begin
     for (int sram = 0; sram < 2*PHASES; sram++) begin
@@ -555,9 +561,18 @@ module cal_control
   // Ring access responses
   // ==========================================================================
 
-  logic [31:0]       register_data;
-  logic [WORD_W-1:0] ring_word;
-  logic [31:0]       pair_word;
+  // The response passes two registers, a word per column of pair SRAMs and
+  // then the column, so that the read mux and the wire across the north band
+  // fall in different cycles. An access stays taken from its action until it
+  // is answered, so that it acts only once.
+  logic                    access_served;
+  logic                    access_error;
+  logic [31:0]             register_data;
+  logic [PHASES-1:0][31:0] column_word;
+  logic [31:0]             register_word;
+  logic                    word_served;
+  logic                    word_pair;
+  logic                    word_error;
 
   always_comb begin
     register_data = '0;
@@ -571,26 +586,46 @@ module cal_control
     endcase
   end
 
-  assign ring_word = pair_rdata[pair_sram];
-  assign pair_word = ring_word[32*access_word +: 32];
-
   // Registers are read only, so a write to one is ignored and answered.
-  always_comb begin
-    access_result = '0;
-    if (ring_pair_wait) begin
-      access_result.data = pair_word;
-    end else if (access_open & access_register & ~access_event.write) begin
-      access_result.data = register_data;
-    end else if (~(access_open & (access_register | access_pair | access_tap_write))) begin
-      access_result.error = 1'b1;
+  assign access_error  = access_live
+                       & ~(have_settings & (access_register | access_pair | access_tap_write));
+
+  assign access_served = ring_pair_wait
+                       | (ring_pair_issue & access_event.write)
+                       | ring_tap_grant
+                       | (access_open & access_register)
+                       | access_error;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      access_taken   <= 1'b0;
+      word_served    <= 1'b0;
+      access_respond <= 1'b0;
+    end else begin
+      if (access_respond) begin
+        access_taken <= 1'b0;
+      end else if (ring_pair_issue | access_served) begin
+        access_taken <= 1'b1;
+      end
+      word_served    <= access_served;
+      access_respond <= word_served;
     end
   end
 
-  assign access_respond = ring_pair_wait
-                        | (access_pending & ~access_open)
-                        | (access_open & access_register)
-                        | (ring_pair_issue & access_event.write)
-                        | ring_tap_grant
-                        | (access_open & ~access_register & ~access_pair & ~access_tap_write);
+  // Column stage
+  always_ff @(posedge clk) begin
+    for (int column = 0; column < PHASES; column++) begin
+      column_word[column] <= pair_rdata[2*column + int'(pair_sram[0])][32*access_word +: 32];
+    end
+    register_word <= (access_open & access_register & ~access_event.write) ? register_data : '0;
+    word_pair     <= ring_pair_wait;
+    word_error    <= access_error;
+  end
+
+  // Response stage
+  always_ff @(posedge clk) begin
+    access_result.error <= word_error;
+    access_result.data  <= word_pair ? column_word[pair_sram[2:1]] : register_word;
+  end
 
 endmodule

@@ -20,8 +20,10 @@ module clock_controller
   logic [1:0] remaining;
   logic [1:0] remaining_next;
   logic       gate_enable;
-  logic       clk_gated;
-  logic       clk_test;
+  logic       enable_in;
+  logic       enable_latched;
+  logic       shift;
+  logic       shift_n;
 
   // ==========================================================================
   // Pulse generator
@@ -54,27 +56,35 @@ module clock_controller
   end
 
   // ==========================================================================
-  // Gate and muxes
+  // Enable latch
   // ==========================================================================
 
-  controller_gate u_gate (
-    .clk       (clk_func),
-    .enable    (gate_enable),
-    .clk_gated (clk_gated)
+  // The enable is forced on outside test mode. The latch is transparent while
+  // clk_func is low, so the enable only moves while the root gate is closed.
+  assign enable_in = ~test_mode | gate_enable;
+
+  DLLx1_ASAP7_75t_SL u_enable_latch (
+    .CLK (clk_func),
+    .D   (enable_in),
+    .Q   (enable_latched)
   );
 
-  clock_mux u_test_mux (
-    .clk0    (clk_gated),
-    .clk1    (scan_clk),
-    .select  (scan_en),
-    .clk_out (clk_test)
-  );
+  // ==========================================================================
+  // Root gate
+  // ==========================================================================
 
-  clock_mux u_mode_mux (
-    .clk0    (clk_func),
-    .clk1    (clk_test),
-    .select  (test_mode),
-    .clk_out (clk_out)
+  // The functional clock and the capture pulses cross the same cell, and
+  // scan_clk enters on the other term in shift only.
+  assign shift   = test_mode & scan_en;
+  assign shift_n = ~shift;
+
+  AO32x1_ASAP7_75t_SL u_root_gate (
+    .A1 (clk_func),
+    .A2 (enable_latched),
+    .A3 (shift_n),
+    .B1 (scan_clk),
+    .B2 (shift),
+    .Y  (clk_out)
   );
 
 endmodule

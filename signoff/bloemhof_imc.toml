@@ -39,6 +39,15 @@ name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
+# Clock controllers
+# ----------------------------------------------------------------------------
+
+[[allow]]
+what   = "latch"
+names  = ["u_dp_clock.u_enable_latch", "u_cal_clock.u_enable_latch"]
+reason = "Each clock controller's root gate takes its pulse enable from a latch that is transparent while the functional clock is low, so the enable changes only while the gate is closed."
+
+# ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
 

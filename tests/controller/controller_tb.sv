@@ -4,6 +4,11 @@
 
 `timescale 1ps/1fs
 
+// run.py names the netlist's top: the block, or its three clock roots alone
+`ifndef CONTROLLER_TOP
+`define CONTROLLER_TOP bloemhof_imc
+`endif
+
 module controller_tb;
 
   // ==========================================================================
@@ -60,7 +65,7 @@ module controller_tb;
   // Design and probes
   // ==========================================================================
 
-  bloemhof_imc dut (
+  `CONTROLLER_TOP dut (
     .clk_dp          (clk_dp),
     .clk_cal         (clk_cal),
     .clk_ring        (clk_ring),

@@ -3,13 +3,17 @@
 # ============================================================================
 
 # openroad passes no arguments to a script, so run.py sets CONTROLLER_SOURCE,
-# CONTROLLER_CORNER, CONTROLLER_OUT and CONTROLLER_TREE in the environment.
+# CONTROLLER_TOP, CONTROLLER_CORNER, CONTROLLER_OUT, CONTROLLER_TREE and
+# CONTROLLER_EDITS in the environment.
 source flow/platform.tcl
+source flow/backend.cfg
 
 set source_file $::env(CONTROLLER_SOURCE)
+set top         $::env(CONTROLLER_TOP)
 set corner      $::env(CONTROLLER_CORNER)
 set out_dir     $::env(CONTROLLER_OUT)
 set keep_tree   [expr {[info exists ::env(CONTROLLER_TREE)] && $::env(CONTROLLER_TREE)}]
+set edit_file   $::env(CONTROLLER_EDITS)
 
 # ----------------------------------------------------------------------------
 # Design
@@ -23,16 +27,92 @@ if {$placed} {
     read_db $source_file
 } else {
     read_verilog $source_file
-    link_design bloemhof_imc
+    link_design $top
 }
 set block [ord::get_db_block]
+set db    [ord::get_db]
+
+# ----------------------------------------------------------------------------
+# Bad-input edits
+# ----------------------------------------------------------------------------
+
+# Applied before any delay is written, so the changed cells and wires get
+# their own delays
+proc edit_error {message} {
+    puts "EXTRACT ERROR $message"
+    exit 1
+}
+
+proc find_iterm {name pin} {
+    set inst [$::block findInst $name]
+    if {$inst eq "NULL"} {
+        edit_error "edit names no instance $name"
+    }
+    set iterm [$inst findITerm $pin]
+    if {$iterm eq "NULL"} {
+        edit_error "edit finds no pin $pin on $name"
+    }
+    return $iterm
+}
+
+set stream [open $edit_file]
+set edits [split [string trim [read $stream]] "\n"]
+close $stream
+foreach edit $edits {
+    set fields [split $edit]
+    switch [lindex $fields 0] {
+        net {
+            lassign $fields - name pin net_name
+            set net [$block findNet $net_name]
+            if {$net eq "NULL"} {
+                edit_error "edit names no net $net_name"
+            }
+        }
+        net_of {
+            lassign $fields - name pin other other_pin
+            set net [[find_iterm $other $other_pin] getNet]
+            if {$net eq "NULL"} {
+                edit_error "$other/$other_pin has no net"
+            }
+        }
+        cell {
+            lassign $fields - name master_name
+            set inst [$block findInst $name]
+            set master [$db findMaster $master_name]
+            if {$inst eq "NULL" || $master eq "NULL"} {
+                edit_error "edit finds no $name or no $master_name"
+            }
+            if {![$inst swapMaster $master]} {
+                edit_error "$master_name does not have the pins of [[$inst getMaster] getName]"
+            }
+            puts "EXTRACT EDIT $name is now $master_name"
+            continue
+        }
+        default {
+            edit_error "unknown edit: $edit"
+        }
+    }
+    set iterm [find_iterm $name $pin]
+    $iterm disconnect
+    $iterm connect $net
+    puts "EXTRACT EDIT $name/$pin now on [$net getName]"
+}
 
 # ----------------------------------------------------------------------------
 # Constraints and delays
 # ----------------------------------------------------------------------------
 
 set ::clock_tree_built $keep_tree
-read_sdc constraints/capture.sdc
+if {$top eq "bloemhof_imc"} {
+    read_sdc constraints/capture.sdc
+} else {
+    # The roots alone: port drivers as in the block's constraints, and one
+    # tree root buffer on each root
+    set_driving_cell -lib_cell BUFx8_ASAP7_75t_R -pin Y [get_ports {clk_dp clk_cal clk_ring scan_clk}]
+    set_driving_cell -lib_cell BUFx2_ASAP7_75t_R -pin Y [all_inputs -no_clocks]
+    set root_load [get_property [lindex [get_lib_pins */$cts(root_buffer)/A] 0] capacitance]
+    set_load $root_load [all_outputs]
+}
 if {$placed} {
     source $rc_script
 }
@@ -49,8 +129,8 @@ proc write_delays {} {
 # ----------------------------------------------------------------------------
 
 set roots {
-    u_dp_clock.u_mode_mux.u_mux
-    u_cal_clock.u_mode_mux.u_mux
+    u_dp_clock.u_root_gate
+    u_cal_clock.u_root_gate
     u_ring_clock.u_mux.u_mux
 }
 
@@ -142,7 +222,7 @@ proc tree_path {root} {
 
 set sinks {}
 if {$keep_tree} {
-    foreach name {u_dp_clock.u_mode_mux.u_mux u_cal_clock.u_mode_mux.u_mux} {
+    foreach name {u_dp_clock.u_root_gate u_cal_clock.u_root_gate} {
         lassign [tree_path [$block findInst $name]] path sink
         if {$sink eq "NULL"} {
             puts "EXTRACT ERROR no register behind $name"

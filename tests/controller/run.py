@@ -28,9 +28,16 @@ MATCH_PS = 40
 KIT_FILES = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 
 ROOTS = {
-    "dp_out": "u_dp_clock_u_mode_mux_u_mux",
-    "cal_out": "u_cal_clock_u_mode_mux_u_mux",
+    "dp_out": "u_dp_clock_u_root_gate",
+    "cal_out": "u_cal_clock_u_root_gate",
     "ring_out": "u_ring_clock_u_mux_u_mux",
+}
+
+# Edits of a bad input, as extract.tcl reads them
+EDIT_FORMS = {
+    ("instance", "pin", "net"): "net {instance} {pin} {net}",
+    ("instance", "pin", "net_of"): "net_of {instance} {pin} {net_of[0]} {net_of[1]}",
+    ("instance", "cell"): "cell {instance} {cell}",
 }
 
 # Icarus drops every timing check of the kit models. Their delayed copies of
@@ -71,12 +78,46 @@ def run_tool(command, timeout, log, env=None):
 # Netlist, cell models and SDF
 # ============================================================================
 
-def extract(args, corner, folder):
+def synthesize(args):
+    """Netlist of the three roots alone, from an RTL folder."""
+    folder = args.build / "synth"
+    folder.mkdir(parents=True, exist_ok=True)
+    netlist = folder / "controller_roots.v"
+    netlist.unlink(missing_ok=True)
+    env = dict(os.environ, ROOT=str(ROOT), CONTROLLER_RTL=str(args.source.resolve()),
+               CONTROLLER_OUT=str(folder.resolve()))
+    result, elapsed = run_tool(["yosys", "-c", str(HERE / "synth.tcl")], args.timeout,
+                               folder / "synth.log", env)
+    if result.returncode != 0 or not netlist.is_file():
+        errors = [line for line in (result.stdout + result.stderr).splitlines() if "ERROR" in line]
+        fail("synthesis of the roots failed: " + "; ".join(errors[-3:] or ["no netlist"]))
+    print(f"synth     {elapsed:6.1f} s  {netlist}")
+    return netlist
+
+
+def write_edits(edits, target):
+    lines = []
+    for edit in edits:
+        form = next((text for keys, text in EDIT_FORMS.items() if set(keys) == set(edit)), None)
+        if form is None:
+            fail(f"bad-input edit of an unknown form: {edit}")
+        line = form.format(**edit)
+        if len(line.split()) != form.count("{") + 1:
+            fail(f"bad-input edit with a blank in a name: {edit}")
+        lines.append(line)
+    target.write_text("".join(line + "\n" for line in lines))
+
+
+def extract(args, corner, folder, edits):
+    edit_file = folder / "edits.txt"
+    write_edits(edits, edit_file)
     env = dict(os.environ,
-               CONTROLLER_SOURCE=str(args.source.resolve()),
+               CONTROLLER_SOURCE=str(args.netlist.resolve()),
+               CONTROLLER_TOP=args.top,
                CONTROLLER_CORNER=corner,
                CONTROLLER_OUT=str(folder.resolve()),
-               CONTROLLER_TREE="1" if args.tree else "0")
+               CONTROLLER_TREE="1" if args.tree else "0",
+               CONTROLLER_EDITS=str(edit_file.resolve()))
     for name in ("controllers.v", "delays.sdf.gz", "cells.txt"):
         (folder / name).unlink(missing_ok=True)
     result, elapsed = run_tool(["openroad", "-threads", "4", "-no_init", "-exit",
@@ -86,6 +127,11 @@ def extract(args, corner, folder):
     if result.returncode != 0 or "EXTRACT DONE" not in output:
         errors = [line for line in output.splitlines() if "ERROR" in line or "Error" in line]
         fail(f"extraction at {corner} failed: " + "; ".join(errors[-3:] or ["no EXTRACT DONE"]))
+    made = [line for line in output.splitlines() if line.startswith("EXTRACT EDIT ")]
+    if len(made) != len(edits):
+        fail(f"{len(made)} of {len(edits)} bad-input edits were made")
+    for line in made:
+        print(f"edit      {line[len('EXTRACT EDIT '):]}")
     cells = {}
     paths = {}
     for line in (folder / "cells.txt").read_text().splitlines():
@@ -95,21 +141,6 @@ def extract(args, corner, folder):
         else:
             cells[fields[1]] = (fields[0], fields[2])
     return cells, paths, elapsed
-
-
-def apply_edits(netlist, edits):
-    text = netlist.read_text()
-    for edit in edits:
-        block = re.search(r"^ \w+ " + re.escape(edit["instance"]) + r" \((.*?)\);$", text, re.M | re.S)
-        if block is None:
-            fail(f"bad-input edit names no instance {edit['instance']}")
-        changed, count = re.subn(r"\." + edit["pin"] + r"\([^()]*\)", f".{edit['pin']}({edit['net']})",
-                                 block.group(0))
-        if count != 1:
-            fail(f"bad-input edit finds no pin {edit['pin']} on {edit['instance']}")
-        text = text.replace(block.group(0), changed)
-        print(f"edit      {edit['instance']}/{edit['pin']} -> {edit['net']}")
-    netlist.write_text(text)
 
 
 def write_models(netlist, target):
@@ -146,7 +177,7 @@ def write_models(netlist, target):
     return [f"{base}_{flavour}" for base, flavour in used]
 
 
-def write_sdf(source, target, cells, pick, cut_pins):
+def write_sdf(source, target, cells, pick):
     choose = 1 if pick == "max" else 0
     clamped = [0]
 
@@ -158,7 +189,7 @@ def write_sdf(source, target, cells, pick, cut_pins):
         return f"({number:.3f})"
 
     def kept_end(end):
-        return "/" not in end or (end.split("/")[0] in cells and end not in cut_pins)
+        return "/" not in end or end.split("/")[0] in cells
 
     out = []
     block = []
@@ -193,9 +224,11 @@ def write_sdf(source, target, cells, pick, cut_pins):
                 if stripped.startswith("(COND"):
                     skip = 1
                     continue
+                # A wire into an output port has no module path in Icarus,
+                # and the probes read the root cells themselves
                 if stripped.startswith("(INTERCONNECT"):
                     ends = stripped.split()[1:3]
-                    if not all(kept_end(end) for end in ends):
+                    if not all(kept_end(end) for end in ends) or "/" not in ends[1]:
                         continue
                 kept.append(row)
             out.append(re.sub(r"\((-?[\d.]+)::(-?[\d.]+)\)", value, "".join(kept)))
@@ -434,8 +467,8 @@ def check_ring(checks, corner, edges, captures):
 
 def main():
     parser = argparse.ArgumentParser(description="Clock controller simulation on the netlist")
-    parser.add_argument("--source", type=Path, default=ROOT / "build" / "flow" / "5_place.odb",
-                        help="placed database (.odb) or synthesized netlist (.v)")
+    parser.add_argument("--source", type=Path, default=ROOT / "rtl",
+                        help="RTL folder, placed or routed database (.odb) or synthesized netlist (.v)")
     parser.add_argument("--tree", action="store_true",
                         help="the database has its clock trees; also check one register clock pin")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "FF"])
@@ -452,7 +485,13 @@ def main():
     version = subprocess.run(["iverilog", "-V"], capture_output=True, text=True).stdout
     if not re.match(r"Icarus Verilog version 13\.", version):
         fail("iverilog is not release 13: " + (version.splitlines() or ["no version"])[0])
-    if not args.source.is_file():
+    from_rtl = args.source.is_dir()
+    if from_rtl:
+        if shutil.which("yosys") is None:
+            fail("yosys not found on PATH")
+        if not (args.source / "clock_controller.sv").is_file():
+            fail(f"no clock_controller.sv in {args.source}")
+    elif not args.source.is_file():
         fail(f"missing source {args.source}")
     if args.tree and not args.source.name.endswith(".odb"):
         fail("--tree needs a database")
@@ -467,19 +506,21 @@ def main():
         fail(f"missing {bench}")
 
     print(f"source    {args.source}{' (clock trees)' if args.tree else ''}")
+    args.netlist = args.source
+    args.top = "bloemhof_imc"
+    if from_rtl:
+        args.netlist = synthesize(args)
+        args.top = "controller_roots"
     checks = Checks()
     for corner in args.corners:
         folder = args.build / corner
         folder.mkdir(parents=True, exist_ok=True)
 
         # Netlist and delays
-        cells, paths, extract_time = extract(args, corner, folder)
+        cells, paths, extract_time = extract(args, corner, folder, edits)
         netlist = folder / "controllers.v"
-        apply_edits(netlist, edits)
         pick = "max" if corner == "SS" else "min"
-        # A pin moved by a bad-input edit loses its old wire delay
-        cut_pins = {f"{edit['instance']}/{edit['pin']}" for edit in edits}
-        clamped = write_sdf(folder / "delays.sdf.gz", folder / "icarus.sdf", cells, pick, cut_pins)
+        clamped = write_sdf(folder / "delays.sdf.gz", folder / "icarus.sdf", cells, pick)
         models = write_models(netlist, folder / "cells.v")
         write_probes(folder / "probes.sv", paths, args.tree)
         tree_note = ""
@@ -495,7 +536,7 @@ def main():
         sources = [bench, folder / "probes.sv", netlist, folder / "cells.v"]
         compiled, compile_time = run_tool(
             ["iverilog", "-g2012", "-gspecify", "-ginterconnect", "-s", "controller_tb",
-             "-o", str(model)] + [str(path) for path in sources],
+             f"-DCONTROLLER_TOP={args.top}", "-o", str(model)] + [str(path) for path in sources],
             args.timeout, folder / "compile.log")
         notes = 0
         for line in (compiled.stdout + compiled.stderr).splitlines():

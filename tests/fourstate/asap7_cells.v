@@ -38,35 +38,53 @@ module AO22x1_ASAP7_75t_SL (
 
 endmodule
 
+module AO32x1_ASAP7_75t_SL (
+  A1,
+  A2,
+  A3,
+  B1,
+  B2,
+  Y
+);
+
+  input  A1;
+  input  A2;
+  input  A3;
+  input  B1;
+  input  B2;
+  output Y;
+
+  assign Y = (A1 & A2 & A3) | (B1 & B2);
+
+endmodule
+
 // ============================================================================
-// Clock gate
+// Enable latch
 // ============================================================================
 
-module ICGx1_ASAP7_75t_SL (
+module DLLx1_ASAP7_75t_SL (
   CLK,
-  ENA,
-  SE,
-  GCLK
+  D,
+  Q
 );
 
   input  CLK;
-  input  ENA;
-  input  SE;
-  output GCLK;
+  input  D;
+  output Q;
 
   reg    IQ;
 
-  // Latch open while CLK is low
-  // An unknown CLK makes IQ unknown unless the latch input already matches,
-  // because the Liberty table defines only the two known clock levels.
-  always @(CLK or ENA or SE) begin
+  // Open while CLK is low
+  // An unknown CLK makes IQ unknown unless it already matches D, because the
+  // Liberty table defines only the two known clock levels.
+  always @(CLK or D) begin
     if (CLK === 1'b0) begin
-      IQ <= ENA | SE;
-    end else if (CLK !== 1'b1 && IQ !== (ENA | SE)) begin
+      IQ <= D;
+    end else if (CLK !== 1'b1 && IQ !== D) begin
       IQ <= 1'bx;
     end
   end
 
-  assign GCLK = CLK & IQ;
+  assign Q = IQ;
 
 endmodule
