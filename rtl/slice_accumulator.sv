@@ -18,18 +18,32 @@ module slice_accumulator
 
   localparam int SLICES = WIDTH / SLICE_W;
 
-  logic [SLICE_W-1:0] part [SLICES];
-  logic [1:0]         carry_in [SLICES];
-  logic [SLICE_W+1:0] next [SLICES];
+  // Keep these arrays packed. Yosys reads an unpacked array of registers as
+  // a memory, may widen its words and then names the flops after the wider
+  // words, so the netlist's carry_in[1][1] held carry_in[2][1] of the RTL.
+  logic [SLICES-1:0][SLICE_W-1:0] part;
+  logic [SLICES-2:0][1:0]         carry_out;
+  logic [SLICES-1:0][SLICE_W+1:0] next;
+  logic [SLICES-1:0][SLICE_W-1:0] next_part;
+  logic [SLICES-2:0][1:0]         next_carry;
 
   // Slice adders
   // Three operands and a carry of at most 2 give a carry out of at most 2.
   always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
+    next[0] = (SLICE_W + 2)'(part[0])
+            + (SLICE_W + 2)'(addend_sum[SLICE_W-1:0])
+            + (SLICE_W + 2)'(addend_carry[SLICE_W-1:0]);
+    for (int s = 1; s < SLICES; s++) begin
       next[s] = (SLICE_W + 2)'(part[s])
               + (SLICE_W + 2)'(addend_sum[s*SLICE_W +: SLICE_W])
               + (SLICE_W + 2)'(addend_carry[s*SLICE_W +: SLICE_W])
-              + (SLICE_W + 2)'(carry_in[s]);
+              + (SLICE_W + 2)'(carry_out[s-1]);
+    end
+    for (int s = 0; s < SLICES; s++) begin
+      next_part[s] = SLICE_W'(next[s]);
+    end
+    for (int s = 0; s < SLICES - 1; s++) begin
+      next_carry[s] = 2'(next[s] >> SLICE_W);
     end
   end
 
@@ -37,27 +51,15 @@ module slice_accumulator
   // The carries keep moving up after the last add, so the sum settles
   // SLICES - 1 cycles later.
   always_ff @(posedge clk) begin
-    carry_in[0] <= 2'd0;
-    for (int s = 0; s < SLICES; s++) begin
-      if (clear) begin
-        part[s] <= '0;
-      end else begin
-        part[s] <= next[s][SLICE_W-1:0];
-      end
-    end
-    for (int s = 1; s < SLICES; s++) begin
-      if (clear) begin
-        carry_in[s] <= 2'd0;
-      end else begin
-        carry_in[s] <= next[s-1][SLICE_W+1:SLICE_W];
-      end
+    if (clear) begin
+      part      <= '0;
+      carry_out <= '0;
+    end else begin
+      part      <= next_part;
+      carry_out <= next_carry;
     end
   end
 
-  always_comb begin
-    for (int s = 0; s < SLICES; s++) begin
-      total[s*SLICE_W +: SLICE_W] = part[s];
-    end
-  end
+  assign total = part;
 
 endmodule
