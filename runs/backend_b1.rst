@@ -172,7 +172,12 @@ that was wrong, since ``flow/synth.tcl`` already runs splitnets and renames
 the registers after their nets before dfflibmap. The largest groups
 without a partner are bits of the accumulator's addends, the equalizer's
 Booth digits and the slice carries (``carry_in[3][0]`` in the netlist, an
-unpacked array in the RTL). The cause is not settled.
+unpacked array in the RTL). The cause of the 49 that differ was found
+after run R1: synthesis read the unpacked carry array as a memory, widened
+its words in five of the accumulators and named the flops after the wider
+words, so names paired the wrong bits. A lockstep run of the RTL and the
+netlist found no difference in value, and the carries are now packed
+arrays (commit 46bc847).
 
 The project's own checks on the final database all passed: the four-state
 reset simulation, the clock controller simulation (66 checks at SS and FF
