@@ -66,6 +66,10 @@ die width x height                     266.274 x 213.030 um
 die_area_um2                           56,724.4
 =====================================  ======================
 
+The outline stays fixed through later RTL changes, which are listed with
+their reasons in sections 4.3, 7.3, 7.4 and 9.1, so the utilization at the
+floorplan follows the cell area of each run.
+
 The block is a single level, so its timing is flat: every path, SRAM pin
 and port is timed in one netlist, and no partition view is used.
 

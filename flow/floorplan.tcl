@@ -60,18 +60,13 @@ if {[llength $pairs] != 8 || [llength $taps] != 8} {
     error "found [llength $pairs] pair and [llength $taps] tap SRAMs, expected 8 of each"
 }
 
-# The die keeps the aspect ratio, the core inside it the utilization
+# The outline was fixed at RTL freeze from that netlist's cell area, at the
+# planned utilization and aspect ratio. Later RTL changes keep it, so that
+# the die stays within the specification's area goal.
 set margin $fp(core_margin)
-set aspect $fp(aspect)
-set core_target [expr {($cell_area + $macro_area) / $fp(utilization)}]
-set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
-set c [expr {4.0 * $margin * $margin - $core_target}]
-set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $aspect * $c)) / (2.0 * $aspect)}]
-
-set core_height [snap [expr {$die_height - 2.0 * $margin}] $fp(row_height)]
-set core_width  [snap [expr {$aspect * ($core_height + 2.0 * $margin) - 2.0 * $margin}] $fp(site_width)]
-set die_width   [expr {$core_width + 2.0 * $margin}]
-set die_height  [expr {$core_height + 2.0 * $margin}]
+lassign $fp(core_frozen) core_width core_height
+set die_width  [expr {$core_width + 2.0 * $margin}]
+set die_height [expr {$core_height + 2.0 * $margin}]
 
 set core_lx $margin
 set core_ly $margin
