@@ -207,3 +207,53 @@ clean:
 	rm -rf $(BUILD) build/signoff $(OWN)
 
 FORCE:
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+VIEWS      ?= build/views
+SIGNED_OFF ?= build/signoff/full
+VIEWS_RUN  ?= R1
+VIEW_SPEFS := $(SIGNED_OFF)/parasitics/SS.spef $(SIGNED_OFF)/parasitics/TT.spef \
+              $(SIGNED_OFF)/parasitics/FF.spef
+VIEW_ENV   := VIEWS=$(VIEWS) SIGNOFF_DIR=$(SIGNED_OFF)
+TIMING_RUN := openroad -threads 1 -no_init -exit flow/views_timing.tcl
+
+# Liberty models by mode and corner; the capture trees are measured at TT and
+# FF as well. The text views in views/ are copies of these, renewed by hand.
+VIEW_MODELS := func_SS func_TT func_FF capture_SS
+VIEW_LIBS   := $(VIEW_MODELS:%=$(VIEWS)/bloemhof_imc_%.lib)
+VIEW_TREES  := $(VIEWS)/insertion/capture_TT.json $(VIEWS)/insertion/capture_FF.json
+VIEW_SDCS   := $(VIEWS)/bloemhof_imc_func.sdc $(VIEWS)/bloemhof_imc_capture.sdc \
+               $(VIEWS)/bloemhof_imc_shift.sdc
+
+.PHONY: views
+
+$(VIEWS)/logs:
+	mkdir -p $@
+
+$(VIEWS)/bloemhof_imc.lef: $(FINAL) flow/views.tcl $(PLATFORM) | $(VIEWS)/logs
+	$(VIEW_ENV) $(OPENROAD) flow/views.tcl > $(VIEWS)/logs/physical.log 2>&1 \
+	    || { tail -20 $(VIEWS)/logs/physical.log; exit 1; }
+
+# One session per model, because write_timing_model mixes corners
+$(VIEWS)/bloemhof_imc_%.lib: $(FINAL) $(VIEW_SPEFS) flow/views_timing.tcl $(SDC_FILES) | $(VIEWS)/logs
+	$(VIEW_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) KIND=model LIBERTY=1 \
+	    $(TIMING_RUN) > $(VIEWS)/logs/model_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/model_$*.log; exit 1; }
+
+$(VIEWS)/insertion/%.json: $(FINAL) $(VIEW_SPEFS) flow/views_timing.tcl $(SDC_FILES) | $(VIEWS)/logs
+	$(VIEW_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) KIND=model LIBERTY=0 \
+	    $(TIMING_RUN) > $(VIEWS)/logs/tree_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/tree_$*.log; exit 1; }
+
+$(VIEWS)/bloemhof_imc_%.sdc: $(FINAL) $(VIEW_SPEFS) flow/views_timing.tcl $(SDC_FILES) | $(VIEWS)/logs
+	$(VIEW_ENV) MODE=$* CORNER=SS KIND=signed LIBERTY=0 \
+	    $(TIMING_RUN) > $(VIEWS)/logs/sdc_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/sdc_$*.log; exit 1; }
+
+# Tables of the integration notes, then the digests of the views that are
+# built and not committed
+views: $(VIEWS)/bloemhof_imc.lef $(VIEW_LIBS) $(VIEW_TREES) $(VIEW_SDCS)
+	python3 flow/integration.py --views $(VIEWS) --build $(BUILD) --signoff $(SIGNED_OFF) \
+	    --run $(VIEWS_RUN) --doc doc/integration.rst
+	python3 flow/view_hashes.py --views $(VIEWS) --build $(BUILD) --signoff $(SIGNED_OFF) \
+	    | tee $(VIEWS)/sha256.txt
