@@ -478,7 +478,7 @@ groute.tcl          8_groute_in.odb       scan_en buffer tree, legalization
 groute_route.tcl    8_groute.odb          global route, repair on its parasitics,
                                           incremental global route
 droute.tcl          9_route.odb           fill, detailed route
-eco.tcl             9_eco.odb             extraction, timing and electrical reports
+eco.tcl             9_eco.odb             extraction, repair, incremental route
 final.tcl           10_final.odb, .def,   final views and outline figures
                     .v
 stream.py           10_final.gds          GDS through the kit's layer map
@@ -562,10 +562,34 @@ capacitance limit in R1.
 12.4 ECO stage
 --------------
 
-``eco.tcl`` extracts the routed database with the platform's RC rules,
-times SS and FF with the func constraints and writes the figures
-(``reports/eco.json``), the electrical misses and the worst paths. It
-changes nothing. Trial B2 ran a repair round there (incremental global
-route, wires of the changed nets destroyed, detailed route), and the
-detailed router's first iteration ended with 4,196,810 violations
-(runs/trial_b2.rst). That round is not used until its cause is known.
+The ECO stage (``flow/eco.tcl``) repairs what routing left on the routed
+database, in two sessions. The first extracts ``9_route.odb`` with the
+platform's RC rules, writes the SPEF and the figures before repair, and
+writes no database, because the extractor rewrites every routed wire in
+memory and drops the router's patch rectangles (trial E1,
+runs/trial_e1.rst). That loss was the cause of trial B2's 4,196,810
+router violations and of run R1's lost M2 patches.
+
+The second session reads ``9_route.odb`` and that SPEF at SS and FF and
+then works as follows:
+
+1. Fillers are removed and the incremental global route is started.
+2. repair_design with 10% slew and capacitance margins (case analysis on
+   test_mode and scan_en lifted), setup repair with a 5 ps margin and hold
+   repair with a 5 ps margin, on the extracted parasitics.
+3. Every unchanged cell is locked while the new and resized cells are
+   legalized, so only those move.
+4. The wires of every net on a new or resized cell are destroyed, the
+   incremental global route ends, the fillers are placed again, and the
+   detailed router runs with the settings of the route stage. Any router
+   violation or unrouted net stops the stage.
+5. ``9_eco.odb`` is written, and only then is the layout extracted again
+   for the figures after repair and the list of cells added and resized.
+
+The margins are small because the parasitics are the routed wires' own.
+The ``signoff`` configuration's [frozen] table holds the result to the
+routed database's pins, pin order and outline, and to its logic apart from
+sizes and buffers. On run R1's routed database the stage took setup at SS
+from -47.9 ps to +5.8 ps, hold at FF from -0.3 ps to +5.2 ps and the pins
+over the slew limit from 36 to none, with 61 buffers added and 4 cells
+resized, in 51 minutes at 8 threads (trial E1).

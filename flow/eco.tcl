@@ -1,21 +1,6 @@
 # ============================================================================
-# eco.tcl : extracted timing of the routed database, ahead of the final views
+# eco.tcl : timing repair and incremental route of the routed block
 # ============================================================================
-#
-# The ECO stage extracts parasitics with the platform's rules, times SS and
-# FF, and writes the figures and the electrical misses to build/reports. It
-# changes nothing: 9_eco.odb is a file copy of 9_route.odb. The extracted
-# database is not written, because the extractor reorders the routed wires,
-# and in run R1 the database written after extraction had lost 24 patch
-# shapes on M2, which the sign-off's lvs check then missed in the GDS.
-#
-# A repair round here (incremental global route, wires of the touched nets
-# destroyed, detailed route) was tried on run B1's routed database as trial
-# B2. Its detailed route reported 4,196,810 violations after the first
-# iteration and "pin not visited" on nets it had not touched, and was
-# stopped. Until that is understood, slew, capacitance, setup, hold, port
-# buffers and clock leaves are repaired after global route
-# (groute_route.tcl), and what remains after routing is reported here.
 
 source $::env(ROOT)/flow/platform.tcl
 source $::env(ROOT)/flow/floorplan.cfg
@@ -23,6 +8,11 @@ source $::env(ROOT)/flow/backend.cfg
 source $::env(ROOT)/flow/clock_tree.tcl
 
 set build $::env(BUILD)
+set step  $::env(ECO_STEP)
+if {$step ni {extract repair}} {
+    puts "eco: unknown ECO_STEP $step"
+    exit 1
+}
 set_thread_count $::env(THREADS)
 
 read_platform_lefs
@@ -31,16 +21,232 @@ read_db $build/9_route.odb
 
 set ::clock_tree_built 1
 read_sdc $::env(ROOT)/constraints/func.sdc
+source $rc_script
+set_wire_rc -clock -layer $cts(wire_layer)
+set_dont_use $dont_use
+set block [ord::get_db_block]
 
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $build/reports/eco.spef
-foreach corner {SS FF} {
-    read_spef -corner $corner $build/reports/eco.spef
+# ----------------------------------------------------------------------------
+# Extraction and timing figures
+# ----------------------------------------------------------------------------
+
+# The extractor rewrites every routed wire in memory and drops all patch
+# rectangles, so a session never routes or writes the database after it.
+proc extract_and_report {tag} {
+    global build platform_dir
+    define_process_corner -ext_model_index 0 X
+    extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+    write_spef $build/reports/eco_$tag.spef
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build/reports/eco_$tag.spef
+    }
+
+    report_flow_timing eco_$tag $build/reports/eco_$tag.json
+    report_check_types -max_slew -violators > $build/reports/eco_${tag}_slew.rpt
+    report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_${tag}_electrical.rpt
+    report_checks -path_delay max -scenes SS -group_path_count 5 > $build/reports/eco_${tag}_setup.rpt
+    report_checks -path_delay min -scenes FF -group_path_count 5 > $build/reports/eco_${tag}_hold.rpt
+    set stream [open $build/reports/eco_${tag}_slew.rpt]
+    set slew_pins [regexp -all -line {VIOLATED} [read $stream]]
+    close $stream
+    puts "eco_$tag: $slew_pins pins over the slew limit"
 }
-report_flow_timing eco $build/reports/eco.json
-report_check_types -max_slew -max_capacitance -violators > $build/reports/eco_electrical.rpt
-report_checks -path_delay max -scenes SS -group_path_count 5 > $build/reports/eco_setup.rpt
-report_checks -path_delay min -scenes FF -group_path_count 5 > $build/reports/eco_hold.rpt
 
-file copy -force $build/9_route.odb $build/9_eco.odb
+if {$step eq "extract"} {
+    extract_and_report before
+    exit 0
+}
+
+# ============================================================================
+# Repair on the extracted parasitics
+# ============================================================================
+
+foreach corner {SS FF} {
+    read_spef -corner $corner $build/reports/eco_before.spef
+}
+
+# Each cell's master, place and orientation, and each wire's size, as read
+proc placement_state {block} {
+    set state [dict create]
+    foreach inst [$block getInsts] {
+        if {[[$inst getMaster] isFiller]} {
+            continue
+        }
+        dict set state [$inst getName] \
+            [list [[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]]
+    }
+    return $state
+}
+
+proc wire_state {block} {
+    set state [dict create]
+    foreach net [$block getNets] {
+        set wire [$net getWire]
+        if {![$net isSpecial] && $wire ne "NULL"} {
+            dict set state [$net getName] [list [$wire count] [$wire length]]
+        }
+    }
+    return $state
+}
+
+set placed_before [placement_state $block]
+set wires_before  [wire_state $block]
+
+set_routing_layers -signal [join $fp(signal_layers) -] -clock [join $cts(trunk_layers) -]
+foreach {layer adjustment} $route(adjustment) {
+    set_global_routing_layer_adjustment $layer $adjustment
+}
+
+remove_fillers
+global_route -start_incremental
+# Sets up the legalizer that the repair commands call for new buffers
+detailed_placement
+
+# test_mode and scan_en are held by case analysis, which hides the slew on
+# their nets to the clock controllers' muxes from repair_design. The
+# constants are lifted for this repair only.
+unset_case_analysis [get_ports {test_mode scan_en}]
+repair_design -slew_margin 10 -cap_margin 10
+set_case_analysis 0 [get_ports {test_mode scan_en}]
+repair_timing -setup -setup_margin 5 -repair_tns 100
+repair_timing -hold -hold_margin 5
+
+# ----------------------------------------------------------------------------
+# Legalization of new and resized cells
+# ----------------------------------------------------------------------------
+
+set locked {}
+foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[$inst getPlacementStatus] ne "PLACED" || ![dict exists $placed_before $name]} {
+        continue
+    }
+    if {[lindex [dict get $placed_before $name] 0] ne [[$inst getMaster] getName]} {
+        continue
+    }
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+}
+detailed_placement
+foreach inst $locked {
+    $inst setPlacementStatus PLACED
+}
+
+set placed_after [placement_state $block]
+set added   {}
+set resized {}
+set moved   {}
+set touched [dict create]
+dict for {name state} $placed_after {
+    if {![dict exists $placed_before $name]} {
+        lappend added $name
+    } elseif {[lindex [dict get $placed_before $name] 0] ne [lindex $state 0]} {
+        lappend resized $name
+    } elseif {[dict get $placed_before $name] ne $state} {
+        lappend moved $name
+    } else {
+        continue
+    }
+    foreach iterm [[$block findInst $name] getITerms] {
+        set net [$iterm getNet]
+        if {$net ne "NULL" && ![$net isSpecial]} {
+            dict set touched [$net getName] $net
+        }
+    }
+}
+set removed 0
+dict for {name state} $placed_before {
+    if {![dict exists $placed_after $name]} {
+        incr removed
+    }
+}
+puts "eco: [llength $added] cells added, [llength $resized] resized, [llength $moved] moved, $removed removed"
+
+# ----------------------------------------------------------------------------
+# Incremental route
+# ----------------------------------------------------------------------------
+
+dict for {name net} $touched {
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+        odb::dbWire_destroy $wire
+    }
+}
+puts "eco: [dict size $touched] nets to reroute"
+
+# With -allow_congestion the incremental global route keeps to the changed
+# nets even where a grid cell overflows.
+global_route -end_incremental -congestion_iterations 100 -allow_congestion -verbose
+
+filler_placement $fill_cells
+global_connect
+if {[catch {check_placement -verbose} message]} {
+    puts "eco: placement is not legal: $message"
+    exit 1
+}
+
+detailed_route \
+    -droute_end_iter $route(end_iteration) \
+    -output_drc $build/reports/eco.drc \
+    -verbose 1
+
+set violations 0
+set stream [open $build/reports/eco.drc]
+foreach line [split [read $stream] "\n"] {
+    if {[string match {violation type:*} [string trim $line]]} {
+        incr violations
+    }
+}
+close $stream
+if {$violations > 0} {
+    puts "eco: $violations routing violations left"
+    exit 1
+}
+
+# Every net of two or more pins must be routed. The router's later passes
+# may also move wires of neighbouring nets, which are counted apart.
+set unrouted   0
+set rerouted   0
+set neighbours 0
+set wires_after [wire_state $block]
+foreach net [$block getNets] {
+    set name [$net getName]
+    if {[$net isSpecial] || [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+        continue
+    }
+    if {![dict exists $wires_after $name]} {
+        incr unrouted
+    } elseif {![dict exists $wires_before $name] ||
+              [dict get $wires_before $name] ne [dict get $wires_after $name]} {
+        incr rerouted
+        if {![dict exists $touched $name]} {
+            incr neighbours
+        }
+    }
+}
+puts "eco: $rerouted nets rerouted ($neighbours of them neighbours), $unrouted unrouted"
+if {$unrouted > 0} {
+    exit 1
+}
+
+write_db $build/9_eco.odb
+
+set stream [open $build/reports/eco_changes.json w]
+puts $stream "\{"
+puts $stream "  \"cells_added\": [llength $added],"
+puts $stream "  \"cells_resized\": [llength $resized],"
+puts $stream "  \"cells_moved\": [llength $moved],"
+puts $stream "  \"cells_removed\": $removed,"
+puts $stream "  \"nets_rerouted\": $rerouted,"
+puts $stream "  \"neighbour_nets_rerouted\": $neighbours,"
+puts $stream "  \"route_violations\": $violations"
+puts $stream "\}"
+close $stream
+
+# ============================================================================
+# Figures after repair
+# ============================================================================
+
+# The database is written already, so the extractor's rewrite of the wires
+# stays in this session
+extract_and_report after

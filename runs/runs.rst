@@ -27,6 +27,7 @@ B1     5585148  route        125,063   -662      -31,800   -6.0      0         0
 R1     fa888d5  synthesis    114,536   -         -         -         -         -      28,684
 R1     72cb9c6  groute       125,753   -19.9     -45.4     -1.8      0         -      54,672
 R1     d73281d  route        125,753   -47.9     -88.9     -0.3      0         0      54,672
+E1     d73281d  eco          125,814   +5.8      0.0       +5.2      0         0      54,672
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from
@@ -38,7 +39,8 @@ its synthesis and everything up to global route are byte for byte those
 of B1, its groute row is OpenROAD's after the repair on global-route
 parasitics, and its route row is the ``signoff`` command's. Trial B2
 (runs/trial_b2.rst), a repair round on B1's routed database, was stopped
-in detailed routing and has no row. Records: run S1 in the synthesis trials of
+in detailed routing and has no row. Trial E1 (runs/trial_e1.rst) is the ECO stage on R1's
+routed database, with the stage's own extraction. Records: run S1 in the synthesis trials of
 TAPS, run P1 in the first placement record. Run P2 repeated P1 on commit
 f8f18e5 from a clean clone with the locked limits beside it; its placed
 timing is clk_dp +0.4 ps and clk_cal +3.4 ps at SS, clk_dp +0.4 ps and

@@ -36,7 +36,9 @@ What it did, from its log:
 The detailed router's first iteration ended after 49 minutes with
 4,196,810 violations, up from none at 20% of the die, and then reported
 pins not visited on nets that the round had not touched. The run was
-stopped there. The cause was not found. The incremental detailed route
+stopped there. The cause was found later, in trial E1 (runs/trial_e1.rst):
+the extraction in the same session had rewritten every routed wire and
+dropped the router's patch rectangles. The incremental detailed route
 on a routed database is therefore not used: from commit c75c176 the same
 port buffers, clock leaf splits and repairs run after global route on the
 global routes' parasitics (``flow/groute_route.tcl`` with

@@ -39,6 +39,15 @@ name  = "fakeregfile_128x64"
 model = ["models/fakeregfile_128x64.v"]
 
 # ----------------------------------------------------------------------------
+# Post-route ECO
+# ----------------------------------------------------------------------------
+
+# The ECO stage only adds buffers and resizes cells on the routed database
+[frozen]
+start = "build/flow/9_route.odb"
+keep  = ["pins", "pin_order", "outline", "logic"]
+
+# ----------------------------------------------------------------------------
 # Clock controllers
 # ----------------------------------------------------------------------------
 
