@@ -98,39 +98,39 @@ Addresses are of 32-bit registers. Settings are staged and take effect in dp
 and cal at a write of COMMIT. Writes to bits that are not listed are ignored,
 and such bits read as 0.
 
-==========  ====================  ======  ====  ===========  ==========================================
-Address     Name                  Bits    Acc.  Default      Function
-==========  ====================  ======  ====  ===========  ==========================================
-0x0000      ID                    31:0    RO    0x494D4300   identity; bits 7:0 hold TAPS
-                                                + TAPS
-0x0001      CONTROL               0       RW    1            collect_enable: cal collects blocks
-                                  1       RW    1            write_enable: solved sets are written
-0x0002      POINT                 6:0     RW    0            range and temperature point
-0x0003      REF_PERIOD            7:0     RW    100          strobe spacing in clk_dp cycles, 13 TAPS + 21 or more
-0x0004      REF_LATENCY           6:0     RW    0            reference latency, 0 to 99 cycles
-0x0005-08   INPUT_OFFSET_0..3     11:0    RW    0            offset removed from phase 0..3, signed
-0x0009      HF_LIMIT              7:0     RW    24           out-of-band limit, in 1/256
-0x000A      COUNT_FLOOR           8:0     RW    192          least used pairs per block
-0x000B      VAR_FLOOR             15:0    RW    256          least centre variance, (1/8 LSB)^2
-0x000C      PIVOT_SHIFT           3:0     RW    6            pivot floor, A_ii >> shift
-0x000D      RIDGE_SHIFT           3:0     RW    8            ridge, A_ii >> shift
-0x0010      COMMIT                15:0    RW    0            a write commits; reads the commit count
-0x0100      CAL_STATUS            3:0     RO    0            floor hit per phase, last solved block
-                                  7:4     RO    0            set written per phase, last solved block
-                                  8       RO    0            solver busy
-0x0101      BLOCKS_SOLVED         15:0    RO    0            blocks that reached the solver since cal reset
-0x0102      BLOCKS_DROPPED        15:0    RO    0            blocks dropped since cal reset
-0x0103      SOLVE_CYCLES          15:0    RO    0            longest phase of the last solve, clk_cal
-0x0104      GROUPS_RECEIVED       15:0    RO    0            pair groups received since cal reset
-0x0180-1FF  TAP_VALID[point]      3:0     RO    0            valid flag of each phase for the point
-0x0200      DP_STATUS             0       RO    0            in service
-                                  1       RO    0            strobe locked
-                                  9:2     RO    0            pair groups in the current block
-0x0201      GROUPS_SENT           15:0    RO    0            pair groups (kind 0) sent since dp reset
-0x0202      GROUPS_DROPPED        15:0    RO    0            pair groups lost to a busy crossing since dp reset
-0x4000-5FFF PAIR_STORE            31:0    RW                 pair words (section 3.3)
-0x8000-9FFF TAP_STORE             31:0    RW                 tap sets (section 3.3)
-==========  ====================  ======  ====  ===========  ==========================================
+===========  ====================  ======  ====  ===========  ==========================================
+Address      Name                  Bits    Acc.  Default      Function
+===========  ====================  ======  ====  ===========  ==========================================
+0x0000       ID                    31:0    RO    0x494D4300   identity; bits 7:0 hold TAPS
+                                                 + TAPS
+0x0001       CONTROL               0       RW    1            collect_enable: cal collects blocks
+                                   1       RW    1            write_enable: solved sets are written
+0x0002       POINT                 6:0     RW    0            range and temperature point
+0x0003       REF_PERIOD            7:0     RW    100          strobe spacing in clk_dp cycles, 13 TAPS + 21 or more
+0x0004       REF_LATENCY           6:0     RW    0            reference latency, 0 to 99 cycles
+0x0005-08    INPUT_OFFSET_0..3     11:0    RW    0            offset removed from phase 0..3, signed
+0x0009       HF_LIMIT              7:0     RW    24           out-of-band limit, in 1/256
+0x000A       COUNT_FLOOR           8:0     RW    192          least used pairs per block
+0x000B       VAR_FLOOR             15:0    RW    256          least centre variance, (1/8 LSB)^2
+0x000C       PIVOT_SHIFT           3:0     RW    6            pivot floor, A_ii >> shift
+0x000D       RIDGE_SHIFT           3:0     RW    8            ridge, A_ii >> shift
+0x0010       COMMIT                15:0    RW    0            a write commits; reads the commit count
+0x0100       CAL_STATUS            3:0     RO    0            floor hit per phase, last solved block
+                                   7:4     RO    0            set written per phase, last solved block
+                                   8       RO    0            solver busy
+0x0101       BLOCKS_SOLVED         15:0    RO    0            blocks that reached the solver since cal reset
+0x0102       BLOCKS_DROPPED        15:0    RO    0            blocks dropped since cal reset
+0x0103       SOLVE_CYCLES          15:0    RO    0            longest phase of the last solve, clk_cal
+0x0104       GROUPS_RECEIVED       15:0    RO    0            pair groups received since cal reset
+0x0180-1FF   TAP_VALID[point]      3:0     RO    0            valid flag of each phase for the point
+0x0200       DP_STATUS             0       RO    0            in service
+                                   1       RO    0            strobe locked
+                                   9:2     RO    0            pair groups in the current block
+0x0201       GROUPS_SENT           15:0    RO    0            pair groups (kind 0) sent since dp reset
+0x0202       GROUPS_DROPPED        15:0    RO    0            pair groups lost to a busy crossing since dp reset
+0x4000-5FFF  PAIR_STORE            31:0    RW                 pair words (section 3.3)
+0x8000-9FFF  TAP_STORE             31:0    RW                 tap sets (section 3.3)
+===========  ====================  ======  ====  ===========  ==========================================
 
 CAL_STATUS to TAP_VALID are held in cal and DP_STATUS and GROUPS_SENT in dp;
 the ring client forwards accesses to them over the crossings. Counters wrap,

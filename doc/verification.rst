@@ -32,8 +32,9 @@ sample_checker      output checks against tap-set generations, latency
 The clocks below are mutually asynchronous. clk_dp takes its period from
 ``+period_ns``, and every other clock is detuned by a few picoseconds and
 started at its own phase, both drawn from the run name, so the domains slide
-against each other during a run. scan_clk toggles in every run. Every run
-but capture holds test_mode and scan_en at 0.
+against each other during a run. scan_clk toggles in every run, except for
+a stretch of the capture run in which it is held low (section 2.2). Every
+run but capture holds test_mode and scan_en at 0.
 
 ==========  ===================  ===========================
 Clock       Period               Detuning per run
@@ -197,8 +198,11 @@ design review.
        functional mode and the output is checked again. At REF_PERIOD 255
        four strobes 255 cycles apart send exactly three groups, and five
        strobes 300 cycles apart send none and never show lock in
-       DP_STATUS (section 2.4). Last, one phase of each of the 128 points
-       is written, and TAP_VALID of that point must show that phase alone.
+       DP_STATUS (section 2.4). One phase of each of the 128 points is
+       then written, and TAP_VALID of that point must show that phase
+       alone. Last, scan_en is raised with test_mode low, and reads and
+       writes of both stores must find every SRAM enable blocked
+       (section 2.5).
      - specification 4.1, 5.5, 6.1, 7.3 and 9; interface 3.2 and 3.3
 
 2.1 Bench rows
@@ -216,6 +220,16 @@ sets. These rows are checked with the bench's own equalizer arithmetic.
 The capture run switches test_mode and every mux of the clock controllers
 only while clk_dp and scan_clk are both low, to avoid a glitch that the
 bench would then count as an edge. scan_en rises first and test_mode follows.
+
+In shift every root, the ring mux included, passes scan_clk alone
+(specification, section 9.1). scan_clk is therefore held low as test_mode
+rises, and for 16 ring cycles after a request with hop count 1 has entered
+ring_in. clk_dp, clk_cal and clk_ring keep running and the input keeps
+changing, but out_data, out_ovr, out_valid, ring_out_frame and ring_out_data
+must not move once in that time. A root that lets its functional clock
+through in shift forwards the packet or moves the output. scan_clk then
+resumes on its own grid.
+
 Six captures are made with the pulse counts and scan_en timing below. Each
 starts with 12 scan_clk cycles of shift, during which out_data must move at
 10 or more scan_clk edges and at no other time. After scan_en falls,
@@ -260,9 +274,9 @@ Outputs                         Ignored from      Judged again from
 out_data, out_ovr, out_valid    scan_en or        the first clk_dp edge with
                                 test_mode at 1    rst_dp_n asserted, test_mode
                                                   and scan_en at 0
-ring_out_frame, ring_out_data   scan_en at 1      a ring reset taken with
-                                                  scan_en at 0, and the four
-                                                  ring cycles after it
+ring_out_frame, ring_out_data   test_mode and     a ring reset taken outside
+                                scan_en at 1      shift, and the four ring
+                                                  cycles after it
                                                   (section 1.2)
 ==============================  ================  ==============================
 
@@ -297,6 +311,51 @@ sent. Strobes 300 cycles apart are never locked, so GROUPS_SENT must not
 move and DP_STATUS must not show lock while they arrive. GROUPS_SENT is
 read only after REF_PERIOD + 200 cycles without a strobe, so no group is
 in flight while dp samples the counter.
+
+2.5 SRAM blocking
+-----------------
+
+SRAM enables are blocked while scan_en is 1 (specification, section 9.3),
+whatever test_mode holds. With test_mode low the clocks stay functional, so
+the ring can still reach both stores while scan_en is high, and a blocked
+write is lost while a blocked read returns the word that the SRAM last put
+out. The capture run makes this check last, with no strobe and the solver
+idle, so no capture write or accumulator read touches a pair SRAM. The
+output is not judged after scan_en first rises (section 2.2). The steps are
+listed below.
+
+=====  ==================================================================
+Step   Action and expected result
+=====  ==================================================================
+1      Word 0 of pair 201 and then of pair 200 is written in each of the
+       eight pair SRAMs, and pair 200 is read back, so each SRAM holds
+       pair 200 at its output.
+2      The identity set is written to every phase of point 0 and a test
+       set to every phase of point 12. The last announcement makes dp
+       reread point 0, which leaves the identity at every tap SRAM output.
+3      Words 0 and 2 of each phase of point 12 are read, one SRAM at a
+       time, with cal held in reset. dp waits for the read lock, scan_en
+       rises 450 ns after the request starts and cal is released 50 ns
+       later. Each read must return the identity word of point 0.
+4      With scan_en high, word 0 of pair 201 must read as that of pair 200
+       in every pair SRAM. A new word is then written to pair 201, and a
+       test set to one phase of each of points 8 to 11.
+5      With scan_en low again, pair 201 and the four sets must read as
+       before step 4.
+=====  ==================================================================
+
+Step 3 needs the wait for the lock, because dp raises its read enable only
+in the cycle that follows the lock. A read port that was enabled in the
+cycles before would otherwise go unseen. The ring client abandons an access
+after 64 ring cycles (1.28 us), and dp takes the lock about 0.5 us after the
+request starts.
+
+In the stitched netlist scan_en also selects the chain input of every scan
+flop, so a functional clock edge with scan_en high scrambles the design.
+The bench marks a netlist as stitched when scan_out is not all low at a
+scan_clk edge in shift, which the RTL never shows, and then skips this
+check with a note. On such a netlist the SRAM blocking is left unchecked by
+the testbench.
 
 3 Figures
 =========
@@ -365,13 +424,22 @@ cycles of SOLVE_CYCLES, and no run is planned for them.
   TAP_VALID nor in the sets that dp loads. Block 4 of floors writes phases
   0 to 2 alone, and after it TAP_VALID and the sets reloaded by a dp reset
   both match the writes.
-* An SRAM enable that is wrong only for reads that nothing uses, or a
-  scan_en block that is lost. With the ring idle and no strobe, no SRAM
-  access is requested in shift, so a missing block leaves nothing that a
-  read-back could show.
-* A start condition of the sequential divider that differs only in cycles
-  where the divider result is not taken. Every solved set of the cases is
-  compared bit for bit, and no change was seen there.
+* An SRAM enable that is wrong only for reads that nothing uses. A read
+  port enabled in the cycles before a tap-store read is seen only through
+  step 3 of section 2.5.
+* A start condition of the sequential divider that matters only when a
+  divide starts while the previous one runs. The solver never does that,
+  because it waits for done, and every solved set of the cases is compared
+  bit for bit.
+* A bit of a pair-group register in the block controller that is inverted
+  at its input in every cycle, load or hold. The register is loaded when a
+  group is accepted and read when the pairs are packed, four clk_dp edges
+  later counting the load, so the bit is inverted an even number of times
+  and the packed value is the loaded one.
+* A slice carry of the normal-equation accumulators that is not cleared.
+  Every clear comes after the drain that follows the last add, or inside a
+  cal reset held for more than four clk_cal cycles, so the carries are
+  already 0 when it comes.
 
 5 Four-state reset simulation
 =============================
@@ -848,14 +916,14 @@ Input                       Edit in both controllers
 The table below gives the runs at SS and FF on the RTL. Times are wall-clock
 times of the script.
 
-==========  ========================  ======  ===================================  ======
-Source      Input                     Result  Checks missed                        Time
-==========  ========================  ======  ===================================  ======
-``rtl/``    good                      pass    none (34 checks)                     30 s
-``rtl/``    ``controller_bad/``       fail    count and width of both controllers  29 s
-``rtl/``    ``controller_unlatched/`` fail    count and width of both controllers  34 s
-``rtl/``    ``controller_scan_en/``   fail    count of both controllers            34 s
-==========  ========================  ======  ===================================  ======
+==========  ==========================  ======  ===================================  ======
+Source      Input                       Result  Checks missed                        Time
+==========  ==========================  ======  ===================================  ======
+``rtl/``    good                        pass    none (34 checks)                     30 s
+``rtl/``    ``controller_bad/``         fail    count and width of both controllers  29 s
+``rtl/``    ``controller_unlatched/``   fail    count and width of both controllers  34 s
+``rtl/``    ``controller_scan_en/``     fail    count of both controllers            34 s
+==========  ==========================  ======  ===================================  ======
 
 On the RTL both controllers give exactly 1 or 2 pulses, or none, in all 48
 captures at both corners, with scan_en falling in all eight phase bins. The

@@ -112,6 +112,7 @@ module bloemhof_imc_tb;
     .clk_ring       (clk_ring),
     .rst_ring_n     (rst_ring_n),
     .scan_en        (scan_en),
+    .test_mode      (test_mode),
     .ring_in_data   (ring_in_data),
     .ring_in_frame  (ring_in_frame),
     .ring_out_data  (ring_out_data),
@@ -178,6 +179,10 @@ module bloemhof_imc_tb;
   real ring_half;
   real scan_half;
 
+  // scan_held keeps scan_clk low from its next edge on, without moving the
+  // edges that follow its release
+  bit  scan_held = 1'b0;
+
   initial begin
     real dp_start;
     real cal_start;
@@ -219,7 +224,7 @@ module bloemhof_imc_tb;
       end
       begin
         #(scan_start);
-        forever #(scan_half) scan_clk = ~scan_clk;
+        forever #(scan_half) scan_clk = ~scan_clk & ~scan_held;
       end
     join_none
   end
@@ -2193,6 +2198,173 @@ module bloemhof_imc_tb;
     end
   endtask
 
+  // In shift every root passes scan_clk alone. With scan_clk held low no
+  // output may move, though clk_dp, clk_cal and clk_ring keep running and a
+  // packet for the next client enters the ring.
+  int  held_moves    = 0;
+  bit  counting_held = 1'b0;
+
+  always @(ring_out_frame or ring_out_data or out_data or out_ovr or out_valid) begin
+    if (counting_held) begin
+      held_moves++;
+    end
+  end
+
+  task automatic held_shift();
+    int unsigned sent;
+    held_moves    = 0;
+    counting_held = 1'b1;
+    ring.send(ring.request(8'd1, CMD_READ, REG_ID, 32'h0), sent);
+    ring.idle(16);
+    counting_held = 1'b0;
+    if (held_moves != 0) begin
+      fail($sformatf("shift with scan_clk held low: the ring and sample outputs moved %0d times",
+                     held_moves));
+    end
+  endtask
+
+  // Stitched chains show their flops at scan_out in shift, where the RTL
+  // drives it low
+  bit chains_stitched = 1'b0;
+
+  always @(posedge scan_clk) begin
+    if (scan_en && test_mode && scan_out != 16'h0) begin
+      chains_stitched = 1'b1;
+    end
+  end
+
+  // --------------------------------------------------------------------------
+  // SRAM blocking
+  // --------------------------------------------------------------------------
+
+  localparam int PAIR_HELD  = 200;
+  localparam int PAIR_PROBE = 201;
+
+  function automatic logic [31:0] pair_probe(input int sram);
+    return 32'hA5C3_0001 + 32'(sram << 4);
+  endfunction
+
+  function automatic logic [31:0] pair_held(input int sram);
+    return 32'h3C5A_0002 + 32'(sram << 4);
+  endfunction
+
+  // Word 3 writes the whole word, with words 1 and 2 as the client holds them
+  task automatic write_pair_low(input int sram, input int index, input logic [31:0] data);
+    ring.write(pair_address(sram / 2, sram % 2, index, 0), data);
+    ring.write(pair_address(sram / 2, sram % 2, index, 3), 32'h0);
+  endtask
+
+  // dp waits for the read lock while cal is held in reset. scan_en rises
+  // during that wait, so the tap SRAMs are blocked when the lock comes. The
+  // client gives up on an access after 64 ring cycles, so cal is released
+  // well before.
+  task automatic held_lock_read(input logic [15:0] address, output logic [31:0] data);
+    assert_reset(1);
+    fork
+      ring.read(address, data);
+      begin
+        #(450.0);
+        scan_en = 1'b1;
+        #(50.0);
+        release_reset(1);
+      end
+    join
+    scan_en = 1'b0;
+    ring.idle(4);
+  endtask
+
+  // With test_mode low the clocks stay functional while scan_en is high, so
+  // ring accesses go on while every SRAM enable is blocked. A write is lost,
+  // and a read returns what the SRAM last put out: for the pair store the
+  // word last read there, for the tap store the sets of point 0 that dp
+  // reread last. In the stitched netlist scan_en also selects the chain
+  // input of every flop, so the check is left out there.
+  task automatic blocked_srams();
+    logic [31:0]  data;
+    logic [127:0] set;
+    int           phase;
+
+    if (chains_stitched) begin
+      note("scan chains are stitched, so the SRAM blocking check with scan_en high in functional mode is left out");
+      return;
+    end
+    if (dp_copy[REG_POINT] != 0) begin
+      fail($sformatf("the SRAM blocking check needs dp at point 0, not %0d", dp_copy[REG_POINT]));
+      return;
+    end
+
+    // Two known words in every pair SRAM, the held one read last
+    for (int sram = 0; sram < 2 * PHASES; sram++) begin
+      write_pair_low(sram, PAIR_PROBE, pair_probe(sram));
+      write_pair_low(sram, PAIR_HELD, pair_held(sram));
+      ring.read(pair_address(sram / 2, sram % 2, PAIR_HELD, 0), data);
+      if (data != pair_held(sram)) begin
+        fail($sformatf("PAIR_STORE SRAM %0d index %0d read %08h, written %08h", sram, PAIR_HELD,
+                       data, pair_held(sram)));
+      end
+    end
+
+    // Identity at point 0 in every phase and a set unlike it at point 12.
+    // The last announcement makes dp reread point 0, which leaves identity
+    // at the output of every tap SRAM.
+    for (int p = 1; p < PHASES; p++) begin
+      write_set(0, p, samples.identity_set());
+    end
+    for (int p = 0; p < PHASES; p++) begin
+      write_set(12, p, test_set(6));
+    end
+
+    // Words 0 and 2 come from the two SRAMs of a phase
+    set = samples.identity_set();
+    for (int p = 0; p < PHASES; p++) begin
+      for (int word = 0; word < 4; word += 2) begin
+        held_lock_read(TAP_BASE + 16'(p << 9) + 16'(12 << 2) + 16'(word), data);
+        if (data != set[32 * word +: 32]) begin
+          fail($sformatf("TAP_STORE point 12 phase %0d word %0d read %08h under a lock taken with scan_en high, expected %08h held from point 0",
+                         p, word, data, set[32 * word +: 32]));
+        end
+      end
+    end
+    access_after_release(1);
+    clear_valid_mirror();
+
+    scan_en = 1'b1;
+    ring.idle(4);
+
+    for (int sram = 0; sram < 2 * PHASES; sram++) begin
+      ring.read(pair_address(sram / 2, sram % 2, PAIR_PROBE, 0), data);
+      if (data != pair_held(sram)) begin
+        fail($sformatf("PAIR_STORE SRAM %0d index %0d read %08h with scan_en high, expected the held output %08h",
+                       sram, PAIR_PROBE, data, pair_held(sram)));
+      end
+      write_pair_low(sram, PAIR_PROBE, ~pair_probe(sram));
+    end
+    // Lost writes, so the mirror keeps the sets of the walk
+    for (int q = 8; q < 8 + PHASES; q++) begin
+      ring.write_word(TAP_BASE + 16'((q % PHASES) << 9) + 16'(q << 2), test_set(5));
+    end
+
+    ring.idle(4);
+    scan_en = 1'b0;
+    ring.idle(4);
+
+    for (int sram = 0; sram < 2 * PHASES; sram++) begin
+      ring.read(pair_address(sram / 2, sram % 2, PAIR_PROBE, 0), data);
+      if (data != pair_probe(sram)) begin
+        fail($sformatf("PAIR_STORE SRAM %0d index %0d read %08h after a write with scan_en high, expected %08h",
+                       sram, PAIR_PROBE, data, pair_probe(sram)));
+      end
+    end
+    for (int q = 8; q < 8 + PHASES; q++) begin
+      phase = q % PHASES;
+      read_set(q, phase, set);
+      if (set != store_set[q][phase]) begin
+        fail($sformatf("TAP_STORE point %0d phase %0d read %032h after a write with scan_en high, expected %032h",
+                       q, phase, set, store_set[q][phase]));
+      end
+    end
+  endtask
+
   task automatic run_capture();
     logic [127:0] sets [PHASES];
     logic [127:0] set;
@@ -2241,7 +2413,10 @@ module bloemhof_imc_tb;
     clocks_low();
     scan_en = 1'b1;
     clocks_low();
+    scan_held = 1'b1;
     test_mode = 1'b1;
+    held_shift();
+    scan_held = 1'b0;
     phases     = '{0.05, 0.30, 0.55, 0.80, 0.15, 0.70};
     dp_counts  = '{0, 1, 2, 2, 1, 0};
     cal_counts = '{2, 0, 1, 2, 1, 0};
@@ -2288,6 +2463,9 @@ module bloemhof_imc_tb;
     // Strobe lock and valid flags, with every flag clear after the cal reset
     top_period_lock();
     valid_flag_walk();
+
+    // The output is not judged again after scan_en rises
+    blocked_srams();
     synthetic = 1'b0;
   endtask
 

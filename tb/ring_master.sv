@@ -8,6 +8,7 @@ module ring_master (
   input  logic       clk_ring,
   input  logic       rst_ring_n,
   input  logic       scan_en,
+  input  logic       test_mode,
   output logic [7:0] ring_in_data,
   output logic       ring_in_frame,
   input  logic [7:0] ring_out_data,
@@ -84,12 +85,13 @@ module ring_master (
   // ==========================================================================
 
   // A shift loads the client's registers from its chain, so ring_out is
-  // ignored from the first scan_en rise until a ring reset taken with
-  // scan_en low. Capture mode keeps clk_ring at the root, so that reset may
-  // come before test_mode falls.
+  // ignored from the first shift until a ring reset taken outside shift.
+  // Capture mode keeps clk_ring at the root, so that reset may come before
+  // test_mode falls. scan_en alone, with test_mode low, is left to the run,
+  // which raises it only where no chain is stitched.
   always @(negedge clk_ring) begin
     bit guarded;
-    if (scan_en) begin
+    if (scan_en && test_mode) begin
       shifted = 1'b1;
     end else if (!rst_ring_n) begin
       shifted = 1'b0;
