@@ -27,6 +27,13 @@ read_sdc constraints/$mode.sdc
 # of the tree, so insertion and skew are measured without them.
 unset_timing_derate
 
+# The enable latch of each root gate launches data into the tree at the
+# falling edge, which OpenSTA would report as the sinks' latest arrival.
+# Only the clock's own arc through the gate is measured here.
+foreach gate [get_cells -quiet {u_dp_clock.u_root_gate u_cal_clock.u_root_gate}] {
+    set_disable_timing -from A2 -to Y $gate
+}
+
 # Unrouted clock nets are estimated on the layer the tree builder planned for
 source $rc_script
 if {$spef eq ""} {

@@ -612,10 +612,19 @@ module cal_control
     end
   end
 
-  // Column stage
+  // Column stage: each column first picks the addressed SRAM of its pair,
+  // then the addressed 32-bit word of that SRAM's 128-bit read data
+  logic [PHASES-1:0][127:0] column_rdata;
+
+  always_comb begin
+    for (int column = 0; column < PHASES; column++) begin
+      column_rdata[column] = pair_sram[0] ? pair_rdata[2*column + 1] : pair_rdata[2*column];
+    end
+  end
+
   always_ff @(posedge clk) begin
     for (int column = 0; column < PHASES; column++) begin
-      column_word[column] <= pair_rdata[2*column + int'(pair_sram[0])][32*access_word +: 32];
+      column_word[column] <= 32'(column_rdata[column] >> (32*access_word));
     end
     register_word <= (access_open & access_register & ~access_event.write) ? register_data : '0;
     word_pair     <= ring_pair_wait;
