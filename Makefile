@@ -77,7 +77,7 @@ $(BUILD)/9_route.hash: $(BUILD)/8_groute.odb FORCE
 	@$(STAMP) $@ $< flow/droute.tcl $(BACKEND)
 
 $(BUILD)/9_eco.hash: $(BUILD)/9_route.odb FORCE
-	@$(STAMP) $@ $< flow/eco.tcl $(BACKEND)
+	@$(STAMP) $@ $< flow/eco.tcl flow/repair.tcl $(BACKEND)
 
 $(BUILD)/10_final.hash: $(BUILD)/9_eco.odb FORCE
 	@$(STAMP) $@ $< flow/final.tcl $(BACKEND)

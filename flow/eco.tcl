@@ -6,6 +6,7 @@ source $::env(ROOT)/flow/platform.tcl
 source $::env(ROOT)/flow/floorplan.cfg
 source $::env(ROOT)/flow/backend.cfg
 source $::env(ROOT)/flow/clock_tree.tcl
+source $::env(ROOT)/flow/repair.tcl
 
 set build $::env(BUILD)
 set step  $::env(ECO_STEP)
@@ -102,6 +103,36 @@ global_route -start_incremental
 # Sets up the legalizer that the repair commands call for new buffers
 detailed_placement
 
+# Clock leaves that routing made slow are split as after global route, now
+# on the extracted wires. Run R2 signed off with one clock pin at 111.18 ps
+# against the 60 ps limit at TT (u_equalizer/out_valid, on a leaf that also
+# drives two SRAM read clocks, 46 um from its buffer), which the split after
+# global route had not seen. The limit here is 70 ps at SS, about 54 ps at
+# TT by the ratio of 1.29 between the corners measured on run B1's leaves.
+# repair_design leaves clock nets alone, so nothing else repairs them.
+set eco(clock_sink_slew_ss) 70
+set leaf_pins [dict create]
+foreach net [$block getNets] {
+    if {[string match {clknet_*} [$net getName]]} {
+        dict set leaf_pins [$net getName] [llength [$net getITerms]]
+    }
+}
+set leaves_split [split_slow_clock_leaves $block $repair(clock_leaf_buffer) \
+    $eco(clock_sink_slew_ss) eco eco_clk_split]
+# A split leaf keeps its driver and loses half its sinks: its wires go with
+# the nets of the cells that were added or resized
+set split_nets {}
+dict for {name count} $leaf_pins {
+    set net [$block findNet $name]
+    if {[llength [$net getITerms]] != $count} {
+        lappend split_nets $net
+    }
+}
+if {[llength $split_nets] != $leaves_split} {
+    puts "eco: $leaves_split leaves split but [llength $split_nets] leaf nets changed"
+    exit 1
+}
+
 # test_mode and scan_en are held by case analysis, which hides the slew on
 # their nets to the clock controllers' muxes from repair_design. The
 # constants are lifted for this repair only.
@@ -153,6 +184,9 @@ dict for {name state} $placed_after {
             dict set touched [$net getName] $net
         }
     }
+}
+foreach net $split_nets {
+    dict set touched [$net getName] $net
 }
 set removed 0
 dict for {name state} $placed_before {
@@ -233,6 +267,7 @@ write_db $build/9_eco.odb
 
 set stream [open $build/reports/eco_changes.json w]
 puts $stream "\{"
+puts $stream "  \"clock_leaves_split\": $leaves_split,"
 puts $stream "  \"cells_added\": [llength $added],"
 puts $stream "  \"cells_resized\": [llength $resized],"
 puts $stream "  \"cells_moved\": [llength $moved],"

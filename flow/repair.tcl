@@ -106,8 +106,9 @@ proc worst_sink_slew_ps {net_name} {
 # the driver gets a new buffer, driven by the same net, at its centroid, so
 # both halves stay at the same depth of the tree; both drivers become the
 # given master. The tree builder names its nets clknet_*; a leaf net has a
-# sink that is not a tree buffer. Returns the number of nets split.
-proc split_slow_clock_leaves {block master_name limit_ps stage} {
+# sink that is not a tree buffer. New cells and nets are named after
+# prefix, which differs per stage. Returns the number of nets split.
+proc split_slow_clock_leaves {block master_name limit_ps stage {prefix clk_split}} {
     set leaves {}
     foreach net [$block getNets] {
         if {[string match {clknet_*} [$net getName]] && ![is_trunk $net]} {
@@ -172,8 +173,8 @@ proc split_slow_clock_leaves {block master_name limit_ps stage} {
             puts "$stage: cannot split [$leaf getName]"
             exit 1
         }
-        set new_inst [odb::dbInst_create $block $master clk_split_$count]
-        set new_net [odb::dbNet_create $block clk_split_net_$count]
+        set new_inst [odb::dbInst_create $block $master ${prefix}_$count]
+        set new_net [odb::dbNet_create $block ${prefix}_net_$count]
         $new_net setSigType CLOCK
         $new_inst setLocation [expr {$sx / $n}] [expr {$sy / $n}]
         $new_inst setPlacementStatus PLACED
