@@ -14,37 +14,47 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off.** The RTL is frozen at commit a3a28e3. Run R1
-(runs/run_r1.rst) built the full-size block with `make` in a clean clone,
-from synthesis to GDS, and ran the `signoff` command and the project's own
-checks on it. Its verdict is SIGNOFF FAIL: 24 checks pass, among them
-lvs, drc, clocks' tree and slew items, equiv, gatesim, coverage and mutants;
-slack (-47.9 ps setup at SS, -0.3 ps hold at FF), electrical slew (23 pins
-at SS) and rtl are open with their figures in `signoff/pending`, and the
-electrical, clocks and record checks fail only on four pending rows that R1
-left with nothing to cover (removed after the run). The run was made with `--record`, so
-`runs/signoff.csv` holds its 18 main figures as the reference of the check
-`record`.
+**Status: not signed off.** The RTL was frozen at commit a3a28e3 and
+changed since at 08de155 (ring access responses registered in two stages,
+out-of-band product split, tap write data off the lock gating, one root
+gate per clock controller), 46bc847 (packed slice carries) and 7ab592a
+(column stage of the ring access response written in a form that Icarus
+compiles), each with its reason in its commit message and the
+specification.
 
-## RTL freeze and outline
+Where the closure stands at this commit:
 
-The RTL, the SRAM models and the design description are frozen at commit
-a3a28e3. From then on an RTL change needs a reason from a report, a review or
-a failing test. The outline is derived from that commit's synthesized
-netlist (Bloemhof-IMC specification, section 1.2):
+* Run R2 (`make signoff` with `--record` from a clean clone, started at
+  dec336d and moved forward to 111308e before routing, with no stage input
+  changed by the move) ended SIGNOFF FAIL with 28 checks passing and one
+  failing: `clocks`, clock slew 111.18 ps against 60 ps at TT on one pin
+  (u_equalizer/out_valid, on a leaf that also drives two SRAM read clocks).
+  Its other figures: setup at SS +70.3 ps (clk_dp) and +44.1 ps (clk_cal),
+  hold at FF +5.3 and +5.2 ps after the post-route ECO, no slew pin, rtl
+  7 of 7 items. The machine that ran R2 was replaced before its record,
+  picture and reports were copied into the repository, so `runs/` still
+  holds run R1's record and picture, and the R2 figures above are quoted
+  from the run's console output; they stand unconfirmed until a run of this
+  commit records them.
+* Own checks on R2: controller simulation (66 checks), scan shift (16
+  chains, 18,733 flops) and the outline check passed; the clock report
+  passed once its measurement of the root gates was corrected (7ab592a;
+  SS capture and func: clk_dp 327.6 ps latest, skew 66.9 ps; clk_cal 320.4
+  ps, skew 59.2 ps); the four-state check failed to compile under Icarus 13
+  (rtl/cal_control.sv column stage) and passes at 7ab592a on the RTL.
+* Commit 839abbd adds a clock-leaf split on the extracted wires to the
+  post-route ECO stage, the fix for R2's one clock slew pin. It has not yet
+  run on a routed database.
+* The fast checks (lock, design, bench, coverage, mutants) pass on the RTL
+  of 7ab592a (`make signoff-fast`, 4 threads).
+* Run R3, `make` of 839abbd in a clean clone, was in detailed routing when
+  this was written; its figures are not in the repository.
+* Open: SIGNOFF PASS from one run of one commit; the hand-off views of a
+  signed-off database and release 1.0 (the views and integration notes in
+  the repository are from run R1).
 
-| Figure | Value |
-|---|---|
-| synthesized cells | 114,536 |
-| standard-cell area (LEF outlines) | 15,474.7 um2 |
-| macro area, 16 SRAMs | 13,483.0 um2 |
-| utilization at the floorplan | 53.0% |
-| core width x height | 261.954 x 208.710 um |
-| die width x height | 266.274 x 213.030 um |
-| die_area_um2 | 56,724.4 |
-
-The block is a single level, so its timing is flat: every path is timed in
-one netlist with the SRAMs by their Liberty views.
+The section below and `runs/` give run R1's figures, the last run whose
+record is in the repository.
 
 ## Targets and results
 
