@@ -126,51 +126,25 @@ Closed:
   func mode), scan shift through all 16 chains (18,530 flops), and the
   SLVT, outline and chain check (SLVT 1.9%).
 
-Open, each with its figure in `signoff/pending` where the `signoff`
-command judges it:
+Open after run R1, and what has changed since:
 
-* Setup misses by 47.9 ps at SS at three endpoints of the ring access
-  response path in clk_cal, and hold by 0.3 ps at FF at one scan input.
-  Both were met within a few ps on the global routes' parasitics, and
-  routing moved them; the repair needs more margin, or the response path a
-  shorter route.
-* 23 pins break the slew limit at SS (worst 0.354 ns against 0.32 ns): five
-  on the test_mode net, which case analysis hides from repair_design, and
-  the rest on accumulator and controller nets that routing lengthened. The
-  repair after global route now lifts the case analysis on test_mode and
-  scan_en (no pin over the limit at global route in a trial), which has not
-  yet been through routing and sign-off.
-* R1's verdict is FAIL rather than OPEN only because four pending rows
-  (capacitance, port buffers, clock slew and record) had nothing left to
-  cover; those rows are removed. A run of the clocks, electrical, slack and record
-  checks on R1's final database with the new rows (run K1, `--only`,
-  commit d73281d with this commit's pending rows) read clocks and record
-  PASS, electrical and slack OPEN.
-* The `rtl` check leaves 3,448 registers unproved against the RTL; 851
-  registers of the RTL and 394 of the final netlist have no partner. The
-  synthesized and final netlists are proved equal and pass every bench run.
-  Register names are kept in synthesis, so the cause lies elsewhere (bits
-  that synthesis removed or merged, unpacked arrays, recoded handshake
-  states) and is not settled.
-* The repair round on the routed database (trial B2, runs/trial_b2.rst)
-  broke the detailed router (4.2 million violations after its first
-  iteration), so the ECO stage only extracts and reports; a post-route
-  repair is open.
-* The `signoff` command's clock_latency_ns (0.385 ns in R1) equals the
-  largest of its per-domain mean arrival figures (clock_arrival_*, here
-  clk_cal in capture mode at SS). The 350 ps cap of the requirements holds
-  for every flop and macro clock pin, at SS in functional mode as the plan
-  states, which is what the project's clock report measures (Bloemhof-IMC
-  floorplan, section 11): clk_cal's latest sink is 323.6 ps there, about
-  340 ps with the constraints' 5% late derate added. The mean figure is
-  not the cap's measure, and it has no limit in the configuration; this
-  reading is the project's, and is listed here so that it can be checked.
+* R1's setup miss (-47.9 ps at SS, ring access responses) and hold miss
+  (-0.3 ps at FF) were met in run R2 (+44.1 ps and +5.2 ps), after the
+  response was registered in two stages and the repair margins were set
+  from the measured routing shift; R2's record is not in the repository
+  (see Status).
+* R1's 23 slew pins: none in R2.
+* The `rtl` check's unproved registers: the cause was synthesis naming the
+  unpacked slice carries wrongly (46bc847); R2 passed `rtl`, 7 of 7 items.
+* The post-route ECO stage repairs and routes since fe76b47 (trial E1 on
+  R1's routed database; R2 added 11 cells).
+* Clock slew: one pin at 111.18 ps in R2, fix in the ECO stage at 839abbd,
+  not yet run.
 * The cell count is more than twice the planned 53,000
   (runs/synthesis_taps.rst); the solver and the accumulator are the places
   to save cells.
-* Run R1 ran as three `make` calls in one clean clone, with the clone moved
-  to a later commit between them (runs/run_r1.rst); a single `make signoff`
-  from a clean checkout of one commit has not been run.
+* No single `make signoff` of one commit from a clean checkout has yet
+  recorded SIGNOFF PASS; release 1.0 is not made.
 
 ## Tools
 
