@@ -120,11 +120,12 @@ foreach net [$block getNets] {
 set leaves_split [split_slow_clock_leaves $block $repair(clock_leaf_buffer) \
     $eco(clock_sink_slew_ss) eco eco_clk_split]
 # A split leaf keeps its driver and loses half its sinks: its wires go with
-# the nets of the cells that were added or resized
+# the nets of the cells that were added or resized. The net above it gains
+# the new buffer's input, and is rerouted as a net of an added cell.
 set split_nets {}
 dict for {name count} $leaf_pins {
     set net [$block findNet $name]
-    if {[llength [$net getITerms]] != $count} {
+    if {[llength [$net getITerms]] < $count} {
         lappend split_nets $net
     }
 }
