@@ -85,6 +85,14 @@ K1     d73281d  clocks, electrical, slack,  on R1's final database with the pend
                                             and record (within 2% of the
                                             recorded figures) pass; electrical
                                             and slack open
+R2     111308e  make signoff --record       SIGNOFF FAIL, 28 pass, clocks fails on
+                                            one pin (111.18 ps at TT); record not
+                                            copied before its machine was replaced
+F4     7ab592a  lock, design, bench,        all pass on the changed column stage
+                coverage, mutants
+R3     839abbd  make route, then make       incomplete: ECO hold +5.1/+5.4 ps at FF,
+       and      signoff from the ECO        setup +49.8/+47.9 ps at SS; verdict not
+       after    (runs/run_r3.rst)           recorded
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the

@@ -47,8 +47,14 @@ Where the closure stands at this commit:
   run on a routed database.
 * The fast checks (lock, design, bench, coverage, mutants) pass on the RTL
   of 7ab592a (`make signoff-fast`, 4 threads).
-* Run R3, `make` of 839abbd in a clean clone, was in detailed routing when
-  this was written; its figures are not in the repository.
+* Run R3 (runs/run_r3.rst), `make` in a clean clone of 7ab592a moved to
+  839abbd before global route and to 66b1bb5 before the ECO stage: 0
+  routing violations; after the ECO (one clock leaf split on the extracted
+  wires, 12 cells added) setup +49.8 ps (clk_dp) and +47.9 ps (clk_cal) at
+  SS, hold +5.1 and +5.4 ps at FF, no slew pin. An ad hoc reading of its
+  clock pins at TT found 69.4 ps at an SRAM read clock pin
+  (u_taps_p2_lo.u_macro/rclk), which the split does not act on; its
+  sign-off verdict was not recorded.
 * Open: SIGNOFF PASS from one run of one commit; the hand-off views of a
   signed-off database and release 1.0 (the views and integration notes in
   the repository are from run R1).
