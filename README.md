@@ -53,8 +53,14 @@ Where the closure stands at this commit:
   wires, 12 cells added) setup +49.8 ps (clk_dp) and +47.9 ps (clk_cal) at
   SS, hold +5.1 and +5.4 ps at FF, no slew pin. An ad hoc reading of its
   clock pins at TT found 69.4 ps at an SRAM read clock pin
-  (u_taps_p2_lo.u_macro/rclk), which the split does not act on; its
-  sign-off verdict was not recorded.
+  (u_taps_p2_lo.u_macro/rclk), which the split does not act on. The
+  `signoff` command on R3's final database: **SIGNOFF PASS**, 29 checks
+  pass (clocks 27 of 27, slack 63 of 63, electrical, rtl 7 of 7, drc, lvs,
+  goals), not applicable: antenna, rebuilt, levels, faults, record; its 19
+  figures are in runs/signoff.csv. R3 ran across three commits (7ab592a,
+  839abbd, 66b1bb5) with the stages rebuilt from content stamps, so it is
+  not the single run of one commit that closure asks for; the own checks
+  after it had not ended when this was written.
 * Open: SIGNOFF PASS from one run of one commit; the hand-off views of a
   signed-off database and release 1.0 (the views and integration notes in
   the repository are from run R1).
