@@ -65,8 +65,10 @@ Where the closure stands at this commit:
   signed-off database and release 1.0 (the views and integration notes in
   the repository are from run R1).
 
-The section below and `runs/` give run R1's figures, the last run whose
-record is in the repository.
+Run R3's recorded sign-off figures (runs/signoff.csv): setup slack
++47.9 ps, hold slack +5.1 ps, power 154.2 mW, die 56,724.4 um2 (goal at
+most 56,725), cell area 18,140 um2, 115,523 cells synthesized, 117,861
+endpoints timed. The targets table below still gives run R1's figures.
 
 ## Targets and results
 
