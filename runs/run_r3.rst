@@ -18,7 +18,9 @@ A clean clone with an empty build folder, 10 threads throughout:
   again from the ECO stage in the same clone.
 * The `signoff` command with ``--record`` on the final database of that
   run gave SIGNOFF PASS (excerpt below); runs/signoff.csv holds its 19
-  figures. The project's own checks that ``make signoff`` runs after it
+  figures. Of the project's own checks that ``make signoff`` runs after
+  it, the four-state check and the controller simulation (66 checks, SDF
+  at SS and FF) passed; the clock report, scan shift and outline checks
   had not ended when this record was written.
 
 Figures (from the stage reports of the run, build/flow/reports)

@@ -59,8 +59,10 @@ Where the closure stands at this commit:
   goals), not applicable: antenna, rebuilt, levels, faults, record; its 19
   figures are in runs/signoff.csv. R3 ran across three commits (7ab592a,
   839abbd, 66b1bb5) with the stages rebuilt from content stamps, so it is
-  not the single run of one commit that closure asks for; the own checks
-  after it had not ended when this was written.
+  not the single run of one commit that closure asks for; of the own checks after
+  it, the four-state check and the controller simulation (66 checks, SDF
+  at SS and FF) passed; the clock report, scan shift and outline checks
+  had not ended when this was written.
 * Open: SIGNOFF PASS from one run of one commit; the hand-off views of a
   signed-off database and release 1.0 (the views and integration notes in
   the repository are from run R1).
