@@ -185,6 +185,24 @@ ci:
 FINAL := $(BUILD)/10_final.odb
 OWN   := build/own
 
+VIEWS      ?= build/views
+SIGNED_OFF ?= build/signoff/full
+VIEWS_RUN  ?= R1
+# The flow's extraction of the final wires, written at the end of the ECO
+VIEW_SPEFS := $(BUILD)/reports/eco_after.spef
+VIEW_ENV   := VIEWS=$(VIEWS) VIEW_SPEF=$(VIEW_SPEFS)
+TIMING_RUN := openroad -threads 1 -no_init -exit flow/views_timing.tcl
+
+# Liberty models by mode and corner; the capture trees are measured at TT and
+# FF as well. The text views in views/ are copies of these, renewed by hand;
+# the sign-off run holds them equal to the ones built here ([[rebuilt]]).
+VIEW_MODELS := func_SS func_TT func_FF capture_SS
+VIEW_LIBS   := $(VIEW_MODELS:%=$(VIEWS)/bloemhof_imc_%.lib)
+VIEW_TREES  := $(VIEWS)/insertion/capture_TT.json $(VIEWS)/insertion/capture_FF.json
+VIEW_SDCS   := $(VIEWS)/bloemhof_imc_func.sdc $(VIEWS)/bloemhof_imc_capture.sdc \
+               $(VIEWS)/bloemhof_imc_shift.sdc
+VIEW_TEXT   := $(VIEWS)/bloemhof_imc.lef $(VIEW_LIBS) $(VIEW_SDCS)
+
 # The clock report reads the parasitics that the sign-off run extracts
 SPEFS := --spef SS=build/signoff/full/parasitics/SS.spef \
          --spef FF=build/signoff/full/parasitics/FF.spef
@@ -193,10 +211,12 @@ SPEFS := --spef SS=build/signoff/full/parasitics/SS.spef \
 # run's figures are to become the reference of the check 'record'
 SIGNOFF_FLAGS ?=
 
-# Every check runs even after a failure; the target fails if any did
+# Every check runs even after a failure; the target fails if any did. The
+# text views are built first, since the run compares them with views/.
 signoff: $(BUILD)/10_final.gds
 	mkdir -p $(OWN)
 	status=0; \
+	$(MAKE) -j 4 $(VIEW_TEXT) 2>&1 | tee $(OWN)/views.log || status=1; \
 	$(SIGNOFF) $(SIGNOFF_FLAGS) --out build/signoff/full 2>&1 | tee $(OWN)/signoff.log || status=1; \
 	python3 tests/fourstate/run.py > $(OWN)/fourstate.log 2>&1 || status=1; \
 	python3 tests/controller/run.py --source $(FINAL) --tree --build $(OWN)/controller > $(OWN)/controller.log 2>&1 || status=1; \
@@ -214,22 +234,6 @@ FORCE:
 # ----------------------------------------------------------------------------
 # Hand-off views
 # ----------------------------------------------------------------------------
-
-VIEWS      ?= build/views
-SIGNED_OFF ?= build/signoff/full
-VIEWS_RUN  ?= R1
-VIEW_SPEFS := $(SIGNED_OFF)/parasitics/SS.spef $(SIGNED_OFF)/parasitics/TT.spef \
-              $(SIGNED_OFF)/parasitics/FF.spef
-VIEW_ENV   := VIEWS=$(VIEWS) SIGNOFF_DIR=$(SIGNED_OFF)
-TIMING_RUN := openroad -threads 1 -no_init -exit flow/views_timing.tcl
-
-# Liberty models by mode and corner; the capture trees are measured at TT and
-# FF as well. The text views in views/ are copies of these, renewed by hand.
-VIEW_MODELS := func_SS func_TT func_FF capture_SS
-VIEW_LIBS   := $(VIEW_MODELS:%=$(VIEWS)/bloemhof_imc_%.lib)
-VIEW_TREES  := $(VIEWS)/insertion/capture_TT.json $(VIEWS)/insertion/capture_FF.json
-VIEW_SDCS   := $(VIEWS)/bloemhof_imc_func.sdc $(VIEWS)/bloemhof_imc_capture.sdc \
-               $(VIEWS)/bloemhof_imc_shift.sdc
 
 .PHONY: views
 

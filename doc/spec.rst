@@ -656,18 +656,19 @@ Chains are shared among the domains by flop count: each further chain goes to
 the domain whose chains are then longest. The split of the stitched netlist is
 given below. Chain k runs from scan_in[k] to scan_out[k], and every stage
 inverts, because the scan flop has only an inverted output. No chain ends on
-the first stage of a synchronizer.
+the first stage of a synchronizer. The figures are those of run R4
+(18,733 scan flops, the stitching report of that run).
 
 ==========  ========  ======  ==============  =========
 Domain      Flops     Chains  Chain length    scan_in
 ==========  ========  ======  ==============  =========
-clk_cal     7,061     6       1,176 to 1,177  0 to 5
-clk_dp      10,364    9       1,151 to 1,152  6 to 14
+clk_cal     7,243     6       1,207 to 1,208  0 to 5
+clk_dp      10,385    9       1,153 to 1,154  6 to 14
 clk_ring    1,105     1       1,105           15
 ==========  ========  ======  ==============  =========
 
 In shift mode scan_clk reaches every chain through the test side of its
-domain's root, so all 16 chains shift together, and the longest needs 1,177
+domain's root, so all 16 chains shift together, and the longest needs 1,208
 scan_clk cycles to load or unload.
 
 10 Budgets

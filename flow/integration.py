@@ -343,7 +343,7 @@ def srams_table(build):
 def source_table(run):
     rows = [("run", run), ("database", "10_final.odb of the run"),
             ("sign-off reports", "report.json, ir/VDD.log and ir/VSS.log of the run's full sign-off"),
-            ("views", "make views on that database and the sign-off SPEF")]
+            ("views", "make views on that database and the flow's extraction of its wires (eco_after.spef)")]
     return table(("Item", "Source"), rows)
 
 

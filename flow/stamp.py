@@ -9,7 +9,9 @@
 
 make runs this before every stage and compares the stamp's date with the
 stage product, so a stage is redone when an input's content changes and not
-when a file is only touched or checked out again.
+when a file is only touched or checked out again. Each input counts by its
+file name and content, not by the path it was given by, so that a build
+folder named by another path (an absolute BUILD, say) keeps its stamps.
 """
 
 import hashlib
@@ -23,7 +25,7 @@ def digest(inputs):
         path = pathlib.Path(name)
         if not path.is_file():
             raise SystemExit(f"stamp.py: input {name} does not exist")
-        total.update(name.encode() + b"\0")
+        total.update(path.name.encode() + b"\0")
         total.update(hashlib.sha256(path.read_bytes()).digest())
     return total.hexdigest() + "\n"
 

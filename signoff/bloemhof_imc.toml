@@ -129,3 +129,21 @@ from   = ["u_cal_control.lock_aborted", "u_cal_control.lock_response",
           "u_dp_control.access_dp_aborted", "u_dp_control.access_dp_response",
           "u_cal_control.access_cal_aborted", "u_cal_control.access_cal_response"]
 reason = "The aborted flag and the response are set before the acknowledge rises and held until it falls, and the sender reads them once its synchronized acknowledge is high."
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make signoff writes these from the final database before the run; the
+# committed copies in views/ must equal them
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"
