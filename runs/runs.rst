@@ -90,9 +90,12 @@ R2     111308e  make signoff --record       SIGNOFF FAIL, 28 pass, clocks fails 
                                             copied before its machine was replaced
 F4     7ab592a  lock, design, bench,        all pass on the changed column stage
                 coverage, mutants
-R3     839abbd  make route, then make       incomplete: ECO hold +5.1/+5.4 ps at FF,
-       and      signoff from the ECO        setup +49.8/+47.9 ps at SS; verdict not
-       after    (runs/run_r3.rst)           recorded
+R3     839abbd  make route, then make       SIGNOFF PASS, 29 pass; ECO hold
+       and      signoff from the ECO        +5.1/+5.4 ps at FF, setup +49.8/+47.9 ps
+       after    (runs/run_r3.rst)           at SS; ran across three commits
+R4     ce840dc  make signoff --record,      SIGNOFF PASS, 29 pass; own checks pass;
+                clean clone                 setup +47.9 ps SS, hold +5.1 ps FF
+                (runs/run_r4.rst)
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the
