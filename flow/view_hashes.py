@@ -32,6 +32,7 @@ def main():
     files = [views / "bloemhof_imc.v",
              views / "bloemhof_imc_physical.v",
              *(Path(args.signoff) / "parasitics" / f"{corner}.spef" for corner in CORNERS),
+             build / "reports" / "eco_after.spef",
              build / "10_final.gds"]
 
     missing = [path for path in files if not path.is_file()]

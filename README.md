@@ -14,153 +14,113 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: not signed off.** The RTL was frozen at commit a3a28e3 and
-changed since at 08de155 (ring access responses registered in two stages,
-out-of-band product split, tap write data off the lock gating, one root
-gate per clock controller), 46bc847 (packed slice carries) and 7ab592a
-(column stage of the ring access response written in a form that Icarus
-compiles), each with its reason in its commit message and the
-specification.
+**Status: signed off.** Run R4, one `make signoff THREADS=10
+SIGNOFF_FLAGS=--record` of commit ce840dc in a clean clone with an empty
+build folder, gave **SIGNOFF PASS** from the `signoff` command (29 checks
+pass; not applicable: antenna, rebuilt, levels, faults, record) in the
+modes func, shift and capture at SS, TT and FF, and every one of the
+project's own checks passed, the clock report with its 350 ps and 80 ps
+caps in func and capture mode (runs/run_r4.rst, runs/signoff.rst). The
+pending list (signoff/pending) is empty. Release 1.0 is the subject of the
+section "Release 1.0" below.
 
-Where the closure stands at this commit:
-
-* Run R2 (`make signoff` with `--record` from a clean clone, started at
-  dec336d and moved forward to 111308e before routing, with no stage input
-  changed by the move) ended SIGNOFF FAIL with 28 checks passing and one
-  failing: `clocks`, clock slew 111.18 ps against 60 ps at TT on one pin
-  (u_equalizer/out_valid, on a leaf that also drives two SRAM read clocks).
-  Its other figures: setup at SS +70.3 ps (clk_dp) and +44.1 ps (clk_cal),
-  hold at FF +5.3 and +5.2 ps after the post-route ECO, no slew pin, rtl
-  7 of 7 items. The machine that ran R2 was replaced before its record,
-  picture and reports were copied into the repository, so `runs/` still
-  holds run R1's record and picture, and the R2 figures above are quoted
-  from the run's console output; they stand unconfirmed until a run of this
-  commit records them.
-* Own checks on R2: controller simulation (66 checks), scan shift (16
-  chains, 18,733 flops) and the outline check passed; the clock report
-  passed once its measurement of the root gates was corrected (7ab592a;
-  SS capture and func: clk_dp 327.6 ps latest, skew 66.9 ps; clk_cal 320.4
-  ps, skew 59.2 ps); the four-state check failed to compile under Icarus 13
-  (rtl/cal_control.sv column stage) and passes at 7ab592a on the RTL.
-* Commit 839abbd adds a clock-leaf split on the extracted wires to the
-  post-route ECO stage, the fix for R2's one clock slew pin. It has not yet
-  run on a routed database.
-* The fast checks (lock, design, bench, coverage, mutants) pass on the RTL
-  of 7ab592a (`make signoff-fast`, 4 threads).
-* Run R3 (runs/run_r3.rst), `make` in a clean clone of 7ab592a moved to
-  839abbd before global route and to 66b1bb5 before the ECO stage: 0
-  routing violations; after the ECO (one clock leaf split on the extracted
-  wires, 12 cells added) setup +49.8 ps (clk_dp) and +47.9 ps (clk_cal) at
-  SS, hold +5.1 and +5.4 ps at FF, no slew pin. An ad hoc reading of its
-  clock pins at TT found 69.4 ps at an SRAM read clock pin
-  (u_taps_p2_lo.u_macro/rclk), which the split does not act on. The
-  `signoff` command on R3's final database: **SIGNOFF PASS**, 29 checks
-  pass (clocks 27 of 27, slack 63 of 63, electrical, rtl 7 of 7, drc, lvs,
-  goals), not applicable: antenna, rebuilt, levels, faults, record; its 19
-  figures are in runs/signoff.csv. R3 ran across three commits (7ab592a,
-  839abbd, 66b1bb5) with the stages rebuilt from content stamps, so it is
-  not the single run of one commit that closure asks for; of the own checks after
-  it, the four-state check and the controller simulation (66 checks, SDF
-  at SS and FF) passed; the clock report, scan shift and outline checks
-  had not ended when this was written.
-* Open: SIGNOFF PASS from one run of one commit; the hand-off views of a
-  signed-off database and release 1.0 (the views and integration notes in
-  the repository are from run R1).
-
-Run R3's recorded sign-off figures (runs/signoff.csv): setup slack
-+47.9 ps, hold slack +5.1 ps, power 154.2 mW, die 56,724.4 um2 (goal at
-most 56,725), cell area 18,140 um2, 115,523 cells synthesized, 117,861
-endpoints timed. The targets table below still gives run R1's figures.
+The RTL was frozen at commit a3a28e3 and changed since at 08de155 (ring
+access responses registered in two stages, out-of-band product split, tap
+write data off the lock gating, one root gate per clock controller),
+46bc847 (packed slice carries) and 7ab592a (column stage of the ring
+access response written in a form that Icarus compiles), each with its
+reason in its commit message and the specification.
 
 ## Targets and results
 
-Each figure names the run that made it; the runs are listed in
-`runs/runs.rst`.
+Every figure in this table is from run R4 (commit ce840dc), its `signoff`
+report and its own checks, except the correction row, which the reference
+model gives. The runs are listed in `runs/runs.rst`.
 
-| Target | Limit | Result | Run |
-|---|---|---|---|
-| throughput | 4 samples per clk_dp cycle | 4.000 | R1 (bench, workload) |
-| latency, sample port to corrected port | 9 cycles, fixed | 9 in every run, spread 0 | R1 (bench) |
-| solve of one phase's block | 4,000 clk_cal cycles | 1,778 | R1 (bench, workload) |
-| four phases solved after a block | 25,600 ns | 9,229 ns (upper bound, includes ring polling) | R1 (bench, workload) |
-| correction, reference model | | SNDR 41.6 to 63.7 dB, worst spur -42.7 to -74.2 dBc | model/figures.py, TAPS 4 |
-| setup at SS, 5% OCV, extracted | 0 ps | -47.9 ps (3 endpoints, 88.9 ps in all); TT +173.9 ps, FF +229.4 ps | R1 (signoff) |
-| hold at FF, extracted | 0 ps | -0.3 ps (1 endpoint); SS +19.5 ps, TT +7.8 ps | R1 (signoff) |
-| slew, capacitance | Liberty and SDC limits | 23 pins over slew at SS, 13 at FF, none at TT; capacitance met | R1 (signoff) |
-| clock slew at TT | 60 ps | 48.2 ps | R1 (signoff) |
-| insertion delay at SS, func | 350 ps per domain | clk_dp 297.6, clk_cal 323.6, clk_ring 215.5 ps at the latest sink, without derates | R1 (clock report, extracted) |
-| skew at SS, func | 80 ps per domain | clk_dp 48.0, clk_cal 45.0, clk_ring 65.2 ps | R1 (clock report, extracted) |
-| cells | about 53,000 planned, 159,000 at most synthesized | 114,536 synthesized, 125,753 routed without taps and fill | R1 |
-| utilization at floorplan, aspect | 53%, 1.25:1 | 53.0%, 1.2499 | P2, R1 |
-| SLVT share | 25% of cells | 1.9% (2,359 of 125,753) | R1 |
-| scan chains | 16, never mixing domains | 9, 6, 1 by domain, all 18,530 scan flops flushed on the final netlist | R1 (scan shift simulation) |
-| static IR drop | 2% per rail | 1.35% | R1 (signoff) |
-| power at the workload, TT | | 154.0 mW (SRAMs 114.1 mW, clock 12.8 mW) | R1 (signoff) |
-| DRC, LVS, routing | no marker beyond a stock block's | DRC, LVS and routing pass; router 0 violations | R1 (signoff) |
-| testbench coverage | 90% lines and branches | 98.5% lines, 97.5% branches | R1 (signoff) |
-| mutants | 85% of 30, 70% of 20 | 86.7% (26 of 30), 85% (17 of 20) | R1 (signoff) |
+| Target | Limit | Result (run R4) |
+|---|---|---|
+| throughput | 4 samples per clk_dp cycle | 4 (bench, workload) |
+| latency, sample port to corrected port | 9 cycles, fixed | 9, spread 0 (bench) |
+| solve of one phase's block | 4,000 clk_cal cycles | 1,778 (bench, workload) |
+| four phases solved after a block | 25,600 ns | 9,228.7 ns (upper bound, includes ring polling) |
+| correction, reference model (not a run figure) | | SNDR 41.6 to 63.7 dB, worst spur -42.7 to -74.2 dBc (model/figures.py, TAPS 4) |
+| setup, extracted, 5% OCV | 0 ps | SS +47.9 ps (clk_cal, u_cholesky_solver), clk_dp +49.8 ps; TT +182.8 ps; FF +239.6 ps; same in capture mode |
+| hold, extracted | 0 ps | FF +5.1 ps; TT +12.0 ps; SS +22.9 ps; shift mode the same |
+| slew, capacitance | 0.32 ns, Liberty and SDC limits | 0 pins over at SS, TT and FF in every mode; worst slew 0.284 ns at SS |
+| clock slew at TT | 60 ps | 54.5 ps at register clock pins (see open items for SRAM clock pins) |
+| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 326.6, clk_cal 306.9, clk_ring 158.4 ps at the latest sink, without derates |
+| skew at SS, func and capture | 80 ps per domain | clk_dp 65.6, clk_cal 73.1, clk_ring 14.0 ps |
+| scan_clk (shift only, no cap) | | latest 295.9 ps, skew 100.2 ps at SS |
+| cells | about 53,000 planned, 159,000 at most synthesized | 115,523 synthesized; 123,069 after routing without taps and fill |
+| die area | at most 56,725 um2 | 56,724.4 um2 (266.274 x 213.030 um) |
+| utilization at floorplan, aspect | 53%, 1.25:1 | 53.2%, 1.2499 |
+| SLVT share | 25% of cells | 1.5% (1,836 of 123,069) |
+| scan chains | 16, never mixing domains | 6, 9, 1 by domain; all 18,733 scan flops shifted through on the final netlist |
+| static IR drop | 2% per rail | VDD 1.36%, VSS 1.35% |
+| power at the workload, TT | | 154.2 mW |
+| DRC, LVS, routing | no marker beyond a stock block's | pass; router 0 violations, 0 opens, 0 shorts |
+| testbench coverage | 90% lines and branches | 98.65% lines, 97.87% branches |
+| mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 85% (17 of 20) |
 
-Run R1 (runs/run_r1.rst) is `make` in a clean clone: through the clock
-trees at commit fa888d5 (byte for byte the same databases as run B1), from
-global route on at commit 72cb9c6, and the ECO report, final views, GDS and
-the `signoff` command with `--record` at commit d73281d (runs/signoff.rst).
-Commits after d73281d change the documents, the pending rows and one line
-of the repair after global route (the case analysis lifted during
-repair_design), which has been tried at global route only. Insertion and
-skew are the project's clock report on the parasitics that the `signoff`
-run extracted, with the constraints' derates removed. The SRAMs have
-typical views only, so every timing figure is an estimate.
+Insertion and skew are the project's clock report on the parasitics that
+the `signoff` run extracted, with the constraints' derates removed. The
+SRAMs have typical views only, so every timing figure through an SRAM is
+an estimate.
 
 ## What is closed and what is open
 
 Closed:
 
 * Specification, interface, floorplan and verification documents, and the
-  review table with both reviews' findings (doc/). RTL freeze at a3a28e3
-  with the outline figures above.
+  review table with both reviews' findings (doc/).
 * Bit-exact reference model with eleven vector cases (doc/model.rst).
 * Full RTL at TAPS = 4 with all 16 SRAMs; twelve self-checking bench runs
-  pass on the RTL and, in the `signoff` gate-level check, on the synthesized
-  and the final netlist from four starts each.
-* Coverage 98.5% of lines and 97.5% of branches, and mutants 26 of 30 and
-  17 of 20; both run in CI.
-* The flow from synthesis to GDS, run by `make` in a clean clone (run R1):
-  16 scan chains stitched by location, clock trees with SLVT cells, the
-  SRAM clock pins on the register trees and spaced trunks on M6 and M7,
-  global route with no overflow, repair on the global routes' parasitics
-  (15 port buffers, 23 clock leaves split, slew, capacitance, setup and
-  hold), detailed route with no violation, fill in every row, GDS through
-  the kit's layer map with the SRAMs as black boxes.
-* In run R1 the `signoff` command passes lock, design, bench, coverage,
-  mutants, gatesim, size, equiv, structure, crossings, placement, macros,
-  grid, routing, power, ir (1.35%), drc, lvs, corners, parasitics, sdc,
-  constrained, exceptions and goals, and every clock item (tree, slew
-  48.2 ps at TT, port skew). The port buffer and capacitance items pass.
-* The project's own checks on R1's final database all pass: four-state
-  reset simulation, clock controller simulation with SDF at SS and FF (66
-  checks), insertion and skew per domain (within 350 ps and 80 ps at SS in
-  func mode), scan shift through all 16 chains (18,530 flops), and the
-  SLVT, outline and chain check (SLVT 1.9%).
+  pass on the RTL and, in the `signoff` gate-level check, on the
+  synthesized and the final netlist.
+* The flow from synthesis to GDS, run by `make` in a clean clone: 16 scan
+  chains stitched by location, clock trees with the SRAM clock pins on the
+  register trees, global route with repair on its parasitics, detailed
+  route with no violation, a post-route ECO on the extracted wires (clock
+  leaf split, slew, setup and hold repair, incremental route) held by the
+  `signoff` check `frozen`, fill, GDS. At a fixed thread count it repeats
+  exactly: runs R3 and R4 gave the same figures to the last digit.
+* Closure (run R4): SIGNOFF PASS in func, shift and capture at SS, TT and
+  FF; setup at SS met by registering the ring access response in stages,
+  clock insertion and skew within 350 ps and 80 ps in func and capture
+  after the controllers' shared final cell, hold and slew met with the
+  margins set from measured routing shifts and the ECO, `rtl` proved (7 of
+  7 items) after the slice carries were packed.
+* Own checks on R4's final database: four-state reset simulation, clock
+  controller simulation with SDF at SS and FF (66 checks), clock insertion
+  and skew with the capture-mode cap, scan shift through all 16 chains
+  (18,733 flops), SLVT, outline and chain check.
+* Hand-off views of R4 in `views/` (abstract LEF, Liberty func SS/TT/FF
+  and capture SS, SDC per mode), built by `make views` and by `make
+  signoff`, and held equal to a new build by the `signoff` check `rebuilt`;
+  integration notes in doc/integration.rst.
 
-Open after run R1, and what has changed since:
+Open:
 
-* R1's setup miss (-47.9 ps at SS, ring access responses) and hold miss
-  (-0.3 ps at FF) were met in run R2 (+44.1 ps and +5.2 ps), after the
-  response was registered in two stages and the repair margins were set
-  from the measured routing shift; R2's record is not in the repository
-  (see Status).
-* R1's 23 slew pins: none in R2.
-* The `rtl` check's unproved registers: the cause was synthesis naming the
-  unpacked slice carries wrongly (46bc847); R2 passed `rtl`, 7 of 7 items.
-* The post-route ECO stage repairs and routes since fe76b47 (trial E1 on
-  R1's routed database; R2 added 11 cells).
-* Clock slew: one pin at 111.18 ps in R2, fix in the ECO stage at 839abbd,
-  not yet run.
-* The cell count is more than twice the planned 53,000
-  (runs/synthesis_taps.rst); the solver and the accumulator are the places
-  to save cells.
-* No single `make signoff` of one commit from a clean checkout has yet
-  recorded SIGNOFF PASS; release 1.0 is not made.
+* The cell count is more than twice the planned 53,000 (115,523
+  synthesized; runs/synthesis_taps.rst); the solver and the accumulator
+  are the places to save cells. The locked cell limit (159,000) is met.
+* SLVT share 1.5% against the plan's 25% of cells; timing closed with
+  this share, and the plan's figure was not reached or needed.
+* Clock slew at the SRAM clock pins: an ad hoc reading on run R3's
+  extracted parasitics gave 69.4 ps at TT at u_taps_p2_lo.u_macro/rclk.
+  The `signoff` clocks check judges the 18,753 register clock pins (54.5
+  ps at most) and passed; whether the requirement's 60 ps applies to SRAM
+  clock pins is not settled, and the ECO's leaf split does not act on a
+  single-sink SRAM leaf. The reading was not repeated on R4.
+* The clock report's scan_clk skew is 100.2 ps at SS in shift mode, with
+  no cap (scan_clk is a test clock at 100 MHz; the specification, section
+  10.1, says why).
+* The views have no minimum clock-to-output in the models and carry no
+  power or antenna data; no top-level flow has read them beyond the
+  project's checks (doc/integration.rst, section 8).
+* `duplicates` lists repeated lines, most of them the RTL's per-phase
+  instances, the controllers' mirrored structure and the test benches'
+  shared setup; the small helper repeats in tests/*/run.py are left.
 
 ## Tools
 
@@ -186,32 +146,49 @@ tests.
 ## Full sign-off
 
 ```
-make signoff THREADS=8
+make signoff THREADS=10
 ```
 
-`make signoff` rebuilds every stage that is out of date, from synthesis
-through scan stitching (`6_stitch.odb`), clock trees (`7_cts.odb`), global
-route with the repair on its parasitics (`8_groute.odb`: port buffers,
-clock leaf splits, slew, capacitance, setup and hold), detailed route
-(`9_route.odb`), the extracted timing report (`9_eco.odb`) and the final
-database and GDS (`10_final.odb`, `10_final.gds`), then runs the `signoff`
-command on all checks and the project's own checks, each of which fails
-when it cannot run. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
-the reference of the check `record`, which is then committed.
+`make signoff` rebuilds every stage whose inputs' content changed, from
+synthesis through scan stitching (`6_stitch.odb`), clock trees
+(`7_cts.odb`), global route with the repair on its parasitics
+(`8_groute.odb`), detailed route (`9_route.odb`), the post-route ECO on the
+extracted wires (`9_eco.odb`) and the final database and GDS
+(`10_final.odb`, `10_final.gds`). It then writes the text views into
+`build/views/` (below), runs the `signoff` command on all checks and the
+project's own checks, each of which fails when it cannot run, and writes
+`runs/signoff.rst`. `SIGNOFF_FLAGS=--record` renews `runs/signoff.csv`,
+the reference of the check `record`, which is then committed. Run R4 took
+2 h 11 min at 10 threads from a clean clone (sign-off run 31 minutes, own
+checks 10).
 
 | Check | Script |
 |---|---|
 | four-state reset simulation (Icarus) | `tests/fourstate/run.py` |
-| clock controller simulation on the netlist with SDF (Icarus) | `tests/controller/run.py` |
-| clock insertion and skew per domain, SS and FF, per-port figures | `flow/clock_report.py` |
+| clock controller simulation on the final netlist with SDF at SS and FF (Icarus) | `tests/controller/run.py` |
+| clock insertion and skew per domain, SS and FF, func and capture capped | `flow/clock_report.py` |
 | scan shift simulation through all 16 chains (Icarus) | `tests/scan/run.py` |
 | SLVT share, outline, chains | `flow/check_floorplan.py --final` |
 
-Their results go to `runs/signoff.rst` (written by `flow/record_signoff.py`).
-Run R1 (runs/run_r1.rst) took about two and a half
-hours from a clean clone to GDS at 10 and 14 threads, most of it in
-placement, global route with repair and detailed routing; the sign-off run
-took 57 minutes and the own checks 17 more.
+## Hand-off views
+
+```
+make views VIEWS_RUN=<run>
+```
+
+writes into `build/views/`, from the final database and the ECO stage's
+extraction of its wires: the abstract LEF, Liberty models (func at SS, TT
+and FF, capture at SS, one OpenSTA session each), the SDC of each mode as
+signed off, the final netlist with and without physical cells, the
+capture-mode clock insertion at TT and FF; then the tables of
+doc/integration.rst (`flow/integration.py`, which also reads the `signoff`
+run's reports) and the SHA-256 of the views that are not committed
+(`flow/view_hashes.py`, into `build/views/sha256.txt`; the SPEF are the
+`signoff` run's and the ECO's, the GDS is `build/flow/10_final.gds`). The
+text views are copied into `views/` by hand (views/README.rst). Their
+checks: `python3 tests/views/check_lef.py` (the abstract placed four times
+in a test top) and `python3 tests/views/check_liberty.py` (each model
+against flat timing of the final netlist).
 
 ## Layout of the repository
 
@@ -226,7 +203,8 @@ took 57 minutes and the own checks 17 more.
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, route and repair, extracted timing and GDS scripts |
 | `signoff/` | sign-off configuration, the locked limits and open items |
-| `runs/` | run table, run records, layout pictures |
+| `views/` | committed hand-off views (LEF, Liberty, SDC) |
+| `runs/` | run table, run records, layout pictures, release record |
 
 Stage products go to `build/flow/` (1_synth.v, 2_floorplan.odb, 3_pdn.odb,
 4_scan.odb, 5_place.odb, 6_stitch.odb, 7_cts.odb, 8_groute.odb,
