@@ -115,6 +115,13 @@ Open:
 * The clock report's scan_clk skew is 100.2 ps at SS in shift mode, with
   no cap (scan_clk is a test clock at 100 MHz; the specification, section
   10.1, says why).
+* The Liberty model check (`tests/views/check_liberty.py`) fails on run
+  R4's views: the latest arrivals of the clk_ring outputs (ring_out_data,
+  ring_out_frame) are early in the model by up to 7.1 ps at SS, 8.9 ps at
+  TT and 9.8 ps at FF against flat timing, over its 6 ps bound on 24
+  figures; every input figure agrees within 1 ps. The cause is not
+  settled (doc/integration.rst, section 3.5). The abstract's check
+  (`tests/views/check_lef.py`) passes.
 * The views have no minimum clock-to-output in the models and carry no
   power or antenna data; no top-level flow has read them beyond the
   project's checks (doc/integration.rst, section 8).
