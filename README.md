@@ -106,12 +106,15 @@ Open:
   are the places to save cells. The locked cell limit (159,000) is met.
 * SLVT share 1.5% against the plan's 25% of cells; timing closed with
   this share, and the plan's figure was not reached or needed.
-* Clock slew at the SRAM clock pins: an ad hoc reading on run R3's
-  extracted parasitics gave 69.4 ps at TT at u_taps_p2_lo.u_macro/rclk.
-  The `signoff` clocks check judges the 18,753 register clock pins (54.5
-  ps at most) and passed; whether the requirement's 60 ps applies to SRAM
-  clock pins is not settled, and the ECO's leaf split does not act on a
-  single-sink SRAM leaf. The reading was not repeated on R4.
+* Clock slew at the SRAM clock pins: a one-off OpenSTA reading (not a
+  committed script) of the 24 SRAM clock pins on run R4's final database
+  and sign-off SPEF at TT, func constraints, gave 69.4 ps at
+  u_taps_p2_lo.u_macro/rclk and 55.6 to 59.8 ps at three other tap-set
+  read clocks; run R3 read the same 69.4 ps. The `signoff` clocks check
+  holds the 18,753 register clock pins to 60 ps at TT (54.5 ps at most)
+  and passed; the SRAM pins are within their Liberty transition limit
+  (electrical passes). The ECO's leaf split does not act on a single-sink
+  SRAM leaf.
 * The clock report's scan_clk skew is 100.2 ps at SS in shift mode, with
   no cap (scan_clk is a test clock at 100 MHz; the specification, section
   10.1, says why).
