@@ -96,6 +96,10 @@ R3     839abbd  make route, then make       SIGNOFF PASS, 29 pass; ECO hold
 R4     ce840dc  make signoff --record,      SIGNOFF PASS, 29 pass; own checks pass;
                 clean clone                 setup +47.9 ps SS, hold +5.1 ps FF
                 (runs/run_r4.rst)
+R5     62d213a  make signoff, signoff       release 1.0: SIGNOFF PASS, 31 pass
+                --release, make views,      (rebuilt and record included); own
+                clean clone                 checks pass; figures equal R4's
+                (runs/release_1_0.rst)
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the

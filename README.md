@@ -20,9 +20,10 @@ build folder, gave **SIGNOFF PASS** from the `signoff` command (29 checks
 pass; not applicable: antenna, rebuilt, levels, faults, record) in the
 modes func, shift and capture at SS, TT and FF, and every one of the
 project's own checks passed, the clock report with its 350 ps and 80 ps
-caps in func and capture mode (runs/run_r4.rst, runs/signoff.rst). The
-pending list (signoff/pending) is empty. Release 1.0 is the subject of the
-section "Release 1.0" below.
+caps in func and capture mode (runs/run_r4.rst). The
+pending list (signoff/pending) is empty. Release 1.0 is commit 62d213a,
+built and signed off again from a clean checkout as run R5 (section
+"Release 1.0").
 
 The RTL was frozen at commit a3a28e3 and changed since at 08de155 (ring
 access responses registered in two stages, out-of-band product split, tap
@@ -131,6 +132,29 @@ Open:
 * `duplicates` lists repeated lines, most of them the RTL's per-phase
   instances, the controllers' mirrored structure and the test benches'
   shared setup; the small helper repeats in tests/*/run.py are left.
+
+## Release 1.0
+
+Release 1.0 is commit 62d213a. Run R5 built it in a clean clone with an
+empty build folder (runs/release_1_0.rst):
+
+```
+make signoff THREADS=10
+signoff run signoff/bloemhof_imc.toml --release -j 10 --out build/signoff/release
+make views THREADS=10 VIEWS_RUN=R5
+```
+
+`make signoff` gave **SIGNOFF PASS** (31 checks pass, among them
+`rebuilt`, which holds the committed views equal to the ones just built,
+and `record`, within its bounds of runs/signoff.csv; not applicable:
+antenna, levels, faults), and all five own checks passed, the clock
+controller simulation on the released netlist with SDF at SS and FF
+among them. The release run with `--release` gave **SIGNOFF PASS** with the same 31 checks. Every figure equals run R4's
+to the last digit. The release record lists the SHA-256 of every view;
+the netlists are byte-identical to R4's, and the GDS and SPEF differ only
+in their date records. Commits after 62d213a change records and documents,
+and `flow/view_hashes.py`, which now also lists the digest of the ECO's
+SPEF; no flow stage, view script or check input changed.
 
 ## Tools
 
