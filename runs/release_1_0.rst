@@ -160,8 +160,10 @@ Open at release
 * The Liberty model check (``tests/views/check_liberty.py``) failed on the
   views of run R4, which this run rebuilt byte for byte, and was not run
   again: the latest arrivals of the clk_ring outputs are early in the
-  model by up to 9.8 ps against flat timing, over the 6 ps bound. The
-  abstract's check passed on the same views.
+  model by up to 9.8 ps against flat timing, over the 6 ps bound, because
+  each ring output's long port wire (14.3 fF behind an INVx2, 41.6 ps of
+  wire delay at FF) is lumped into the model's load table. The abstract's
+  check passed on the same views.
 * Clock slew at one SRAM read clock pin, 69.4 ps at TT in a one-off
   reading on run R4; the `signoff` clocks check judges register clock
   pins and passed.

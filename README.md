@@ -123,8 +123,12 @@ Open:
   R4's views: the latest arrivals of the clk_ring outputs (ring_out_data,
   ring_out_frame) are early in the model by up to 7.1 ps at SS, 8.9 ps at
   TT and 9.8 ps at FF against flat timing, over its 6 ps bound on 24
-  figures; every input figure agrees within 1 ps. The cause is not
-  settled (doc/integration.rst, section 3.5). The abstract's check
+  figures; every input figure agrees within 1 ps. The cause is the ring
+  outputs' port wires: an INVx2 in the ring client drives 14.3 fF of wire
+  to each pin (41.6 ps of wire delay and 146 ps of slew at the pin of
+  ring_out_data[7] at FF), which the model lumps into its load table
+  (doc/integration.rst, section 3.5). A buffer at each ring output pin is
+  the fix, not made in release 1.0. The abstract's check
   (`tests/views/check_lef.py`) passes.
 * The views have no minimum clock-to-output in the models and carry no
   power or antenna data; no top-level flow has read them beyond the
