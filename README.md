@@ -135,7 +135,7 @@ Open:
   project's checks (doc/integration.rst, section 8).
 * `duplicates` lists repeated lines, most of them the RTL's per-phase
   instances, the controllers' mirrored structure and the test benches'
-  shared setup; the small helper repeats in tests/*/run.py are left.
+  shared setup; the small repeated functions in tests/*/run.py are left.
 
 ## Release 1.0
 
