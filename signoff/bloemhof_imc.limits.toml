@@ -110,3 +110,14 @@ max    = 25600
 [[goal]]
 figure = "die_area_um2"
 max    = 56725
+
+# Area and power recovery of release 2.0. Release 1.1 synthesized to
+# 115,523 cells, 2,671 of them unread, and drew 154.2 mW at the workload
+# at TT, 114.1 mW of it in SRAMs clocked on every cycle
+[[goal]]
+figure = "synth_cells"
+max    = 106000
+
+[[goal]]
+figure = "power_mw"
+max    = 60
