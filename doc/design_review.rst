@@ -223,3 +223,71 @@ now covers.
        fails on run R1 in capture (floorplan, section 11); gating checks on
        the latched enable in the func and capture constraints; clock
        controller simulation (verification plan, section 7)
+
+4 Review of the release 2.0 change
+==================================
+
+The area and power recovery of release 2.0 was reviewed against the
+requirements, the released specification and its RTL before the RTL was
+changed, working ordinary operation, limits, mode changes and budgets
+through it. Each finding names the failing case, the fix in the
+specification and the run or check that covers it.
+
+.. list-table:: Findings of the review of release 2.0
+   :header-rows: 1
+   :widths: 5 38 9 30 18
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R16
+     - The solver holds no 64 x 64 array. Its only multiplier is already a
+       33 x 34 radix-4 Booth tree run in three passes (about 5,000 to 6,000
+       cells), so halving it saves about 1,500 cells, not 8,000, and a goal
+       of 100,000 synthesized cells cannot be reached.
+     - serious
+     - The goal is 106,000 cells, taken from the unread logic (about
+       2,000), the accumulator's products shared over two reads of each pair
+       (about 6,000) and the solver's shifters shared with its tree halved
+       (about 3,000). Each step is measured by a trial synthesis before the
+       next is written (section 11.3).
+     - synthesized count per unit after each step (runs/synthesis_r2.rst);
+       ``signoff`` goal ``synth_cells``
+   * - R17
+     - Sharing the resampler's four multiply lanes breaks the REF_PERIOD
+       range. A group takes 54 steps on four lanes, 78 on three (settings 73
+       to 96 lose groups) and at least 102 on two (the default of 100
+       fails).
+     - serious
+     - The resampler keeps its four lanes.
+     - bench runs at their REF_PERIOD settings, unchanged from release 1.1
+   * - R18
+     - An SRAM clock gate hung below a leaf buffer puts its macro pin 48 to
+       72 ps behind that leaf at SS. A pair SRAM at clk_cal's mean arrival
+       lands 90 to 115 ps after the earliest sink, and a tap-set read clock
+       on a late clk_dp leaf passes 350 ps.
+     - serious
+     - Each gate is placed by its macro, driven from the net above the leaf
+       buffers in a leaf buffer's place, and sized within about 10 ps of one
+       by the clock-gate wrapper, since the gate cells are dont_use
+       (sections 9.4, 10.1).
+     - clock report: insertion, skew and slew at TT at all 24 gated SRAM
+       clock pins in func and capture mode
+   * - R19
+     - One gate per tap-set wrapper leaves rclk or wclk running. The eight
+       read clocks alone draw about 43 mW, and the block about 86 mW.
+     - moderate
+     - Two gates in each tap-set wrapper, wclk's in clk_cal enabled by cal's
+       write and rclk's in clk_dp enabled by dp's read (section 9.4).
+     - ``signoff`` goal ``power_mw``; power by group (runs/release_2_0.rst)
+   * - R20
+     - At the new outline the gaps between the pair columns fall to about
+       13 um, 9 um of rows inside the halos, and the floorplan blocks every
+       gap under 10 um, the one that holds the clk_cal pin and the cal
+       controller included.
+     - moderate
+     - The pin channels are narrowed so that at least 14 um stay between
+       columns (Bloemhof-IMC floorplan).
+     - floorplan check in CI (``flow/check_floorplan.py``); placed picture
