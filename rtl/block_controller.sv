@@ -30,8 +30,6 @@ module block_controller
   output logic                                      group_req,
   output logic [GROUP_W-1:0]                        group_data,
   input  logic                                      group_ack,
-  input  logic                                      group_aborted,
-  input  logic [0:0]                                group_response,
 
   // Status
   output logic [7:0]                                block_groups,
@@ -179,6 +177,8 @@ module block_controller
   assign send_data = send_sets ? {1'b1, active_sets} : {1'b0, payload};
   assign boundary  = send_group & last;
 
+  // A group acknowledged as aborted is lost and cal's block count catches it,
+  // so the aborted flag and the empty response stay in cal.
   hs_sender #(
     .W (GROUP_W),
     .R (1)
@@ -195,8 +195,8 @@ module block_controller
     .req         (group_req),
     .req_data    (group_data),
     .ack         (group_ack),
-    .ack_aborted (group_aborted),
-    .ack_data    (group_response)
+    .ack_aborted (1'b0),
+    .ack_data    (1'b0)
   );
 
 endmodule

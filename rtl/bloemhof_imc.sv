@@ -107,8 +107,6 @@ module bloemhof_imc
   logic                    group_req;
   logic [GROUP_W-1:0]      group_data;
   logic                    group_ack;
-  logic                    group_aborted;
-  logic [0:0]              group_response;
 
   logic                    lock_req;
   logic [POINT_W-1:0]      lock_data;
@@ -119,21 +117,17 @@ module bloemhof_imc
   logic                    announce_req;
   logic [1+POINT_W:0]      announce_data;
   logic                    announce_ack;
-  logic                    announce_aborted;
-  logic [0:0]              announce_response;
 
   logic                    settings_dp_req;
   logic [SETTINGS_W-1:0]   settings_dp_data;
   logic                    settings_dp_ack;
   logic                    settings_dp_aborted;
-  logic [0:0]              settings_dp_response;
   logic                    settings_dp_want;
 
   logic                    settings_cal_req;
   logic [SETTINGS_W-1:0]   settings_cal_data;
   logic                    settings_cal_ack;
   logic                    settings_cal_aborted;
-  logic [0:0]              settings_cal_response;
   logic                    settings_cal_want;
 
   logic                    access_dp_req;
@@ -261,8 +255,6 @@ module bloemhof_imc
     .group_req            (group_req),
     .group_data           (group_data),
     .group_ack            (group_ack),
-    .group_aborted        (group_aborted),
-    .group_response       (group_response),
     .lock_req             (lock_req),
     .lock_data            (lock_data),
     .lock_ack             (lock_ack),
@@ -271,13 +263,10 @@ module bloemhof_imc
     .announce_req         (announce_req),
     .announce_data        (announce_data),
     .announce_ack         (announce_ack),
-    .announce_aborted     (announce_aborted),
-    .announce_response    (announce_response),
     .settings_dp_req      (settings_dp_req),
     .settings_dp_data     (settings_dp_data),
     .settings_dp_ack      (settings_dp_ack),
     .settings_dp_aborted  (settings_dp_aborted),
-    .settings_dp_response (settings_dp_response),
     .settings_dp_want     (settings_dp_want),
     .access_dp_req        (access_dp_req),
     .access_dp_data       (access_dp_data),
@@ -378,8 +367,6 @@ module bloemhof_imc
     .group_req             (group_req),
     .group_data            (group_data),
     .group_ack             (group_ack),
-    .group_aborted         (group_aborted),
-    .group_response        (group_response),
     .lock_req              (lock_req),
     .lock_data             (lock_data),
     .lock_ack              (lock_ack),
@@ -388,13 +375,10 @@ module bloemhof_imc
     .announce_req          (announce_req),
     .announce_data         (announce_data),
     .announce_ack          (announce_ack),
-    .announce_aborted      (announce_aborted),
-    .announce_response     (announce_response),
     .settings_cal_req      (settings_cal_req),
     .settings_cal_data     (settings_cal_data),
     .settings_cal_ack      (settings_cal_ack),
     .settings_cal_aborted  (settings_cal_aborted),
-    .settings_cal_response (settings_cal_response),
     .settings_cal_want     (settings_cal_want),
     .access_cal_req        (access_cal_req),
     .access_cal_data       (access_cal_data),
@@ -418,13 +402,11 @@ module bloemhof_imc
     .settings_dp_data      (settings_dp_data),
     .settings_dp_ack       (settings_dp_ack),
     .settings_dp_aborted   (settings_dp_aborted),
-    .settings_dp_response  (settings_dp_response),
     .settings_dp_want      (settings_dp_want),
     .settings_cal_req      (settings_cal_req),
     .settings_cal_data     (settings_cal_data),
     .settings_cal_ack      (settings_cal_ack),
     .settings_cal_aborted  (settings_cal_aborted),
-    .settings_cal_response (settings_cal_response),
     .settings_cal_want     (settings_cal_want),
     .access_dp_req         (access_dp_req),
     .access_dp_data        (access_dp_data),

@@ -44,8 +44,6 @@ module cal_control
   input  logic                              group_req,
   input  logic [GROUP_W-1:0]                group_data,
   output logic                              group_ack,
-  output logic                              group_aborted,
-  output logic [0:0]                        group_response,
 
   // Tap read lock crossing
   input  logic                              lock_req,
@@ -58,15 +56,12 @@ module cal_control
   output logic                              announce_req,
   output logic [1+POINT_W:0]                announce_data,
   input  logic                              announce_ack,
-  input  logic                              announce_aborted,
-  input  logic [0:0]                        announce_response,
 
   // Settings crossing
   input  logic                              settings_cal_req,
   input  logic [SETTINGS_W-1:0]             settings_cal_data,
   output logic                              settings_cal_ack,
   output logic                              settings_cal_aborted,
-  output logic [0:0]                        settings_cal_response,
   output logic                              settings_cal_want,
 
   // Ring access crossing
@@ -117,7 +112,7 @@ module cal_control
     .held         (),
     .ack          (settings_cal_ack),
     .ack_aborted  (settings_cal_aborted),
-    .ack_data     (settings_cal_response)
+    .ack_data     ()
   );
 
   hs_receiver #(
@@ -134,8 +129,8 @@ module cal_control
     .respond_data (1'b0),
     .held         (),
     .ack          (group_ack),
-    .ack_aborted  (group_aborted),
-    .ack_data     (group_response)
+    .ack_aborted  (),
+    .ack_data     ()
   );
 
   // The lock is granted in the cycle it is seen. No tap write can start in
@@ -176,6 +171,7 @@ module cal_control
     .ack_data     (access_cal_response)
   );
 
+  // An aborted announcement is never repeated, so dp keeps its aborted flag
   hs_sender #(
     .W (2 + POINT_W),
     .R (1)
@@ -192,8 +188,8 @@ module cal_control
     .req         (announce_req),
     .req_data    (announce_data),
     .ack         (announce_ack),
-    .ack_aborted (announce_aborted),
-    .ack_data    (announce_response)
+    .ack_aborted (1'b0),
+    .ack_data    (1'b0)
   );
 
   // ==========================================================================

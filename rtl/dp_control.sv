@@ -39,8 +39,6 @@ module dp_control
   output logic                                      group_req,
   output logic [GROUP_W-1:0]                        group_data,
   input  logic                                      group_ack,
-  input  logic                                      group_aborted,
-  input  logic [0:0]                                group_response,
 
   // Tap read lock crossing
   output logic                                      lock_req,
@@ -53,15 +51,12 @@ module dp_control
   input  logic                                      announce_req,
   input  logic [1+POINT_W:0]                        announce_data,
   output logic                                      announce_ack,
-  output logic                                      announce_aborted,
-  output logic [0:0]                                announce_response,
 
   // Settings crossing
   input  logic                                      settings_dp_req,
   input  logic [SETTINGS_W-1:0]                     settings_dp_data,
   output logic                                      settings_dp_ack,
   output logic                                      settings_dp_aborted,
-  output logic [0:0]                                settings_dp_response,
   output logic                                      settings_dp_want,
 
   // Ring access crossing
@@ -110,7 +105,7 @@ module dp_control
     .held         (),
     .ack          (settings_dp_ack),
     .ack_aborted  (settings_dp_aborted),
-    .ack_data     (settings_dp_response)
+    .ack_data     ()
   );
 
   hs_receiver #(
@@ -127,8 +122,8 @@ module dp_control
     .respond_data (1'b0),
     .held         (),
     .ack          (announce_ack),
-    .ack_aborted  (announce_aborted),
-    .ack_data     (announce_response)
+    .ack_aborted  (),
+    .ack_data     ()
   );
 
   hs_receiver #(
@@ -408,8 +403,6 @@ module dp_control
     .group_req      (group_req),
     .group_data     (group_data),
     .group_ack      (group_ack),
-    .group_aborted  (group_aborted),
-    .group_response (group_response),
     .block_groups   (block_groups),
     .groups_sent    (groups_sent),
     .groups_dropped (groups_dropped)

@@ -19,7 +19,6 @@ module ring_client
   output logic [SETTINGS_W-1:0] settings_dp_data,
   input  logic                  settings_dp_ack,
   input  logic                  settings_dp_aborted,
-  input  logic [0:0]            settings_dp_response,
   input  logic                  settings_dp_want,
 
   // Settings to cal
@@ -27,7 +26,6 @@ module ring_client
   output logic [SETTINGS_W-1:0] settings_cal_data,
   input  logic                  settings_cal_ack,
   input  logic                  settings_cal_aborted,
-  input  logic [0:0]            settings_cal_response,
   input  logic                  settings_cal_want,
 
   // Accesses to dp
@@ -297,6 +295,7 @@ module ring_client
     end
   end
 
+  // Neither settings copy has a response, only the aborted flag comes back
   hs_sender #(
     .W (SETTINGS_W),
     .R (1)
@@ -314,7 +313,7 @@ module ring_client
     .req_data    (settings_dp_data),
     .ack         (settings_dp_ack),
     .ack_aborted (settings_dp_aborted),
-    .ack_data    (settings_dp_response)
+    .ack_data    (1'b0)
   );
 
   hs_sender #(
@@ -334,7 +333,7 @@ module ring_client
     .req_data    (settings_cal_data),
     .ack         (settings_cal_ack),
     .ack_aborted (settings_cal_aborted),
-    .ack_data    (settings_cal_response)
+    .ack_data    (1'b0)
   );
 
   // ==========================================================================
