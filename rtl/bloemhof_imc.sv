@@ -115,7 +115,6 @@ module bloemhof_imc
   logic [PHASES-1:0]       lock_response;
 
   logic                    announce_req;
-  logic [1+POINT_W:0]      announce_data;
   logic                    announce_ack;
 
   logic                    settings_dp_req;
@@ -131,7 +130,7 @@ module bloemhof_imc
   logic                    settings_cal_want;
 
   logic                    access_dp_req;
-  logic [ACCESS_W-1:0]     access_dp_data;
+  logic [ACCESS_DP_W-1:0]  access_dp_data;
   logic                    access_dp_ack;
   logic                    access_dp_aborted;
   logic [RESPONSE_W-1:0]   access_dp_response;
@@ -261,7 +260,6 @@ module bloemhof_imc
     .lock_aborted         (lock_aborted),
     .lock_response        (lock_response),
     .announce_req         (announce_req),
-    .announce_data        (announce_data),
     .announce_ack         (announce_ack),
     .settings_dp_req      (settings_dp_req),
     .settings_dp_data     (settings_dp_data),
@@ -373,7 +371,6 @@ module bloemhof_imc
     .lock_aborted          (lock_aborted),
     .lock_response         (lock_response),
     .announce_req          (announce_req),
-    .announce_data         (announce_data),
     .announce_ack          (announce_ack),
     .settings_cal_req      (settings_cal_req),
     .settings_cal_data     (settings_cal_data),

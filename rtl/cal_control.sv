@@ -54,7 +54,6 @@ module cal_control
 
   // Tap announce crossing
   output logic                              announce_req,
-  output logic [1+POINT_W:0]                announce_data,
   input  logic                              announce_ack,
 
   // Settings crossing
@@ -95,7 +94,6 @@ module cal_control
   logic                  announce_send;
   logic                  announce_busy;
   logic                  announce_due;
-  logic [1+POINT_W:0]    announce_next;
 
   hs_receiver #(
     .W (SETTINGS_W),
@@ -171,22 +169,23 @@ module cal_control
     .ack_data     (access_cal_response)
   );
 
-  // An aborted announcement is never repeated, so dp keeps its aborted flag
+  // Announcements carry no point, because dp rereads its own. An aborted one
+  // is never repeated, so dp keeps its aborted flag.
   hs_sender #(
-    .W (2 + POINT_W),
+    .W (1),
     .R (1)
   ) u_announce_sender (
     .clk         (clk),
     .rst         (rst),
     .send        (announce_send),
-    .send_data   (announce_next),
+    .send_data   (1'b0),
     .keep        (1'b0),
     .busy        (announce_busy),
     .done        (),
     .failed      (),
     .response    (),
     .req         (announce_req),
-    .req_data    (announce_data),
+    .req_data    (),
     .ack         (announce_ack),
     .ack_aborted (1'b0),
     .ack_data    (1'b0)
@@ -541,13 +540,11 @@ module cal_control
   // reads its own point when it enters service.
   always_ff @(posedge clk) begin
     if (rst) begin
-      announce_due  <= 1'b0;
-      announce_next <= '0;
+      announce_due <= 1'b0;
     end else if (tap_write) begin
-      announce_due  <= 1'b1;
-      announce_next <= {write_phase, write_point};
+      announce_due <= 1'b1;
     end else if (announce_send) begin
-      announce_due  <= 1'b0;
+      announce_due <= 1'b0;
     end
   end
 

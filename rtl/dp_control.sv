@@ -49,7 +49,6 @@ module dp_control
 
   // Tap announce crossing
   input  logic                                      announce_req,
-  input  logic [1+POINT_W:0]                        announce_data,
   output logic                                      announce_ack,
 
   // Settings crossing
@@ -61,7 +60,7 @@ module dp_control
 
   // Ring access crossing
   input  logic                                      access_dp_req,
-  input  logic [ACCESS_W-1:0]                       access_dp_data,
+  input  logic [ACCESS_DP_W-1:0]                    access_dp_data,
   output logic                                      access_dp_ack,
   output logic                                      access_dp_aborted,
   output logic [RESPONSE_W-1:0]                     access_dp_response
@@ -79,7 +78,7 @@ module dp_control
   logic                  announce_respond;
 
   logic                  access_pending;
-  access_t               access_event;
+  access_dp_t            access_event;
   logic                  access_respond;
   response_t             access_result;
 
@@ -108,14 +107,15 @@ module dp_control
     .ack_data     ()
   );
 
+  // Announcements carry no point, because dp rereads its own
   hs_receiver #(
-    .W (2 + POINT_W),
+    .W (1),
     .R (1)
   ) u_announce_receiver (
     .clk          (clk),
     .rst          (rst),
     .req          (announce_req),
-    .req_data     (announce_data),
+    .req_data     (1'b0),
     .pending      (announce_pending),
     .event_data   (),
     .respond      (announce_respond),
@@ -127,7 +127,7 @@ module dp_control
   );
 
   hs_receiver #(
-    .W (ACCESS_W),
+    .W (ACCESS_DP_W),
     .R (RESPONSE_W)
   ) u_access_receiver (
     .clk          (clk),
@@ -211,8 +211,8 @@ module dp_control
   assign take_settings  = settings_pending & idle;
   assign point_change   = take_settings & ((state == WAIT_SETTINGS) | (settings_next.point != settings.point));
 
-  // Every announcement in service rereads dp's own point, whatever point it
-  // names, so a set written for another point never reaches the equalizer.
+  // Every announcement in service rereads dp's own point, so a set written
+  // for another point never reaches the equalizer.
   // One that arrives before service needs no read, because the load that
   // puts dp in service takes the lock after the write.
   assign announce_early = announce_pending & ~in_service;

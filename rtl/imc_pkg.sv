@@ -86,13 +86,20 @@ package imc_pkg;
     logic [127:0] data;
   } access_t;
 
+  // dp answers register and tap-store reads only, so its copy has no data
+  typedef struct packed {
+    logic         write;
+    logic [15:0]  address;
+  } access_dp_t;
+
   typedef struct packed {
     logic        error;
     logic [31:0] data;
   } response_t;
 
-  parameter int ACCESS_W   = $bits(access_t);
-  parameter int RESPONSE_W = $bits(response_t);
+  parameter int ACCESS_W    = $bits(access_t);
+  parameter int ACCESS_DP_W = $bits(access_dp_t);
+  parameter int RESPONSE_W  = $bits(response_t);
 
   // Index of S[i][j], i <= j, in the packed accumulator order (row by row)
   function automatic int s_index(input int i, input int j);

@@ -30,7 +30,7 @@ module ring_client
 
   // Accesses to dp
   output logic                  access_dp_req,
-  output logic [ACCESS_W-1:0]   access_dp_data,
+  output logic [ACCESS_DP_W-1:0] access_dp_data,
   input  logic                  access_dp_ack,
   input  logic                  access_dp_aborted,
   input  logic [RESPONSE_W-1:0] access_dp_response,
@@ -380,13 +380,13 @@ module ring_client
   assign timed_out       = (timer == 7'(TIMEOUT - 1));
 
   hs_sender #(
-    .W (ACCESS_W),
+    .W (ACCESS_DP_W),
     .R (RESPONSE_W)
   ) u_access_dp (
     .clk         (clk),
     .rst         (rst),
     .send        (access_dp_send),
-    .send_data   (access),
+    .send_data   ({access.write, access.address}),
     .keep        (1'b0),
     .busy        (access_dp_busy),
     .done        (access_dp_done),
