@@ -104,42 +104,42 @@ module bloemhof_imc
   // Crossings
   // ==========================================================================
 
-  logic                    group_req;
-  logic [GROUP_W-1:0]      group_data;
-  logic                    group_ack;
+  logic                      group_req;
+  logic [GROUP_W-1:0]        group_data;
+  logic                      group_ack;
 
-  logic                    lock_req;
-  logic [POINT_W-1:0]      lock_data;
-  logic                    lock_ack;
-  logic                    lock_aborted;
-  logic [PHASES-1:0]       lock_response;
+  logic                      lock_req;
+  logic [POINT_W-1:0]        lock_data;
+  logic                      lock_ack;
+  logic                      lock_aborted;
+  logic [PHASES-1:0]         lock_response;
 
-  logic                    announce_req;
-  logic                    announce_ack;
+  logic                      announce_req;
+  logic                      announce_ack;
 
-  logic                    settings_dp_req;
-  logic [SETTINGS_W-1:0]   settings_dp_data;
-  logic                    settings_dp_ack;
-  logic                    settings_dp_aborted;
-  logic                    settings_dp_want;
+  logic                      settings_dp_req;
+  logic [DP_SETTINGS_W-1:0]  settings_dp_data;
+  logic                      settings_dp_ack;
+  logic                      settings_dp_aborted;
+  logic                      settings_dp_want;
 
-  logic                    settings_cal_req;
-  logic [SETTINGS_W-1:0]   settings_cal_data;
-  logic                    settings_cal_ack;
-  logic                    settings_cal_aborted;
-  logic                    settings_cal_want;
+  logic                      settings_cal_req;
+  logic [CAL_SETTINGS_W-1:0] settings_cal_data;
+  logic                      settings_cal_ack;
+  logic                      settings_cal_aborted;
+  logic                      settings_cal_want;
 
-  logic                    access_dp_req;
-  logic [ACCESS_DP_W-1:0]  access_dp_data;
-  logic                    access_dp_ack;
-  logic                    access_dp_aborted;
-  logic [RESPONSE_W-1:0]   access_dp_response;
+  logic                      access_dp_req;
+  logic [ACCESS_DP_W-1:0]    access_dp_data;
+  logic                      access_dp_ack;
+  logic                      access_dp_aborted;
+  logic [RESPONSE_W-1:0]     access_dp_response;
 
-  logic                    access_cal_req;
-  logic [ACCESS_W-1:0]     access_cal_data;
-  logic                    access_cal_ack;
-  logic                    access_cal_aborted;
-  logic [RESPONSE_W-1:0]   access_cal_response;
+  logic                      access_cal_req;
+  logic [ACCESS_W-1:0]       access_cal_data;
+  logic                      access_cal_ack;
+  logic                      access_cal_aborted;
+  logic [RESPONSE_W-1:0]     access_cal_response;
 
   // ==========================================================================
   // Sample domain
@@ -148,7 +148,9 @@ module bloemhof_imc
   localparam int HISTORY     = 18;
   localparam int HISTORY_OVR = 18;
 
-  settings_t                                 dp_settings;
+  logic [PHASES-1:0][ADC_W-1:0]              input_offset;
+  logic [7:0]                                ref_period;
+  logic [6:0]                                ref_latency;
 
   logic [PHASES+TAPS-2:0][WIN_W-1:0]         window;
   logic [PHASES-1:0]                         window_ovr;
@@ -184,7 +186,7 @@ module bloemhof_imc
     .adc_ovr      (adc_ovr),
     .ref_data     (ref_data),
     .ref_strobe   (ref_strobe),
-    .input_offset (dp_settings.input_offset),
+    .input_offset (input_offset),
     .window       (window),
     .window_ovr   (window_ovr),
     .history      (history),
@@ -217,8 +219,8 @@ module bloemhof_imc
     .strobe        (strobe),
     .strobe_word   (strobe_word),
     .enable        (resampler_enable),
-    .ref_period    (dp_settings.ref_period),
-    .ref_latency   (dp_settings.ref_latency),
+    .ref_period    (ref_period),
+    .ref_latency   (ref_latency),
     .group_valid   (group_valid),
     .group_samples (group_samples),
     .group_word    (group_word),
@@ -247,7 +249,9 @@ module bloemhof_imc
     .load_active          (load_active),
     .boundary             (boundary),
     .active_sets          (active_sets),
-    .settings             (dp_settings),
+    .input_offset         (input_offset),
+    .ref_period           (ref_period),
+    .ref_latency          (ref_latency),
     .tap_re               (tap_re),
     .tap_raddr            (tap_raddr),
     .tap_rdata            (tap_rdata),

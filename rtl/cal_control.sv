@@ -58,7 +58,7 @@ module cal_control
 
   // Settings crossing
   input  logic                              settings_cal_req,
-  input  logic [SETTINGS_W-1:0]             settings_cal_data,
+  input  logic [CAL_SETTINGS_W-1:0]         settings_cal_data,
   output logic                              settings_cal_ack,
   output logic                              settings_cal_aborted,
   output logic                              settings_cal_want,
@@ -76,7 +76,7 @@ module cal_control
   // ==========================================================================
 
   logic                  settings_pending;
-  logic [SETTINGS_W-1:0] settings_event;
+  cal_settings_t         settings_event;
 
   logic                  group_pending;
   logic [GROUP_W-1:0]    group_event;
@@ -96,7 +96,7 @@ module cal_control
   logic                  announce_due;
 
   hs_receiver #(
-    .W (SETTINGS_W),
+    .W (CAL_SETTINGS_W),
     .R (1)
   ) u_settings_receiver (
     .clk          (clk),
@@ -195,15 +195,15 @@ module cal_control
   // Settings copy
   // ==========================================================================
 
-  settings_t settings;
-  logic      have_settings;
+  cal_settings_t settings;
+  logic          have_settings;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      settings      <= SETTINGS_DEFAULT;
+      settings      <= CAL_SETTINGS_DEFAULT;
       have_settings <= 1'b0;
     end else if (settings_pending) begin
-      settings      <= settings_t'(settings_event);
+      settings      <= settings_event;
       have_settings <= 1'b1;
     end
   end

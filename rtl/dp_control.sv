@@ -27,8 +27,10 @@ module dp_control
   output logic                                      boundary,
   input  logic [PHASES-1:0][WORD_W-1:0]             active_sets,
 
-  // Settings copy
-  output settings_t                                 settings,
+  // Settings for the input stage and resampler
+  output logic [PHASES-1:0][ADC_W-1:0]              input_offset,
+  output logic [7:0]                                ref_period,
+  output logic [6:0]                                ref_latency,
 
   // Tap store read port
   output logic                                      tap_re,
@@ -53,7 +55,7 @@ module dp_control
 
   // Settings crossing
   input  logic                                      settings_dp_req,
-  input  logic [SETTINGS_W-1:0]                     settings_dp_data,
+  input  logic [DP_SETTINGS_W-1:0]                  settings_dp_data,
   output logic                                      settings_dp_ack,
   output logic                                      settings_dp_aborted,
   output logic                                      settings_dp_want,
@@ -71,7 +73,7 @@ module dp_control
   // ==========================================================================
 
   logic                  settings_pending;
-  logic [SETTINGS_W-1:0] settings_event;
+  dp_settings_t          settings_event;
   logic                  settings_respond;
 
   logic                  announce_pending;
@@ -90,7 +92,7 @@ module dp_control
   logic [PHASES-1:0]     lock_flags;
 
   hs_receiver #(
-    .W (SETTINGS_W),
+    .W (DP_SETTINGS_W),
     .R (1)
   ) u_settings_receiver (
     .clk          (clk),
@@ -190,7 +192,7 @@ module dp_control
   logic               idle;
   logic [PHASES-1:0]  valid_flags;
   logic [3:0]         word_select;
-  settings_t          settings_next;
+  dp_settings_t       settings;
 
   logic               take_settings;
   logic               point_change;
@@ -207,9 +209,8 @@ module dp_control
   logic               start_word;
 
   assign idle           = (state == WAIT_SETTINGS) | (state == READY);
-  assign settings_next  = settings_t'(settings_event);
   assign take_settings  = settings_pending & idle;
-  assign point_change   = take_settings & ((state == WAIT_SETTINGS) | (settings_next.point != settings.point));
+  assign point_change   = take_settings & ((state == WAIT_SETTINGS) | (settings_event.point != settings.point));
 
   // Every announcement in service rereads dp's own point, so a set written
   // for another point never reaches the equalizer.
@@ -240,13 +241,13 @@ module dp_control
       job         <= JOB_ACTIVE;
       in_service  <= 1'b0;
       loading     <= 1'b0;
-      settings    <= SETTINGS_DEFAULT;
+      settings    <= DP_SETTINGS_DEFAULT;
       tap_raddr   <= '0;
       word_select <= '0;
       valid_flags <= '0;
     end else begin
       if (take_settings) begin
-        settings <= settings_next;
+        settings <= settings_event;
       end
 
       case (state)
@@ -255,7 +256,7 @@ module dp_control
           if (point_change) begin
             job       <= JOB_ACTIVE;
             loading   <= 1'b1;
-            tap_raddr <= settings_next.point;
+            tap_raddr <= settings_event.point;
             state     <= LOCK_REQUEST;
           end else if (start_shadow) begin
             job       <= JOB_SHADOW;
@@ -328,6 +329,10 @@ module dp_control
 
   assign enable      = in_service;
   assign run         = in_service;
+
+  assign input_offset = settings.input_offset;
+  assign ref_period   = settings.ref_period;
+  assign ref_latency  = settings.ref_latency;
 
   // ==========================================================================
   // Responses

@@ -46,37 +46,51 @@ package imc_pkg;
   parameter int NS          = NSYS * (NSYS + 1) / 2;
   parameter int NACC        = NS + NSYS;
 
-  // Committed settings, copied into dp and cal
+  // Committed settings, dp's fields copied into dp and cal's into cal
   typedef struct packed {
-    logic                         collect_enable;
-    logic                         write_enable;
     logic [POINT_W-1:0]           point;
     logic [7:0]                   ref_period;
     logic [6:0]                   ref_latency;
     logic [PHASES-1:0][ADC_W-1:0] input_offset;
     logic [7:0]                   hf_limit;
+  } dp_settings_t;
+
+  typedef struct packed {
+    logic                         collect_enable;
+    logic                         write_enable;
     logic [8:0]                   count_floor;
     logic [15:0]                  var_floor;
     logic [3:0]                   pivot_shift;
     logic [3:0]                   ridge_shift;
+  } cal_settings_t;
+
+  typedef struct packed {
+    dp_settings_t                 dp;
+    cal_settings_t                cal;
   } settings_t;
 
-  parameter int SETTINGS_W = $bits(settings_t);
+  parameter int DP_SETTINGS_W  = $bits(dp_settings_t);
+  parameter int CAL_SETTINGS_W = $bits(cal_settings_t);
 
-  // Field order as in settings_t; a plain concatenation keeps Icarus happy
-  parameter settings_t SETTINGS_DEFAULT = {
-    1'b1,       // collect_enable
-    1'b1,       // write_enable
+  // Field order as in the structs; a plain concatenation keeps Icarus happy
+  parameter dp_settings_t DP_SETTINGS_DEFAULT = {
     7'd0,       // point
     8'd100,     // ref_period
     7'd0,       // ref_latency
     48'd0,      // input_offset
-    8'd24,      // hf_limit
+    8'd24       // hf_limit
+  };
+
+  parameter cal_settings_t CAL_SETTINGS_DEFAULT = {
+    1'b1,       // collect_enable
+    1'b1,       // write_enable
     9'd192,     // count_floor
     16'd256,    // var_floor
     4'd6,       // pivot_shift
     4'd8        // ridge_shift
   };
+
+  parameter settings_t SETTINGS_DEFAULT = {DP_SETTINGS_DEFAULT, CAL_SETTINGS_DEFAULT};
 
   // Ring access, forwarded by the ring client to dp or cal
   // A memory write carries the whole 128-bit word, a register write bits 31:0

@@ -5,42 +5,42 @@
 module ring_client
   import imc_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst,
+  input  logic                      clk,
+  input  logic                      rst,
 
   // Ring
-  input  logic [7:0]            ring_in_data,
-  input  logic                  ring_in_frame,
-  output logic [7:0]            ring_out_data,
-  output logic                  ring_out_frame,
+  input  logic [7:0]                ring_in_data,
+  input  logic                      ring_in_frame,
+  output logic [7:0]                ring_out_data,
+  output logic                      ring_out_frame,
 
   // Settings to dp
-  output logic                  settings_dp_req,
-  output logic [SETTINGS_W-1:0] settings_dp_data,
-  input  logic                  settings_dp_ack,
-  input  logic                  settings_dp_aborted,
-  input  logic                  settings_dp_want,
+  output logic                      settings_dp_req,
+  output logic [DP_SETTINGS_W-1:0]  settings_dp_data,
+  input  logic                      settings_dp_ack,
+  input  logic                      settings_dp_aborted,
+  input  logic                      settings_dp_want,
 
   // Settings to cal
-  output logic                  settings_cal_req,
-  output logic [SETTINGS_W-1:0] settings_cal_data,
-  input  logic                  settings_cal_ack,
-  input  logic                  settings_cal_aborted,
-  input  logic                  settings_cal_want,
+  output logic                      settings_cal_req,
+  output logic [CAL_SETTINGS_W-1:0] settings_cal_data,
+  input  logic                      settings_cal_ack,
+  input  logic                      settings_cal_aborted,
+  input  logic                      settings_cal_want,
 
   // Accesses to dp
-  output logic                  access_dp_req,
-  output logic [ACCESS_DP_W-1:0] access_dp_data,
-  input  logic                  access_dp_ack,
-  input  logic                  access_dp_aborted,
-  input  logic [RESPONSE_W-1:0] access_dp_response,
+  output logic                      access_dp_req,
+  output logic [ACCESS_DP_W-1:0]    access_dp_data,
+  input  logic                      access_dp_ack,
+  input  logic                      access_dp_aborted,
+  input  logic [RESPONSE_W-1:0]     access_dp_response,
 
   // Accesses to cal
-  output logic                  access_cal_req,
-  output logic [ACCESS_W-1:0]   access_cal_data,
-  input  logic                  access_cal_ack,
-  input  logic                  access_cal_aborted,
-  input  logic [RESPONSE_W-1:0] access_cal_response
+  output logic                      access_cal_req,
+  output logic [ACCESS_W-1:0]       access_cal_data,
+  input  logic                      access_cal_ack,
+  input  logic                      access_cal_aborted,
+  input  logic [RESPONSE_W-1:0]     access_cal_response
 );
 
   localparam logic [7:0]  HOP_RESPONSE  = 8'hFF;
@@ -181,19 +181,19 @@ module ring_client
     local_data = 32'd0;
     case (address)
       16'h0000: local_data = IDENTITY;
-      16'h0001: local_data = {30'd0, staged.write_enable, staged.collect_enable};
-      16'h0002: local_data = {25'd0, staged.point};
-      16'h0003: local_data = {24'd0, staged.ref_period};
-      16'h0004: local_data = {25'd0, staged.ref_latency};
-      16'h0005: local_data = {20'd0, staged.input_offset[0]};
-      16'h0006: local_data = {20'd0, staged.input_offset[1]};
-      16'h0007: local_data = {20'd0, staged.input_offset[2]};
-      16'h0008: local_data = {20'd0, staged.input_offset[3]};
-      16'h0009: local_data = {24'd0, staged.hf_limit};
-      16'h000A: local_data = {23'd0, staged.count_floor};
-      16'h000B: local_data = {16'd0, staged.var_floor};
-      16'h000C: local_data = {28'd0, staged.pivot_shift};
-      16'h000D: local_data = {28'd0, staged.ridge_shift};
+      16'h0001: local_data = {30'd0, staged.cal.write_enable, staged.cal.collect_enable};
+      16'h0002: local_data = {25'd0, staged.dp.point};
+      16'h0003: local_data = {24'd0, staged.dp.ref_period};
+      16'h0004: local_data = {25'd0, staged.dp.ref_latency};
+      16'h0005: local_data = {20'd0, staged.dp.input_offset[0]};
+      16'h0006: local_data = {20'd0, staged.dp.input_offset[1]};
+      16'h0007: local_data = {20'd0, staged.dp.input_offset[2]};
+      16'h0008: local_data = {20'd0, staged.dp.input_offset[3]};
+      16'h0009: local_data = {24'd0, staged.dp.hf_limit};
+      16'h000A: local_data = {23'd0, staged.cal.count_floor};
+      16'h000B: local_data = {16'd0, staged.cal.var_floor};
+      16'h000C: local_data = {28'd0, staged.cal.pivot_shift};
+      16'h000D: local_data = {28'd0, staged.cal.ridge_shift};
       16'h0010: local_data = {16'd0, commit_count};
       default:  local_hit = 1'b0;
     endcase
@@ -210,21 +210,21 @@ module ring_client
     end else if (state == DECODE && is_write) begin
       case (address)
         16'h0001: begin
-          staged.collect_enable <= write_data[0];
-          staged.write_enable   <= write_data[1];
+          staged.cal.collect_enable <= write_data[0];
+          staged.cal.write_enable   <= write_data[1];
         end
-        16'h0002: staged.point <= write_data[6:0];
-        16'h0003: staged.ref_period <= write_data[7:0];
-        16'h0004: staged.ref_latency <= write_data[6:0];
-        16'h0005: staged.input_offset[0] <= write_data[ADC_W-1:0];
-        16'h0006: staged.input_offset[1] <= write_data[ADC_W-1:0];
-        16'h0007: staged.input_offset[2] <= write_data[ADC_W-1:0];
-        16'h0008: staged.input_offset[3] <= write_data[ADC_W-1:0];
-        16'h0009: staged.hf_limit <= write_data[7:0];
-        16'h000A: staged.count_floor <= write_data[8:0];
-        16'h000B: staged.var_floor <= write_data[15:0];
-        16'h000C: staged.pivot_shift <= write_data[3:0];
-        16'h000D: staged.ridge_shift <= write_data[3:0];
+        16'h0002: staged.dp.point <= write_data[6:0];
+        16'h0003: staged.dp.ref_period <= write_data[7:0];
+        16'h0004: staged.dp.ref_latency <= write_data[6:0];
+        16'h0005: staged.dp.input_offset[0] <= write_data[ADC_W-1:0];
+        16'h0006: staged.dp.input_offset[1] <= write_data[ADC_W-1:0];
+        16'h0007: staged.dp.input_offset[2] <= write_data[ADC_W-1:0];
+        16'h0008: staged.dp.input_offset[3] <= write_data[ADC_W-1:0];
+        16'h0009: staged.dp.hf_limit <= write_data[7:0];
+        16'h000A: staged.cal.count_floor <= write_data[8:0];
+        16'h000B: staged.cal.var_floor <= write_data[15:0];
+        16'h000C: staged.cal.pivot_shift <= write_data[3:0];
+        16'h000D: staged.cal.ridge_shift <= write_data[3:0];
         16'h0010: begin
           committed    <= staged;
           commit_count <= commit_count + 16'd1;
@@ -297,13 +297,13 @@ module ring_client
 
   // Neither settings copy has a response, only the aborted flag comes back
   hs_sender #(
-    .W (SETTINGS_W),
+    .W (DP_SETTINGS_W),
     .R (1)
   ) u_settings_dp (
     .clk         (clk),
     .rst         (rst),
     .send        (dp_send),
-    .send_data   (committed),
+    .send_data   (committed.dp),
     .keep        (1'b0),
     .busy        (dp_busy),
     .done        (),
@@ -317,13 +317,13 @@ module ring_client
   );
 
   hs_sender #(
-    .W (SETTINGS_W),
+    .W (CAL_SETTINGS_W),
     .R (1)
   ) u_settings_cal (
     .clk         (clk),
     .rst         (rst),
     .send        (cal_send),
-    .send_data   (committed),
+    .send_data   (committed.cal),
     .keep        (1'b0),
     .busy        (cal_busy),
     .done        (),
