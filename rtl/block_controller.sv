@@ -23,7 +23,7 @@ module block_controller
   input  logic                                      lock_lost,
 
   // Equalizer
-  input  logic [PHASES-1:0][WORD_W-1:0]             active_sets,
+  input  logic [PHASES-1:0][SET_W-1:0]              active_sets,
   output logic                                      boundary,
 
   // Pair group crossing
@@ -165,16 +165,18 @@ module block_controller
   // Pair packing and crossing
   // ==========================================================================
 
-  logic [PHASES-1:0][WORD_W-1:0] payload;
-  logic [GROUP_W-1:0]            send_data;
+  logic [PHASES-1:0][GROUP_WORD_W-1:0] payload;
+  logic [PHASES-1:0][GROUP_WORD_W-1:0] sets;
+  logic [GROUP_W-1:0]                  send_data;
 
   always_comb begin
     for (int phase = 0; phase < PHASES; phase++) begin
-      payload[phase] = WORD_W'({reject, last, first, over_range, point, word, samples[phase]});
+      payload[phase] = GROUP_WORD_W'({reject, last, first, over_range, point, word, samples[phase]});
+      sets[phase]    = GROUP_WORD_W'(active_sets[phase]);
     end
   end
 
-  assign send_data = send_sets ? {1'b1, active_sets} : {1'b0, payload};
+  assign send_data = send_sets ? {1'b1, sets} : {1'b0, payload};
   assign boundary  = send_group & last;
 
   // A group acknowledged as aborted is lost and cal's block count catches it,

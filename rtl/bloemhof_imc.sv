@@ -170,11 +170,11 @@ module bloemhof_imc
   logic                                      lock_lost;
 
   logic                                      run;
-  logic [PHASES-1:0][WORD_W-1:0]             load_sets;
+  logic [PHASES-1:0][SET_W-1:0]              load_sets;
   logic                                      load_shadow;
   logic                                      load_active;
   logic                                      boundary;
-  logic [PHASES-1:0][WORD_W-1:0]             active_sets;
+  logic [PHASES-1:0][SET_W-1:0]              active_sets;
 
   logic                                      tap_re;
   logic [6:0]                                tap_raddr;

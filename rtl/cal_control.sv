@@ -214,32 +214,32 @@ module cal_control
   // Group collection
   // ==========================================================================
 
-  logic [PHASES-1:0][WORD_W-1:0] payload;
-  logic                          group_kind;
-  logic                          group_first;
-  logic                          group_last;
-  logic                          group_pairs;
-  logic                          group_sets;
+  logic [PHASES-1:0][GROUP_WORD_W-1:0] payload;
+  logic                                group_kind;
+  logic                                group_first;
+  logic                                group_last;
+  logic                                group_pairs;
+  logic                                group_sets;
 
-  logic                          capture_block;
-  logic                          collecting;
-  logic                          sets_taken;
-  logic [8:0]                    pair_count;
-  logic                          solve_busy;
+  logic                                capture_block;
+  logic                                collecting;
+  logic                                sets_taken;
+  logic [8:0]                          pair_count;
+  logic                                solve_busy;
 
-  logic                          start_block;
-  logic                          continue_block;
-  logic                          write_group;
-  logic                          overflow;
-  logic                          complete;
-  logic                          dropped;
-  logic [PAIR_ADDR_W-1:0]        write_address;
+  logic                                start_block;
+  logic                                continue_block;
+  logic                                write_group;
+  logic                                overflow;
+  logic                                complete;
+  logic                                dropped;
+  logic [PAIR_ADDR_W-1:0]              write_address;
 
-  logic [PHASES-1:0][PAIR_W-1:0] pairs;
-  logic [PHASES-1:0][SET_W-1:0]  group_set;
-  logic [PHASES-1:0]             pair_reject;
+  logic [PHASES-1:0][PAIR_W-1:0]       pairs;
+  logic [PHASES-1:0][SET_W-1:0]        group_set;
+  logic [PHASES-1:0]                   pair_reject;
 
-  assign payload        = group_event[PHASES*WORD_W-1:0];
+  assign payload        = group_event[PHASES*GROUP_WORD_W-1:0];
   assign group_kind     = group_event[GROUP_W-1];
 
   for (genvar phase = 0; phase < PHASES; phase++) begin : g_phase

@@ -21,11 +21,11 @@ module dp_control
 
   // Equalizer
   output logic                                      run,
-  output logic [PHASES-1:0][WORD_W-1:0]             load_sets,
+  output logic [PHASES-1:0][SET_W-1:0]              load_sets,
   output logic                                      load_shadow,
   output logic                                      load_active,
   output logic                                      boundary,
-  input  logic [PHASES-1:0][WORD_W-1:0]             active_sets,
+  input  logic [PHASES-1:0][SET_W-1:0]              active_sets,
 
   // Settings for the input stage and resampler
   output logic [PHASES-1:0][ADC_W-1:0]              input_offset,
@@ -310,7 +310,7 @@ module dp_control
   // Tap loads
   // ==========================================================================
 
-  localparam logic [WORD_W-1:0] IDENTITY_SET = WORD_W'(UNITY_TAP) << (COEF_W * CENTER);
+  localparam logic [SET_W-1:0] IDENTITY_SET = SET_W'(UNITY_TAP) << (COEF_W * CENTER);
 
   // Outside TAKE the read port may hold a word never written, so load_sets
   // shows identity there to keep it known.
@@ -321,7 +321,7 @@ module dp_control
   assign stored_valid = valid_flags & {PHASES{state == TAKE}};
 
   for (genvar phase = 0; phase < PHASES; phase++) begin : g_load
-    assign load_sets[phase] = stored_valid[phase] ? WORD_W'(stored_sets[phase][SET_W-1:0]) : IDENTITY_SET;
+    assign load_sets[phase] = stored_valid[phase] ? stored_sets[phase][SET_W-1:0] : IDENTITY_SET;
   end
 
   assign load_active = (state == TAKE) & (job == JOB_ACTIVE);

@@ -10,11 +10,11 @@ module equalizer
   input  logic [PHASES+TAPS-2:0][WIN_W-1:0] window,       // x[4n-C+i], n = cycle in rank 2
   input  logic [PHASES-1:0]                 window_ovr,   // adc_ovr of cycle n
   input  logic                              run,          // taken with the samples entering rank 1
-  input  logic [PHASES-1:0][WORD_W-1:0]     load_sets,
+  input  logic [PHASES-1:0][SET_W-1:0]      load_sets,
   input  logic                              load_shadow,
   input  logic                              load_active,
   input  logic                              boundary,
-  output logic [PHASES-1:0][WORD_W-1:0]     active_sets,
+  output logic [PHASES-1:0][SET_W-1:0]      active_sets,
   output logic [PHASES*OUT_W-1:0]           out_data,
   output logic [PHASES-1:0]                 out_ovr,
   output logic                              out_valid
@@ -49,7 +49,7 @@ module equalizer
 
     always_ff @(posedge clk) begin
       if (load_active) begin
-        active_set <= load_sets[phase][SET_W-1:0];
+        active_set <= load_sets[phase];
       end else if (boundary && shadow_new) begin
         active_set <= shadow_set;
       end
@@ -57,11 +57,11 @@ module equalizer
 
     always_ff @(posedge clk) begin
       if (load_shadow) begin
-        shadow_set <= load_sets[phase][SET_W-1:0];
+        shadow_set <= load_sets[phase];
       end
     end
 
-    assign active_sets[phase] = WORD_W'(active_set);
+    assign active_sets[phase] = active_set;
 
     tap_row row (
       .clk        (clk),

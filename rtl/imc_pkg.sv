@@ -39,7 +39,8 @@ package imc_pkg;
   parameter int PAIR_W          = PAIR_REJECT_BIT + 1;
 
   // Pair group crossing: kind 0 carries four pairs, kind 1 the four active sets
-  parameter int GROUP_W     = 1 + PHASES * WORD_W;
+  parameter int GROUP_WORD_W = (PAIR_W > SET_W) ? PAIR_W : SET_W;
+  parameter int GROUP_W      = 1 + PHASES * GROUP_WORD_W;
 
   // Normal equations: S[i][j] for i <= j <= TAPS, then B[i]
   parameter int NSYS        = TAPS + 1;
