@@ -154,7 +154,8 @@ module bloemhof_imc
 
   logic [PHASES+TAPS-2:0][WIN_W-1:0]         window;
   logic [PHASES-1:0]                         window_ovr;
-  logic [HISTORY-1:0][PHASES-1:0][WIN_W-1:0] history;
+  logic [HISTORY-2:0][PHASES-1:0][WIN_W-1:0] history;
+  logic [PHASES-1:PHASES-CENTER][WIN_W-1:0]  history_oldest;
   logic [HISTORY_OVR-1:0][PHASES-1:0]        history_ovr;
   logic                                      strobe;
   logic [REF_W-1:0]                          strobe_word;
@@ -181,18 +182,19 @@ module bloemhof_imc
   logic [2*PHASES-1:0][63:0]                 tap_rdata;
 
   input_stage u_input_stage (
-    .clk          (clk_dp_root),
-    .adc_data     (adc_data),
-    .adc_ovr      (adc_ovr),
-    .ref_data     (ref_data),
-    .ref_strobe   (ref_strobe),
-    .input_offset (input_offset),
-    .window       (window),
-    .window_ovr   (window_ovr),
-    .history      (history),
-    .history_ovr  (history_ovr),
-    .strobe       (strobe),
-    .strobe_word  (strobe_word)
+    .clk            (clk_dp_root),
+    .adc_data       (adc_data),
+    .adc_ovr        (adc_ovr),
+    .ref_data       (ref_data),
+    .ref_strobe     (ref_strobe),
+    .input_offset   (input_offset),
+    .window         (window),
+    .window_ovr     (window_ovr),
+    .history        (history),
+    .history_oldest (history_oldest),
+    .history_ovr    (history_ovr),
+    .strobe         (strobe),
+    .strobe_word    (strobe_word)
   );
 
   equalizer u_equalizer (
@@ -212,23 +214,24 @@ module bloemhof_imc
   );
 
   resampler u_resampler (
-    .clk           (clk_dp_root),
-    .rst           (rst_dp),
-    .history       (history),
-    .history_ovr   (history_ovr),
-    .strobe        (strobe),
-    .strobe_word   (strobe_word),
-    .enable        (resampler_enable),
-    .ref_period    (ref_period),
-    .ref_latency   (ref_latency),
-    .group_valid   (group_valid),
-    .group_samples (group_samples),
-    .group_word    (group_word),
-    .group_ovr     (group_ovr),
-    .group_h2      (group_h2),
-    .group_x2      (group_x2),
-    .locked        (locked),
-    .lock_lost     (lock_lost)
+    .clk            (clk_dp_root),
+    .rst            (rst_dp),
+    .history        (history),
+    .history_oldest (history_oldest),
+    .history_ovr    (history_ovr),
+    .strobe         (strobe),
+    .strobe_word    (strobe_word),
+    .enable         (resampler_enable),
+    .ref_period     (ref_period),
+    .ref_latency    (ref_latency),
+    .group_valid    (group_valid),
+    .group_samples  (group_samples),
+    .group_word     (group_word),
+    .group_ovr      (group_ovr),
+    .group_h2       (group_h2),
+    .group_x2       (group_x2),
+    .locked         (locked),
+    .lock_lost      (lock_lost)
   );
 
   dp_control u_dp_control (
@@ -293,7 +296,8 @@ module bloemhof_imc
 
   logic                              acc_clear;
   logic                              acc_pair_valid;
-  logic [PAIR_W-1:0]                 acc_pair;
+  logic [PAIR_POINT_LSB-1:0]         acc_pair;
+  logic                              acc_over_range;
   logic                              acc_finish;
   logic                              acc_ready;
   logic [NACC-1:0][ACC_W-1:0]        sums;
@@ -310,12 +314,14 @@ module bloemhof_imc
   logic                              solver_floor_hit;
   logic [WORD_W-1:0]                 solver_solved_set;
 
+  // The accumulator reads no tag bit but over_range, so point, first, last
+  // and reject are tied low rather than read from the pair SRAMs.
   ls_accumulator u_ls_accumulator (
     .clk        (clk_cal_root),
     .rst        (rst_cal),
     .clear      (acc_clear),
     .pair_valid (acc_pair_valid),
-    .pair       (acc_pair),
+    .pair       ({3'b000, acc_over_range, {POINT_W{1'b0}}, acc_pair}),
     .finish     (acc_finish),
     .ready      (acc_ready),
     .sums       (sums)
@@ -353,6 +359,7 @@ module bloemhof_imc
     .acc_clear             (acc_clear),
     .acc_pair_valid        (acc_pair_valid),
     .acc_pair              (acc_pair),
+    .acc_over_range        (acc_over_range),
     .acc_finish            (acc_finish),
     .acc_ready             (acc_ready),
     .solver_start          (solver_start),

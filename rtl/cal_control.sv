@@ -23,7 +23,8 @@ module cal_control
   // Accumulator
   output logic                              acc_clear,
   output logic                              acc_pair_valid,
-  output logic [PAIR_W-1:0]                 acc_pair,
+  output logic [PAIR_POINT_LSB-1:0]         acc_pair,
+  output logic                              acc_over_range,
   output logic                              acc_finish,
   input  logic                              acc_ready,
 
@@ -390,7 +391,8 @@ module cal_control
   logic [WORD_W-1:0] solve_word;
 
   assign solve_word         = pair_rdata[{solve_phase, ~capture_block}];
-  assign acc_pair           = solve_word[PAIR_W-1:0];
+  assign acc_pair           = solve_word[PAIR_POINT_LSB-1:0];
+  assign acc_over_range     = solve_word[PAIR_OVR_BIT];
   assign solver_current_set = WORD_W'(solve_sets[solve_phase]);
   assign solver_reject      = solve_reject[solve_phase];
   assign solver_count_floor = count_floor;

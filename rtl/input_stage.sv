@@ -14,12 +14,13 @@ module input_stage
   input  logic [REF_W-1:0]                           ref_data,
   input  logic                                       ref_strobe,
   input  logic [PHASES-1:0][ADC_W-1:0]               input_offset,
-  output logic [PHASES+TAPS-2:0][WIN_W-1:0]          window,       // x[4n-C+i], n = cycle in rank 2, for rank 3
-  output logic [PHASES-1:0]                          window_ovr,   // adc_ovr of cycle n
-  output logic [HISTORY-1:0][PHASES-1:0][WIN_W-1:0]  history,      // [k][p] = x[4(n-k)+p], k = 0 is rank 2
-  output logic [HISTORY_OVR-1:0][PHASES-1:0]         history_ovr,  // [k][p] = adc_ovr of x[4(n-k)+p]
-  output logic                                       strobe,       // rank 1, high while rank 2 holds cycle s-1
-  output logic [REF_W-1:0]                           strobe_word   // rank 1
+  output logic [PHASES+TAPS-2:0][WIN_W-1:0]          window,         // x[4n-C+i], n = cycle in rank 2, for rank 3
+  output logic [PHASES-1:0]                          window_ovr,     // adc_ovr of cycle n
+  output logic [HISTORY-2:0][PHASES-1:0][WIN_W-1:0]  history,        // [k][p] = x[4(n-k)+p], k = 0 is rank 2
+  output logic [PHASES-1:PHASES-CENTER][WIN_W-1:0]   history_oldest, // [p] = x[4(n-HISTORY+1)+p]
+  output logic [HISTORY_OVR-1:0][PHASES-1:0]         history_ovr,    // [k][p] = adc_ovr of x[4(n-k)+p]
+  output logic                                       strobe,         // rank 1, high while rank 2 holds cycle s-1
+  output logic [REF_W-1:0]                           strobe_word     // rank 1
 );
 
   // ==========================================================================
@@ -50,12 +51,16 @@ module input_stage
   // Rank 2 and history
   // ==========================================================================
 
+  // The interpolator reaches the oldest cycle only in the channels that a
+  // tap left of the centre takes from the previous cycle, so only those are
+  // kept there.
   always_ff @(posedge clk) begin
     history[0]     <= removed;
     history_ovr[0] <= adc_flag;
-    for (int age = 1; age < HISTORY; age++) begin
+    for (int age = 1; age < HISTORY - 1; age++) begin
       history[age] <= history[age-1];
     end
+    history_oldest <= history[HISTORY-2][PHASES-1:PHASES-CENTER];
     for (int age = 1; age < HISTORY_OVR; age++) begin
       history_ovr[age] <= history_ovr[age-1];
     end

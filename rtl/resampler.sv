@@ -10,7 +10,8 @@ module resampler
 ) (
   input  logic                                      clk,
   input  logic                                      rst,
-  input  logic [HISTORY-1:0][PHASES-1:0][WIN_W-1:0] history,        // from input_stage
+  input  logic [HISTORY-2:0][PHASES-1:0][WIN_W-1:0] history,        // from input_stage
+  input  logic [PHASES-1:PHASES-CENTER][WIN_W-1:0]  history_oldest, // from input_stage
   input  logic [HISTORY_OVR-1:0][PHASES-1:0]        history_ovr,    // from input_stage
   input  logic                                      strobe,         // from input_stage, rank 1
   input  logic [REF_W-1:0]                          strobe_word,    // from input_stage, rank 1
@@ -224,13 +225,23 @@ module resampler
   // Interpolator
   // ==========================================================================
 
+  // Channels below PHASES - CENTER have no oldest cycle. The interpolator
+  // never reads them there, so they are filled with zeros.
+  logic [HISTORY-1:0][PHASES-1:0][WIN_W-1:0] span;
+
+  always_comb begin
+    span                                    = '0;
+    span[HISTORY-2:0]                       = history;
+    span[HISTORY-1][PHASES-1:PHASES-CENTER] = history_oldest;
+  end
+
   interpolator interpolate (
     .clk     (clk),
     .rst     (rst),
     .capture (snapshot_due),
     .start   (start),
     .abort   (abort),
-    .history (history),
+    .history (span),
     .samples (group_samples),
     .h2      (group_h2),
     .x2      (group_x2),
