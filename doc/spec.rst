@@ -502,9 +502,10 @@ current sets       dp, cal    the four active sets, same crossing, kind 1
 tap read lock      dp, cal    point index; cal acknowledges with that point's
                               four valid flags and writes no tap set until the
                               request falls
-tap announce       cal, dp    point and phase of a tap set just written
-settings           ring, dp   committed settings
-settings           ring, cal  committed settings
+tap announce       cal, dp    a tap set was just written, with no data
+settings           ring, dp   committed point, ref_period, ref_latency,
+                              input_offset and hf_limit
+settings           ring, cal  committed enables, floors and shifts
 settings request   dp, cal    a level to the ring: a copy is wanted
 to ring            ring
 memory access      ring, cal  pair store and tap store writes and reads, through cal
@@ -545,14 +546,13 @@ follow the solver's request and only the write enables follow the lock, because
 run R1's global routes put the tap SRAMs' write data 4.7 ps short of setup at
 SS behind the lock gating.
 
-Every write is announced. An announcement makes dp take the lock, read its
-own current point into the shadow set and then acknowledge, whatever point the
-announcement names, so a set solved for another point never reaches the
-equalizer. cal never waits for an announcement before its next write. It keeps
-at most one announcement pending behind the one in flight, which carries the
-latest write's point and phase. An announcement that comes back aborted, or that
-meets dp before it is in service, is not repeated, because dp reads its current
-point when it enters service.
+Every write is announced. An announcement carries no data. It makes dp take
+the lock, read its own current point into the shadow set and then acknowledge,
+so a set solved for another point never reaches the equalizer. cal never waits
+for an announcement before its next write. It keeps at most one announcement
+pending behind the one in flight. An announcement that comes back aborted, or
+that meets dp before it is in service, is not repeated, because dp reads its
+current point when it enters service.
 
 7.4 Ring access timing
 ----------------------
@@ -730,76 +730,64 @@ destination cycles.
 -----------------
 
 Synthesis optimizes each of the eight units on its own, so an output bit that
-no other unit reads keeps the register or gates that drive it, and no later
-stage removes them. Run R5's final database holds 2,671 such cells, 511 of
-them flops, about 2% of the 123,069 cells of the routed netlist without taps
-and fill. The repair after global route warns of 196 of their nets (RSZ-0104,
-a net with only one pin). Each of those nets is driven by a cell, and none is
-an open port bit alone. A bit whose unread net also feeds the hold path of its
-own register has a second pin and is not warned of, so the warnings name fewer
-bits than are unread.
+no other unit reads keeps the register or gates that drive it. Release 1.0's
+final database (run R5, unchanged in release 1.1) held 2,671 such cells, 511
+of them flops, and the repair after global route warned of 196 of their nets
+(RSZ-0104, a net with only one pin). Release 2.0 removes these groups at their
+source. Each crossing carries only the bits that its receiver reads, and no
+register or select is formed for a bit without a reader. The protocol and the
+timing of every handshake are unchanged.
 
-A cell is counted when no path through functional pins leads from its outputs
-to an output port other than scan_out or to an SRAM pin. Scan inputs are not
-followed and the buffers between scan stages are not counted. A register whose
-only readers are counted cells is counted as well, and so are the hold, repair
-and clock leaf buffers of each cone. The groups are listed below, each named
-by the net at the end of its cone. Nets gives the group's nets with one pin,
-cells every cell of its cone and flops the registers among them. The first
-seven groups are those of the 196 warnings, with 1,335 cells and 292 flops.
+The groups are listed below with release 1.0's figures, which are the reason
+for each change. Nets counts a group's nets with one pin, cells every cell of
+its cone and flops the registers among them.
 
-======================  ============================  ====  =====  =====  ==============================================
-Group                   RTL signal, module            Nets  Cells  Flops  Reason
-======================  ============================  ====  =====  =====  ==============================================
-access_dp_data          u_access_dp req_data (data    88    517    128    dp answers register reads and tap-store reads
-                        field of the access word),                        only and ignores register writes, so it never
-                        ring_client                                       reads the 128 data bits. The other 40 bits
-                                                                          feed their hold path.
-dp_settings             settings_dp_data in           50    553    105    dp reads point, ref_period, ref_latency,
-                        ring_client, settings_event                       input_offset and hf_limit. The 35 bits of
-                        and settings in dp_control                        cal's fields pass three registers unread. For
-                                                                          point and hf_limit (15 nets) only the port
-                                                                          buffer is unread.
-history                 history[17][2:0],             39    78     39     The history keeps 18 cycles for TAPS = 5 and 6
-                        input_stage                                       (section 4.2). At TAPS = 4 the interpolator
-                                                                          reaches the oldest cycle for phase 3 only.
-acc_pair                acc_pair[92:90] and [88:82],  10    106    0      The accumulator reads the samples, the
-                        cal_control                                       reference word and over_range (section 5.2),
-                                                                          so the pair SRAM read select of point, first,
-                                                                          last and reject has no reader.
-announce_data           u_announce_sender req_data    7     71     18     dp rereads its own point at every announcement
-                        and announce_next,                                (section 7.3) and leaves the event data open.
-                        cal_control                                       Two of the 9 bits feed their hold path.
-group_aborted           u_group_receiver              1     6      1      A pair group acknowledged as aborted is lost
-                        ack_aborted, cal_control                          (section 7.2), so the block controller's
-                                                                          sender leaves done and failed open.
-u_cholesky_solver/busy  busy, cholesky_solver         1     4      1      Left open in bloemhof_imc, because cal_control
-                                                                          follows the solve sequencer's own busy.
-settings_cal_data       u_settings_cal req_data,      0     315    78     cal reads the enables, floors and shifts. The
-                        ring_client                                       other 78 bits are sent unread, and each feeds
-                                                                          its hold path.
-group_data              u_group_sender req_data in    0     702    140    Bits 127:93 of each of the four words are zero
-                        dp_control, active_sets in                        fill, since pairs are 93 bits and sets 90. cal
-                        equalizer                                         never reads them.
-announce_aborted        u_announce_receiver           0     7      1      An aborted announcement is not repeated
-                        ack_aborted, dp_control                           (section 7.3), so cal's sender leaves done and
-                                                                          failed open.
-load_sets               load_sets[p][127:90],         152   304    0      Constant zero fill, a tie cell and a buffer
-                        dp_control                                        per bit, above the 90 bits that the equalizer
-                                                                          reads.
-four responses          ack_data of the 1-bit         4     8      0      The response is tied to 0 and its sender
-                        settings, group and announce                      leaves it open.
-                        crossings
-Total                                                 352   2,671  511
-======================  ============================  ====  =====  =====  ==============================================
+======================  ====  =====  =====  ==============================================
+Group                   Nets  Cells  Flops  Release 2.0
+======================  ====  =====  =====  ==============================================
+access_dp_data          88    517    128    dp answers register and tap-store reads only,
+                                            so the access to dp carries write and address
+                                            (17 bits instead of 145).
+dp_settings             50    553    105    dp receives point, ref_period, ref_latency,
+                                            input_offset and hf_limit (78 bits instead of
+                                            113), and dp_control exports input_offset,
+                                            ref_period and ref_latency alone.
+history                 39    78     39     At TAPS = 4 the interpolator reaches the
+                                            oldest history cycle in channel 3 only. The
+                                            input stage keeps that cycle for channels 4 - C
+                                            to 3 and the resampler fills the others with
+                                            zeros that are never read.
+acc_pair                10    106    0      The accumulator reads the samples, the
+                                            reference word and over_range (section 5.2).
+                                            Point, first, last and reject are tied low at
+                                            its pair port instead of read from the SRAMs.
+announce_data           7     71     18     dp rereads its own point at every announcement
+                                            (section 7.3), so the announcement has no data.
+group_aborted           1     6      1      A pair group acknowledged as aborted is lost
+                                            (section 7.2), so the group sender takes no
+                                            aborted flag.
+u_cholesky_solver/busy  1     4      1      Not part of this change. The flop and its port
+                                            go with the solver's release 2.0 changes.
+settings_cal_data       0     315    78     cal receives the enables, floors and shifts
+                                            (35 bits instead of 113).
+group_data              0     702    140    A group word has the width of a pair (93 bits
+                                            at TAPS = 4), so the crossing is 373 bits
+                                            instead of 513.
+announce_aborted        0     7      1      An aborted announcement is not repeated
+                                            (section 7.3), so the announce sender takes no
+                                            aborted flag.
+load_sets               152   304    0      load_sets and active_sets carry the 90 bits of
+                                            a tap set instead of 128.
+four responses          4     8      0      The settings, group and announce crossings
+                                            have no response. Each receiver leaves its
+                                            1-bit response open.
+Total                   352   2,671  511
+======================  ====  =====  =====  ==============================================
 
-The repair does not warn of the last five groups, whose nets have a second pin
-on a hold path or a tie-cell constant behind them. The table is printed by
-flow/unread_logic.tcl from a final database.
-
-The logic is left in place in release 1.0, because the layout is frozen. It is
-to be removed in the next release that changes the RTL, with this section as
-the reason for the change.
+A group word is the wider of a pair and a tap set, and the history keeps its
+oldest cycle for the channels that a tap left of the centre takes from the
+previous cycle, so both follow TAPS. Trial synthesis S2 of the changed RTL
+gives 112,852 cells against 115,539 for release 1.1's RTL.
 
 11.2 Release 1.1 ECO
 --------------------

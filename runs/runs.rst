@@ -28,6 +28,7 @@ R1     fa888d5  synthesis    114,536   -         -         -         -         -
 R1     72cb9c6  groute       125,753   -19.9     -45.4     -1.8      0         -      54,672
 R1     d73281d  route        125,753   -47.9     -88.9     -0.3      0         0      54,672
 E1     d73281d  eco          125,814   +5.8      0.0       +5.2      0         0      54,672
+S2     3724f56  synthesis    112,852   -         -         -         -         -      28,485
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from
@@ -41,7 +42,8 @@ parasitics, and its route row is the ``signoff`` command's. Trial B2
 (runs/trial_b2.rst), a repair round on B1's routed database, was stopped
 in detailed routing and has no row. Trial E1 (runs/trial_e1.rst) is the ECO stage on R1's
 routed database, with the stage's own extraction. Records: run S1 in the synthesis trials of
-TAPS, run P1 in the first placement record. Run P2 repeated P1 on commit
+TAPS, run P1 in the first placement record, run S2 in the trial synthesis
+without the unread logic. Run P2 repeated P1 on commit
 f8f18e5 from a clean clone with the locked limits beside it; its placed
 timing is clk_dp +0.4 ps and clk_cal +3.4 ps at SS, clk_dp +0.4 ps and
 clk_cal +0.3 ps at FF, with the same die and band densities within 0.2%.
