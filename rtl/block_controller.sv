@@ -23,15 +23,13 @@ module block_controller
   input  logic                                      lock_lost,
 
   // Equalizer
-  input  logic [PHASES-1:0][WORD_W-1:0]             active_sets,
+  input  logic [PHASES-1:0][SET_W-1:0]              active_sets,
   output logic                                      boundary,
 
   // Pair group crossing
   output logic                                      group_req,
   output logic [GROUP_W-1:0]                        group_data,
   input  logic                                      group_ack,
-  input  logic                                      group_aborted,
-  input  logic [0:0]                                group_response,
 
   // Status
   output logic [7:0]                                block_groups,
@@ -167,18 +165,22 @@ module block_controller
   // Pair packing and crossing
   // ==========================================================================
 
-  logic [PHASES-1:0][WORD_W-1:0] payload;
-  logic [GROUP_W-1:0]            send_data;
+  logic [PHASES-1:0][GROUP_WORD_W-1:0] payload;
+  logic [PHASES-1:0][GROUP_WORD_W-1:0] sets;
+  logic [GROUP_W-1:0]                  send_data;
 
   always_comb begin
     for (int phase = 0; phase < PHASES; phase++) begin
-      payload[phase] = WORD_W'({reject, last, first, over_range, point, word, samples[phase]});
+      payload[phase] = GROUP_WORD_W'({reject, last, first, over_range, point, word, samples[phase]});
+      sets[phase]    = GROUP_WORD_W'(active_sets[phase]);
     end
   end
 
-  assign send_data = send_sets ? {1'b1, active_sets} : {1'b0, payload};
+  assign send_data = send_sets ? {1'b1, sets} : {1'b0, payload};
   assign boundary  = send_group & last;
 
+  // A group acknowledged as aborted is lost and cal's block count catches it,
+  // so the aborted flag and the empty response stay in cal.
   hs_sender #(
     .W (GROUP_W),
     .R (1)
@@ -195,8 +197,8 @@ module block_controller
     .req         (group_req),
     .req_data    (group_data),
     .ack         (group_ack),
-    .ack_aborted (group_aborted),
-    .ack_data    (group_response)
+    .ack_aborted (1'b0),
+    .ack_data    (1'b0)
   );
 
 endmodule

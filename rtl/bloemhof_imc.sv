@@ -104,49 +104,42 @@ module bloemhof_imc
   // Crossings
   // ==========================================================================
 
-  logic                    group_req;
-  logic [GROUP_W-1:0]      group_data;
-  logic                    group_ack;
-  logic                    group_aborted;
-  logic [0:0]              group_response;
+  logic                      group_req;
+  logic [GROUP_W-1:0]        group_data;
+  logic                      group_ack;
 
-  logic                    lock_req;
-  logic [POINT_W-1:0]      lock_data;
-  logic                    lock_ack;
-  logic                    lock_aborted;
-  logic [PHASES-1:0]       lock_response;
+  logic                      lock_req;
+  logic [POINT_W-1:0]        lock_data;
+  logic                      lock_ack;
+  logic                      lock_aborted;
+  logic [PHASES-1:0]         lock_response;
 
-  logic                    announce_req;
-  logic [1+POINT_W:0]      announce_data;
-  logic                    announce_ack;
-  logic                    announce_aborted;
-  logic [0:0]              announce_response;
+  logic                      announce_req;
+  logic                      announce_ack;
 
-  logic                    settings_dp_req;
-  logic [SETTINGS_W-1:0]   settings_dp_data;
-  logic                    settings_dp_ack;
-  logic                    settings_dp_aborted;
-  logic [0:0]              settings_dp_response;
-  logic                    settings_dp_want;
+  logic                      settings_dp_req;
+  logic [DP_SETTINGS_W-1:0]  settings_dp_data;
+  logic                      settings_dp_ack;
+  logic                      settings_dp_aborted;
+  logic                      settings_dp_want;
 
-  logic                    settings_cal_req;
-  logic [SETTINGS_W-1:0]   settings_cal_data;
-  logic                    settings_cal_ack;
-  logic                    settings_cal_aborted;
-  logic [0:0]              settings_cal_response;
-  logic                    settings_cal_want;
+  logic                      settings_cal_req;
+  logic [CAL_SETTINGS_W-1:0] settings_cal_data;
+  logic                      settings_cal_ack;
+  logic                      settings_cal_aborted;
+  logic                      settings_cal_want;
 
-  logic                    access_dp_req;
-  logic [ACCESS_W-1:0]     access_dp_data;
-  logic                    access_dp_ack;
-  logic                    access_dp_aborted;
-  logic [RESPONSE_W-1:0]   access_dp_response;
+  logic                      access_dp_req;
+  logic [ACCESS_DP_W-1:0]    access_dp_data;
+  logic                      access_dp_ack;
+  logic                      access_dp_aborted;
+  logic [RESPONSE_W-1:0]     access_dp_response;
 
-  logic                    access_cal_req;
-  logic [ACCESS_W-1:0]     access_cal_data;
-  logic                    access_cal_ack;
-  logic                    access_cal_aborted;
-  logic [RESPONSE_W-1:0]   access_cal_response;
+  logic                      access_cal_req;
+  logic [ACCESS_W-1:0]       access_cal_data;
+  logic                      access_cal_ack;
+  logic                      access_cal_aborted;
+  logic [RESPONSE_W-1:0]     access_cal_response;
 
   // ==========================================================================
   // Sample domain
@@ -155,11 +148,14 @@ module bloemhof_imc
   localparam int HISTORY     = 18;
   localparam int HISTORY_OVR = 18;
 
-  settings_t                                 dp_settings;
+  logic [PHASES-1:0][ADC_W-1:0]              input_offset;
+  logic [7:0]                                ref_period;
+  logic [6:0]                                ref_latency;
 
   logic [PHASES+TAPS-2:0][WIN_W-1:0]         window;
   logic [PHASES-1:0]                         window_ovr;
-  logic [HISTORY-1:0][PHASES-1:0][WIN_W-1:0] history;
+  logic [HISTORY-2:0][PHASES-1:0][WIN_W-1:0] history;
+  logic [PHASES-1:PHASES-CENTER][WIN_W-1:0]  history_oldest;
   logic [HISTORY_OVR-1:0][PHASES-1:0]        history_ovr;
   logic                                      strobe;
   logic [REF_W-1:0]                          strobe_word;
@@ -175,29 +171,30 @@ module bloemhof_imc
   logic                                      lock_lost;
 
   logic                                      run;
-  logic [PHASES-1:0][WORD_W-1:0]             load_sets;
+  logic [PHASES-1:0][SET_W-1:0]              load_sets;
   logic                                      load_shadow;
   logic                                      load_active;
   logic                                      boundary;
-  logic [PHASES-1:0][WORD_W-1:0]             active_sets;
+  logic [PHASES-1:0][SET_W-1:0]              active_sets;
 
   logic                                      tap_re;
   logic [6:0]                                tap_raddr;
   logic [2*PHASES-1:0][63:0]                 tap_rdata;
 
   input_stage u_input_stage (
-    .clk          (clk_dp_root),
-    .adc_data     (adc_data),
-    .adc_ovr      (adc_ovr),
-    .ref_data     (ref_data),
-    .ref_strobe   (ref_strobe),
-    .input_offset (dp_settings.input_offset),
-    .window       (window),
-    .window_ovr   (window_ovr),
-    .history      (history),
-    .history_ovr  (history_ovr),
-    .strobe       (strobe),
-    .strobe_word  (strobe_word)
+    .clk            (clk_dp_root),
+    .adc_data       (adc_data),
+    .adc_ovr        (adc_ovr),
+    .ref_data       (ref_data),
+    .ref_strobe     (ref_strobe),
+    .input_offset   (input_offset),
+    .window         (window),
+    .window_ovr     (window_ovr),
+    .history        (history),
+    .history_oldest (history_oldest),
+    .history_ovr    (history_ovr),
+    .strobe         (strobe),
+    .strobe_word    (strobe_word)
   );
 
   equalizer u_equalizer (
@@ -217,23 +214,24 @@ module bloemhof_imc
   );
 
   resampler u_resampler (
-    .clk           (clk_dp_root),
-    .rst           (rst_dp),
-    .history       (history),
-    .history_ovr   (history_ovr),
-    .strobe        (strobe),
-    .strobe_word   (strobe_word),
-    .enable        (resampler_enable),
-    .ref_period    (dp_settings.ref_period),
-    .ref_latency   (dp_settings.ref_latency),
-    .group_valid   (group_valid),
-    .group_samples (group_samples),
-    .group_word    (group_word),
-    .group_ovr     (group_ovr),
-    .group_h2      (group_h2),
-    .group_x2      (group_x2),
-    .locked        (locked),
-    .lock_lost     (lock_lost)
+    .clk            (clk_dp_root),
+    .rst            (rst_dp),
+    .history        (history),
+    .history_oldest (history_oldest),
+    .history_ovr    (history_ovr),
+    .strobe         (strobe),
+    .strobe_word    (strobe_word),
+    .enable         (resampler_enable),
+    .ref_period     (ref_period),
+    .ref_latency    (ref_latency),
+    .group_valid    (group_valid),
+    .group_samples  (group_samples),
+    .group_word     (group_word),
+    .group_ovr      (group_ovr),
+    .group_h2       (group_h2),
+    .group_x2       (group_x2),
+    .locked         (locked),
+    .lock_lost      (lock_lost)
   );
 
   dp_control u_dp_control (
@@ -254,30 +252,26 @@ module bloemhof_imc
     .load_active          (load_active),
     .boundary             (boundary),
     .active_sets          (active_sets),
-    .settings             (dp_settings),
+    .input_offset         (input_offset),
+    .ref_period           (ref_period),
+    .ref_latency          (ref_latency),
     .tap_re               (tap_re),
     .tap_raddr            (tap_raddr),
     .tap_rdata            (tap_rdata),
     .group_req            (group_req),
     .group_data           (group_data),
     .group_ack            (group_ack),
-    .group_aborted        (group_aborted),
-    .group_response       (group_response),
     .lock_req             (lock_req),
     .lock_data            (lock_data),
     .lock_ack             (lock_ack),
     .lock_aborted         (lock_aborted),
     .lock_response        (lock_response),
     .announce_req         (announce_req),
-    .announce_data        (announce_data),
     .announce_ack         (announce_ack),
-    .announce_aborted     (announce_aborted),
-    .announce_response    (announce_response),
     .settings_dp_req      (settings_dp_req),
     .settings_dp_data     (settings_dp_data),
     .settings_dp_ack      (settings_dp_ack),
     .settings_dp_aborted  (settings_dp_aborted),
-    .settings_dp_response (settings_dp_response),
     .settings_dp_want     (settings_dp_want),
     .access_dp_req        (access_dp_req),
     .access_dp_data       (access_dp_data),
@@ -302,7 +296,8 @@ module bloemhof_imc
 
   logic                              acc_clear;
   logic                              acc_pair_valid;
-  logic [PAIR_W-1:0]                 acc_pair;
+  logic [PAIR_POINT_LSB-1:0]         acc_pair;
+  logic                              acc_over_range;
   logic                              acc_finish;
   logic                              acc_ready;
   logic [NACC-1:0][ACC_W-1:0]        sums;
@@ -319,12 +314,14 @@ module bloemhof_imc
   logic                              solver_floor_hit;
   logic [WORD_W-1:0]                 solver_solved_set;
 
+  // The accumulator reads no tag bit but over_range, so point, first, last
+  // and reject are tied low rather than read from the pair SRAMs.
   ls_accumulator u_ls_accumulator (
     .clk        (clk_cal_root),
     .rst        (rst_cal),
     .clear      (acc_clear),
     .pair_valid (acc_pair_valid),
-    .pair       (acc_pair),
+    .pair       ({3'b000, acc_over_range, {POINT_W{1'b0}}, acc_pair}),
     .finish     (acc_finish),
     .ready      (acc_ready),
     .sums       (sums)
@@ -362,6 +359,7 @@ module bloemhof_imc
     .acc_clear             (acc_clear),
     .acc_pair_valid        (acc_pair_valid),
     .acc_pair              (acc_pair),
+    .acc_over_range        (acc_over_range),
     .acc_finish            (acc_finish),
     .acc_ready             (acc_ready),
     .solver_start          (solver_start),
@@ -378,23 +376,17 @@ module bloemhof_imc
     .group_req             (group_req),
     .group_data            (group_data),
     .group_ack             (group_ack),
-    .group_aborted         (group_aborted),
-    .group_response        (group_response),
     .lock_req              (lock_req),
     .lock_data             (lock_data),
     .lock_ack              (lock_ack),
     .lock_aborted          (lock_aborted),
     .lock_response         (lock_response),
     .announce_req          (announce_req),
-    .announce_data         (announce_data),
     .announce_ack          (announce_ack),
-    .announce_aborted      (announce_aborted),
-    .announce_response     (announce_response),
     .settings_cal_req      (settings_cal_req),
     .settings_cal_data     (settings_cal_data),
     .settings_cal_ack      (settings_cal_ack),
     .settings_cal_aborted  (settings_cal_aborted),
-    .settings_cal_response (settings_cal_response),
     .settings_cal_want     (settings_cal_want),
     .access_cal_req        (access_cal_req),
     .access_cal_data       (access_cal_data),
@@ -418,13 +410,11 @@ module bloemhof_imc
     .settings_dp_data      (settings_dp_data),
     .settings_dp_ack       (settings_dp_ack),
     .settings_dp_aborted   (settings_dp_aborted),
-    .settings_dp_response  (settings_dp_response),
     .settings_dp_want      (settings_dp_want),
     .settings_cal_req      (settings_cal_req),
     .settings_cal_data     (settings_cal_data),
     .settings_cal_ack      (settings_cal_ack),
     .settings_cal_aborted  (settings_cal_aborted),
-    .settings_cal_response (settings_cal_response),
     .settings_cal_want     (settings_cal_want),
     .access_dp_req         (access_dp_req),
     .access_dp_data        (access_dp_data),

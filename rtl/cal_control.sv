@@ -23,7 +23,8 @@ module cal_control
   // Accumulator
   output logic                              acc_clear,
   output logic                              acc_pair_valid,
-  output logic [PAIR_W-1:0]                 acc_pair,
+  output logic [PAIR_POINT_LSB-1:0]         acc_pair,
+  output logic                              acc_over_range,
   output logic                              acc_finish,
   input  logic                              acc_ready,
 
@@ -44,8 +45,6 @@ module cal_control
   input  logic                              group_req,
   input  logic [GROUP_W-1:0]                group_data,
   output logic                              group_ack,
-  output logic                              group_aborted,
-  output logic [0:0]                        group_response,
 
   // Tap read lock crossing
   input  logic                              lock_req,
@@ -56,17 +55,13 @@ module cal_control
 
   // Tap announce crossing
   output logic                              announce_req,
-  output logic [1+POINT_W:0]                announce_data,
   input  logic                              announce_ack,
-  input  logic                              announce_aborted,
-  input  logic [0:0]                        announce_response,
 
   // Settings crossing
   input  logic                              settings_cal_req,
-  input  logic [SETTINGS_W-1:0]             settings_cal_data,
+  input  logic [CAL_SETTINGS_W-1:0]         settings_cal_data,
   output logic                              settings_cal_ack,
   output logic                              settings_cal_aborted,
-  output logic [0:0]                        settings_cal_response,
   output logic                              settings_cal_want,
 
   // Ring access crossing
@@ -82,7 +77,7 @@ module cal_control
   // ==========================================================================
 
   logic                  settings_pending;
-  logic [SETTINGS_W-1:0] settings_event;
+  cal_settings_t         settings_event;
 
   logic                  group_pending;
   logic [GROUP_W-1:0]    group_event;
@@ -100,10 +95,9 @@ module cal_control
   logic                  announce_send;
   logic                  announce_busy;
   logic                  announce_due;
-  logic [1+POINT_W:0]    announce_next;
 
   hs_receiver #(
-    .W (SETTINGS_W),
+    .W (CAL_SETTINGS_W),
     .R (1)
   ) u_settings_receiver (
     .clk          (clk),
@@ -117,7 +111,7 @@ module cal_control
     .held         (),
     .ack          (settings_cal_ack),
     .ack_aborted  (settings_cal_aborted),
-    .ack_data     (settings_cal_response)
+    .ack_data     ()
   );
 
   hs_receiver #(
@@ -134,8 +128,8 @@ module cal_control
     .respond_data (1'b0),
     .held         (),
     .ack          (group_ack),
-    .ack_aborted  (group_aborted),
-    .ack_data     (group_response)
+    .ack_aborted  (),
+    .ack_data     ()
   );
 
   // The lock is granted in the cycle it is seen. No tap write can start in
@@ -176,39 +170,41 @@ module cal_control
     .ack_data     (access_cal_response)
   );
 
+  // Announcements carry no point, because dp rereads its own. An aborted one
+  // is never repeated, so dp keeps its aborted flag.
   hs_sender #(
-    .W (2 + POINT_W),
+    .W (1),
     .R (1)
   ) u_announce_sender (
     .clk         (clk),
     .rst         (rst),
     .send        (announce_send),
-    .send_data   (announce_next),
+    .send_data   (1'b0),
     .keep        (1'b0),
     .busy        (announce_busy),
     .done        (),
     .failed      (),
     .response    (),
     .req         (announce_req),
-    .req_data    (announce_data),
+    .req_data    (),
     .ack         (announce_ack),
-    .ack_aborted (announce_aborted),
-    .ack_data    (announce_response)
+    .ack_aborted (1'b0),
+    .ack_data    (1'b0)
   );
 
   // ==========================================================================
   // Settings copy
   // ==========================================================================
 
-  settings_t settings;
-  logic      have_settings;
+  cal_settings_t settings;
+  logic          have_settings;
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      settings      <= SETTINGS_DEFAULT;
+      settings      <= CAL_SETTINGS_DEFAULT;
       have_settings <= 1'b0;
     end else if (settings_pending) begin
-      settings      <= settings_t'(settings_event);
+      settings      <= settings_event;
       have_settings <= 1'b1;
     end
   end
@@ -219,32 +215,32 @@ module cal_control
   // Group collection
   // ==========================================================================
 
-  logic [PHASES-1:0][WORD_W-1:0] payload;
-  logic                          group_kind;
-  logic                          group_first;
-  logic                          group_last;
-  logic                          group_pairs;
-  logic                          group_sets;
+  logic [PHASES-1:0][GROUP_WORD_W-1:0] payload;
+  logic                                group_kind;
+  logic                                group_first;
+  logic                                group_last;
+  logic                                group_pairs;
+  logic                                group_sets;
 
-  logic                          capture_block;
-  logic                          collecting;
-  logic                          sets_taken;
-  logic [8:0]                    pair_count;
-  logic                          solve_busy;
+  logic                                capture_block;
+  logic                                collecting;
+  logic                                sets_taken;
+  logic [8:0]                          pair_count;
+  logic                                solve_busy;
 
-  logic                          start_block;
-  logic                          continue_block;
-  logic                          write_group;
-  logic                          overflow;
-  logic                          complete;
-  logic                          dropped;
-  logic [PAIR_ADDR_W-1:0]        write_address;
+  logic                                start_block;
+  logic                                continue_block;
+  logic                                write_group;
+  logic                                overflow;
+  logic                                complete;
+  logic                                dropped;
+  logic [PAIR_ADDR_W-1:0]              write_address;
 
-  logic [PHASES-1:0][PAIR_W-1:0] pairs;
-  logic [PHASES-1:0][SET_W-1:0]  group_set;
-  logic [PHASES-1:0]             pair_reject;
+  logic [PHASES-1:0][PAIR_W-1:0]       pairs;
+  logic [PHASES-1:0][SET_W-1:0]        group_set;
+  logic [PHASES-1:0]                   pair_reject;
 
-  assign payload        = group_event[PHASES*WORD_W-1:0];
+  assign payload        = group_event[PHASES*GROUP_WORD_W-1:0];
   assign group_kind     = group_event[GROUP_W-1];
 
   for (genvar phase = 0; phase < PHASES; phase++) begin : g_phase
@@ -395,7 +391,8 @@ module cal_control
   logic [WORD_W-1:0] solve_word;
 
   assign solve_word         = pair_rdata[{solve_phase, ~capture_block}];
-  assign acc_pair           = solve_word[PAIR_W-1:0];
+  assign acc_pair           = solve_word[PAIR_POINT_LSB-1:0];
+  assign acc_over_range     = solve_word[PAIR_OVR_BIT];
   assign solver_current_set = WORD_W'(solve_sets[solve_phase]);
   assign solver_reject      = solve_reject[solve_phase];
   assign solver_count_floor = count_floor;
@@ -545,13 +542,11 @@ module cal_control
   // reads its own point when it enters service.
   always_ff @(posedge clk) begin
     if (rst) begin
-      announce_due  <= 1'b0;
-      announce_next <= '0;
+      announce_due <= 1'b0;
     end else if (tap_write) begin
-      announce_due  <= 1'b1;
-      announce_next <= {write_phase, write_point};
+      announce_due <= 1'b1;
     end else if (announce_send) begin
-      announce_due  <= 1'b0;
+      announce_due <= 1'b0;
     end
   end
 

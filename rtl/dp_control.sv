@@ -21,14 +21,16 @@ module dp_control
 
   // Equalizer
   output logic                                      run,
-  output logic [PHASES-1:0][WORD_W-1:0]             load_sets,
+  output logic [PHASES-1:0][SET_W-1:0]              load_sets,
   output logic                                      load_shadow,
   output logic                                      load_active,
   output logic                                      boundary,
-  input  logic [PHASES-1:0][WORD_W-1:0]             active_sets,
+  input  logic [PHASES-1:0][SET_W-1:0]              active_sets,
 
-  // Settings copy
-  output settings_t                                 settings,
+  // Settings for the input stage and resampler
+  output logic [PHASES-1:0][ADC_W-1:0]              input_offset,
+  output logic [7:0]                                ref_period,
+  output logic [6:0]                                ref_latency,
 
   // Tap store read port
   output logic                                      tap_re,
@@ -39,8 +41,6 @@ module dp_control
   output logic                                      group_req,
   output logic [GROUP_W-1:0]                        group_data,
   input  logic                                      group_ack,
-  input  logic                                      group_aborted,
-  input  logic [0:0]                                group_response,
 
   // Tap read lock crossing
   output logic                                      lock_req,
@@ -51,22 +51,18 @@ module dp_control
 
   // Tap announce crossing
   input  logic                                      announce_req,
-  input  logic [1+POINT_W:0]                        announce_data,
   output logic                                      announce_ack,
-  output logic                                      announce_aborted,
-  output logic [0:0]                                announce_response,
 
   // Settings crossing
   input  logic                                      settings_dp_req,
-  input  logic [SETTINGS_W-1:0]                     settings_dp_data,
+  input  logic [DP_SETTINGS_W-1:0]                  settings_dp_data,
   output logic                                      settings_dp_ack,
   output logic                                      settings_dp_aborted,
-  output logic [0:0]                                settings_dp_response,
   output logic                                      settings_dp_want,
 
   // Ring access crossing
   input  logic                                      access_dp_req,
-  input  logic [ACCESS_W-1:0]                       access_dp_data,
+  input  logic [ACCESS_DP_W-1:0]                    access_dp_data,
   output logic                                      access_dp_ack,
   output logic                                      access_dp_aborted,
   output logic [RESPONSE_W-1:0]                     access_dp_response
@@ -77,14 +73,14 @@ module dp_control
   // ==========================================================================
 
   logic                  settings_pending;
-  logic [SETTINGS_W-1:0] settings_event;
+  dp_settings_t          settings_event;
   logic                  settings_respond;
 
   logic                  announce_pending;
   logic                  announce_respond;
 
   logic                  access_pending;
-  access_t               access_event;
+  access_dp_t            access_event;
   logic                  access_respond;
   response_t             access_result;
 
@@ -96,7 +92,7 @@ module dp_control
   logic [PHASES-1:0]     lock_flags;
 
   hs_receiver #(
-    .W (SETTINGS_W),
+    .W (DP_SETTINGS_W),
     .R (1)
   ) u_settings_receiver (
     .clk          (clk),
@@ -110,29 +106,30 @@ module dp_control
     .held         (),
     .ack          (settings_dp_ack),
     .ack_aborted  (settings_dp_aborted),
-    .ack_data     (settings_dp_response)
+    .ack_data     ()
   );
 
+  // Announcements carry no point, because dp rereads its own
   hs_receiver #(
-    .W (2 + POINT_W),
+    .W (1),
     .R (1)
   ) u_announce_receiver (
     .clk          (clk),
     .rst          (rst),
     .req          (announce_req),
-    .req_data     (announce_data),
+    .req_data     (1'b0),
     .pending      (announce_pending),
     .event_data   (),
     .respond      (announce_respond),
     .respond_data (1'b0),
     .held         (),
     .ack          (announce_ack),
-    .ack_aborted  (announce_aborted),
-    .ack_data     (announce_response)
+    .ack_aborted  (),
+    .ack_data     ()
   );
 
   hs_receiver #(
-    .W (ACCESS_W),
+    .W (ACCESS_DP_W),
     .R (RESPONSE_W)
   ) u_access_receiver (
     .clk          (clk),
@@ -195,7 +192,7 @@ module dp_control
   logic               idle;
   logic [PHASES-1:0]  valid_flags;
   logic [3:0]         word_select;
-  settings_t          settings_next;
+  dp_settings_t       settings;
 
   logic               take_settings;
   logic               point_change;
@@ -212,12 +209,11 @@ module dp_control
   logic               start_word;
 
   assign idle           = (state == WAIT_SETTINGS) | (state == READY);
-  assign settings_next  = settings_t'(settings_event);
   assign take_settings  = settings_pending & idle;
-  assign point_change   = take_settings & ((state == WAIT_SETTINGS) | (settings_next.point != settings.point));
+  assign point_change   = take_settings & ((state == WAIT_SETTINGS) | (settings_event.point != settings.point));
 
-  // Every announcement in service rereads dp's own point, whatever point it
-  // names, so a set written for another point never reaches the equalizer.
+  // Every announcement in service rereads dp's own point, so a set written
+  // for another point never reaches the equalizer.
   // One that arrives before service needs no read, because the load that
   // puts dp in service takes the lock after the write.
   assign announce_early = announce_pending & ~in_service;
@@ -245,13 +241,13 @@ module dp_control
       job         <= JOB_ACTIVE;
       in_service  <= 1'b0;
       loading     <= 1'b0;
-      settings    <= SETTINGS_DEFAULT;
+      settings    <= DP_SETTINGS_DEFAULT;
       tap_raddr   <= '0;
       word_select <= '0;
       valid_flags <= '0;
     end else begin
       if (take_settings) begin
-        settings <= settings_next;
+        settings <= settings_event;
       end
 
       case (state)
@@ -260,7 +256,7 @@ module dp_control
           if (point_change) begin
             job       <= JOB_ACTIVE;
             loading   <= 1'b1;
-            tap_raddr <= settings_next.point;
+            tap_raddr <= settings_event.point;
             state     <= LOCK_REQUEST;
           end else if (start_shadow) begin
             job       <= JOB_SHADOW;
@@ -314,7 +310,7 @@ module dp_control
   // Tap loads
   // ==========================================================================
 
-  localparam logic [WORD_W-1:0] IDENTITY_SET = WORD_W'(UNITY_TAP) << (COEF_W * CENTER);
+  localparam logic [SET_W-1:0] IDENTITY_SET = SET_W'(UNITY_TAP) << (COEF_W * CENTER);
 
   // Outside TAKE the read port may hold a word never written, so load_sets
   // shows identity there to keep it known.
@@ -325,7 +321,7 @@ module dp_control
   assign stored_valid = valid_flags & {PHASES{state == TAKE}};
 
   for (genvar phase = 0; phase < PHASES; phase++) begin : g_load
-    assign load_sets[phase] = stored_valid[phase] ? WORD_W'(stored_sets[phase][SET_W-1:0]) : IDENTITY_SET;
+    assign load_sets[phase] = stored_valid[phase] ? stored_sets[phase][SET_W-1:0] : IDENTITY_SET;
   end
 
   assign load_active = (state == TAKE) & (job == JOB_ACTIVE);
@@ -333,6 +329,10 @@ module dp_control
 
   assign enable      = in_service;
   assign run         = in_service;
+
+  assign input_offset = settings.input_offset;
+  assign ref_period   = settings.ref_period;
+  assign ref_latency  = settings.ref_latency;
 
   // ==========================================================================
   // Responses
@@ -408,8 +408,6 @@ module dp_control
     .group_req      (group_req),
     .group_data     (group_data),
     .group_ack      (group_ack),
-    .group_aborted  (group_aborted),
-    .group_response (group_response),
     .block_groups   (block_groups),
     .groups_sent    (groups_sent),
     .groups_dropped (groups_dropped)
