@@ -338,7 +338,6 @@ module bloemhof_imc
     .var_floor   (solver_var_floor),
     .pivot_shift (solver_pivot_shift),
     .ridge_shift (solver_ridge_shift),
-    .busy        (),
     .done        (solver_done),
     .write       (solver_write),
     .floor_hit   (solver_floor_hit),

@@ -17,7 +17,6 @@ module cholesky_solver
   input  logic [3:0]                 pivot_shift,
   input  logic [3:0]                 ridge_shift,
 
-  output logic                       busy,
   output logic                       done,
   output logic                       write,
   output logic                       floor_hit,
@@ -410,7 +409,6 @@ module cholesky_solver
     if (rst) begin
       phase        <= IDLE;
       step         <= FETCH;
-      busy         <= 1'b0;
       done         <= 1'b0;
       write        <= 1'b0;
       floor_hit    <= 1'b0;
@@ -440,7 +438,6 @@ module cholesky_solver
         IDLE: begin
           if (start) begin
             phase         <= EXPONENT;
-            busy          <= 1'b1;
             write         <= 1'b0;
             floor_hit     <= 1'b0;
             i             <= '0;
@@ -464,7 +461,6 @@ module cholesky_solver
 
         FINISH: begin
           phase     <= IDLE;
-          busy      <= 1'b0;
           done      <= 1'b1;
           write     <= ~(count_hit | variance_hit | pivot_hit | range_hit | reject);
           floor_hit <= count_hit | variance_hit | pivot_hit | range_hit | reject;
