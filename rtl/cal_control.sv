@@ -358,6 +358,7 @@ module cal_control
   // ==========================================================================
 
   logic                   read_active;
+  logic [PAIR_ADDR_W:0]   read_step;
   logic [1:0]             solve_phase;
   logic [PAIR_ADDR_W-1:0] read_address;
   logic                   solver_write_request;
@@ -372,12 +373,12 @@ module cal_control
     .rst              (rst),
     .start            (complete),
     .write_enable     (settings.write_enable),
-    .read_active      (read_active),
+    .read_active      (),
     .phase            (solve_phase),
-    .read_address     (read_address),
+    .read_address     (),
     .acc_clear        (acc_clear),
-    .acc_pair_valid   (acc_pair_valid),
-    .acc_finish       (acc_finish),
+    .acc_pair_valid   (),
+    .acc_finish       (),
     .acc_ready        (acc_ready),
     .solver_start     (solver_start),
     .solver_done      (solver_done),
@@ -391,6 +392,30 @@ module cal_control
     .solve_cycles     (solve_cycles),
     .blocks_solved    (blocks_solved)
   );
+
+  // Pair reads, each pair twice in a row
+  // The accumulator forms half its products from each copy. Its ready holds
+  // the sequencer until the 512 reads are done, so the sequencer's own read
+  // window, valid and finish go unused.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      read_active    <= 1'b0;
+      read_step      <= '0;
+      acc_pair_valid <= 1'b0;
+      acc_finish     <= 1'b0;
+    end else begin
+      if (acc_clear) begin
+        read_active <= 1'b1;
+      end else if (&read_step) begin
+        read_active <= 1'b0;
+      end
+      read_step      <= read_active ? read_step + 1'b1 : '0;
+      acc_pair_valid <= read_active;
+      acc_finish     <= acc_pair_valid & ~read_active;
+    end
+  end
+
+  assign read_address = read_step[PAIR_ADDR_W:1];
 
   logic [WORD_W-1:0] solve_word;
 
