@@ -23,16 +23,21 @@ module ls_accumulator
   // slice carries need SLICES - 1 more.
   localparam int DRAIN   = 4 + SLICES - 1;
 
+  // Products are added out to their exact width in the product rank, so
+  // every sum takes one sign-extended addend.
+  localparam int SQUARE_W = 2 * PAIR_SAMPLE_W;
+  localparam int CROSS_W  = REF_W + PAIR_SAMPLE_W;
+
   // ==========================================================================
   // Product sharing
   // ==========================================================================
 
-  // Each pair is offered twice in a row, the second time with its samples
-  // rotated by one place (x_i read as x_(i+1)). A tree wired for x_i * x_j
-  // then forms x_(i+1) * x_(j+1) on the second copy. The pairs {i, j} fall
-  // into rotation orbits, each listed from a start pair (a, a + d) with
-  // d <= TAPS / 2, and only trees at an even step from the start are built.
+  // Every pair comes twice in a row, the second copy rotated by one tap
+  // (x_i taken as x_(i+1)), so a tree wired for x_i * x_j forms
+  // x_(i+1) * x_(j+1) from it. Trees are built only for the products at an
+  // even step along their rotation orbit, and each feeds the odd step after.
 
+  // Step of {i, j} from its orbit's start (a, a + d), d <= TAPS / 2
   function automatic int rotation_step(input int i, input int j);
     int low;
     int high;
@@ -72,10 +77,7 @@ module ls_accumulator
   logic [TAPS-1:0][PAIR_SAMPLE_W/2-1:0] digit_two;
   logic [TAPS-1:0][PAIR_SAMPLE_W/2-1:0] digit_neg;
   logic                                 linear_take;
-  logic [TAPS-1:0][PAIR_SAMPLE_W-1:0]   linear_sample;
-  logic [REF_W-1:0]                     linear_reference;
-  logic [NACC-1:0][ACC_W-1:0]           addend_sum;
-  logic [NACC-1:0][ACC_W-1:0]           addend_carry;
+  logic [NACC-1:0][ACC_W-1:0]           addend;
   logic [DRAIN-1:0]                     finish_delay;
   logic                                 restart;
 
@@ -101,6 +103,7 @@ module ls_accumulator
     end
   end
 
+  // Second copy rotated
   always_ff @(posedge clk) begin
     for (int i = 0; i < TAPS; i++) begin
       sample_input[i] <= second ? pair[PAIR_SAMPLE_W*((i + 1) % TAPS) +: PAIR_SAMPLE_W]
@@ -113,7 +116,7 @@ module ls_accumulator
   // Booth digit rank
   // ==========================================================================
 
-  // Digits are registered because each one drives up to five trees.
+  // Digits are registered because each one drives several trees.
   for (genvar i = 0; i < TAPS; i++) begin : g_digits
     booth_encoder #(
       .WIDTH (PAIR_SAMPLE_W)
@@ -145,17 +148,16 @@ module ls_accumulator
   for (genvar i = 0; i < TAPS; i++) begin : g_row
     for (genvar j = i; j < TAPS; j++) begin : g_square
       if (rotation_step(i, j) % 2 == 0) begin : g_tree
-        logic [ACC_W-1:0] tree_sum;
-        logic [ACC_W-1:0] tree_carry;
-        logic [ACC_W-1:0] product_sum;
-        logic [ACC_W-1:0] product_carry;
-        logic             first_take;
-        logic             second_take;
+        logic [SQUARE_W-1:0] tree_sum;
+        logic [SQUARE_W-1:0] tree_carry;
+        logic [SQUARE_W-1:0] product;
+        logic                first_take;
+        logic                second_take;
 
         booth_tree #(
           .WIDTH  (PAIR_SAMPLE_W),
           .DIGITS (PAIR_SAMPLE_W / 2),
-          .SUM_W  (ACC_W)
+          .SUM_W  (SQUARE_W)
         ) u_tree (
           .multiplicand (sample_digits[i]),
           .digit_one    (digit_one[j]),
@@ -166,18 +168,15 @@ module ls_accumulator
         );
 
         always_ff @(posedge clk) begin
-          product_sum   <= tree_sum;
-          product_carry <= tree_carry;
-          first_take    <= take_first;
-          second_take   <= take_second;
+          product     <= tree_sum + tree_carry;
+          first_take  <= take_first;
+          second_take <= take_second;
         end
 
-        assign addend_sum[s_index(i, j)]   = product_sum & {ACC_W{first_take}};
-        assign addend_carry[s_index(i, j)] = product_carry & {ACC_W{first_take}};
+        assign addend[s_index(i, j)] = ACC_W'(signed'(product & {SQUARE_W{first_take}}));
 
         if (second_feed(i, j)) begin : g_rotated
-          assign addend_sum[rotated_index(i, j)]   = product_sum & {ACC_W{second_take}};
-          assign addend_carry[rotated_index(i, j)] = product_carry & {ACC_W{second_take}};
+          assign addend[rotated_index(i, j)] = ACC_W'(signed'(product & {SQUARE_W{second_take}}));
         end
       end
     end
@@ -185,17 +184,16 @@ module ls_accumulator
 
   // Reference products, B[i] and B[i + 1] from one tree
   for (genvar i = 0; i < TAPS; i += 2) begin : g_cross
-    logic [ACC_W-1:0] tree_sum;
-    logic [ACC_W-1:0] tree_carry;
-    logic [ACC_W-1:0] product_sum;
-    logic [ACC_W-1:0] product_carry;
-    logic             first_take;
-    logic             second_take;
+    logic [CROSS_W-1:0] tree_sum;
+    logic [CROSS_W-1:0] tree_carry;
+    logic [CROSS_W-1:0] product;
+    logic               first_take;
+    logic               second_take;
 
     booth_tree #(
       .WIDTH  (REF_W),
       .DIGITS (PAIR_SAMPLE_W / 2),
-      .SUM_W  (ACC_W)
+      .SUM_W  (CROSS_W)
     ) u_cross (
       .multiplicand (reference_digits),
       .digit_one    (digit_one[i]),
@@ -206,37 +204,29 @@ module ls_accumulator
     );
 
     always_ff @(posedge clk) begin
-      product_sum   <= tree_sum;
-      product_carry <= tree_carry;
-      first_take    <= take_first;
-      second_take   <= take_second;
+      product     <= tree_sum + tree_carry;
+      first_take  <= take_first;
+      second_take <= take_second;
     end
 
-    assign addend_sum[NS + i]   = product_sum & {ACC_W{first_take}};
-    assign addend_carry[NS + i] = product_carry & {ACC_W{first_take}};
+    assign addend[NS + i] = ACC_W'(signed'(product & {CROSS_W{first_take}}));
 
     if (i + 1 < TAPS) begin : g_rotated
-      assign addend_sum[NS + i + 1]   = product_sum & {ACC_W{second_take}};
-      assign addend_carry[NS + i + 1] = product_carry & {ACC_W{second_take}};
+      assign addend[NS + i + 1] = ACC_W'(signed'(product & {CROSS_W{second_take}}));
     end
   end
 
-  // Offset column sums, pair count and reference sum, from the first copy
-  always_ff @(posedge clk) begin
-    linear_take      <= take_first;
-    linear_sample    <= sample_digits;
-    linear_reference <= reference_digits;
-  end
+  // Offset column sums, pair count and reference sum
+  // These take the digit rank of the first copy, a cycle ahead of the
+  // products. A clear in that cycle empties the slices anyway.
+  assign linear_take = accept_digits & ~second_digits;
 
   for (genvar i = 0; i < TAPS; i++) begin : g_linear
-    assign addend_sum[s_index(i, TAPS)]   = ACC_W'(signed'(linear_sample[i])) & {ACC_W{linear_take}};
-    assign addend_carry[s_index(i, TAPS)] = '0;
+    assign addend[s_index(i, TAPS)] = ACC_W'(signed'(sample_digits[i] & {PAIR_SAMPLE_W{linear_take}}));
   end
 
-  assign addend_sum[s_index(TAPS, TAPS)]   = ACC_W'(linear_take);
-  assign addend_carry[s_index(TAPS, TAPS)] = '0;
-  assign addend_sum[NS + TAPS]             = ACC_W'(signed'(linear_reference)) & {ACC_W{linear_take}};
-  assign addend_carry[NS + TAPS]           = '0;
+  assign addend[s_index(TAPS, TAPS)] = ACC_W'(linear_take);
+  assign addend[NS + TAPS]           = ACC_W'(signed'(reference_digits & {REF_W{linear_take}}));
 
   // ==========================================================================
   // Accumulators
@@ -249,8 +239,8 @@ module ls_accumulator
     ) u_sum (
       .clk          (clk),
       .clear        (restart),
-      .addend_sum   (addend_sum[n]),
-      .addend_carry (addend_carry[n]),
+      .addend_sum   (addend[n]),
+      .addend_carry ('0),
       .total        (sums[n])
     );
   end
