@@ -237,11 +237,10 @@ module ls_accumulator
       .WIDTH   (ACC_W),
       .SLICE_W (SLICE_W)
     ) u_sum (
-      .clk          (clk),
-      .clear        (restart),
-      .addend_sum   (addend[n]),
-      .addend_carry ('0),
-      .total        (sums[n])
+      .clk     (clk),
+      .clear   (restart),
+      .addend  (addend[n]),
+      .total   (sums[n])
     );
   end
 

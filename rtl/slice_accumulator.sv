@@ -11,8 +11,7 @@ module slice_accumulator
 (
   input  logic             clk,
   input  logic             clear,
-  input  logic [WIDTH-1:0] addend_sum,
-  input  logic [WIDTH-1:0] addend_carry,
+  input  logic [WIDTH-1:0] addend,
   output logic [WIDTH-1:0] total
 );
 
@@ -22,28 +21,24 @@ module slice_accumulator
   // a memory, may widen its words and then names the flops after the wider
   // words, so the netlist's carry_in[1][1] held carry_in[2][1] of the RTL.
   logic [SLICES-1:0][SLICE_W-1:0] part;
-  logic [SLICES-2:0][1:0]         carry_out;
-  logic [SLICES-1:0][SLICE_W+1:0] next;
+  logic [SLICES-2:0]              carry_out;
+  logic [SLICES-1:0][SLICE_W:0]   next;
   logic [SLICES-1:0][SLICE_W-1:0] next_part;
-  logic [SLICES-2:0][1:0]         next_carry;
+  logic [SLICES-2:0]              next_carry;
 
   // Slice adders
-  // Three operands and a carry of at most 2 give a carry out of at most 2.
   always_comb begin
-    next[0] = (SLICE_W + 2)'(part[0])
-            + (SLICE_W + 2)'(addend_sum[SLICE_W-1:0])
-            + (SLICE_W + 2)'(addend_carry[SLICE_W-1:0]);
+    next[0] = (SLICE_W + 1)'(part[0]) + (SLICE_W + 1)'(addend[SLICE_W-1:0]);
     for (int s = 1; s < SLICES; s++) begin
-      next[s] = (SLICE_W + 2)'(part[s])
-              + (SLICE_W + 2)'(addend_sum[s*SLICE_W +: SLICE_W])
-              + (SLICE_W + 2)'(addend_carry[s*SLICE_W +: SLICE_W])
-              + (SLICE_W + 2)'(carry_out[s-1]);
+      next[s] = (SLICE_W + 1)'(part[s])
+              + (SLICE_W + 1)'(addend[s*SLICE_W +: SLICE_W])
+              + (SLICE_W + 1)'(carry_out[s-1]);
     end
     for (int s = 0; s < SLICES; s++) begin
       next_part[s] = SLICE_W'(next[s]);
     end
     for (int s = 0; s < SLICES - 1; s++) begin
-      next_carry[s] = 2'(next[s] >> SLICE_W);
+      next_carry[s] = next[s][SLICE_W];
     end
   end
 
