@@ -341,12 +341,17 @@ the address and the count and is not counted as dropped. The current sets of
 section 4.4 are taken only while collecting with exactly one group written, and
 a block is complete only if they were taken.
 
+The accumulation of a phase reads the solve block's SRAM of that phase in 512
+consecutive clk_cal cycles, each address twice in a row from 0 to 255. A ring
+access to that SRAM waits until the last of these reads (section 8).
+
 5.2 Accumulation
 ----------------
 
-For each phase in turn (0 to 3) the accumulator reads the 256 pairs of the
-solve block, one per cycle, and for every pair without ``over_range`` adds, with
-x_T = 1 standing for the offset column and r the reference word:
+For each phase in turn (0 to 3) the accumulator takes the 256 pairs of the
+solve block, each in two consecutive cycles, and for every pair without
+``over_range`` adds, with x_T = 1 standing for the offset column and r the
+reference word:
 
 .. code-block:: text
 
@@ -355,6 +360,31 @@ x_T = 1 standing for the offset column and r the reference word:
 
 S[T][T] is therefore the number N of used pairs. Every sum is exact in 48
 bits. The block's current set (section 7.1) for that phase is hcur.
+
+The products are shared over the two cycles of a pair. The second copy of the
+pair is taken with its samples rotated by one tap, so a multiplier that forms
+x_i * x_j from the first copy forms x_(i+1) * x_(j+1) from the second, indices
+modulo ``TAPS``. A multiplier adds its two products into two different sums,
+except where n_d is odd, in which case the last multiplier of that distance
+adds its first product only. The offset column, N and the sum of r are added
+from the first copy.
+Every product is formed to its exact width and sign-extended into its 48-bit
+sum, which adds in 12-bit slices with a registered carry between slices.
+
+The multiplier counts are listed below.
+
+=====================  ===========================  ==================
+Multipliers            Formula                      Value at TAPS = 4
+=====================  ===========================  ==================
+x_i * x_j, 16 x 16     sum over d of ceil(n_d / 2)  5
+x_i * r, 18 x 16       ceil(TAPS / 2)               2
+total                                               7
+=====================  ===========================  ==================
+
+Here d = min(j - i, TAPS - j + i) is the circular distance of taps i and j,
+from 0 to TAPS / 2, and n_d is the number of pairs {i, j} at that distance
+(TAPS, or TAPS / 2 for d = TAPS / 2). Without sharing
+the block would need 14 multipliers at TAPS = 4.
 
 5.3 Floors
 ----------
@@ -431,7 +461,7 @@ not scaled in practice, because N stays below 2^30.
 A phase that passes every floor has its set written into the tap store at the
 block's point, the valid flag of that point and phase is set, and the write is
 announced to dp (section 7.3). The solve of a phase, from its first pair read
-to its tap-set write, takes 1,778 clk_cal cycles at TAPS = 4 (256 reads, the
+to its tap-set write, takes 2,034 clk_cal cycles at TAPS = 4 (512 reads, the
 accumulator's drain and 1,511 solver cycles), against a budget of 3,000 and a
 limit of 4,000. Its length does not depend on the data unless a floor stops
 the factorization early. SOLVE_CYCLES reports the longest phase of the last
