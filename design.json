@@ -11,6 +11,7 @@
     "rtl/carry_save_tree.sv",
     "rtl/cholesky_solver.sv",
     "rtl/clock_controller.sv",
+    "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/dp_control.sv",
     "rtl/equalizer.sv",

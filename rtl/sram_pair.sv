@@ -1,5 +1,5 @@
 // ============================================================================
-// sram_pair.sv : 256x128 pair block with scan blocking
+// sram_pair.sv : 256x128 pair block with clock gate and scan blocking
 // ============================================================================
 
 module sram_pair
@@ -14,9 +14,21 @@ module sram_pair
   output logic [127:0] rdata
 );
 
+  logic access;
+  logic clk_macro;
+
+  assign access = ce & ~scan_en;
+
+  // Clock only on an access
+  clock_gate u_clock_gate (
+    .clk       (clk),
+    .enable    (access),
+    .clk_gated (clk_macro)
+  );
+
   fakeram_256x128 u_macro (
-    .clk     (clk),
-    .ce_in   (ce & ~scan_en),
+    .clk     (clk_macro),
+    .ce_in   (access),
     .we_in   (we & ~scan_en),
     .addr_in (addr),
     .wd_in   (wdata),

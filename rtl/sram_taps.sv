@@ -1,5 +1,5 @@
 // ============================================================================
-// sram_taps.sv : two-clock 128x64 tap-set half with scan blocking
+// sram_taps.sv : two-clock 128x64 tap-set half with clock gates
 // ============================================================================
 
 module sram_taps
@@ -16,14 +16,35 @@ module sram_taps
   output logic [63:0] rdata
 );
 
+  logic write;
+  logic read;
+  logic wclk_macro;
+  logic rclk_macro;
+
+  assign write = we & ~scan_en;
+  assign read  = re & ~scan_en;
+
+  // Write port on cal's writes, read port under dp's read lock
+  clock_gate u_write_gate (
+    .clk       (wclk),
+    .enable    (write),
+    .clk_gated (wclk_macro)
+  );
+
+  clock_gate u_read_gate (
+    .clk       (rclk),
+    .enable    (read),
+    .clk_gated (rclk_macro)
+  );
+
   fakeregfile_128x64 u_macro (
-    .wclk      (wclk),
-    .wen_in    (we & ~scan_en),
+    .wclk      (wclk_macro),
+    .wen_in    (write),
     .waddr_in  (waddr),
     .wdata_in  (wdata),
     .wmask_in  ({64{1'b1}}),
-    .rclk      (rclk),
-    .ren_in    (re & ~scan_en),
+    .rclk      (rclk_macro),
+    .ren_in    (read),
     .raddr_in  (raddr),
     .rdata_out (rdata)
   );
