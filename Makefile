@@ -110,9 +110,16 @@ $(BUILD)/5_place.odb: $(BUILD)/5_place.hash | $(LOGS)
 $(BUILD)/6_stitch.odb: $(BUILD)/6_stitch.hash | $(LOGS)
 	$(OPENROAD) flow/scan_stitch.tcl 2>&1 | tee $(LOGS)/6_stitch.log
 
+# The clock report fails the stage on an SRAM clock pin above the slew limit
+# or a sink off the tree. Insertion and skew are only reported here, because
+# placement estimates read them high (run B1's tree: 361.0 and 385.0 ps at
+# the latest clk_dp and clk_cal sinks), and sign-off judges them on the
+# extracted wires.
 $(BUILD)/7_cts.odb: $(BUILD)/7_cts.hash | $(LOGS)
 	$(OPENROAD) flow/cts.tcl 2>&1 | tee $(LOGS)/7_cts.log
 	$(OPENROAD) flow/cts_shift.tcl 2>&1 | tee $(LOGS)/7_cts_shift.log
+	python3 flow/clock_report.py --odb $@ --out $(BUILD)/reports/clock_cts \
+	    --modes func,capture --corners SS,TT --tree-only --jobs 4 --threads 1 2>&1 | tee $(LOGS)/7_clock.log
 
 $(BUILD)/8_groute.odb: $(BUILD)/8_groute.hash | $(LOGS)
 	$(OPENROAD) flow/groute.tcl 2>&1 | tee $(LOGS)/8_groute.log

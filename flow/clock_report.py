@@ -33,6 +33,7 @@ LIMITS = {
     "skew_ps": 80.0,
     "net_fanout": 100,
     "macro_clock_slew_ps": 60.0,
+    "macro_clock_pins": 24,
     "domains": ["clk_dp", "clk_cal", "clk_ring"],
 }
 
@@ -135,9 +136,13 @@ def summarize(clocks, sinks, unclocked):
         }
     macros = sorted((sink for sink in sinks if sink["kind"] == "macro"),
                     key=lambda sink: -sink["slew"])
+    arrivals = [{"pin": sink["pin"], "clock": ",".join(sink["clocks"]),
+                 "late_ps": round(sink["late"], 2), "early_ps": round(sink["early"], 2)}
+                for sink in sorted(macros, key=lambda sink: sink["pin"])]
     return {
         "sinks": len(sinks) + len(unclocked),
         "macro_slews": pin_list(macros, "slew"),
+        "macro_arrivals": arrivals,
         "unclocked_count": len(unclocked),
         "unclocked": [record["pin"] for record in unclocked[:LISTED_ODD_PINS]],
         "multiclock_count": len(multiclock),
@@ -200,15 +205,15 @@ def run_session(mode, corner, args, out):
 # Check
 # ============================================================================
 
-def check(report):
+def check(report, tree_only=False):
     """Every miss against the limits, from the figures of the report alone."""
     try:
-        return check_figures(report)
+        return check_figures(report, tree_only)
     except (AttributeError, KeyError, IndexError, TypeError, ValueError) as error:
         return [f"the report is malformed ({type(error).__name__}: {error})"]
 
 
-def check_figures(report):
+def check_figures(report, tree_only):
     failures = list(report.get("session_failures", []))
     limits = report.get("limits")
     if not isinstance(limits, dict) or any(key not in limits for key in LIMITS):
@@ -228,7 +233,7 @@ def check_figures(report):
             if missing not in failures:
                 failures.append(missing)
             continue
-        failures += check_session(where, checked, limits)
+        failures += check_session(where, checked, limits, tree_only)
 
     # SRAM clock pins are no registers to the sign-off's clock slew check,
     # so their slew is capped here, at the corner of that limit
@@ -241,8 +246,9 @@ def check_figures(report):
                 failures.append(missing)
             continue
         slews = checked.get("macro_slews", [])
-        if not slews:
-            failures.append(f"{where}: no SRAM clock pin slew in the report")
+        if len(slews) != limits["macro_clock_pins"]:
+            failures.append(f"{where}: {len(slews)} SRAM clock pin slews in the report, "
+                            f"{limits['macro_clock_pins']} expected")
         for record in slews:
             if record["ps"] > limits["macro_clock_slew_ps"]:
                 failures.append(f"{where}: SRAM clock pin {record['pin']} slew "
@@ -251,7 +257,7 @@ def check_figures(report):
     return failures
 
 
-def check_session(where, checked, limits):
+def check_session(where, checked, limits, tree_only):
     failures = []
     if checked.get("unclocked_count", 1):
         failures.append(f"{where}: {checked.get('unclocked_count')} sink(s) with no clock, "
@@ -259,6 +265,12 @@ def check_session(where, checked, limits):
     if checked.get("multiclock_count", 1):
         failures.append(f"{where}: {checked.get('multiclock_count')} sink(s) reached by "
                         f"two clocks")
+
+    # A gated SRAM clock pin counts in its domain's insertion and skew
+    macros = sum(domain.get("macros", 0) for domain in checked.get("domains", {}).values())
+    if macros != limits["macro_clock_pins"]:
+        failures.append(f"{where}: {macros} SRAM clock pins reached by a clock, "
+                        f"{limits['macro_clock_pins']} expected")
 
     domains = checked.get("domains", {})
     for name in sorted(set(domains) - set(limits["domains"])):
@@ -275,6 +287,8 @@ def check_session(where, checked, limits):
             failures.append(f"{where}: {name} has no built tree, net {domain['widest_net']} "
                             f"drives {domain['widest_net_fanout']} sinks "
                             f"(at most {limits['net_fanout']})")
+        if tree_only:
+            continue
         if domain["max_ps"] > limits["insertion_ps"]:
             latest = domain["latest"][0]["pin"] if domain.get("latest") else "?"
             failures.append(f"{where}: {name} insertion {domain['max_ps']:.1f} ps is above "
@@ -333,6 +347,18 @@ def format_macro_slews(report):
     return "\n".join(lines)
 
 
+def format_macro_arrivals(report):
+    lines = [f"{'mode':<8} {'corner':<6} {'SRAM clock pin':<28} {'clock':<9} {'late':>8} "
+             f"{'early':>8} {'mean':>8}"]
+    for mode in CHECKED_MODES:
+        figures = report.get("modes", {}).get(mode, {}).get(CHECKED_CORNER, {})
+        for record in figures.get("macro_arrivals", []):
+            mean = figures["domains"][record["clock"]]["mean_ps"]
+            lines.append(f"{mode:<8} {CHECKED_CORNER:<6} {record['pin']:<28} {record['clock']:<9} "
+                         f"{record['late_ps']:8.1f} {record['early_ps']:8.1f} {mean:8.1f}")
+    return "\n".join(lines)
+
+
 def format_domains(report):
     lines = [f"{'mode':<8} {'corner':<6} {'clock':<9} {'sinks':>6} {'min':>8} {'mean':>8} "
              f"{'max':>8} {'skew':>8} {'nets':>5} {'widest':>6}"]
@@ -380,21 +406,25 @@ def corner_file(text):
     return corner, Path(path).absolute()
 
 
-def finish(report, out):
+def finish(report, out, tree_only=False):
     if not isinstance(report, dict):
         print("clock_report: FAIL the report is not a JSON object")
         return 1
-    report["failures"] = check(report)
+    report["failures"] = check(report, tree_only)
+    if tree_only:
+        report["insertion_and_skew"] = "reported, not judged (--tree-only)"
     try:
         domains = format_domains(report)
         ports = format_ports(port_rows(report))
         slews = format_macro_slews(report)
+        arrivals = format_macro_arrivals(report)
     except (AttributeError, KeyError, TypeError, ValueError):
-        domains = ports = slews = ""
+        domains = ports = slews = arrivals = ""
     if out is not None:
         (out / "clock_report.json").write_text(json.dumps(report, indent=2) + "\n")
         (out / "clock_ports.txt").write_text(ports + "\n")
         (out / "sram_clock_slew.txt").write_text(slews + "\n")
+        (out / "sram_clock_arrival.txt").write_text(arrivals + "\n")
     if report.get("modes"):
         print("clock_report: insertion in ps is each sink's latest rising arrival, with the signed-off "
               "driving cell on every clock port (interfaces.sdc) and without derates")
@@ -403,6 +433,8 @@ def finish(report, out):
         print(ports)
         print()
         print(slews)
+        print()
+        print(arrivals)
         print()
     for failure in report["failures"]:
         print(f"clock_report: FAIL {failure}")
@@ -427,6 +459,9 @@ def main():
     parser.add_argument("--threads", type=int, default=2)
     parser.add_argument("--timeout", type=int, default=1800)
     parser.add_argument("--openroad", default="openroad")
+    parser.add_argument("--tree-only", action="store_true",
+                        help="judge SRAM clock pin slew and the tree's sinks; report "
+                             "insertion and skew without judging them")
     parser.add_argument("--check", type=Path, metavar="REPORT",
                         help="check a written clock_report.json again, without OpenROAD")
     args = parser.parse_args()
@@ -448,7 +483,7 @@ def main():
         elif isinstance(report.get("limits"), dict):
             # A report older than a limit is judged by the limit's value today
             report["limits"] = {**limits, **report["limits"]}
-        return finish(report, None)
+        return finish(report, None, args.tree_only)
 
     modes = [mode for mode in args.modes.split(",") if mode]
     corners = [corner for corner in args.corners.split(",") if corner]
@@ -502,7 +537,7 @@ def main():
             report["modes"].setdefault(mode, {})[corner] = summary
     report["seconds"] = round(time.monotonic() - start, 1)
     report["ports"] = port_rows(report)
-    return finish(report, out)
+    return finish(report, out, args.tree_only)
 
 
 if __name__ == "__main__":

@@ -6,8 +6,10 @@
 # Tree walks
 # ----------------------------------------------------------------------------
 
+# SRAM clock gates stand in the tree in place of leaf buffers
 proc is_tree_cell {inst} {
-    return [string match {BUF*} [[$inst getMaster] getName]]
+    set master [[$inst getMaster] getName]
+    return [expr {[string match {BUF*} $master] || [string match {ICG*} $master]}]
 }
 
 proc driver_iterm {net} {
@@ -66,6 +68,25 @@ proc tree_leaf_nets {root} {
         }
     }
     return $leaves
+}
+
+# Nets that drive at least one leaf buffer
+proc tree_upper_nets {root} {
+    set leaves [tree_leaf_nets $root]
+    set upper [dict create]
+    foreach leaf $leaves {
+        set driver [driver_iterm $leaf]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+            continue
+        }
+        foreach iterm [[$driver getInst] getITerms] {
+            set net [$iterm getNet]
+            if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isSpecial]} {
+                dict set upper [$net getName] $net
+            }
+        }
+    }
+    return [dict values $upper]
 }
 
 # ----------------------------------------------------------------------------

@@ -24,25 +24,56 @@ set_dont_use $dont_use
 set_routing_layers -signal [join $fp(signal_layers) -] -clock [join $cts(trunk_layers) -]
 
 # ============================================================================
-# SRAM clock pins off the tree
+# SRAM clock gates off the tree
 # ============================================================================
 
-# The tree builder gives macros a tree of their own, which clocks them well
-# ahead of the flops. Their clock pins are taken off and hung on the leaf
-# nets of their domain's register tree once it is built.
-set sram_clocks {}
+# Each SRAM clock pin is driven by its own clock gate. The gates' clock pins
+# are taken off, so that the tree builder sees only the registers, and each
+# gate is moved beside its macro's clock pin.
+set dbu        [$block getDbUnitsPerMicron]
+set gates      {}
+set gate_roots [dict create]
 foreach inst [$block getInsts] {
-    if {![[$inst getMaster] isBlock]} {
+    if {![string match $cts(gate_cells) [[$inst getMaster] getName]]} {
         continue
     }
-    foreach pin $cts(macro_clock_pins) {
-        set iterm [$inst findITerm $pin]
-        if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-            continue
-        }
-        lappend sram_clocks [list $iterm [[$iterm getNet] getName]]
-        $iterm disconnect
+    set clock  [$inst findITerm CLK]
+    set output [[$inst findITerm GCLK] getNet]
+    if {[$clock getNet] eq "NULL" || $output eq "NULL"} {
+        puts "cts: clock gate [$inst getName] is not connected"
+        exit 1
     }
+    set macro_pins {}
+    foreach iterm [$output getITerms] {
+        if {![$iterm isOutputSignal] && [[[$iterm getInst] getMaster] isBlock]} {
+            lappend macro_pins $iterm
+        }
+    }
+    if {[llength $macro_pins] != 1 || [llength [$output getITerms]] != 2} {
+        puts "cts: clock gate [$inst getName] must drive exactly one SRAM clock pin"
+        exit 1
+    }
+    set macro_pin [lindex $macro_pins 0]
+    lappend gates [list $inst $macro_pin]
+    dict set gate_roots [$inst getName] [[$clock getNet] getName]
+    $clock disconnect
+
+    # Just outside the macro edge nearest to its pin; legalized after repair
+    lassign [pin_centre $macro_pin] x y
+    set box [[$macro_pin getInst] getBBox]
+    set width [[$inst getMaster] getWidth]
+    if {$x - [$box xMin] < [$box xMax] - $x} {
+        set x [expr {[$box xMin] - $width}]
+    } else {
+        set x [expr {[$box xMax]}]
+    }
+    $inst setLocation $x [expr {$y - [[$inst getMaster] getHeight] / 2}]
+    $inst setPlacementStatus PLACED
+    $output setSigType CLOCK
+}
+if {[llength $gates] != $cts(gate_count)} {
+    puts "cts: [llength $gates] SRAM clock gates found, $cts(gate_count) expected"
+    exit 1
 }
 
 # ============================================================================
@@ -64,32 +95,52 @@ clock_tree_synthesis \
 # counts in its skew.
 
 # ============================================================================
-# SRAM clock pins on the register trees
+# SRAM clock gates on the register trees
 # ============================================================================
 
-set hung 0
-foreach entry $sram_clocks {
-    lassign $entry iterm root_name
-    set leaves [tree_leaf_nets [$block findNet $root_name]]
-    if {[llength $leaves] == 0} {
-        puts "cts: no leaf net below $root_name for [[$iterm getInst] getName]"
+# A gate takes the place of a leaf buffer. Its clock pin joins the nearest
+# net of its domain that drives leaf buffers, so its macro pin is clocked
+# together with the domain's flops. Below a leaf buffer it would land one
+# buffer delay late.
+set upper_nets [dict create]
+foreach root_name [lsort -unique [dict values $gate_roots]] {
+    set nets [tree_upper_nets [$block findNet $root_name]]
+    if {[llength $nets] == 0} {
+        puts "cts: no net above the leaf buffers below $root_name"
         exit 1
     }
-    lassign [pin_centre $iterm] x y
+    dict set upper_nets $root_name $nets
+}
+
+set hung 0
+foreach entry $gates {
+    lassign $entry inst macro_pin
+    set nets [dict get $upper_nets [dict get $gate_roots [$inst getName]]]
+    lassign [pin_centre [$inst findITerm CLK]] x y
     set best {}
     set best_distance 1e18
-    foreach net $leaves {
-        lassign [pin_centre [driver_iterm $net]] dx dy
-        set distance [expr {abs($dx - $x) + abs($dy - $y)}]
-        if {$distance < $best_distance} {
-            set best $net
-            set best_distance $distance
+    foreach net $nets {
+        foreach iterm [$net getITerms] {
+            lassign [pin_centre $iterm] px py
+            set distance [expr {abs($px - $x) + abs($py - $y)}]
+            if {$distance < $best_distance} {
+                set best $net
+                set best_distance $distance
+            }
         }
     }
-    $iterm connect $best
+    [$inst findITerm CLK] connect $best
     incr hung
-    puts [format "cts: %-12s on %s, %.1f um from its driver" [[$iterm getInst] getName] \
-        [$best getName] [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+    puts [format "cts: %-28s on %s, %.1f um from its nearest pin" [$inst getName] \
+        [$best getName] [expr {$best_distance / double($dbu)}]]
+}
+
+# The ICG cells are on the dont-use list, so a resized gate could never be
+# restored, and a buffer on the gate-to-macro net would clock the macro late.
+foreach entry $gates {
+    lassign $entry inst macro_pin
+    $inst setDoNotTouch 1
+    [$macro_pin getNet] setDoNotTouch 1
 }
 
 # ============================================================================
@@ -117,6 +168,24 @@ if {[catch {check_placement -verbose} message]} {
     exit 1
 }
 
+# Gate placement
+set far 0
+foreach entry $gates {
+    lassign $entry inst macro_pin
+    lassign [pin_centre [$inst findITerm GCLK]] x y
+    lassign [pin_centre $macro_pin] px py
+    set distance [expr {(abs($px - $x) + abs($py - $y)) / double($dbu)}]
+    puts [format "cts: %-28s %5.1f um from %s/%s" [$inst getName] $distance \
+        [[$macro_pin getInst] getName] [[$macro_pin getMTerm] getName]]
+    if {$distance > $cts(gate_distance)} {
+        incr far
+    }
+}
+if {$far} {
+    puts "cts: $far clock gates more than $cts(gate_distance) um from their SRAM clock pins"
+    exit 1
+}
+
 # ============================================================================
 # Trunk rule
 # ============================================================================
@@ -131,7 +200,7 @@ foreach net [$block getNets] {
         incr trunks
     }
 }
-puts "cts: $hung SRAM clock pins hung on leaf nets, $trunks trunk nets on the wide rule"
+puts "cts: $hung SRAM clock gates hung above leaf buffers, $trunks trunk nets on the wide rule"
 
 estimate_parasitics -placement
 write_db $build/7_cts_func.odb
