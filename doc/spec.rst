@@ -648,9 +648,9 @@ capture    1          0        clk_dp and clk_cal through their gates, clk_ring
 --------
 
 Every functional register outside the controllers and reset synchronizers is a
-scan register. The 16 chains never mix clock domains. SRAM enables are blocked
-while scan_en is 1. scan_out is driven low in the RTL and by the chains once
-they are stitched.
+scan register. The 16 chains never mix clock domains. SRAM enables and SRAM
+clock gates are held off while scan_en is 1. scan_out is driven low in the RTL
+and by the chains once they are stitched.
 
 Chains are shared among the domains by flop count: each further chain goes to
 the domain whose chains are then longest. The split of the stitched netlist is
@@ -670,6 +670,51 @@ clk_ring    1,105     1       1,105           15
 In shift mode scan_clk reaches every chain through the test side of its
 domain's root, so all 16 chains shift together, and the longest needs 1,208
 scan_clk cycles to load or unload.
+
+9.4 SRAM clock gates
+--------------------
+
+Every SRAM clock pin is driven by a clock gate of its own, so a macro is
+clocked only in the cycles in which it is accessed. The gate is the kit's
+integrated clock gate ICGx8DC_ASAP7_75t_L, instantiated in clock_gate with
+its test enable SE tied low. The 24 gates are listed below.
+
+=========================  =====  =======  ==========================================
+Instance                   Count  Clock    Enable
+=========================  =====  =======  ==========================================
+u_pair_*.u_clock_gate      8      clk_cal  pair_ce: capture write, solve read or
+                                           ring access of that pair SRAM
+u_taps_*.u_write_gate      8      clk_cal  tap_we: solver or ring write of that
+                                           phase's tap set
+u_taps_*.u_read_gate       8      clk_dp   tap_re: dp's read under the read lock
+=========================  =====  =======  ==========================================
+
+Each enable is the macro's own enable with scan_en masked, and it still drives
+the macro's enable pin. It is decoded from cal_control or dp_control registers
+in the cycle ahead of the access. The gate's latch is transparent while the
+clock is low, so the enable must meet the gate's setup check at the rising
+edge that reaches the gate, one leaf buffer delay ahead of the flops' edge.
+The check is timed at SS like any register path. The SRAM models act only
+while their enable is high, so the gates do not change the function. In
+shift, scan_en holds every gate closed and the SRAMs take no clock. In capture
+the gates follow their enables as in functional mode.
+
+Each gate is placed beside its macro's clock pin, and its clock input is
+joined to the nearest net of its domain's tree that drives leaf buffers. The
+gate thus stands in a leaf buffer's place, and its macro pin is clocked
+together with the domain's flops. The net from gate to macro carries no
+buffer. The cell is fixed in the RTL, because the ICG cells are excluded from
+mapping and repair, and the flow marks the gates and their output nets so
+that no repair resizes or buffers them. Its delay matches that of the tree's
+leaf buffer (BUFx8_ASAP7_75t_SL), as the SS figures below show at the macro
+pin's 25 fF plus a short wire (27 fF) and a 40 ps input edge.
+
+==========================  ==============  ============
+Cell                        Delay at SS     Edge at SS
+==========================  ==============  ============
+ICGx8DC_ASAP7_75t_L         37.5 ps         43.7 ps
+BUFx8_ASAP7_75t_SL          42.0 ps         43.1 ps
+==========================  ==============  ============
 
 10 Budgets
 ==========
@@ -699,9 +744,13 @@ scan_clk is a test clock for shift only. Its insertion is reported without a
 cap, because shift runs at 100 MHz and its hold is signed off with the shift
 constraints.
 
+An SRAM clock pin is a sink of its domain behind its clock gate (section
+9.4), and the gate takes the place of a leaf buffer in the tree budget above.
+
 Every clock pin is held to 60 ps of slew at TT. The sign-off's clock check
 reads the register clock pins, so the project's clock report holds the 24
-SRAM clock pins to the same limit in functional and capture mode.
+SRAM clock pins to the same limit in functional and capture mode, from the
+clock tree stage on.
 
 10.2 Ports
 ----------
