@@ -128,13 +128,21 @@ if {$taps_y + $taps_height + 2.0 * $halo > $north_floor} {
 
 # Phase p owns column p from the west. The outer SRAMs are flush with the
 # core, and what is left after the pin channels separates the columns.
-set channel $fp(pair_channel)
-set gap [expr {($core_width - 8.0 * $pair_width - 4.0 * $channel) / 3.0}]
-if {$gap < 2.0 * $halo} {
-    set channel [expr {($core_width - 8.0 * $pair_width - 6.0 * $halo) / 4.0}]
-    set gap [expr {2.0 * $halo}]
-    puts "floorplan: pair channel narrowed to [format %.2f $channel] um"
+# Each gap must keep column_rows_min of rows outside the halos, since the
+# gap between columns 1 and 2 takes clk_cal and its controller, so the pin
+# channels give way first. One site is added to the least gap, because
+# each SRAM snaps to the nearest site.
+set spare   [expr {$core_width - 8.0 * $pair_width}]
+set gap_min [expr {$fp(column_rows_min) + 2.0 * $halo + $fp(site_width)}]
+set channel [expr {min($fp(pair_channel), ($spare - 3.0 * $gap_min) / 4.0)}]
+set channel [snap $channel $fp(site_width) down]
+if {$channel - 2.0 * $halo < $fp(narrow_channel)} {
+    error "pin channel [format %.2f $channel] um leaves less than $fp(narrow_channel) um of rows"
 }
+if {$channel < $fp(pair_channel)} {
+    puts "floorplan: pair channel narrowed to [format %.3f $channel] um"
+}
+set gap [expr {($spare - 4.0 * $channel) / 3.0}]
 set column_pitch [expr {2.0 * $pair_width + $channel + $gap}]
 
 proc orient_of {side west_side} {
@@ -195,12 +203,14 @@ foreach entry [concat $pairs $taps] {
 # The gaps between columns are too narrow for useful logic, and cells there
 # crowd the routes that leave the pin channels.
 set blockages {}
+set gap_blockages 0
 if {$gap - 2.0 * $halo < $fp(narrow_channel)} {
     for {set phase 1} {$phase < 4} {incr phase} {
         set x1 [expr {$core_lx + $phase * $column_pitch - $gap}]
         set x2 [expr {$core_lx + $phase * $column_pitch}]
         create_blockage -region [list $x1 $north_floor $x2 $core_uy] -soft
         lappend blockages [list $x1 $north_floor $x2 $core_uy]
+        incr gap_blockages
     }
 }
 if {$fp(taps_channel) < $fp(narrow_channel)} {
@@ -333,6 +343,7 @@ puts $stream [format {  "bands_um": {"south": [%.3f, %.3f], "middle": [%.3f, %.3
 puts $stream [format {  "pair_channel_um": %.3f,} $channel]
 puts $stream [format {  "column_gap_um": %.3f,} $gap]
 puts $stream [format {  "taps_channel_um": %.3f,} $fp(taps_channel)]
+puts $stream [format {  "column_gap_blockages": %d,} $gap_blockages]
 puts $stream [format {  "soft_blockages": %d} [llength $blockages]]
 puts $stream "\}"
 close $stream
