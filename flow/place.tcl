@@ -14,6 +14,8 @@ read_db $build/4_scan.odb
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
+set site_pitch [[[lindex [$block getRows] 0] getSite] getWidth]
+set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
 set failures {}
 
 proc um {value} {
@@ -50,6 +52,73 @@ set_routing_layers -signal [join $fp(signal_layers) -]
 
 global_placement -timing_driven -routability_driven \
     -density $fp(place_density) -pad_left 1 -pad_right 1
+
+# ============================================================================
+# Port buffers
+# ============================================================================
+
+# The ring client's output drivers sit far inside the south edge, and the
+# block's Liberty view lumps such a port wire into the arc. A buffer by each
+# pin keeps the port wire to a few um. It is inserted after global placement
+# so that it stays at the pin, and it is kept from removal by repair.
+set port_master [[ord::get_db] findMaster $fp(port_buffer)]
+set core        [$block getCoreArea]
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+    set port [string map {\\ ""} [$bterm getName]]
+    if {![regexp $fp(buffered_ports) $port]} {
+        continue
+    }
+    set port_net [$bterm getNet]
+    set iterms   [$port_net getITerms]
+    if {[llength [lsearch -all -inline -not [lmap iterm $iterms {$iterm isOutputSignal}] 0]] != 1} {
+        error "$port does not have exactly one driver"
+    }
+
+    # Inner loads stay with the driver, so the buffer drives the pin alone
+    set index  [llength $port_buffers]
+    set buffer [odb::dbInst_create $block $port_master port_buffer_$index]
+    set inner  [odb::dbNet_create $block port_buffer_net_$index]
+    foreach iterm $iterms {
+        $iterm disconnect
+        $iterm connect $inner
+    }
+    [$buffer findITerm A] connect $inner
+    [$buffer findITerm Y] connect $port_net
+
+    set box [[lindex [$bterm getBPins] 0] getBBox]
+    set x [expr {([$box xMin] + [$box xMax] - [$port_master getWidth]) / 2}]
+    set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_pitch * $site_pitch}]
+    $buffer setLocation $x [$core yMin]
+    $buffer setPlacementStatus PLACED
+    $buffer setDoNotTouch 1
+    lappend port_buffers [list $buffer $bterm]
+}
+puts "place: [llength $port_buffers] port buffers inserted"
+
+# ----------------------------------------------------------------------------
+# clk_cal controller
+# ----------------------------------------------------------------------------
+
+# The placer leaves the controller where its test and reset ports pull it,
+# away from the pin. It is moved under the clk_cal pin, at the head of the
+# gap between columns 1 and 2, and legalized there with the rest.
+set cal_pin  [[lindex [[$block findBTerm clk_cal] getBPins] 0] getBBox]
+set cal_x    [expr {([$cal_pin xMin] + [$cal_pin xMax]) / 2}]
+set cal_y    [expr {[$core yMax] - 4 * $row_height}]
+set cal_cells {}
+foreach inst [$block getInsts] {
+    if {[regexp $fp(cal_controller) [string map {\\ ""} [$inst getName]]]} {
+        set x [expr {$cal_x - [[$inst getMaster] getWidth] / 2}]
+        set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_pitch * $site_pitch}]
+        $inst setLocation $x $cal_y
+        lappend cal_cells $inst
+    }
+}
+if {$cal_cells eq {}} {
+    error "no cell matches $fp(cal_controller)"
+}
+puts "place: [llength $cal_cells] clk_cal controller cells moved to the clk_cal pin"
 
 # A tie cell beside every load, so that no constant net spans the core
 repair_tie_fanout -separation 1.0 [join $tie_low /]
@@ -124,10 +193,7 @@ if {$unconstrained > 0} {
 # Macros
 # ============================================================================
 
-set core       [$block getCoreArea]
-set row        [lindex [$block getRows] 0]
-set site_pitch [[$row getSite] getWidth]
-set row_pitch  [[$row getSite] getHeight]
+set row_pitch  $row_height
 set halo       [expr {round($fp(macro_halo) * $dbu)}]
 
 set macros {}
@@ -377,6 +443,41 @@ foreach bterm [$block getBTerms] {
 }
 
 # ============================================================================
+# Port buffers and clk_cal controller
+# ============================================================================
+
+proc centre {box} {
+    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+}
+
+# Wire reach from each buffered pin to its buffer
+set port_reach 0
+foreach entry $port_buffers {
+    lassign $entry buffer bterm
+    lassign [centre [[lindex [$bterm getBPins] 0] getBBox]] px py
+    lassign [centre [$buffer getBBox]] bx by
+    set port_reach [expr {max($port_reach, abs($bx - $px) + abs($by - $py))}]
+    if {![$buffer isDoNotTouch] || [[$buffer findITerm Y] getNet] ne [$bterm getNet]} {
+        fail "port buffer [$buffer getName] lost its pin or its dont_touch"
+    }
+}
+
+lassign [centre $cal_pin] cal_pin_x cal_pin_y
+set cal_sum_x 0.0
+set cal_sum_y 0.0
+set cal_reach 0
+foreach inst $cal_cells {
+    lassign [centre [$inst getBBox]] x y
+    set cal_sum_x [expr {$cal_sum_x + $x}]
+    set cal_sum_y [expr {$cal_sum_y + $y}]
+    set cal_reach [expr {max($cal_reach, abs($x - $cal_pin_x) + abs($y - $cal_pin_y))}]
+}
+set cal_x [expr {$cal_sum_x / [llength $cal_cells]}]
+set cal_y [expr {$cal_sum_y / [llength $cal_cells]}]
+puts [format "place: clk_cal controller centred at %.2f, %.2f um, farthest cell %.2f um from the pin" \
+    [um $cal_x] [um $cal_y] [um $cal_reach]]
+
+# ============================================================================
 # Global route estimate
 # ============================================================================
 
@@ -425,6 +526,10 @@ puts $stream "  \"bands\": \{\n[join $band_rows ",\n"]\n  \},"
 puts $stream "  \"macros\": \[\n[join $macro_rows ",\n"]\n  \],"
 puts $stream [format {  "cells_in_halo": %d,} $cells_in_halo]
 puts $stream [format {  "tap_reach_um": %.2f,} [um $tap_reach]]
+puts $stream [format {  "port_buffers": %d,} [llength $port_buffers]]
+puts $stream [format {  "port_buffer_reach_um": %.2f,} [um $port_reach]]
+puts $stream [format {  "cal_controller": {"cells": %d, "x_um": %.3f, "y_um": %.3f, "pin_um": [%.3f, %.3f], "reach_um": %.2f},} \
+    [llength $cal_cells] [um $cal_x] [um $cal_y] [um $cal_pin_x] [um $cal_pin_y] [um $cal_reach]]
 puts $stream [format {  "cells_beyond_tap_reach": %d,} $beyond_reach]
 puts $stream "  \"pins\": \[\n[join $pin_rows ",\n"]\n  \],"
 puts $stream [format {  "signal_layers": ["%s", "%s"],} {*}$fp(signal_layers)]
