@@ -91,6 +91,14 @@ foreach bterm [$block getBTerms] {
     set x [expr {[$core xMin] + ($x - [$core xMin]) / $site_pitch * $site_pitch}]
     $buffer setLocation $x [$core yMin]
     $buffer setPlacementStatus PLACED
+
+    # global_connect passes over dont_touch cells, so the supplies go first
+    foreach iterm [$buffer getITerms] {
+        switch [$iterm getSigType] {
+            POWER  { $iterm connect [$block findNet VDD] }
+            GROUND { $iterm connect [$block findNet VSS] }
+        }
+    }
     $buffer setDoNotTouch 1
     lappend port_buffers [list $buffer $bterm]
 }
