@@ -16,6 +16,11 @@ UTILIZATION_TOLERANCE = 0.02
 ASPECT = 1.25
 ASPECT_TOLERANCE = 0.01
 BAND_DENSITY_MAX = 0.75
+COLUMN_ROWS_MIN = 14.0
+CHANNEL_ROWS_MIN = 10.0
+PORT_BUFFERS = 9
+PORT_BUFFER_REACH_MAX = 10.0
+CAL_CONTROLLER_REACH_MAX = 10.0
 SCAN_CHAINS = 16
 SCAN_DOMAINS = ("clk_dp", "clk_cal", "clk_ring")
 TOP_SIGNAL_LAYER = 7
@@ -119,6 +124,8 @@ def check_floorplan(check, floorplan):
                   f"target {100 * UTILIZATION:.0f} +- {100 * UTILIZATION_TOLERANCE:.0f}%")
     check.require(abs(aspect - ASPECT) <= ASPECT_TOLERANCE,
                   f"die aspect is {aspect:.4f}, target {ASPECT} +- {ASPECT_TOLERANCE}")
+    check.require(floorplan["column_gap_blockages"] == 0,
+                  f"{floorplan['column_gap_blockages']} gaps between pair columns are blocked")
 
 
 def check_macros(check, config, place):
@@ -163,8 +170,31 @@ def check_macros(check, config, place):
                           f"column {phase}: {west['name']} is not west of {east['name']}")
             centres.append(west["x_um"] + west["width_um"])
         check.require(centres == sorted(centres), f"{master} columns are not in phase order")
+    check_columns(check, config, columns)
     check.require(place["cells_in_halo"] == 0,
                   f"{place['cells_in_halo']} standard cells inside macro halos")
+
+
+def check_columns(check, config, columns):
+    """Rows left outside the halos in each pin channel and between pair columns."""
+    halo = config["macro_halo"]
+    pairs = [columns.get((config["pair_master"], phase), {}) for phase in range(4)]
+    if not all(len(pair) == 2 for pair in pairs):
+        return
+    channels = [pair[False]["x_um"] - pair[True]["x_um"] - pair[True]["width_um"] - 2 * halo
+                for pair in pairs]
+    gaps = [pairs[phase + 1][True]["x_um"] - pairs[phase][False]["x_um"]
+            - pairs[phase][False]["width_um"] - 2 * halo for phase in range(3)]
+    check.figure("rows in pin channels (um)", ", ".join(f"{rows:.2f}" for rows in channels))
+    check.figure("rows between columns (um)", ", ".join(f"{rows:.2f}" for rows in gaps))
+    for phase, rows in enumerate(channels):
+        check.require(rows >= CHANNEL_ROWS_MIN - 1e-3,
+                      f"pin channel of column {phase} leaves {rows:.2f} um of rows, "
+                      f"at least {CHANNEL_ROWS_MIN} needed")
+    for phase, rows in enumerate(gaps):
+        check.require(rows >= COLUMN_ROWS_MIN - 1e-3,
+                      f"gap between columns {phase} and {phase + 1} leaves {rows:.2f} um of rows, "
+                      f"at least {COLUMN_ROWS_MIN} needed")
 
 
 def check_bands(check, place):
@@ -262,6 +292,21 @@ def check_place(check, config, place):
                   f"{place['floating_supply_pins']} supply pins on no net")
     check.require(place["cells_beyond_tap_reach"] == 0,
                   f"{place['cells_beyond_tap_reach']} cells beyond tap reach")
+    check.figure("ring output buffers", f"{place['port_buffers']}, "
+                 f"farthest {place['port_buffer_reach_um']:.2f} um from its pin")
+    check.require(place["port_buffers"] == PORT_BUFFERS,
+                  f"{place['port_buffers']} ring output buffers, {PORT_BUFFERS} expected")
+    check.require(place["port_buffer_reach_um"] <= PORT_BUFFER_REACH_MAX,
+                  f"a ring output buffer lies {place['port_buffer_reach_um']:.2f} um from its pin, "
+                  f"at most {PORT_BUFFER_REACH_MAX} allowed")
+    controller = place["cal_controller"]
+    check.figure("clk_cal controller", f"{controller['cells']} cells at "
+                 f"{controller['x_um']:.2f}, {controller['y_um']:.2f} um, farthest "
+                 f"{controller['reach_um']:.2f} um from the pin")
+    check.require(controller["cells"] > 0, "no clk_cal controller cells found")
+    check.require(controller["reach_um"] <= CAL_CONTROLLER_REACH_MAX,
+                  f"a clk_cal controller cell lies {controller['reach_um']:.2f} um from the clk_cal "
+                  f"pin, at most {CAL_CONTROLLER_REACH_MAX} allowed")
     for failure in place["failures"]:
         check.require(False, f"place.tcl: {failure}")
 
