@@ -12,8 +12,7 @@ THREADS ?= 4
 TOP     := bloemhof_imc
 export ROOT BUILD THREADS TOP
 
-CONFIG     := signoff/bloemhof_imc.toml
-ECO_CONFIG := signoff/bloemhof_imc_eco.toml
+CONFIG   := signoff/bloemhof_imc.toml
 SIGNOFF  := signoff run $(CONFIG) -j $(THREADS)
 OPENROAD := openroad -threads $(THREADS) -no_init -exit
 STAMP    := python3 flow/stamp.py
@@ -31,7 +30,7 @@ PLATFORM  := flow/platform.tcl
 FAST_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: all model synth floorplan pdn scan place stitch cts groute route eco final gds \
-        check early fourstate \
+        check early fourstate picture core-size \
         signoff signoff-fast mutants test-model ci clean FORCE
 
 all: place
@@ -175,65 +174,34 @@ test-model:
 ci:
 	$(MAKE) signoff-fast
 	$(MAKE) place
+	$(MAKE) picture
 	$(MAKE) early
 	$(MAKE) check
 	$(MAKE) test-model
 
 # ----------------------------------------------------------------------------
-# ECO of release 1.1
+# Sign-off
 # ----------------------------------------------------------------------------
 
-# The ECO works on release 1.0's final database, which the stages above
-# rebuild unchanged. Its routing is pinned to its own thread count, since
-# make signoff runs it beside release 1.0's sign-off.
-ECO         := build/eco
-ECO_ODB     := $(ECO)/11_eco.odb
-ECO_THREADS := 10
-ECO_ENV     := ECO_START=$(BUILD)/10_final.odb ECO_BUILD=$(ECO) \
-               ECO_SPEF=$(BUILD)/reports/eco_after.spef THREADS=$(ECO_THREADS)
-
-$(ECO)/11_eco.hash: $(BUILD)/10_final.odb FORCE
-	@$(STAMP) $@ $< $(BUILD)/reports/eco_after.spef eco/eco.tcl flow/clock_tree.tcl $(BACKEND)
-
-$(ECO)/11_eco.gds.hash: $(ECO_ODB) FORCE
-	@$(STAMP) $@ $< $(ECO)/11_eco.def flow/stream.py $(PLATFORM)
-
-$(ECO)/logs:
-	mkdir -p $@
-
-$(ECO_ODB): $(ECO)/11_eco.hash | $(ECO)/logs
-	$(ECO_ENV) ECO_STEP=edit openroad -threads $(ECO_THREADS) -no_init -exit eco/eco.tcl \
-	    2>&1 | tee $(ECO)/logs/11_eco.log
-	$(ECO_ENV) ECO_STEP=extract openroad -threads $(ECO_THREADS) -no_init -exit eco/eco.tcl \
-	    2>&1 | tee $(ECO)/logs/11_eco_extract.log
-	cp $(BUILD)/reports/scan_chains.json $(ECO)/reports/scan_chains.json
-
-$(ECO)/11_eco.gds: $(ECO)/11_eco.gds.hash | $(ECO)/logs
-	python3 flow/stream.py $(ECO) 11_eco 2>&1 | tee $(ECO)/logs/11_stream.log
-
-eco:  $(ECO_ODB)
-.PHONY: eco
-
-# ----------------------------------------------------------------------------
-# Sign-off of both layouts
-# ----------------------------------------------------------------------------
-
-FINAL   := $(BUILD)/10_final.odb
-OWN     := build/own
-OWN_ECO := build/own_eco
+FINAL := $(BUILD)/10_final.odb
+OWN   := build/own
 
 VIEWS      ?= build/views
-SIGNED_OFF ?= build/signoff/eco
+SIGNED_OFF ?= build/signoff/full
 VIEWS_RUN  ?= R1
-# The hand-off views come from the ECO's database and its extraction
-VIEW_DB    := $(ECO_ODB)
-VIEW_SPEFS := $(ECO)/reports/eco_after.spef
+# The hand-off views come from the final database and the flow's extraction
+# of its wires
+VIEW_DB    := $(FINAL)
+VIEW_SPEFS := $(BUILD)/reports/eco_after.spef
 VIEW_ENV   := VIEWS=$(VIEWS) VIEW_DB=$(VIEW_DB) VIEW_SPEF=$(VIEW_SPEFS)
 TIMING_RUN := openroad -threads 1 -no_init -exit flow/views_timing.tcl
 
+# The repair stage writes the extraction beside its database
+$(VIEW_SPEFS): $(BUILD)/9_eco.odb ;
+
 # Liberty models by mode and corner; the capture trees are measured at TT and
-# FF as well. The text views in views/ are copies of these, renewed by hand;
-# the ECO's sign-off run holds them equal to the ones built here ([[rebuilt]]).
+# FF as well. The text views in views/ are copies of these, renewed by hand,
+# and the sign-off run holds them equal to the ones built here ([[rebuilt]]).
 VIEW_MODELS := func_SS func_TT func_FF capture_SS
 VIEW_LIBS   := $(VIEW_MODELS:%=$(VIEWS)/bloemhof_imc_%.lib)
 VIEW_TREES  := $(VIEWS)/insertion/capture_TT.json $(VIEWS)/insertion/capture_FF.json
@@ -241,60 +209,47 @@ VIEW_SDCS   := $(VIEWS)/bloemhof_imc_func.sdc $(VIEWS)/bloemhof_imc_capture.sdc 
                $(VIEWS)/bloemhof_imc_shift.sdc
 VIEW_TEXT   := $(VIEWS)/bloemhof_imc.lef $(VIEW_LIBS) $(VIEW_SDCS)
 
-# The clock reports read the parasitics that each sign-off run extracts
+# The clock report reads the parasitics that the sign-off run extracts
 spefs = $(foreach corner,SS TT FF,--spef $(corner)=$(1)/parasitics/$(corner).spef)
 
-# SIGNOFF_FLAGS passes extra options to both runs, e.g. --record once a
-# run's figures are to become the reference of the check 'record'
+# SIGNOFF_FLAGS passes extra options to the run, e.g. --record once a run's
+# figures are to become the reference of the check 'record'
 SIGNOFF_FLAGS ?=
 SIGNOFF_JOBS  := 5
 
-# Release 1.0's layout and the ECO's run side by side. Every check runs
-# even after a failure, and the target fails if any did.
-signoff:
-	$(MAKE) -j 2 --no-print-directory signoff-release signoff-eco
+PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads 1 -gui -no_init flow/picture.tcl
 
-signoff-release: $(BUILD)/10_final.gds
+# Every check runs even after a failure, and the target fails unless the
+# verdict is SIGNOFF PASS and every own check passes
+signoff: $(BUILD)/10_final.gds
 	mkdir -p $(OWN)
 	status=0; \
-	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/full 2>&1 \
+	$(MAKE) -j 4 --no-print-directory $(VIEW_TEXT) 2>&1 | tee $(OWN)/views.log || status=1; \
+	signoff run $(CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out $(SIGNED_OFF) 2>&1 \
 	    | tee $(OWN)/signoff.log || status=1; \
-	python3 tests/fourstate/run.py > $(OWN)/fourstate.log 2>&1 || status=1; \
+	tail -1 $(OWN)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
+	python3 tests/fourstate/run.py --build $(OWN)/fourstate > $(OWN)/fourstate.log 2>&1 || status=1; \
 	python3 tests/controller/run.py --source $(FINAL) --tree --build $(OWN)/controller > $(OWN)/controller.log 2>&1 || status=1; \
-	python3 flow/clock_report.py --odb $(FINAL) --out $(OWN)/clock $(call spefs,build/signoff/full) > $(OWN)/clock.log 2>&1 || status=1; \
+	python3 flow/clock_report.py --odb $(FINAL) --out $(OWN)/clock $(call spefs,$(SIGNED_OFF)) > $(OWN)/clock.log 2>&1 || status=1; \
 	python3 tests/scan/run.py --db $(FINAL) --out $(OWN)/scan > $(OWN)/scan.log 2>&1 || status=1; \
 	python3 flow/check_floorplan.py --final $(BUILD)/reports > $(OWN)/outline.log 2>&1 || status=1; \
-	python3 flow/record_signoff.py build/signoff/full $(OWN) runs/signoff.rst || status=1; \
+	python3 tests/views/check_lef.py --lef $(VIEWS)/bloemhof_imc.lef --out $(OWN)/check_lef > $(OWN)/check_lef.log 2>&1 || status=1; \
+	python3 tests/views/check_liberty.py --views $(VIEWS) --odb $(FINAL) --signoff $(SIGNED_OFF) \
+	    --out $(OWN)/check_liberty --jobs 4 > $(OWN)/check_liberty.log 2>&1 || status=1; \
+	STAGE=10_final $(PICTURE) > $(OWN)/picture.log 2>&1 || status=1; \
+	python3 flow/record_signoff.py $(SIGNED_OFF) $(OWN) runs/signoff.rst --views || status=1; \
 	exit $$status
 
-# The outline check reads the flow's floorplan and scan reports with the
-# ECO's cell count
-signoff-eco: $(ECO)/11_eco.gds
-	mkdir -p $(OWN_ECO) $(OWN_ECO)/reports
-	cp $(BUILD)/reports/floorplan.json $(BUILD)/reports/scan.json $(BUILD)/reports/place.json \
-	    $(BUILD)/reports/scan_chains.json $(ECO)/reports/final.json $(OWN_ECO)/reports
-	status=0; \
-	$(MAKE) -j 4 --no-print-directory $(VIEW_TEXT) 2>&1 | tee $(OWN_ECO)/views.log || status=1; \
-	signoff run $(ECO_CONFIG) -j $(SIGNOFF_JOBS) $(SIGNOFF_FLAGS) --out build/signoff/eco 2>&1 \
-	    | tee $(OWN_ECO)/signoff.log || status=1; \
-	python3 tests/fourstate/run.py --build $(OWN_ECO)/fourstate > $(OWN_ECO)/fourstate.log 2>&1 || status=1; \
-	python3 tests/controller/run.py --source $(ECO_ODB) --tree --build $(OWN_ECO)/controller > $(OWN_ECO)/controller.log 2>&1 || status=1; \
-	python3 flow/clock_report.py --odb $(ECO_ODB) --out $(OWN_ECO)/clock $(call spefs,build/signoff/eco) > $(OWN_ECO)/clock.log 2>&1 || status=1; \
-	python3 tests/scan/run.py --db $(ECO_ODB) --out $(OWN_ECO)/scan > $(OWN_ECO)/scan.log 2>&1 || status=1; \
-	python3 flow/check_floorplan.py --final $(OWN_ECO)/reports > $(OWN_ECO)/outline.log 2>&1 || status=1; \
-	python3 tests/views/check_lef.py --lef $(VIEWS)/bloemhof_imc.lef --out $(OWN_ECO)/check_lef > $(OWN_ECO)/check_lef.log 2>&1 || status=1; \
-	python3 tests/views/check_liberty.py --views $(VIEWS) --odb $(ECO_ODB) --signoff build/signoff/eco \
-	    --out $(OWN_ECO)/check_liberty --jobs 4 > $(OWN_ECO)/check_liberty.log 2>&1 || status=1; \
-	QT_QPA_PLATFORM=offscreen ECO_BUILD=$(ECO) openroad -threads 1 -gui -no_init eco/picture.tcl \
-	    > $(OWN_ECO)/picture.log 2>&1 || status=1; \
-	python3 flow/record_signoff.py build/signoff/eco $(OWN_ECO) runs/signoff_eco.rst --views \
-	    --title "Bloemhof-IMC release 1.1 ECO sign-off" || status=1; \
-	exit $$status
+# Pictures of the placed layout, with the clk_cal pin's gap apart
+picture: $(BUILD)/5_place.odb
+	$(PICTURE) 2>&1 | tee $(LOGS)/5_picture.log
 
-.PHONY: signoff-release signoff-eco
+# The frozen core for the netlist in build/flow, as a line of floorplan.cfg
+core-size: $(BUILD)/1_synth.v
+	python3 flow/core_size.py --netlist $<
 
 clean:
-	rm -rf $(BUILD) $(ECO) build/signoff $(OWN) $(OWN_ECO) $(VIEWS)
+	rm -rf $(BUILD) build/signoff $(OWN) $(VIEWS)
 
 FORCE:
 
@@ -327,7 +282,7 @@ $(VIEWS)/bloemhof_imc_%.sdc: $(VIEW_DB) $(VIEW_SPEFS) flow/views_timing.tcl $(SD
 # Tables of the integration notes, then the digests of the views that are
 # built and not committed
 views: $(VIEWS)/bloemhof_imc.lef $(VIEW_LIBS) $(VIEW_TREES) $(VIEW_SDCS)
-	python3 flow/integration.py --views $(VIEWS) --build $(ECO) --stem 11_eco --signoff $(SIGNED_OFF) \
+	python3 flow/integration.py --views $(VIEWS) --build $(BUILD) --signoff $(SIGNED_OFF) \
 	    --run $(VIEWS_RUN) --doc doc/integration.rst
-	python3 flow/view_hashes.py --views $(VIEWS) --build $(ECO) --stem 11_eco --signoff $(SIGNED_OFF) \
+	python3 flow/view_hashes.py --views $(VIEWS) --build $(BUILD) --signoff $(SIGNED_OFF) \
 	    | tee $(VIEWS)/sha256.txt

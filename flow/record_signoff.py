@@ -15,6 +15,7 @@ OWN_CHECKS = (
     ("clock", "Clock insertion and skew"),
     ("scan", "Scan shift simulation"),
     ("outline", "SLVT share, outline and chains"),
+    ("picture", "Picture of the final layout"),
 )
 VIEW_CHECKS = (
     ("check_lef", "Abstract in a test top"),
@@ -97,7 +98,7 @@ def main():
         if figures:
             lines += ["The main figures of the run follow.", ""]
             lines += table(["Figure", "Value"], figures) + [""]
-        failed = report["verdict"] not in ("PASS", "OPEN")
+        failed = report["verdict"] != "PASS"
     else:
         lines += ["The ``signoff`` command wrote no report, so its verdict is missing.", ""]
         failed = True

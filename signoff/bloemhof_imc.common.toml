@@ -1,5 +1,5 @@
 # ============================================================================
-# bloemhof_imc.common.toml : modes, macros and crossings of every layout
+# bloemhof_imc.common.toml : modes, macros and crossings
 # ============================================================================
 
 # ----------------------------------------------------------------------------

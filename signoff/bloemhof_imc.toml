@@ -18,3 +18,21 @@ gds   = "build/flow/10_final.gds"
 [frozen]
 start = "build/flow/9_route.odb"
 keep  = ["pins", "pin_order", "outline", "logic"]
+
+# ----------------------------------------------------------------------------
+# Hand-off views
+# ----------------------------------------------------------------------------
+
+# make signoff writes these from the final database before the run, and the
+# committed copies in views/ must equal them
+[[rebuilt]]
+committed = "views/*.lef"
+built     = "build/views/*.lef"
+
+[[rebuilt]]
+committed = "views/*.lib"
+built     = "build/views/*.lib"
+
+[[rebuilt]]
+committed = "views/*.sdc"
+built     = "build/views/*.sdc"

@@ -192,15 +192,8 @@ is from run R5's final database, which run R6 rebuilt byte for byte.
 ## Release 1.1
 
 Release 1.1 is commit 74421e6, built and signed off once as run R6 in
-a clean clone with an empty build folder (runs/release_1_1.rst):
-
-```
-make signoff THREADS=10 SIGNOFF_FLAGS=--record
-signoff run signoff/bloemhof_imc_eco.toml --release -j 10 --out build/signoff/release
-make views THREADS=10 VIEWS_RUN=R6
-```
-
-It is release 1.0's layout with an ECO for two electrical misses that the
+a clean clone with an empty build folder (runs/release_1_1.rst). It is
+release 1.0's layout with an ECO for two electrical misses that the
 chip's top would have met. The Liberty models of release 1.0 put the ring
 outputs' latest arrivals up to 9.8 ps early, because the ring client's
 drivers sit about 90 um from the ring_out pins and the model lumps that
@@ -212,8 +205,21 @@ um from its leaf driver. A copy of that driver by each pin now drives it
 alone (18.5 to 21.1 ps), and the clock report caps every SRAM clock pin at
 60 ps at TT. The cost is 3.1 ps of hold slack at FF (above) and 0.04 mW.
 No other port was changed: each port's wire and slew were read
-(eco/reports/ports_before.txt of the run), and every other model figure
-stays within the model check's bounds.
+(build/eco/reports/ports_before.txt of the run), and every other model
+figure stays within the model check's bounds.
+
+The ECO script and its sign-off configuration work only on release 1.0's
+final database, which the present flow no longer builds, so they are not
+in the tree after release 1.1. The placement stage now puts the ring
+output buffers in every layout. Release 1.1 is rebuilt from its own
+commit, in a clean clone with an empty build folder:
+
+```
+git checkout 74421e6
+make signoff THREADS=10 SIGNOFF_FLAGS=--record
+signoff run signoff/bloemhof_imc_eco.toml --release -j 10 --out build/signoff/release
+make views THREADS=10 VIEWS_RUN=R6
+```
 
 ## Release 1.0
 
@@ -266,19 +272,16 @@ make signoff THREADS=10
 synthesis through scan stitching (`6_stitch.odb`), clock trees
 (`7_cts.odb`), global route with the repair on its parasitics
 (`8_groute.odb`), detailed route (`9_route.odb`), the repair on the
-extracted wires (`9_eco.odb`) and release 1.0's final database and GDS
-(`10_final.odb`, `10_final.gds`). Two jobs then run side by side. One runs
-the `signoff` command on release 1.0's configuration and the own checks on
-its database, and writes `runs/signoff.rst`. The other runs the release
-1.1 ECO at its own 10 threads (`build/eco/11_eco.odb` and `11_eco.gds`),
-writes the text views from it into `build/views/`, runs the `signoff`
-command on the ECO's configuration and every own check on the ECO's
-database, the two view checks included, draws the ECO region
-(`build/eco/pictures/eco_region.png`) and writes `runs/signoff_eco.rst`.
-Each check fails when it cannot run. `SIGNOFF_FLAGS=--record` renews both
-configurations' rows of `runs/signoff.csv`, the reference of the check
-`record`, which is then committed. Run R6 took 3 h 06 min (06:45 to 09:51) at 10 threads
-from a clean clone.
+extracted wires (`9_eco.odb`) and the final database and GDS
+(`10_final.odb`, `10_final.gds`). It then writes the text views from the
+final database into `build/views/`, runs the `signoff` command on
+`signoff/bloemhof_imc.toml` and every own check below on the final
+database, and writes `runs/signoff.rst`. Every check runs even after
+another has failed. The target exits with 0 only when the verdict is
+SIGNOFF PASS and every own check passes, and a check that cannot run
+fails. `SIGNOFF_FLAGS=--record` renews the configuration's rows of
+`runs/signoff.csv`, the reference of the check `record`, which is then
+committed.
 
 | Check | Script |
 |---|---|
@@ -287,8 +290,9 @@ from a clean clone.
 | clock insertion and skew per domain, SS and FF, func and capture capped; SRAM clock pin slew at TT capped | `flow/clock_report.py` |
 | scan shift simulation through all 16 chains (Icarus) | `tests/scan/run.py` |
 | SLVT share, outline, chains | `flow/check_floorplan.py --final` |
-| abstract in a test top (ECO only) | `tests/views/check_lef.py` |
-| timing models against flat timing (ECO only) | `tests/views/check_liberty.py` |
+| abstract in a test top | `tests/views/check_lef.py` |
+| timing models against flat timing | `tests/views/check_liberty.py` |
+| picture of the final layout (`build/flow/pictures/10_final.png`) | `flow/picture.tcl` |
 
 ## Hand-off views
 
@@ -296,16 +300,16 @@ from a clean clone.
 make views VIEWS_RUN=<run>
 ```
 
-writes into `build/views/`, from the ECO's database and its extraction of
-the final wires: the abstract LEF, Liberty models (func at SS, TT and FF,
-capture at SS, one OpenSTA session each), the SDC of each mode as signed
-off, the final netlist with and without physical cells, the capture-mode
-clock insertion at TT and FF; then the tables of doc/integration.rst
-(`flow/integration.py`, which also reads the ECO's `signoff` run) and the
-SHA-256 of the views that are not committed (`flow/view_hashes.py`, into
-`build/views/sha256.txt`; the SPEF are the ECO sign-off run's and the
-ECO's own, the GDS is `build/eco/11_eco.gds`). The text views are copied
-into `views/` by hand (views/README.rst).
+writes into `build/views/`, from the final database (`10_final.odb`) and
+the repair stage's extraction of its wires (`build/flow/reports/eco_after.spef`):
+the abstract LEF, Liberty models (func at SS, TT and FF, capture at SS,
+one OpenSTA session each), the SDC of each mode as signed off, the final
+netlist with and without physical cells, the capture-mode clock insertion
+at TT and FF; then the tables of doc/integration.rst
+(`flow/integration.py`, which also reads the `signoff` run in
+`build/signoff/full`) and the SHA-256 of the views that are not committed
+(`flow/view_hashes.py`, into `build/views/sha256.txt`). The text views
+are copied into `views/` by hand (views/README.rst).
 
 ## Layout of the repository
 
@@ -319,12 +323,11 @@ into `views/` by hand (views/README.rst).
 | `tests/` | vectors written by the model and the bad inputs of the own checks (`tests/cases/`), the own checks, unit tests |
 | `constraints/` | SDC for the modes func, shift and capture |
 | `flow/` | synthesis, floorplan, power grid, scan, placement, clock tree, route and repair, extracted timing and GDS scripts |
-| `eco/` | the release 1.1 ECO on release 1.0's final database, and its picture |
-| `signoff/` | sign-off configurations of both layouts, their shared part, the locked limits and open items |
+| `signoff/` | sign-off configuration, its shared part, the locked limits and open items |
 | `views/` | committed hand-off views (LEF, Liberty, SDC) |
 | `runs/` | run table, run records, layout pictures, release records |
 
 Stage products go to `build/flow/` (1_synth.v, 2_floorplan.odb, 3_pdn.odb,
 4_scan.odb, 5_place.odb, 6_stitch.odb, 7_cts.odb, 8_groute.odb,
-9_route.odb, 9_eco.odb, 10_final.odb and 10_final.gds), the ECO's to
-`build/eco/`. A stage is redone when the content of its inputs changes.
+9_route.odb, 9_eco.odb, 10_final.odb and 10_final.gds). A stage is
+redone when the content of its inputs changes.
