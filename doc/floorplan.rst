@@ -28,43 +28,51 @@ floorplan.tcl       2_floorplan.odb       die, tracks, SRAMs, pins, taps
 pdn.tcl             3_pdn.odb             rails, straps, SRAM grids
 scan_swap.tcl       4_scan.odb            scan flops, scan plan by domain
 place.tcl           5_place.odb           placement, repair, reports
-picture.tcl         pictures/place.png    layout pictures
+picture.tcl         pictures/5_place.png  layout pictures
 check_floorplan.py                        CI check of the reports
+core_size.py                              frozen core of a netlist
 ==================  ====================  ===================================
 
 2 Die and core
 ==============
 
-The core area is the synthesized standard-cell area plus the SRAM area,
-divided by the utilization. Both areas are read from the netlist by
-``floorplan.tcl``, so the die follows every new synthesis. The die is the
-core with a margin of 2.16 um on each side, which is eight rows and forty
-sites, so the core origin lies on the row, site and M4 track grids. With
-a die height h, margin m and aspect a, the core area A fixes h through
+The core is sized once, at the RTL freeze, for 53% utilization of the
+frozen netlist's standard cells and SRAMs together, and is then kept in
+``fp(core_frozen)`` of ``flow/floorplan.cfg`` while the RTL changes below
+it. The die is the core with a margin of 2.16 um on each side, which is
+eight rows and forty sites, so the core origin lies on the row, site and
+M4 track grids. With a die height h, margin m, aspect a and the cell and
+SRAM area over the utilization A, the die follows from
 
 .. code-block:: text
 
    (a h - 2 m) (h - 2 m) = A
 
-The core height is then rounded to whole rows (0.27 um) and the core width
-to whole sites (0.054 um). The figures of the current netlist are these.
+The core height h - 2 m is then rounded to whole rows (0.27 um) and the
+core width a h - 2 m to whole sites (0.054 um). ``make core-size`` runs
+``flow/core_size.py`` on ``build/flow/1_synth.v``, takes each cell's area
+from the kit's LEF through the netlist's hierarchy, and prints the line of
+``floorplan.cfg`` to set. The SRAM area counts eight fakeram_256x128 (16.72
+x 84.0 um) and eight fakeregfile_128x64 (8.36 x 33.6 um), 13,483.0 um2 in
+all.
 
-==========================  ==============================
-Item                        Value
-==========================  ==============================
-standard cells              15,704.4 um2 (116,460 cells)
-SRAMs                       13,483.0 um2
-core area target            55,070 um2
-core                        262.980 x 209.520 um (776 rows)
-die                         267.300 x 213.840 um
-utilization at floorplan    52.97%
-die aspect                  1.2500
-==========================  ==============================
+The RTL of release 2.0 is not frozen yet. The core in ``floorplan.cfg`` is
+a trial of the release 2.0 outline, sized by hand for a netlist of about
+106,000 cells, and the netlist of the current RTL is placed in it to test
+the geometry. That netlist is larger, so its utilization reads above the
+53% that the floorplan check holds. The figures of both are listed below.
 
-The SRAM area counts eight fakeram_256x128 (16.72 x 84.0 um) and eight
-fakeregfile_128x64 (8.36 x 33.6 um). Note that the netlist has more than
-twice the 53,000 cells planned for the block, so the core is larger than
-the 232 x 186 um first estimated.
+==========================  ==================================  ==================================
+Item                        Current netlist, sized by make      Trial core (geometry trial only)
+                            core-size
+==========================  ==================================  ==================================
+standard cells              115,523 cells, 15,584.2 um2         same netlist
+core                        262.386 x 208.980 um (774 rows)     255.906 x 204.660 um (758 rows)
+die                         266.706 x 213.300 um                260.226 x 208.980 um
+die area                    56,888 um2                          54,382 um2
+utilization at floorplan    53.01%                              55.5%
+die aspect                  1.2504                              1.2452
+==========================  ==================================  ==================================
 
 3 Bands and SRAMs
 =================
@@ -78,21 +86,22 @@ tap SRAMs at its south edge, and the south band the sample path, the ring
 client and test control. The units are not fenced. The placer puts them by
 connectivity, and the bands are the areas over which density is reported.
 
+The pair SRAMs stand as high as the macro grid allows. Their origins lie on
+multiples of 2.16 um, the least common multiple of the row height and the
+0.048 um M4 pitch, so that every SRAM pin on M4 is on a track. Less than
+2.16 um is left above them, and since the halo is 2 um no row of useful
+height is cut off there. The rest is split 55 to 45 between the middle and
+south bands, and the boundary is moved up to the halo under the tap SRAMs,
+whose origins are on the same 2.16 um grid. The bands of the trial core
+are given below.
+
 =======  ==================  ======  =====================================
 Band     y (um)              Height  Derivation
 =======  ==================  ======  =====================================
-north    125.44 to 211.68    86.24   pair SRAM height, halo, grid remainder
-middle   58.48 to 125.44     66.96   55% of the rest
-south    2.16 to 58.48       56.32   45% of the rest
+north    118.96 to 206.82    87.86   pair SRAM height, halo, grid remainder
+middle   54.16 to 118.96     64.80   55% of the rest
+south    2.16 to 54.16       52.00   45% of the rest
 =======  ==================  ======  =====================================
-
-The pair SRAMs stand as high as the macro grid allows. Their origins lie on
-multiples of 2.16 um, the least common multiple of the row height and the
-0.048 um M4 pitch, so that every SRAM pin on M4 is on a track. This leaves
-0.24 um above them, which lies inside the halo, so no short row is cut off
-there. The rest is split 55 to 45 between the middle and south bands, and
-the boundary is moved up to the halo under the tap SRAMs, whose origins are
-on the same 2.16 um grid.
 
 3.2 Columns
 -----------
@@ -101,37 +110,54 @@ Each column holds its phase's two pair SRAMs (``u_pair_p<p>_a`` and
 ``u_pair_p<p>_b``) in the north band and its two tap SRAMs
 (``u_taps_p<p>_lo`` and ``u_taps_p<p>_hi``) at the south edge of the middle
 band. Every SRAM has its pins on one edge (west in R0), so the west SRAM of
-each pair is mirrored (MY) and the two pin edges face a channel in the
+each pair is mirrored (MY) and the two pin edges face a pin channel in the
 middle of the column. The outer pair SRAMs are flush with the west and east
 edges of the core, and the width left after the pin channels separates the
-columns. With SRAM width w, pin channel c and core width W, the gap g
-between columns is
+columns.
+
+Each gap between columns must keep at least 14 um of rows outside the
+halos. The gap between columns 1 and 2 takes the clk_cal pin and the clk_cal
+controller, and any gap with less than 10 um of rows would be blocked for
+placement (below). At a smaller die the pin channels give way, from their
+nominal 20 um down to 14 um, where 10 um of rows are left in them. With
+SRAM width w, core width W, halo h, least gap rows r and site width s, the
+pin channel c, the gap g and the column pitch are
 
 .. code-block:: text
 
-   g = (W - 8 w - 4 c) / 3,      column pitch = 2 w + c + g
+   c = min(20, (W - 8 w - 3 (r + 2 h + s)) / 4), rounded down to sites
+   g = (W - 8 w - 4 c) / 3
+   column pitch = 2 w + c + g
 
-The sizes that follow are listed below.
+The extra site s allows for each SRAM snapping to the nearest site. At
+release 1.0's core width (261.954 um) the nominal channels left 12.1 um of
+rows in each gap, and at the trial core they would leave 10.0 um. Both are
+under 14 um, so the channels narrow. The sizes of the trial core are listed
+below.
 
 ========================  =========  ====================================
 Item                      Value      Note
 ========================  =========  ====================================
-pair pin channel c        20.00 um   column write register and read mux
-column gap g              16.41 um   clk_cal and cal controller at 1 to 2
-column pitch              69.85 um
+pair pin channel c        16.956 um  12.9 um of rows, column write
+                                     register and read mux
+column gap g              18.107 um  14.1 um of rows; clk_cal and its
+                                     controller at 1 to 2
+column pitch              68.503 um
 tap SRAM pin channel      12.00 um   centred on the pair channel
 halo                      2.00 um    every side of every SRAM
-pair SRAM origin y        127.44 um
-tap SRAM origin y         60.48 um
+pair SRAM origin y        120.96 um
+tap SRAM origin y         56.16 um
 ========================  =========  ====================================
 
 The instances are found by master name and by the patterns
 ``u_pair_p([0-3])_([ab])`` and ``u_taps_p([0-3])_(lo|hi)``, and any other
-macro stops the floorplan. The rows under each halo are removed by
+macro stops the floorplan. The floorplan also stops when a pin channel
+would keep less than 10 um of rows. The rows under each halo are removed by
 ``tapcell``, and the halo is also stored with each instance. A gap between
 SRAMs that leaves less than 10 um of rows gets a soft placement blockage,
 because the placer fills such gaps with logic and the router then overflows
-at their mouths. At the current core no gap is that narrow.
+at their mouths. By the rule above no gap between pair columns is that
+narrow, and the tap SRAM channel keeps 12 um.
 
 4 Pins
 ======
@@ -147,7 +173,7 @@ west   from south to north: phase 0 to 3 of adc_data, each followed by
        its adc_ovr bit, then clk_dp, ref_data[0] to [17] and ref_strobe
 east   from south to north: phase 0 to 3 of out_data, each followed by
        its out_ovr bit, then out_valid
-north  clk_cal, in the gap between columns 1 and 2
+north  clk_cal, at the middle of the gap between columns 1 and 2
 south  every other port in netlist order, spread over the core width
 =====  ===================================================================
 
@@ -230,10 +256,27 @@ asynchronous flops were left as they are.
 
 ``place.tcl`` loads the SS and FF views and the func constraints, then
 runs timing- and routability-driven global placement at a target density
-of 0.60, splits the tie nets, repairs slew, capacitance and long wires,
+of 0.60. Two groups of cells are then put by hand:
+
+* A BUFx4f_ASAP7_75t_R is inserted by each of the nine ring output pins
+  (ring_out_data[7:0], ring_out_frame) against the south edge of the core.
+  The ring client's drivers sit far inside the edge, and the block's
+  Liberty model lumps a long port wire into the arc, which put the latest
+  arrivals up to 9.8 ps early in release 1.0's models. The buffer drives
+  the pin alone, any inner load stays on the driver, and the buffer is
+  marked dont_touch, so repair never removes or resizes it. Its supply pins
+  are connected at insertion, because ``global_connect`` passes over
+  dont_touch cells. No other port needs a buffer (release 1.1's reading of
+  every port's wire and slew).
+* The cells of the clk_cal controller (``u_cal_clock``) are moved under the
+  clk_cal pin, at the head of the gap between columns 1 and 2. Its test and
+  reset ports on the south edge would otherwise pull it away from the pin
+  that feeds its root gate.
+
+It then splits the tie nets, repairs slew, capacitance and long wires,
 legalizes with one site of padding on each side of every cell, repairs
 setup at SS and hold at FF, and legalizes again. It then reports the
-figures of section 9 to ``reports/place.json`` and exits with an error if
+figures of section 10 to ``reports/place.json`` and exits with an error if
 any of these holds:
 
 * an endpoint is unconstrained or a constraint matches nothing,
@@ -241,7 +284,13 @@ any of these holds:
 * a standard cell lies inside a halo or beyond the reach of a tap,
 * a band is above 75% density,
 * VDD or VSS fails ``check_power_grid`` or a supply pin is on no net,
+* a ring output buffer has lost its pin or its dont_touch,
 * global routing gives no overflow figure.
+
+``make picture`` draws the placed layout into ``build/flow/pictures/``
+with the ring output buffers and the clk_cal controller highlighted, and a
+close-up of the head of the gap between columns 1 and 2
+(``5_place_clk_cal.png``). CI runs it after placement.
 
 9 Floorplan check
 =================
@@ -251,7 +300,8 @@ any of these holds:
 ``flow/floorplan.cfg`` and the port table of the interface document, and
 fails on any of the limits below. A missing or incomplete report is a
 failure. The case in ``tests/cases/floorplan_bad`` must fail it, and
-``tests/flow/test_check_floorplan.py`` runs that case.
+``tests/flow/test_check_floorplan.py`` runs that case and one fault at a
+time on good reports.
 
 =================================  ======================================
 Item                               Limit
@@ -260,6 +310,10 @@ utilization at the floorplan       53 +- 2%
 die aspect                         1.25 +- 0.01
 band density                       75% at most in each band
 halos                              2 um on every side, no cell inside
+rows in each pair pin channel      10 um at least
+rows between pair columns          14 um at least, no blockage
+ring output buffers                9, each within 10 um of its pin
+clk_cal controller                 every cell within 10 um of the pin
 pin edges                          as the interface document, section 1
 phase order                        phase 0 southernmost on west and east
 SRAM orientation                   west of each pair MY, east R0
@@ -272,28 +326,38 @@ signal layers                      M1 to M7, pins included
 10 Results
 ==========
 
-The current netlist was taken through every stage above on four threads.
-The stage times and the figures of ``reports/place.json`` are listed below.
+The present netlist (115,523 cells) was placed in the trial core of
+section 2 with ``make place THREADS=4``. This is a trial of the geometry
+only. The netlist is about 9,500 cells above the release 2.0 limit, so its
+utilization reads 55.5% at the floorplan, and the floorplan check fails on
+that figure alone. The figures of ``reports/place.json`` are listed below.
 Slack is measured before the clock tree, with ideal clocks and placement
 parasitics, and paths through the SRAMs rest on their typical-only views,
 so all timing figures are estimates.
 
 ==============================  ============================================
-Item                            Value
+Item                            Trial core, present netlist
 ==============================  ============================================
-floorplan, grid, scan stages    9 s, 175 s, 31 s
-placement stage                 52 min
-cells after placement           145,641 (taps and ties included)
-utilization after placement     57.8% (18,341 um2 of cells)
-band density south              52.2%
-band density middle             48.0%
-band density north              45.7%
-worst setup slack at SS         clk_dp -0.4 ps, clk_cal +3.7 ps, clk_ring +9,296 ps
-total negative slack at SS      -0.4 ps
-worst hold slack at FF          clk_dp +0.4 ps, clk_cal +10.1 ps, clk_ring +18.3 ps
-global route overflow           0 (16.8% of M2 to M7 used, 1.12 m of wire)
+placement stage                 24 min
+cells after placement           142,971 (taps and ties included)
+utilization after placement     60.3% (18,080.5 um2 of cells)
+band density south              56.5%
+band density middle             51.0%
+band density north              49.0%
+rows in pin channels            12.92 to 12.98 um
+rows between pair columns       14.11 um in each gap, none blocked
+ring output buffers             9, farthest 3.01 um from its pin
+clk_cal controller              8 cells, farthest 4.37 um from the pin
+worst setup slack at SS         clk_dp +42.2 ps, clk_cal +1.0 ps, clk_ring +9,320.5 ps
+total negative slack at SS      0.0 ps
+worst hold slack at FF          clk_dp +0.3 ps, clk_cal +1.1 ps, clk_ring +17.6 ps
+global route overflow           0 (16.9% of M2 to M7 used, 1.06 m of wire)
 farthest cell from a tap        12.5 um
 ==============================  ============================================
+
+The placed picture shows logic in every gap between pair columns and the
+clk_cal controller at the head of the gap between columns 1 and 2, under
+its pin.
 
 Global routing for the overflow figure leaves out the clock roots and
 scan_en, whose fanout of 7,000 to 19,000 pins the tree builder and the
