@@ -252,7 +252,8 @@ specification and the run or check that covers it.
        2,000), the accumulator's products shared over two reads of each pair
        (about 6,000) and the solver's shifters shared with its tree halved
        (about 3,000). Each step is measured by a trial synthesis before the
-       next is written (section 11.3).
+       next is taken, and the steps stop at the goal, which the first two
+       met (104,280 cells, section 11.3).
      - synthesized count per unit after each step (runs/synthesis_r2.rst);
        ``signoff`` goal ``synth_cells``
    * - R17

@@ -47,28 +47,29 @@ normal-equation accumulators   (T+1)(T+2)/2 + T + 1  20
 1.2 RTL freeze and outline
 --------------------------
 
-The RTL is frozen at commit a3a28e3, the last change to the RTL, the SRAM
-models and the design description. From then on an RTL change needs a reason
-from a report, a review or a failing test. The outline is derived from the
-synthesized netlist of that commit, as listed below. The core holds the cells
-and macros at 53% utilization, the die is a 1.25:1 rectangle, and the core
-sits 2.16 um inside it.
+Release 2.0's RTL is frozen at commit cc94e0b. From then on an RTL change
+needs a reason from a report, a review or a failing test. The outline is
+derived from the synthesized netlist of that commit by ``make core-size``,
+as listed below. The core holds the cells and macros at 53% utilization, the
+die is a 1.25:1 rectangle, and the core sits 2.16 um inside it.
 
 =====================================  ======================
 Figure                                 Value
 =====================================  ======================
-synthesized cells                      114,536
-standard-cell area (LEF outlines)      15,474.7 um2
+synthesized cells                      104,354
+standard-cell area (LEF outlines)      14,100.1 um2
 macro area, 16 SRAMs                   13,483.0 um2
 utilization at the floorplan           53.0%
-core width x height                    261.954 x 208.710 um
-die width x height                     266.274 x 213.030 um
-die_area_um2                           56,724.4
+core width x height                    255.582 x 203.580 um
+die width x height                     259.902 x 207.900 um
+die_area_um2                           54,034.6
 =====================================  ======================
 
-The outline stays fixed through later RTL changes, which are listed with
-their reasons in sections 4.3, 7.3, 7.4 and 9.1, so the utilization at the
-floorplan follows the cell area of each run.
+Release 1.0 and 1.1 were frozen at commit a3a28e3 with 114,536 synthesized
+cells on a die of 266.274 x 213.030 um (56,724.4 um2), the figure that the
+specification's die-area ceiling of 56,725 um2 still holds. The outline
+stays fixed through later RTL changes of a release, so the utilization at
+the floorplan follows the cell area of each run.
 
 The block is a single level, so its timing is flat: every path, SRAM pin
 and port is timed in one netlist, and no partition view is used.
@@ -898,3 +899,45 @@ which leaves 10 ps for the trunk's new load. The other signal ports were read
 too. Their model errors stay within the model check's bounds, so none is
 changed.
 
+11.3 Release 2.0
+----------------
+
+Release 2.0 keeps the function, the ports, the sample path's pipeline and
+latency, TAPS = 4, the REF_PERIOD range and the clocking of release 1.1,
+and recovers area and power on a new layout. The changes were taken in the
+order below, each measured by a trial synthesis before the next
+(Bloemhof-IMC run records, release 2.0 synthesized cells after each step).
+The steps stopped once the synthesized count met the specification's
+106,000 cells.
+
+===========================  ==================  =========  ============
+Change                       Units               Cells      Solve cycles
+===========================  ==================  =========  ============
+release 1.1                                      115,523    1,778
+unread logic removed         ring_client,        112,852    1,778
+(section 11.1)               dp_control,
+                             cal_control,
+                             input_stage,
+                             equalizer, solver
+accumulator products shared  ls_accumulator,     104,280    2,034
+(section 5.2)                cal_control
+SRAM clock gates             sram_pair,          104,354    2,034
+(section 9.4)                sram_taps
+===========================  ==================  =========  ============
+
+The solve of one phase takes 2,034 clk_cal cycles, within the budget of
+3,000 and the limit of 4,000 (section 5.5). The solver keeps its
+multiplier and shifters of release 1.1, because the goal was met without
+them. The resampler keeps its four multiply lanes, since three lanes take
+78 steps per group and would lose groups at REF_PERIOD settings from 73 to
+96, and two would fail the default of 100.
+
+Register banks that load rarely stay on free-running clocks. The SRAM clock
+gates bring the workload power under the specification's 60 mW on their
+own, so no further clock gate is added to the register trees, whose
+balance the tree builder handles only coarsely.
+
+The two fixes of release 1.1 are part of the flow. A BUFx4f_ASAP7_75t_R is
+placed by each of the nine ring output pins during placement, and every
+SRAM clock pin is held to 60 ps of slew at TT from the clock tree stage
+on, now at the output of its gate.
