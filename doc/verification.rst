@@ -380,7 +380,7 @@ block_solve_ns         capture edge of block 1's last strobe to the end of
 
 SOLVE_CYCLES is checked after every solve and must lie between 1 and 3,000.
 A solve that writes all four phases takes the same time whatever the data
-(1,778 cycles at TAPS = 4). In the workload, tone and latency runs nothing
+(2,034 cycles at TAPS = 4 in release 2.0, 1,778 in release 1.1). In the workload, tone and latency runs nothing
 but the solver touches the tap store during a solve, so every later full
 solve there must read exactly the value of the first. In the other runs ring
 writes and point changes add lock traffic, and a reading within 16 cycles of
