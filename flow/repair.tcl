@@ -115,6 +115,26 @@ proc split_slow_clock_leaves {block master_name limit_ps stage {prefix clk_split
             lappend leaves $net
         }
     }
+    # SRAM clock gates are dont_touch and stay on their net. A trunk net
+    # that carries a gate besides its buffers is no leaf.
+    set free_sinks {}
+    foreach leaf $leaves {
+        set sinks {}
+        set buffers 0
+        foreach iterm [$leaf getITerms] {
+            if {[$iterm isOutputSignal] || [[$iterm getInst] isDoNotTouch]} {
+                continue
+            }
+            lappend sinks $iterm
+            if {[is_tree_cell [$iterm getInst]]} {
+                incr buffers
+            }
+        }
+        if {[llength $sinks] > $buffers} {
+            dict set free_sinks $leaf $sinks
+        }
+    }
+    set leaves [dict keys $free_sinks]
     if {[llength $leaves] == 0} {
         puts "$stage: no clock leaf net found"
         exit 1
@@ -130,12 +150,7 @@ proc split_slow_clock_leaves {block master_name limit_ps stage {prefix clk_split
         if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
             continue
         }
-        set sinks {}
-        foreach iterm [$leaf getITerms] {
-            if {![$iterm isOutputSignal]} {
-                lappend sinks $iterm
-            }
-        }
+        set sinks [dict get $free_sinks $leaf]
         set worst [worst_sink_slew_ps [$leaf getName]]
         if {$worst <= $limit_ps || [llength $sinks] < 2} {
             continue
