@@ -56,23 +56,23 @@ from the kit's LEF through the netlist's hierarchy, and prints the line of
 x 84.0 um) and eight fakeregfile_128x64 (8.36 x 33.6 um), 13,483.0 um2 in
 all.
 
-The RTL of release 2.0 is not frozen yet. The core in ``floorplan.cfg`` is
-a trial of the release 2.0 outline, sized by hand for a netlist of about
-106,000 cells, and the netlist of the current RTL is placed in it to test
-the geometry. That netlist is larger, so its utilization reads above the
-53% that the floorplan check holds. The figures of both are listed below.
+The RTL of release 2.0 was frozen at commit cc94e0b, and ``make core-size``
+on that netlist gave the core in ``floorplan.cfg``. Run R7 built the
+floorplan of that commit, and its outline is listed below.
 
-==========================  ==================================  ==================================
-Item                        Current netlist, sized by make      Trial core (geometry trial only)
-                            core-size
-==========================  ==================================  ==================================
-standard cells              115,523 cells, 15,584.2 um2         same netlist
-core                        262.386 x 208.980 um (774 rows)     255.906 x 204.660 um (758 rows)
-die                         266.706 x 213.300 um                260.226 x 208.980 um
-die area                    56,888 um2                          54,382 um2
-utilization at floorplan    53.01%                              55.5%
-die aspect                  1.2504                              1.2452
-==========================  ==================================  ==================================
+==========================  ============================================
+Item                        Run R7 (commit cc94e0b)
+==========================  ============================================
+standard cells              104,354 cells, 14,100.1 um2
+SRAMs                       16, 13,483.0 um2
+core                        255.582 x 203.580 um (754 rows of 4,733
+                            sites)
+core area                   52,031.4 um2
+die                         259.902 x 207.900 um
+die area                    54,033.6 um2
+utilization at floorplan    53.01%
+die aspect                  1.2501
+==========================  ============================================
 
 3 Bands and SRAMs
 =================
@@ -90,17 +90,17 @@ The pair SRAMs stand as high as the macro grid allows. Their origins lie on
 multiples of 2.16 um, the least common multiple of the row height and the
 0.048 um M4 pitch, so that every SRAM pin on M4 is on a track. Less than
 2.16 um is left above them, and since the halo is 2 um no row of useful
-height is cut off there. The rest is split 55 to 45 between the middle and
-south bands, and the boundary is moved up to the halo under the tap SRAMs,
-whose origins are on the same 2.16 um grid. The bands of the trial core
-are given below.
+height is cut off there (0.78 um at the frozen core). The rest is split 55
+to 45 between the middle and south bands. The boundary is rounded to the
+2.16 um grid and then moved up to the halo under the tap SRAMs, whose
+origins are on the same grid. The bands of run R7 are given below.
 
 =======  ==================  ======  =====================================
 Band     y (um)              Height  Derivation
 =======  ==================  ======  =====================================
-north    118.96 to 206.82    87.86   pair SRAM height, halo, grid remainder
-middle   54.16 to 118.96     64.80   55% of the rest
-south    2.16 to 54.16       52.00   45% of the rest
+north    118.96 to 205.74    86.78   pair SRAM height, halo, grid remainder
+middle   54.16 to 118.96     64.80   the rest above the south band
+south    2.16 to 54.16       52.00   45% of the rest, on the tap SRAM grid
 =======  ==================  ======  =====================================
 
 3.2 Columns
@@ -131,23 +131,38 @@ pin channel c, the gap g and the column pitch are
 
 The extra site s allows for each SRAM snapping to the nearest site. At
 release 1.0's core width (261.954 um) the nominal channels left 12.1 um of
-rows in each gap, and at the trial core they would leave 10.0 um. Both are
-under 14 um, so the channels narrow. The sizes of the trial core are listed
-below.
+rows in each gap, and at the frozen core width (255.582 um) they would
+leave 9.9 um. Both are under 14 um, so the channels narrow. The sizes that
+run R7 built are listed below. The rows are those left outside the halos,
+as placed.
 
 ========================  =========  ====================================
 Item                      Value      Note
 ========================  =========  ====================================
-pair pin channel c        16.956 um  12.9 um of rows, column write
-                                     register and read mux
-column gap g              18.107 um  14.1 um of rows; clk_cal and its
-                                     controller at 1 to 2
-column pitch              68.503 um
-tap SRAM pin channel      12.00 um   centred on the pair channel
+pair pin channel c        16.902 um  12.87 to 12.92 um of rows, column
+                                     write register and read mux
+column gap g              18.071 um  14.06 um of rows at 0 to 1 and 1 to
+                                     2, 14.11 um at 2 to 3, clk_cal and
+                                     its controller at 1 to 2
+column pitch              68.413 um  68.418 um between SRAM origins
+                                     after site snapping
+tap SRAM pin channel      12.00 um   centred on the pair channel, 8.00 um
+                                     of rows
 halo                      2.00 um    every side of every SRAM
 pair SRAM origin y        120.96 um
 tap SRAM origin y         56.16 um
 ========================  =========  ====================================
+
+The x origins of the SRAMs in run R7 are listed below (um).
+
+======  ==============  ==============  ===============  ===============
+Column  Pair a (MY)     Pair b (R0)     Taps lo (MY)     Taps hi (R0)
+======  ==============  ==============  ===============  ===============
+0       2.160           35.802          12.960           33.318
+1       70.578          104.220         81.378           101.736
+2       138.996         172.584         149.796          170.154
+3       207.414         241.002         218.214          238.572
+======  ==============  ==============  ===============  ===============
 
 The instances are found by master name and by the patterns
 ``u_pair_p([0-3])_([ab])`` and ``u_taps_p([0-3])_(lo|hi)``, and any other
@@ -157,7 +172,10 @@ would keep less than 10 um of rows. The rows under each halo are removed by
 SRAMs that leaves less than 10 um of rows gets a soft placement blockage,
 because the placer fills such gaps with logic and the router then overflows
 at their mouths. By the rule above no gap between pair columns is that
-narrow, and the tap SRAM channel keeps 12 um.
+narrow. The tap SRAM channel is compared with the 10 um limit by its width
+(12 um) and not by its rows (8 um), so it gets no blockage either. Run R7
+placed logic in every tap SRAM channel, and its global route had no
+overflow.
 
 4 Pins
 ======
@@ -174,6 +192,7 @@ west   from south to north: phase 0 to 3 of adc_data, each followed by
 east   from south to north: phase 0 to 3 of out_data, each followed by
        its out_ovr bit, then out_valid
 north  clk_cal, at the middle of the gap between columns 1 and 2
+       (x = 129.948 um in run R7)
 south  every other port in netlist order, spread over the core width
 =====  ===================================================================
 
@@ -237,19 +256,21 @@ Each swapped flop is assigned to the functional clock that reaches its
 clock pin in func mode. The 16 chains never mix domains. Each domain gets
 one chain, and each further chain goes to the domain whose chains are
 currently longest, so the split follows the flop counts and the longest
-chain is as short as it can be. The share below is 16 chains in proportion
-to the flops, and every domain stays within one chain of its share.
+chain is as short as it can be. The share is 16 chains in proportion to
+the flops, and every domain stays within one chain of its share. The split
+of run R7 is listed below.
 
 ==========  ======  =====  ======  =============
 Domain      Flops   Share  Chains  Longest chain
 ==========  ======  =====  ======  =============
-clk_dp      10,370  8.84   9       1,153
-clk_cal     7,286   6.21   6       1,215
-clk_ring    1,105   0.94   1       1,105
+clk_dp      10,126  9.28   9       1,126
+clk_cal     6,475   5.93   6       1,080
+clk_ring    864     0.79   1       864
 ==========  ======  =====  ======  =============
 
-All 18,761 DFFHQNx1 cells of the netlist were swapped, and the 18
-asynchronous flops were left as they are.
+In run R7 all 17,465 DFFHQNx1 cells of the netlist were swapped, and the 18
+asynchronous flops were left as they are. No flop was unclocked or reached
+by two domains.
 
 8 Placement
 ===========
@@ -290,7 +311,8 @@ any of these holds:
 ``make picture`` draws the placed layout into ``build/flow/pictures/``
 with the ring output buffers and the clk_cal controller highlighted, and a
 close-up of the head of the gap between columns 1 and 2
-(``5_place_clk_cal.png``). CI runs it after placement.
+(``5_place_clk_cal.png``). CI runs it after placement. The two pictures of
+run R7 are kept in ``runs/`` and shown in section 10.
 
 9 Floorplan check
 =================
@@ -326,44 +348,62 @@ signal layers                      M1 to M7, pins included
 10 Results
 ==========
 
-The present netlist (115,523 cells) was placed in the trial core of
-section 2 with ``make place THREADS=4``. This is a trial of the geometry
-only. The netlist is about 9,500 cells above the release 2.0 limit, so its
-utilization reads 55.5% at the floorplan, and the floorplan check fails on
-that figure alone. The figures of ``reports/place.json`` are listed below.
+Run R7 built commit cc94e0b, the RTL freeze of release 2.0, from a clean
+clone at 10 threads. Its floorplan and placement figures, from
+``reports/floorplan.json``, ``reports/place.json`` and the stage logs, are
+listed below, and the floorplan check of section 9 passes on its reports.
 Slack is measured before the clock tree, with ideal clocks and placement
 parasitics, and paths through the SRAMs rest on their typical-only views,
 so all timing figures are estimates.
 
 ==============================  ============================================
-Item                            Trial core, present netlist
+Item                            Run R7 (commit cc94e0b)
 ==============================  ============================================
-placement stage                 24 min
-cells after placement           142,971 (taps and ties included)
-utilization after placement     60.3% (18,080.5 um2 of cells)
-band density south              56.5%
-band density middle             51.0%
-band density north              49.0%
-rows in pin channels            12.92 to 12.98 um
-rows between pair columns       14.11 um in each gap, none blocked
-ring output buffers             9, farthest 3.01 um from its pin
-clk_cal controller              8 cells, farthest 4.37 um from the pin
-worst setup slack at SS         clk_dp +42.2 ps, clk_cal +1.0 ps, clk_ring +9,320.5 ps
+placement stage                 about 25 min
+taps                            1,690 tap cells, 5,372 end caps
+cells after placement           132,360 (taps and ties included)
+utilization after placement     57.8% (16,590.7 um2 of cells)
+band density south              52.4% (6,950.3 of 13,274.4 um2)
+band density middle             47.4% (6,067.0 of 12,795.8 um2)
+band density north              44.1% (3,573.4 of 8,097.6 um2)
+rows in pin channels            12.87 to 12.92 um
+rows between pair columns       14.06 to 14.11 um, none blocked
+cells inside a halo             0
+ring output buffers             9, farthest 2.49 um from its pin
+clk_cal controller              8 cells centred at (129.79, 204.76) um,
+                                farthest 4.38 um from the pin at
+                                (129.948, 207.858) um
+worst setup slack at SS         clk_dp +32.7 ps, clk_cal +3.2 ps, clk_ring +9,315.3 ps
 total negative slack at SS      0.0 ps
-worst hold slack at FF          clk_dp +0.3 ps, clk_cal +1.1 ps, clk_ring +17.6 ps
-global route overflow           0 (16.9% of M2 to M7 used, 1.06 m of wire)
-farthest cell from a tap        12.5 um
+worst hold slack at FF          clk_dp +0.4 ps, clk_cal +0.9 ps, clk_ring +16.4 ps
+global route overflow           0 (15.9% of M2 to M7 used, 0.98 m of wire)
+farthest cell from a tap        12.47 um
 ==============================  ============================================
 
-The placed picture shows logic in every gap between pair columns and the
-clk_cal controller at the head of the gap between columns 1 and 2, under
-its pin.
+The placed layout of run R7 is shown below with the power grid hidden. The
+ring output buffers and the clk_cal controller are highlighted.
+
+.. image:: ../runs/place.png
+   :width: 100%
+
+Logic is placed in every pin channel, in every gap between pair columns and
+in every tap SRAM channel, and no cell lies in a halo. The north ends of the
+pin channels of columns 0 and 3 and the south-east corner of the core (x
+from about 218 um to the core edge, y below about 7 um) are thinly filled,
+but none of them is blocked. The nine ring output buffers stand in a row
+against the south edge under their pins. The close-up below shows the head
+of the gap between columns 1 and 2, where the clk_cal controller sits
+directly under its pin.
+
+.. image:: ../runs/place_clk_cal.png
+   :width: 75%
 
 Global routing for the overflow figure leaves out the clock roots and
-scan_en, whose fanout of 7,000 to 19,000 pins the tree builder and the
-scan stitching rebuild. Routed with them, the estimate had not ended after
-35 minutes. The 18,761 SI pins get a tie cell each, which adds about
-19,000 cells until the chains are stitched.
+scan_en, whose fanout of 6,500 to 17,500 pins the tree builder and the scan
+stitching rebuild. On the trial core that preceded the freeze, routing them
+as well had not ended after 35 minutes. Splitting the tie nets added 17,595
+TIELOx1 and 546 TIEHIx1 cells in run R7, most of them on the 17,465 SI
+pins, and they stay until the chains are stitched.
 
 11 Clock insertion and skew
 ===========================

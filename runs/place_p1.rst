@@ -9,7 +9,9 @@ Run P1: placement, commit 1eb912b
 The CI command (``bash .ci/run``, which runs ``make ci``) was run on a fresh
 clone of commit 1eb912b with an empty build folder and an empty HOME, at
 TAPS = 4 and 4 threads. It took 67 minutes: synthesis 5, power grid 3,
-placement 52, the early sign-off run 9. The layout picture is runs/place.png.
+placement 52, the early sign-off run 9. Its layout picture was later
+replaced in runs/place.png by that of run R7 (Bloemhof-IMC floorplan,
+section 10).
 
 Synthesis mapped 114,575 cells (28,693 um2 with the SRAMs). Placement added
 taps, 19,496 tie cells for the scan inputs until the chains are stitched,
