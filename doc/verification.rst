@@ -437,143 +437,137 @@ section 4.1, each with the argument that it changes no output.
 4.1 Mutants that survive
 ------------------------
 
-Five mutants of the sign-off mutants check survive every run. Each of them
-changes no output of the block under any inputs, from a start of zeros, for
-the reasons given below. The table lists them with the way each argument was
-checked.
+Four mutants of the sign-off mutants check survive every run of release
+2.0. Each of them changes no output of the block, for the reasons given
+below, and each argument was checked by sby. The table lists them with the
+line of the current RTL.
 
-=====  ===========================  ==============================================  ===================
+=====  ===========================  ==============================================  =====================
 Item   Place                        Change                                          Check
-=====  ===========================  ==============================================  ===================
-1      block_controller.sv, 75      bit 4 of the hold mux of ``word`` inverted      by hand, sby
-2      slice_accumulator.sv, 54     clear ignored by ``carry_out`` of g_sum[12]      by hand, sby
-3      sequential_divider.sv, 46    start ignored by the update of ``quotient``     by hand, sby
-4      solve_sequencer.sv, 85       ``phase`` not set to 0 when IDLE sees start      by hand, sby
-5      solve_sequencer.sv, 72       Q of ``read_address[7]`` inverted                by hand
-=====  ===========================  ==============================================  ===================
+=====  ===========================  ==============================================  =====================
+1      block_controller.sv, 73      bit 4 of the hold mux of ``word`` inverted      sby, k-induction
+2      slice_accumulator.sv, 49     clear ignored by ``carry_out`` of g_sum[12]      sby, pdr
+3      sequential_divider.sv, 46    start ignored by the update of ``quotient``     sby, pdr
+4      solve_sequencer.sv, 72       Q of ``read_address[7]`` inverted                sby, k-induction
+=====  ===========================  ==============================================  =====================
 
-The sby checks were run with Yosys 0.69 and its slang front end on copies of
-the RTL outside the repository, with the assertion quoted in each item
-added. They are not part of the sign-off and are not kept as files. Each
-item also names the control run that shows its assertion is not vacuous.
+Release 2.0's draw no longer leaves release 1.1's fourth survivor
+(``phase`` kept when IDLE sees start), so its proof is dropped.
+
+The checks are kept in ``tests/proofs/`` and run with Yosys 0.69 and its
+slang front end. Each adds its assertion to an unchanged copy of the RTL by
+a bound checker module, and each has a control run that must fail. The
+script ``run.sh`` runs every check in about 80 s and exits with an error
+unless every proof passes and every control and reach run fails. The
+checks are not part of the sign-off. The table gives the times of one run
+on this machine.
+
+================  ============================  ==========  ======  ====================
+Check             Engine                        Result      Time    Control
+================  ============================  ==========  ======  ====================
+word_bit          smtbmc yices, depth 6         PASS        < 1 s   FAIL at step 5
+slice_carry       abc pdr                       PASS        3 s     FAIL at step 2
+divider_start     abc pdr                       PASS        49 s    FAIL (11 s)
+read_address      smtbmc yices, depth 4         PASS        < 1 s   FAIL at step 3
+================  ============================  ==========  ======  ====================
 
 4.1.1 Pair-group word bit
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant stores ``~(accept ? group_word[4] : word[4])`` in ``word[4]`` in
 every clk_dp cycle, so the bit toggles while no group is accepted. ``word``
-is read only by the packed payload, and the payload reaches an output only
-when the group sender loads its held data, which happens only in a cycle
-with ``send_group``, because a cycle with ``send_sets`` loads the active
-sets instead. ``send_group`` needs ``stage[3]``. The stage register moves one
-place per edge and is cleared by abort, overrun and a missed send, so
-``stage[3]`` after edge n means that a group was accepted at edge n - 3 and
-that ``stage`` was nonzero before edges n - 2, n - 1 and n, where a valid
-group is an overrun and not an accept. The mutant bit is therefore
-``~g`` after edge n - 3 and ``g`` after edge n, where g is bit 4 of the
-accepted word, and the payload loaded is the original one. Every other
-register of the block controller is untouched by the mutation.
+is read only by the packed payload, and the group sender holds the payload
+only in a cycle with ``send_group``, because a cycle with ``send_sets``
+loads the active sets instead and the two never coincide. ``send_group``
+needs ``stage[3]``, and the stage register moves one place per edge and is
+cleared by reset, abort, overrun and a missed send. A group sent was
+therefore accepted three edges earlier, with no accept since. The mutant
+stored ``~g`` at the accept, where g is bit 4 of the accepted word, and
+inverted it at each of the three edges after, so the payload sent holds g
+as in the original.
 
-sby proved the step on block_controller alone, with every input free, by
-k-induction of depth 6 (smtbmc with Yices). A shadow register with the
-mutant's next-state function was added, with the assertion
-``if (send_group) assert (word4_mutant == word[4])``. With the comparison
-inverted, a bounded check fails, so sends are reached.
+The check runs on block_controller alone with every input free and a reset
+in the first cycle. A shadow register follows the mutant's next-state
+function from the stored bit, and ``if (send_group) assert (mutant_bit ==
+word[4])`` holds by k-induction of depth 6. The control inverts the
+comparison for sends after the reset and fails at step 5, after an accept
+and a send.
 
 4.1.2 Accumulator slice carry
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 The mutant keeps loading ``next_carry`` into ``carry_out`` of slice
-accumulator g_sum[12] in a cycle with ``clear`` (``rst`` or ``acc_clear``),
-while ``part`` is still cleared. ``total`` is ``part`` alone, so the mutant
-can differ only after a clear edge with a nonzero ``next_carry``.
+accumulator g_sum[12] (S[3][3]) at an edge with ``clear``, which is ``rst``
+or ``acc_clear``, while ``part`` is still cleared. ``total`` is ``part``
+alone, so the mutant can differ only after a clear edge with a nonzero
+``next_carry``. Neither kind of clear meets one.
 
-* ``rst`` comes from the cal reset synchronizer, whose second stage stays
-  high for at least two clk_cal edges after any assertion. At the first of
-  them the addend registers are loaded with 0, because ``take`` is low
-  while ``restart`` is high, and ``part`` is cleared. At the second,
-  ``next`` of each slice is at most the old carry, below 4096, so
-  ``next_carry`` is 0 and the mutant's carries are 0 again. Both copies
-  then hold equal state.
-* ``acc_clear`` is one cycle of CLEAR with ``rst`` low. CLEAR follows IDLE
-  or the end of a phase. Counting the FINISH cycle as cycle 0, the last
-  READ is cycle -2, its addend is added at the end of cycle 2, and the
-  three carries are 0 from cycle 6 on. ``acc_ready`` ends ACCUMULATE in
-  cycle 7, so CLEAR comes in cycle 10 at the earliest. No addend is
-  nonzero again before the next READ, and after a reset none is nonzero
-  before the first READ. At every CLEAR the addends and the carries are
-  therefore 0, and so is ``next_carry``.
+* ``rst`` comes from the cal reset synchronizer and stays high for two
+  clk_cal edges or more. The first of them loads the take registers of the
+  product rank with 0 and clears ``part``. At the second, the addend is 0,
+  so ``next`` of each slice is at most the carry below it and
+  ``next_carry`` is 0.
+* ``acc_clear`` is one cycle of CLEAR. The sequencer leaves ACCUMULATE only
+  on ``acc_ready``, which rises seven edges after ``acc_finish``, and
+  ``acc_finish`` follows the last of the 512 reads of cal_control's own
+  read counter. The last pair reaches the slices four edges after it is
+  offered and the carries are 0 three edges later. The counter starts again only on
+  ``acc_clear``, so at every CLEAR the addends and the carries are 0.
 
-sby proved this with ``abc pdr`` on solve_sequencer and ls_accumulator
-together, with every sequencer input and the pair input free and the Booth
-trees replaced by free values. The reset was modelled at clock resolution,
-so that every run of ``rst`` covers two edges or more. Each slice
-accumulator carried a second copy of its registers with the mutant's
-behaviour, and ``assert (part_m == part)`` held in all 20. With ``rst``
-taken straight from a free input, so that a reset can last one edge, the
-assertion fails within 14 cycles.
+The check runs on cal_control and ls_accumulator connected as in
+bloemhof_imc, so the sequencer and the read counter are those of the RTL.
+Every other cal_control input is free and the Booth trees are replaced by
+free values. ``rst`` is a free input at clock resolution with every run
+covering two edges or more. A shadow of g_sum[12] with the mutant's carries
+starts equal to the slice registers, and ``assert (part_mutant == part)``
+holds by ``abc pdr``. With runs of ``rst`` allowed to last one edge, the
+assertion fails at step 2. A reach run of the same model with ``assert
+(!acc_clear)`` fails at step 522, so a block is collected and cleared in
+the model. A CLEAR that follows a complete accumulation was not shown
+reachable, because a pdr run for it was stopped unfinished after ten
+minutes. The proof covers it if it is reachable.
 
 4.1.3 Divider start
 ~~~~~~~~~~~~~~~~~~~
 
 The mutant ignores ``start`` in the update of ``quotient``, so ``quotient``
-shifts in a start cycle if ``running`` is high. With ``running`` low the two
-versions both hold ``quotient``. The solver raises ``divide_start`` for one
-cycle on leaving MAGNITUDE and stays in DIVIDE until ``divider_done``,
-which rises at the edge at which ``running`` falls. A start therefore never
-meets a running division, and the mutant's next-state function equals the
-original one in every reachable state.
+shifts in a start cycle if ``running`` is high. With ``running`` low, or
+with ``rst`` high, both versions hold ``quotient``. The solver raises
+``divide_start`` for one cycle on leaving MAGNITUDE and stays in DIVIDE
+until ``divider_done``, which rises at the edge at which ``running`` falls.
+A start therefore never meets a running division, and the mutant's
+next-state function equals the original one in every reachable state.
+sequential_divider is unchanged since release 1.1.
 
-sby proved ``if (start) assert (!running)`` inside sequential_divider with
-cholesky_solver as the top, with ``abc pdr``. Every solver input was free
-and the solver multiplier was replaced by free outputs, so the proof holds
-for any multiplier timing. The first divide lies beyond 130 cycles, where a
-bounded cover was stopped unfinished. A counter in a simulation copy of the
-divider saw 180 starts in the workload run, none of them while running.
+The check runs with cholesky_solver as the top, every solver input free, a
+reset in the first cycle and the solver multiplier replaced by free
+outputs, so it holds for any multiplier timing. ``if (start && !rst) assert
+(!running)`` holds by ``abc pdr``. The control asserts ``running`` instead
+and fails, which shows that a divide is started in the model.
 
-4.1.4 Sequencer phase at start
+4.1.4 Solve-block read address
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The mutant keeps ``phase`` instead of setting it to 0 when IDLE sees
-``start``. The assignment is redundant because ``phase`` is 0 whenever the
-state is IDLE. A reset sets both to their reset values. IDLE is entered
-only from the end of phase 3, where ``phase`` advances from 3 to 0, and
-within IDLE ``phase`` changes only by that start assignment, because the
-end of a phase needs SOLVE or WRITE. The mutant's next-state function
-therefore equals the original one in every reachable state.
+Release 2.0 leaves the sequencer's ``read_address``, ``read_active``,
+``acc_pair_valid`` and ``acc_finish`` outputs open in cal_control. The pair
+reads take their address from cal_control's read counter, which reads each
+pair twice. The mutated register is therefore read only inside the
+sequencer, by its hold path, its increment and the end test of READ.
 
-sby proved ``if (state == IDLE) assert (phase == 2'd0)`` on solve_sequencer
-alone, with every input free, by k-induction of depth 4. With phase 1 in
-place of 0 a bounded check fails.
+With Q the stored value, every reader sees v = Q xor 128, so the stored
+value toggles bit 7 outside CLEAR and READ. CLEAR stores 0 and each READ
+cycle stores v + 1, so the k-th READ cycle (k from 0) sees k xor 128 for
+even k and k for odd k. The end test v = 255 holds first at k = 255, as in
+the original, because an even k would need k = 127. READ lasts 256 cycles
+in both versions, so the state, ``phase`` and every other register follow
+the same sequence and no output changes.
 
-4.1.5 Solve-block read address
-~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
-
-The mutant inverts bit 7 of ``read_address`` at the register output, for
-every reader: the pair SRAM address, the increment and the end test of
-READ. With Q the stored value, the address seen is v = Q xor 128. CLEAR
-stores 0, so the first READ cycle reads 128, and each READ cycle stores
-v + 1, so the k-th READ cycle (k from 0) reads k xor 128 for even k and k
-for odd k. This is a permutation of 0 to 255. The end test v = 255 holds
-first at k = 255, because an even k would need k = 127. READ therefore
-lasts 256 cycles in both versions and reads each pair of the solve block
-exactly once, in another order. ``read_address`` has no other reader.
-
-The solve block cannot change during READ. A ring access to its SRAM
-waits while ``read_hit`` is high and capture writes go to the other block.
-``capture_block`` is fixed while the sequencer is busy, because a block
-completes only with the solver idle, and ``phase`` is fixed within READ.
-The SRAM model returns the addressed word one edge after the read, so the
-accumulator receives the same 256 pairs in the same cycles, permuted.
-
-Each pair passes the accumulator's ranks on its own and ends as one addend
-per slice accumulator. With V the sum of the slices and carries at their
-weights, every edge without a clear adds the addends to V modulo 2^48,
-because a carry out of a slice never exceeds 2 and fits its register. The
-sums read by the solver are V after the drain, which therefore does not
-depend on the order of the pairs. The solver reads ``sums`` only from its
-start, after ``acc_ready``, until the next CLEAR. The mutant changes no
-output.
+The check runs on solve_sequencer alone with every input free and a reset
+in the first cycle. A shadow register follows the mutant's next-state
+function, and in READ the end test of the shadow equals that of the RTL,
+with the stored values related as above. Both assertions hold by
+k-induction of depth 4. With the end-test comparison inverted, the check
+fails at step 3, the first READ cycle.
 
 5 Four-state reset simulation
 =============================

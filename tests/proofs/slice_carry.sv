@@ -122,16 +122,10 @@ module slice_carry_top
 `endif
   end
 
-  // Reach run: a clear that follows a finished accumulation
+  // Reach run: a clear out of reset
 `ifdef REACH
-  logic cleared = 1'b0;
-
-  always_ff @(posedge clk) begin
-    cleared <= ~rst & (cleared | acc_clear);
-  end
-
   always_comb begin
-    if (!rst) assert (!(acc_clear & cleared));
+    if (!rst) assert (!acc_clear);
   end
 `endif
 

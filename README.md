@@ -120,9 +120,11 @@ Closed:
   `signoff` check `rebuilt`. The Liberty model check and the abstract's
   check pass on them. Integration notes in doc/integration.rst.
 * Mutants: the reset_ring run catches the inverted reset value of the cal
-  settings request (survivor 100 of release 1.0). The five survivors that
-  remain change no output of the block, and the verification plan, section
-  4.1, gives the proof of each (four by sby, one by argument).
+  settings request (survivor 100 of release 1.0). The four survivors on
+  release 2.0's RTL change no output of the block. The verification plan,
+  section 4.1, gives the argument for each, and `tests/proofs/run.sh` runs
+  its sby check (SymbiYosys with Yices) and the control run that must
+  fail.
 
 Open:
 
@@ -245,8 +247,9 @@ the ECO's.
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from it is signed off. It also uses Yosys (with
-`read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, Python 3 with
-NumPy and pytest, and the ASAP7 platform under `$FLOW_HOME`.
+`read_slang`), OpenROAD and OpenSTA, Verilator, Icarus Verilog, SymbiYosys
+with Yices, Python 3 with NumPy and pytest, and the ASAP7 platform under
+`$FLOW_HOME`.
 
 ## Test command
 
