@@ -274,13 +274,16 @@ if {$keep_tree} {
     write_delays
 }
 
+# The ring output buffers and the SRAM clock gates are dont_touch
 foreach inst [$block getInsts] {
     if {![dict exists $plain [$inst getName]]} {
+        $inst setDoNotTouch 0
         odb::dbInst_destroy $inst
     }
 }
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        $net setDoNotTouch 0
         odb::dbNet_destroy $net
     }
 }

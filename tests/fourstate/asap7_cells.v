@@ -88,3 +88,31 @@ module DLLx1_ASAP7_75t_SL (
   assign Q = IQ;
 
 endmodule
+
+// ============================================================================
+// Clock gate
+// ============================================================================
+
+module ICGx8DC_ASAP7_75t_L (
+  CLK,
+  ENA,
+  SE,
+  GCLK
+);
+
+  input  CLK;
+  input  ENA;
+  input  SE;
+  output GCLK;
+
+  reg    enable;
+
+  always @(*) begin
+    if (!CLK) begin
+      enable = ENA | SE;
+    end
+  end
+
+  assign GCLK = CLK & enable;
+
+endmodule
