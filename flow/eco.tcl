@@ -134,6 +134,74 @@ if {[llength $split_nets] != $leaves_split} {
     exit 1
 }
 
+# ----------------------------------------------------------------------------
+# Controller padding
+# ----------------------------------------------------------------------------
+
+# The tree builder pads each clock controller's own flops with a chain of
+# delay buffers to the tree depth that it estimates, which lay 40 to 80 ps
+# above the routed tree in run R7 (clk_cal controller 340.8 ps against 303.1
+# ps for the latest other sink at SS, skew 108 ps). Buffers are taken out of
+# the chain, nearest the flops first, until the controller's flops are no
+# later than the latest other sink of their domain.
+proc latest_arrival {pins} {
+    set latest -1e9
+    foreach pin $pins {
+        set arrival [get_property $pin arrival_max_rise]
+        if {$arrival > $latest} {
+            set latest $arrival
+        }
+    }
+    return $latest
+}
+
+set trimmed_nets {}
+set trimmed 0
+foreach {clock controller} {clk_dp u_dp_clock clk_cal u_cal_clock} {
+    set own {}
+    set others {}
+    foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+        if {[string match "$controller.*" [get_full_name $pin]]} {
+            lappend own $pin
+        } else {
+            lappend others $pin
+        }
+    }
+    if {[llength $own] == 0 || [llength $others] == 0} {
+        puts "eco: no controller flops or no other sinks in $clock"
+        exit 1
+    }
+    set regs_buffer [$block findInst clkbuf_regs_1_$clock]
+    if {$regs_buffer eq "NULL"} {
+        puts "eco: no register tree buffer clkbuf_regs_1_$clock"
+        exit 1
+    }
+    set limit [latest_arrival $others]
+    while {[latest_arrival $own] > $limit} {
+        set chain_net [[$regs_buffer findITerm A] getNet]
+        set driver [driver_iterm $chain_net]
+        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+            break
+        }
+        set delay_buffer [$driver getInst]
+        set upstream [[$delay_buffer findITerm A] getNet]
+        foreach iterm [$chain_net getITerms] {
+            if {![$iterm isOutputSignal]} {
+                $iterm disconnect
+                $iterm connect $upstream
+            }
+        }
+        odb::dbInst_destroy $delay_buffer
+        odb::dbNet_destroy $chain_net
+        lappend trimmed_nets $upstream
+        incr trimmed
+    }
+    set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+    puts [format "eco: %s controller at %.1f ps, latest other sink %.1f ps" $clock \
+        [expr {[latest_arrival $own] * $to_ps}] [expr {$limit * $to_ps}]]
+}
+puts "eco: $trimmed delay buffers taken out of the controller chains"
+
 # test_mode and scan_en are held by case analysis, which hides the slew on
 # their nets to the clock controllers' muxes from repair_design. The
 # constants are lifted for this repair only.
@@ -187,6 +255,9 @@ dict for {name state} $placed_after {
     }
 }
 foreach net $split_nets {
+    dict set touched [$net getName] $net
+}
+foreach net $trimmed_nets {
     dict set touched [$net getName] $net
 }
 set removed 0
@@ -269,6 +340,7 @@ write_db $build/9_eco.odb
 set stream [open $build/reports/eco_changes.json w]
 puts $stream "\{"
 puts $stream "  \"clock_leaves_split\": $leaves_split,"
+puts $stream "  \"controller_delay_buffers_removed\": $trimmed,"
 puts $stream "  \"cells_added\": [llength $added],"
 puts $stream "  \"cells_resized\": [llength $resized],"
 puts $stream "  \"cells_moved\": [llength $moved],"
