@@ -171,11 +171,12 @@ foreach {clock controller} {clk_dp u_dp_clock clk_cal u_cal_clock} {
         puts "eco: no controller flops or no other sinks in $clock"
         exit 1
     }
-    set regs_buffer [$block findInst clkbuf_regs_1_$clock]
-    if {$regs_buffer eq "NULL"} {
-        puts "eco: no register tree buffer clkbuf_regs_1_$clock"
+    set regs_net [$block findNet ${clock}_regs]
+    if {$regs_net eq "NULL" || [driver_iterm $regs_net] eq "NULL"} {
+        puts "eco: no driver of the controller's register tree ${clock}_regs"
         exit 1
     }
+    set regs_buffer [[driver_iterm $regs_net] getInst]
     set limit [latest_arrival $others]
     while {[latest_arrival $own] > $limit} {
         set chain_net [[$regs_buffer findITerm A] getNet]

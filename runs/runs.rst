@@ -29,6 +29,12 @@ R1     72cb9c6  groute       125,753   -19.9     -45.4     -1.8      0         -
 R1     d73281d  route        125,753   -47.9     -88.9     -0.3      0         0      54,672
 E1     d73281d  eco          125,814   +5.8      0.0       +5.2      0         0      54,672
 S2     3724f56  synthesis    112,852   -         -         -         -         -      28,485
+S3i    55cbef1  synthesis    104,296   -         -         -         -         -      -
+R7     cc94e0b  synthesis    104,370   -         -         -         -         -      27,309
+R7     cc94e0b  placement    132,360   +3.2      0.0       +0.4      0         -      52,031
+R7     cc94e0b  tree         109,324   -0.5      -0.8      +6.5      -         -      52,031
+R7     8a9a3b9  groute       114,305   +38.8     0.0       +7.6      0         -      52,031
+R7     8a9a3b9  route        114,305   +17.7     0.0       +5.4      0         0      52,031
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from
@@ -115,6 +121,11 @@ R6     74421e6  make signoff --record,      release 1.0: SIGNOFF PASS, 29 pass;
                 ECO, clean clone            PASS, 31 pass; own checks pass on the
                 (runs/release_1_1.rst)      ECO, release 1.0's clock report fails
                                             its SRAM cap (69.4 ps)
+R7     cc94e0b  make signoff, clean clone;  SIGNOFF FAIL, 28 pass; rebuilt and
+       and      stopped at global route     record fail (release 1.1's views and
+       8a9a3b9  (ODB-0370), resumed after   figures), goals fails on power_mw
+                the leaf split fix          (96.3 mW); setup +17.7 ps SS, hold
+                (runs/release_2_0.rst)      +5.4 ps FF
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the

@@ -274,7 +274,10 @@ if {$keep_tree} {
     write_delays
 }
 
-# The ring output buffers and the SRAM clock gates are dont_touch
+# The ring output buffers, the SRAM clock gates and their nets are dont_touch
+foreach net [$block getNets] {
+    $net setDoNotTouch 0
+}
 foreach inst [$block getInsts] {
     if {![dict exists $plain [$inst getName]]} {
         $inst setDoNotTouch 0
@@ -283,7 +286,6 @@ foreach inst [$block getInsts] {
 }
 foreach net [$block getNets] {
     if {[$net getSigType] ni {POWER GROUND} && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
-        $net setDoNotTouch 0
         odb::dbNet_destroy $net
     }
 }

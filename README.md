@@ -14,166 +14,137 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 1.1 signed off.** Run R6, one `make signoff THREADS=10
-SIGNOFF_FLAGS=--record` of commit 74421e6 in a clean clone with an empty
-build folder, rebuilt release 1.0's layout and gave **SIGNOFF PASS** for
-it (`signoff/bloemhof_imc.toml`, 29 checks pass), then ran the release 1.1
-ECO on that database and gave **SIGNOFF PASS** for the ECO's layout
-(`signoff/bloemhof_imc_eco.toml`, 30 checks pass, the rebuilt views among
-them), in the modes func, shift and capture at SS, TT and FF. Every own
-check passed on the ECO's database, the Liberty model check and the
-abstract check included. On release 1.0's database every own check passed
-but the clock report, which now caps the SRAM clock pins at 60 ps at TT
-and fails there on u_taps_p2_lo.u_macro/rclk (69.4 ps), the miss that
-release 1.1 repairs; so `make signoff` exits with an error, and this stays
-listed below. `signoff run signoff/bloemhof_imc_eco.toml --release` on the same clone then gave **SIGNOFF PASS** (31 checks pass, record included; runs/release_1_1.rst). The pending list (signoff/pending) is empty.
+**Status: release 2.0 built, not signed off.** Release 2.0 recovers area
+and power on a new layout with the function, ports, latency, throughput
+and testbench of release 1.1. Its RTL was frozen at commit cc94e0b (104,354
+synthesized cells against 115,523) and run R7 built it to GDS in a clean
+clone at 10 threads (commits cc94e0b and 8a9a3b9, the second with the fix
+of the clock leaf split that stopped the first attempt at global route).
+`make signoff` on R7 gave **SIGNOFF FAIL** with 28 checks passing in func,
+shift and capture at SS, TT and FF, and three failing: `rebuilt` and
+`record`, because the committed views and recorded figures were still
+release 1.1's, and `goals` on `power_mw` (96.3 mW against 60). The views
+were then renewed from R7 (commit d4c0635) and a second `signoff` run of
+the same database with `--record` was started (@@FULL2@@). The power goal
+cannot be met as locked: the power check adds the specification's IR-drop
+figures for the SRAMs (5 and 2 mW per macro, 56.0 mW) to every instance
+whatever its activity, and R7 draws 40.3 mW without them. It is listed in
+signoff/pending. @@OWN@@
 
-The RTL was frozen at commit a3a28e3 and changed since at 08de155 (ring
-access responses registered in two stages, out-of-band product split, tap
-write data off the lock gating, one root gate per clock controller),
-46bc847 (packed slice carries) and 7ab592a (column stage of the ring
-access response written in a form that Icarus compiles), each with its
-reason in its commit message and the specification. Release 1.1 leaves
-the RTL and the flow that builds release 1.0 as they are.
+Release 1.1 (commit 74421e6, run R6) stays the signed-off release. It is
+rebuilt from its own commit (below).
 
 ## Targets and results
 
-Every figure in this table is from run R6 (commit 74421e6), its two
-`signoff` reports and its own checks, except the correction row, which the
-reference model gives. Release 1.0's figures equal those of runs R4 and
-R5 to the last digit. The runs are listed in `runs/runs.rst`.
+The release 2.0 figures are from run R7's `signoff` report
+(build/signoff/full) and own checks, the release 1.1 figures from run R6.
+The runs are listed in `runs/runs.rst`, and runs/release_2_0.rst holds the
+record of R7.
 
-| Target | Limit | Release 1.1 (run R6) | Release 1.0 (run R6) |
+| Target | Limit | Release 2.0 (run R7) | Release 1.1 (run R6) |
 |---|---|---|---|
-| throughput | 4 samples per clk_dp cycle | 4 (bench, workload) | same |
-| latency, sample port to corrected port | 9 cycles, fixed | 9, spread 0 (bench) | same |
-| solve of one phase's block | 4,000 clk_cal cycles | 1,778 (bench, workload) | same |
-| four phases solved after a block | 25,600 ns | 9,228.7 ns (upper bound, includes ring polling) | same |
-| correction, reference model (not a run figure) | | SNDR 41.6 to 63.7 dB, worst spur -42.7 to -74.2 dBc (model/figures.py, TAPS 4) | same |
-| setup, extracted, 5% OCV | 0 ps | SS +47.9 ps (clk_cal, u_cholesky_solver), clk_dp +49.8 ps; TT +183.0 ps; FF +239.6 ps; same in capture mode | SS +47.9 ps, clk_dp +49.8 ps; TT +182.8 ps; FF +239.6 ps |
-| hold, extracted | 0 ps | FF +2.0 ps; TT +8.8 ps; SS +20.5 ps; shift mode the same | FF +5.1 ps; TT +12.0 ps; SS +22.9 ps |
-| slew, capacitance | 0.32 ns, Liberty and SDC limits | 0 pins over at SS, TT and FF in every mode | same |
-| clock slew at TT | 60 ps | 54.5 ps at register clock pins, 41.1 ps at SRAM clock pins | 54.5 ps at register pins, 69.4 ps at u_taps_p2_lo rclk |
-| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 326.6, clk_cal 306.9, clk_ring 158.4 ps | same |
-| skew at SS, func and capture | 80 ps per domain | clk_dp 65.4, clk_cal 73.1, clk_ring 14.0 ps | clk_dp 65.6, clk_cal 73.1, clk_ring 14.0 ps |
-| scan_clk (shift only, no cap) | | latest 295.9 ps, skew 100.2 ps at SS | same |
-| cells | about 53,000 planned, 159,000 at most synthesized | 115,523 synthesized; 123,082 after the ECO without taps and fill | 123,069 after routing |
-| die area | at most 56,725 um2 | 56,724.4 um2 (266.274 x 213.030 um) | same |
-| utilization at floorplan, aspect | 53%, 1.25:1 | 53.2%, 1.2499 | same |
-| SLVT share | at most 25% of cells | 1.5% (1,840 of 123,082), met | 1.5% (1,836 of 123,069), met |
-| scan chains | 16, never mixing domains | 6, 9, 1 by domain; all 18,733 scan flops shifted through on the final netlist | same |
-| static IR drop | 2% per rail | VDD 1.36%, VSS 1.35% | same |
-| power at the workload, TT | | 154.2 mW | 154.2 mW |
-| DRC, LVS, routing | no marker beyond a stock block's | pass; router 0 violations, 0 opens, 0 shorts | same |
-| Liberty models against flat timing | 1 ps on inputs, 6 ps on outputs | 1.6 ps at most on outputs (out_data[40] at SS), ring outputs 0.4 ps | fails: ring outputs up to 9.8 ps at FF |
-| testbench coverage | 90% lines and branches | 98.65% lines, 97.87% branches | same |
-| mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 90% (18 of 20) | same |
+| throughput | 4 samples per clk_dp cycle | 4 (bench, workload) | 4 |
+| latency, sample port to corrected port | 9 cycles, fixed | 9, spread 0 (bench) | 9, spread 0 |
+| solve of one phase's block | 4,000 clk_cal cycles (budget 3,000) | 2,034 (bench, workload) | 1,778 |
+| four phases solved after a block | 25,600 ns | 10,728.5 ns (upper bound, includes ring polling) | 9,228.7 ns |
+| correction, reference model (not a run figure) | | SNDR 41.6 to 63.7 dB (model/figures.py, TAPS 4), unchanged since the bench is bit-exact | same |
+| setup, extracted, 5% OCV | 0 ps | SS +17.7 ps, TT +206.9 ps, FF +259.3 ps; capture the same; shift SS +213.8 ps | SS +47.9 ps, TT +183.0 ps, FF +239.6 ps |
+| hold, extracted | 0 ps | FF +5.4 ps, TT +14.7 ps, SS +27.4 ps; shift FF +6.4 ps | FF +2.0 ps, TT +8.8 ps, SS +20.5 ps |
+| slew, capacitance | 0.32 ns, Liberty and SDC limits | 0 pins over at SS, TT and FF in every mode (`electrical`) | same |
+| clock slew at TT | 60 ps | 36.5 ps at register clock pins (`clocks`), 25.6 ps at SRAM clock pins (clock report) | 54.5 ps at register pins, 41.1 ps at SRAM pins |
+| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 311.7, clk_cal 340.8, clk_ring 162.8 ps | clk_dp 326.6, clk_cal 306.9, clk_ring 158.4 ps |
+| skew at SS, func and capture | 80 ps per domain | clk_dp 58.5, clk_cal **108.0** (fails), clk_ring 9.4 ps | clk_dp 65.4, clk_cal 73.1, clk_ring 14.0 ps |
+| synthesized cells | at most 106,000 (goal) | 104,354 | 115,523 |
+| cells after routing, without taps and fill | | 114,305 | 123,082 |
+| die area | at most 56,725 um2 | 54,033.6 um2 (259.902 x 207.900 um) | 56,724.4 um2 |
+| utilization at floorplan, aspect | 53%, 1.25:1 | 53.01%, 1.2501 | 53.2%, 1.2499 |
+| SLVT share | at most 25% of cells | 2.7% (3,094 of 114,305) | 1.5% |
+| static IR drop | 2% per rail | VDD 0.95%, VSS 0.92% | VDD 1.36%, VSS 1.35% |
+| power at the workload, TT | at most 60 mW (goal) | 96.3 mW, of which 56.0 mW fixed macro figures (pending) | 154.2 mW |
+| DRC, LVS, routing | no marker beyond a stock block's | pass; router 0 violations | same |
+| testbench coverage | 90% lines and branches | 98.68% lines, 97.90% branches | 98.65%, 97.87% |
+| mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | 90%, 90% |
 
-The insertion figures are the project's clock report at the latest sink,
-on the parasitics that the `signoff` run extracted, with the BUFx8 driver
-that the signed-off constraints put on each clock port and without
-derates. The integration notes give the top the ideal-edge figures (clk_dp
-311.8, clk_cal 290.4, clk_ring 145.8 ps at SS) with the delay of that
-driver (14.8, 16.4 and 12.6 ps at SS) in section 3.4. The SRAMs have
-typical views only, so every timing figure through an SRAM is an estimate.
+The SRAMs have typical views only, so every timing and power figure
+through an SRAM is an estimate.
 
 ## What is closed and what is open
 
 Closed:
 
 * Specification, interface, floorplan and verification documents, and the
-  review table with both reviews' findings (doc/).
+  review table with the findings of all three reviews, release 2.0's R16
+  to R20 among them (doc/).
 * Bit-exact reference model with eleven vector cases (doc/model.rst).
-* Full RTL at TAPS = 4 with all 16 SRAMs; twelve self-checking bench runs
-  pass on the RTL and, in the `signoff` gate-level check, on the
-  synthesized and the final netlists of both layouts.
-* The flow from synthesis to GDS, run by `make` in a clean clone: 16 scan
-  chains stitched by location, clock trees with the SRAM clock pins on the
-  register trees, global route with repair on its parasitics, detailed
-  route with no violation, a repair stage on the extracted wires (clock
-  leaf split, slew, setup and hold repair, incremental route) held by the
-  `signoff` check `frozen`, fill, GDS. At a fixed thread count it repeats
-  exactly: runs R3, R4, R5 and R6 gave the same release 1.0 figures to the
-  last digit.
-* Release 1.1 ECO (eco/eco.tcl) on release 1.0's final database: a buffer
-  by each of the nine ring output pins and a cloned leaf driver by each of
-  the four tap-set read clock pins that read over 50 ps at TT, released
-  cells locked, incremental route with no violation, fill, extraction. Its
-  own sign-off configuration holds pins, pin order, outline and logic to
-  release 1.0 ([frozen]) and bounds the change by goals set from the plan
-  (13 cells added, none removed, resized or moved, at most 228 nets
-  rerouted; run R6: 13, 0, 0, 0 and 28).
-* Closure of both layouts (run R6): SIGNOFF PASS in func, shift and capture
-  at SS, TT and FF.
-* Own checks on both final databases (release 1.0's clock report aside,
-  below): four-state reset simulation, clock
-  controller simulation on the final netlist with SDF at SS and FF (66
-  checks), clock insertion and skew with the capture-mode cap and the SRAM
-  clock pin slew cap of 60 ps at TT, scan shift through all 16 chains
-  (18,733 flops), SLVT, outline and chain check. The SRAM clock pin cap
-  fails on release 1.0's database (69.4 ps at u_taps_p2_lo.u_macro/rclk,
-  kept as tests/cases/clock_report_r5) and passes on release 1.1's (41.1
-  ps at most).
-* Hand-off views of release 1.1 in `views/` (abstract LEF, Liberty func
-  SS/TT/FF and capture SS, SDC per mode), built from the ECO's database by
-  `make views` and by `make signoff`, and held equal to a new build by the
-  `signoff` check `rebuilt`. The Liberty model check and the abstract's
-  check pass on them. Integration notes in doc/integration.rst.
-* Mutants: the reset_ring run catches the inverted reset value of the cal
-  settings request (survivor 100 of release 1.0). The four survivors on
-  release 2.0's RTL change no output of the block. The verification plan,
-  section 4.1, gives the argument for each, and `tests/proofs/run.sh` runs
-  its sby check (SymbiYosys with Yices) and the control run that must
-  fail.
+* Release 2.0 RTL at TAPS = 4 with all 16 SRAMs, frozen at cc94e0b: the
+  unread logic of release 1.1 removed at its source, the accumulator's
+  products shared over two reads of each pair, and a clock gate at each
+  of the 24 SRAM clock pins (one per pair SRAM, two per tap-set SRAM).
+  The synthesized count after each step is in runs/synthesis_r2.rst. The
+  solver step of the plan was measured and not taken, since the goal of
+  106,000 cells was met before it (104,280 cells).
+* The testbench of release 1.1, unchanged: its twelve runs pass on the RTL
+  and, in the `signoff` gate-level check, on the synthesized and final
+  netlists of R7. Coverage 98.68% of lines and 97.90% of branches, mutants
+  27 of 30 and 19 of 20. The four survivors of the freeze's draw change
+  no output (verification plan, section 4.1), and `tests/proofs/run.sh`
+  runs each sby proof and the control run that must fail.
+* The flow from synthesis to GDS for the new outline (259.902 x 207.900
+  um from `make core-size` on the frozen netlist), with pin channels that
+  keep 14 um of rows between the pair columns (design review R20), the
+  clk_cal controller under its pin, a BUFx4f by each ring output pin, the
+  SRAM clock gates placed by their macros in a leaf buffer's place of the
+  tree, and every SRAM clock pin held to 60 ps at TT from the clock tree
+  stage on (25.1 ps at most at that stage in R7).
+* Run R7: 28 `signoff` checks pass in func, shift and capture at SS, TT
+  and FF (slack, clocks, electrical, crossings, equivalence, gate-level
+  simulation, DRC, LVS, IR drop among them).
+* Release 1.1's ECO and its configuration are removed, the views check is
+  back in `signoff/bloemhof_imc.toml`, and `make signoff` runs one
+  `signoff` run and every own check on the final database.
 
 Open:
 
-* Release 1.0's clock report fails its new SRAM clock pin cap (69.4 ps at
-  u_taps_p2_lo.u_macro/rclk at TT, against 60 ps), so `make signoff`, which
-  still signs release 1.0 off, exits with an error although both `signoff`
-  runs pass. Release 1.1 is the layout that meets the cap.
-* The cell count is more than twice the planned 53,000 (115,523
-  synthesized; runs/synthesis_taps.rst); the solver and the accumulator
-  are the places to save cells. The locked cell limit (159,000) is met.
-* 2,671 cells (511 flops) serve no function, because their outputs reach no
-  port or SRAM (below, and the specification, section 11.1). They stay
-  while the layout is frozen and are to be removed at the next RTL change.
-* Hold slack at FF is 2.0 ps on release 1.1 against 5.1 ps on release 1.0.
-  The new SRAM clock drivers load two trunk nets of the clk_dp tree
-  (clknet_6_54 and clknet_6_61). The worst hold path is a scan hop
-  between two flops of u_equalizer/gen_row[3], whose capture leaf below
-  clknet_6_61 now switches 4.4 ps later at FF. The 10 ps hold uncertainty
-  stands on top of the figure.
+* `power_mw` is 96.3 mW against the goal of 60 mW (signoff/pending). The
+  power check adds the IR-drop figures of the SRAMs (56.0 mW) to every
+  instance whatever its activity, so the goal cannot be met as locked.
+  Without them R7 draws 40.3 mW (runs/release_2_0.rst, section 2).
+* R7's first `signoff` run failed `rebuilt` and `record` against release
+  1.1's views and figures. @@FULL2@@
+@@OWNOPEN@@
+* The four-state check cannot compile release 2.0's RTL in Icarus 13,
+  which rejects the slice carry selection ``next[s][SLICE_W]`` in a loop
+  of rtl/slice_accumulator.sv (line 41). With that line written as a
+  shift in a copy outside the repository, the check passed. The RTL was
+  frozen and laid out before this was seen, so the line is to be changed
+  at the next RTL change.
 * The `signoff` check `rtl` bounds its invariant search by wall-clock time
-  (30 minutes). On run Q1 (the ECO sign-off of trial X1), run while the machine carried about twice
-  its cores in other runs, it failed with 15 accumulator carries reported
-  as differing; the same database passed 7 of 7 items alone, and run R6
-  passed. Sign-off runs of this block should not share the machine.
-* The clock report's scan_clk skew is 100.2 ps at SS in shift mode, with
-  no cap (scan_clk is a test clock at 100 MHz; the specification, section
-  10.1, says why).
+  (30 minutes), and failed once when the machine carried about twice its
+  cores (run Q1). Sign-off runs of this block should not share the
+  machine.
+* The clock report's scan_clk skew has no cap (scan_clk is a test clock at
+  100 MHz; the specification, section 10.1, says why).
 * The views have no minimum clock-to-output in the models and carry no
   power or antenna data; no top-level flow has read them beyond the
-  project's checks (doc/integration.rst, section 8).
+  project's checks. doc/integration.rst still gives release 1.1's tables
+  and has not been regenerated from R7.
 * `duplicates` lists repeated lines, most of them the RTL's per-phase
   instances, the controllers' mirrored structure and the test benches'
-  shared setup. The ECO script repeats about 40 lines of the frozen
-  repair stage's state capture and route checks (flow/eco.tcl), because
-  the scripts that build release 1.0 are not changed. The small repeated
-  functions in tests/*/run.py are left.
+  shared setup. The small repeated functions in tests/*/run.py are left.
 
 ## Unread logic
 
-Release 1.0 carries 2,671 cells, 511 of them flops (about 2% of the 123,069
-routed cells without taps and fill), whose outputs no function reads.
-Synthesis optimizes each unit on its own, so output bits that the next
-unit never reads keep their registers. The repair after global route warns
-of 196 of their nets (RSZ-0104, in 8_groute_route.log), and
-`flow/unread_logic.tcl` counts the whole cones on a final database. The
-specification, section 11.1, gives the reason for each group. The logic
-stays in place while the layout is frozen and is to be removed in the next
-release that changes the RTL, with that section as the reason. The table
-is from run R5's final database, which run R6 rebuilt byte for byte.
+Release 1.0 and 1.1 carried 2,671 cells, 511 of them flops, whose outputs
+no function read (the specification, section 11.1, gives each group and
+its reason). Release 2.0 removes every group at its source, and the
+synthesized count fell from 115,523 to 112,852 cells in that step
+(runs/synthesis_r2.rst). On run R7's final database the repair after
+global route warns of no net with one pin (0 RSZ-0104 warnings in
+8_groute_route.log, against 196 in run R6), and `flow/unread_logic.tcl`
+reports no cell left unread (0 nets, 0 cells, 0 flops).
+
+The table below lists release 1.0's groups, counted on run R5's final
+database, which run R6 rebuilt byte for byte.
 
 | Group | RTL signal, module | Nets | Cells | Flops |
 |---|---|---|---|---|
