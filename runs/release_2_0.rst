@@ -1,0 +1,113 @@
+.. ===========================================================================
+.. release_2_0.rst : run R7 of release 2.0
+.. ===========================================================================
+
+======================================
+Run R7: release 2.0 built to sign-off
+======================================
+
+Run R7 is ``make signoff THREADS=10`` in a clean clone with an empty build
+folder. It started on commit cc94e0b, the RTL freeze, and stopped in the
+repair after global route:
+
+.. code-block:: text
+
+   [ERROR ODB-0370] Attempt to disconnect term CLK of dont_touch instance u_pair_p2_b.u_clock_gate.u_icg
+   Error: groute_route.tcl, 66 ODB-0370
+
+The clock leaf split took every clock net with a non-buffer sink for a leaf.
+An SRAM clock gate hangs on a net above the leaf buffers, so that net was
+split with the gate among the sinks to move. Commit 8a9a3b9 leaves the
+dont_touch gates on their nets and passes over trunk nets whose only other
+sinks are buffers. The clone was brought to 8a9a3b9 and the same command
+resumed from global route, with stages 1 to 7 unchanged.
+
+1 Results
+=========
+
+The stage figures are OpenROAD's at each stage, and the last row is the
+``signoff`` command's on extracted parasitics at SS (setup) and FF (hold).
+
+=========  =======  ==========  ==========  ==========  ========
+Stage      Cells    Setup SS    Hold FF     Overflow    DRC
+=========  =======  ==========  ==========  ==========  ========
+synthesis  104,354  -           -           -           -
+placement  132,360  +3.2 ps     +0.4 ps     0           -
+tree       109,324  -0.5 ps     +6.5 ps     -           -
+groute     114,305  +38.8 ps    +7.6 ps     0           -
+route      114,305  +17.7 ps    +5.4 ps     -           0
+=========  =======  ==========  ==========  ==========  ========
+
+The repair on the extracted wires changed nothing (0 cells added, resized,
+moved or removed), so the routed database is the final one. The verdict of
+the ``signoff`` run (build/signoff/full) was:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bloemhof_imc (not signed off): 28 passed; failed: rebuilt, goals, record; not applicable: antenna, levels, faults
+
+``rebuilt`` and ``record`` compared the run with release 1.1's committed
+views and recorded figures, which a new layout cannot match. ``goals``
+failed on one item:
+
+.. code-block:: text
+
+   power_mw: 96.277 (at most 60)
+
+The views were copied from the run into views/ (commit d4c0635), and a
+second ``signoff`` run of the same database with ``--record`` was started
+in the clone (build/signoff/full2). @@FULL2@@
+
+2 Power by group
+================
+
+The power check simulates the workload on the final netlist at TT and adds
+``power.macro_mw`` to each SRAM instance (5 mW per 256x128 and 2 mW per
+128x64 macro, the specification's figures for the IR-drop analysis),
+whatever the instance's activity. Both runs' groups are listed below. The
+SRAM figures are estimates, because the models are typical-only and their
+Liberty charges clock-pin energy on every edge whatever the enables.
+
+===================================  =============  =============
+Group                                R6 (1.1)       R7 (2.0)
+===================================  =============  =============
+clock network                        12.8 mW        11.7 mW
+registers                            22.5 mW        21.4 mW
+logic                                4.9 mW         5.0 mW
+SRAMs, Liberty (estimate)            58.1 mW        2.2 mW
+SRAMs, fixed macro figures           56.0 mW        56.0 mW
+total (``power_mw``)                 154.2 mW       96.3 mW
+===================================  =============  =============
+
+The 24 clock gates bring the SRAMs' own energy from 58.1 to 2.2 mW, as
+planned. The goal of 60 mW assumed the SRAM share would fall to about
+3 mW, but 56.0 mW of it are the fixed IR figures, and the other groups
+already draw 38.1 mW, so no design reaches the goal while the check counts
+those figures. The goal stays in signoff/pending with this reason.
+Registers remain the largest group after the SRAMs. Gating the rarely
+loaded register banks would save a few mW at most, which cannot close a
+gap of 36 mW, so it was not done.
+
+3 Timing and clocks
+===================
+
+Setup is +17.7 ps at SS in func and capture mode (clk_cal) and hold +5.4
+ps at FF, against +47.9 and +2.0 ps on release 1.1. The hold figure is set
+by a path from ``u_cal_control/access_event[22]`` to the write data pin
+``wd_in[22]`` of ``u_pair_p1_b.u_macro``, whose clock arrives through its
+gate at 219.0 ps at FF against 150.7 ps at the launching flop, and whose
+Liberty hold time is 50 ps:
+
+.. code-block:: text
+
+   0.0118  0.1463 ^ clkbuf_5_14__f_clk_cal_root/Y (BUFx12f_ASAP7_75t_SL)
+   0.0693  0.2156 ^ u_pair_p1_b.u_clock_gate.u_icg/GCLK (ICGx8DC_ASAP7_75t_L)
+   0.0034  0.2190 ^ u_pair_p1_b.u_macro/clk (fakeram_256x128)
+                   0.0054   slack (MET)
+
+@@CLOCK@@
+
+4 Own checks
+============
+
+@@OWNCHECKS@@

@@ -25,11 +25,19 @@ shift and capture at SS, TT and FF, and three failing: `rebuilt` and
 `record`, because the committed views and recorded figures were still
 release 1.1's, and `goals` on `power_mw` (96.3 mW against 60). The views
 were then renewed from R7 (commit d4c0635) and a second `signoff` run of
-the same database with `--record` was started (@@FULL2@@). The power goal
+the same database with `--record` was started. The power goal
 cannot be met as locked: the power check adds the specification's IR-drop
 figures for the SRAMs (5 and 2 mW per macro, 56.0 mW) to every instance
 whatever its activity, and R7 draws 40.3 mW without them. It is listed in
-signoff/pending. @@OWN@@
+signoff/pending. Of the own checks on R7's database, scan shift, outline,
+the abstract check and the Liberty model check pass. The clock report
+fails on clk_cal skew (108.0 ps at SS against 80 ps), because the clk_cal
+controller's six flops sit behind a delay chain that the tree builder
+sized to its placement estimate and arrive at 340.8 ps, 37.7 ps after the
+latest other sink; the repair stage now trims that chain (commit 0aabc79),
+and run R8 repeats R7 from that stage. The four-state check cannot compile
+the RTL in Icarus (below), and the controller check passed on R7's
+database once its netlist cut cleared the new dont_touch marks.
 
 Release 1.1 (commit 74421e6, run R6) stays the signed-off release. It is
 rebuilt from its own commit (below).
@@ -110,8 +118,12 @@ Open:
   instance whatever its activity, so the goal cannot be met as locked.
   Without them R7 draws 40.3 mW (runs/release_2_0.rst, section 2).
 * R7's first `signoff` run failed `rebuilt` and `record` against release
-  1.1's views and figures. @@FULL2@@
-@@OWNOPEN@@
+  1.1's views and figures. A second run on the same database with the
+  views renewed and `--record` was started.
+* The clock report fails on R7: clk_cal skew 108.0 ps at SS in func and
+  capture mode, set by the clk_cal controller's padded flops (340.8 ps;
+  without them the domain spans 232.7 to 303.1 ps). The repair stage's
+  trim of the padding (commit 0aabc79) is being run as R8.
 * The four-state check cannot compile release 2.0's RTL in Icarus 13,
   which rejects the slice carry selection ``next[s][SLICE_W]`` in a loop
   of rtl/slice_accumulator.sv (line 41). With that line written as a
