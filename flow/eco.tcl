@@ -155,6 +155,12 @@ proc latest_arrival {pins} {
     return $latest
 }
 
+# Each root gate's enable latch launches data into the tree at the falling
+# edge, which OpenSTA would give as the sinks' latest arrival, so only the
+# clock's own arc through the gate is measured here.
+set root_gates [get_cells {u_dp_clock.u_root_gate u_cal_clock.u_root_gate}]
+set_disable_timing -from A2 -to Y $root_gates
+
 set trimmed_nets {}
 set trimmed 0
 foreach {clock controller} {clk_dp u_dp_clock clk_cal u_cal_clock} {
@@ -201,6 +207,7 @@ foreach {clock controller} {clk_dp u_dp_clock clk_cal u_cal_clock} {
     puts [format "eco: %s controller at %.1f ps, latest other sink %.1f ps" $clock \
         [expr {[latest_arrival $own] * $to_ps}] [expr {$limit * $to_ps}]]
 }
+unset_disable_timing -from A2 -to Y $root_gates
 puts "eco: $trimmed delay buffers taken out of the controller chains"
 
 # test_mode and scan_en are held by case analysis, which hides the slew on
