@@ -56,7 +56,7 @@ failed on one item:
 
 The views were copied from the run into views/ (commit d4c0635), and a
 second ``signoff`` run of the same database with ``--record`` was started
-in the clone (build/signoff/full2). @@FULL2@@
+in the clone (build/signoff/full2).
 
 2 Power by group
 ================
@@ -105,9 +105,68 @@ Liberty hold time is 50 ps:
    0.0034  0.2190 ^ u_pair_p1_b.u_macro/clk (fakeram_256x128)
                    0.0054   slack (MET)
 
-@@CLOCK@@
+The project's clock report (insertion at the latest sink on the sign-off
+run's parasitics, without derates) gave the figures below at SS in func
+and capture mode. clk_cal fails the skew limit of 80 ps.
+
+==========  =======  =======  =======  =======
+Clock       Min      Mean     Max      Skew
+==========  =======  =======  =======  =======
+clk_dp      253.1    261.6    311.7    58.5
+clk_cal     232.7    262.9    340.8    108.0
+clk_ring    153.4    158.6    162.8    9.4
+==========  =======  =======  =======  =======
+
+The six latest clk_cal sinks are the clock controller's own flops:
+
+.. code-block:: text
+
+   sink clk_cal 340.77 330.46 8.15 flop clknet_1_1__leaf_clk_cal_regs u_cal_clock.gate_enable$_DFF_PN0_/CLK
+   sink clk_cal 303.06 282.74 36.91 macro u_pair_p1_b.clk_macro u_pair_p1_b.u_macro/clk
+
+The tree builder pads them with a chain of 20 delay buffers (delaybuf_0 to
+delaybuf_19) to the tree depth that it estimates on placement parasitics,
+which read about 380 ps at the tree stage against 303 ps on the routed
+wires. Without those six flops clk_cal spans 232.7 to 303.1 ps (70.4 ps).
+The repair stage now takes buffers out of each controller's chain until
+its flops are no later than the latest other sink of their domain, and run
+R8 repeats R7 from that stage. On R7's routed database it takes out two
+clk_dp and three clk_cal buffers:
+
+.. code-block:: text
+
+   eco: clk_dp controller at 296.4 ps, latest other sink 297.3 ps
+   eco: clk_cal controller at 314.5 ps, latest other sink 318.2 ps
+   eco: 5 delay buffers taken out of the controller chains
+
+These figures include the 5% derates of the constraints. The SRAM clock
+pins read 25.6 ps of slew at most at TT, and their latest arrival at SS is
+303.1 ps (u_pair_p1_b) in clk_cal and 282.4 ps (u_taps_p1_hi rclk) in
+clk_dp.
 
 4 Own checks
 ============
 
-@@OWNCHECKS@@
+The own checks on R7's final database gave the results below.
+
+=========================  ========  ==============================================
+Check                      Result    Note
+=========================  ========  ==============================================
+four-state reset           fail      Icarus 13 rejects ``next[s][SLICE_W]`` in the
+                                     loop of rtl/slice_accumulator.sv, line 41; in
+                                     a copy with that line written as a shift it
+                                     passed
+controller simulation      pass      66 checks, after the netlist cut was made to
+                                     clear dont_touch (it first stopped on
+                                     ODB-0362 and ODB-0372)
+clock report               fail      clk_cal skew 108.0 ps at SS
+scan shift                 pass      16 chains, 17,465 flops
+outline and chains         pass      SLVT 2.7%
+abstract (check_lef)       pass
+Liberty models             pass      inputs within 1 ps, outputs within 6 ps
+picture of the final       pass      runs/route.png
+=========================  ========  ==============================================
+
+The make target was stopped after the Liberty check by a command meant for
+another clone, so the picture and the record were made by hand with the
+same scripts.
