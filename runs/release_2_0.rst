@@ -168,5 +168,5 @@ picture of the final       pass      runs/route.png
 =========================  ========  ==============================================
 
 The make target was stopped after the Liberty check by a command meant for
-another clone, so the picture and the record were made by hand with the
-same scripts.
+another clone, so the picture was drawn by hand with the same script, and
+runs/signoff.rst was not rewritten from R7.
