@@ -174,6 +174,48 @@ database, which run R6 rebuilt byte for byte.
 | four responses | ack_data of the 1-bit settings, group and announce crossings | 4 | 8 | 0 |
 | total | | 352 | 2,671 | 511 |
 
+## Release 2.0
+
+Release 2.0 keeps the function, ports, latency, throughput, TAPS = 4,
+REF_PERIOD range and clocking of release 1.1, and its testbench byte for
+byte. The RTL steps were taken in order, each measured by a trial
+synthesis (runs/synthesis_r2.rst), and stopped once the goal of 106,000
+synthesized cells was met.
+
+| Step | Synthesized cells | Solve cycles |
+|---|---|---|
+| release 1.1 | 115,523 | 1,778 |
+| unread logic removed at its source | 112,852 | 1,778 |
+| accumulator products shared over two reads of each pair | 104,280 | 2,034 |
+| 24 SRAM clock gates | 104,354 | 2,034 |
+
+The power check's groups before and after are listed below (run R6 and run
+R7, workload at TT). The SRAM figures are estimates, because the SRAM
+models are typical-only and charge clock-pin energy on every edge.
+
+| Group | Release 1.1 (R6) | Release 2.0 (R7) |
+|---|---|---|
+| clock network | 12.8 mW | 11.7 mW |
+| registers | 22.5 mW | 21.4 mW |
+| logic | 4.9 mW | 5.0 mW |
+| SRAMs, Liberty | 58.1 mW | 2.2 mW |
+| SRAMs, fixed IR-drop figures | 56.0 mW | 56.0 mW |
+| total | 154.2 mW | 96.3 mW |
+
+The register banks that load rarely were not put behind clock gates. The
+registers are the largest group after the SRAMs, but gating them saves a
+few mW, and the goal's gap comes from the fixed SRAM figures.
+
+Hold at FF is +5.4 ps on R7 (release 1.0 +5.1 ps, release 1.1 +2.0 ps).
+It is set by the path from `u_cal_control/access_event[22]` to
+`u_pair_p1_b.u_macro/wd_in[22]`, whose SRAM is clocked through its gate
+68 ps after the launching flop and has a Liberty hold time of 50 ps.
+
+The new outline is 259.902 x 207.900 um (54,033.6 um2), sized by `make
+core-size` for 53% utilization of the frozen netlist's cells and SRAMs at
+1.25:1 (the specification, section 1.2, and the floorplan document). The
+locked die-area ceiling stays 56,725 um2 until it is revised to it.
+
 ## Release 1.1
 
 Release 1.1 is commit 74421e6, built and signed off once as run R6 in
