@@ -56,7 +56,17 @@ failed on one item:
 
 The views were copied from the run into views/ (commit d4c0635), and a
 second ``signoff`` run of the same database with ``--record`` was started
-in the clone (build/signoff/full2).
+in the clone (build/signoff/full2). It ran beside the repair stage of run
+R8 at 10 threads and gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bloemhof_imc (not signed off): 28 passed; failed: rtl; open: goals; not applicable: antenna, levels, faults, record
+
+``rebuilt`` passed on the renewed views. ``rtl``, which passed in the first
+run, reported 3,279 registers (the accumulator's slice carries among them)
+as differing, as in trial Q1 of release 1.1, whose check also failed only
+while the machine carried other runs.
 
 2 Power by group
 ================

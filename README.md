@@ -119,7 +119,9 @@ Open:
   Without them R7 draws 40.3 mW (runs/release_2_0.rst, section 2).
 * R7's first `signoff` run failed `rebuilt` and `record` against release
   1.1's views and figures. A second run on the same database with the
-  views renewed and `--record` was started.
+  views renewed and `--record` passed `rebuilt` and failed only `rtl`
+  (3,279 registers reported as differing), run beside another run's
+  repair stage, as in trial Q1 of release 1.1.
 * The clock report fails on R7: clk_cal skew 108.0 ps at SS in func and
   capture mode, set by the clk_cal controller's padded flops (340.8 ps;
   without them the domain spans 232.7 to 303.1 ps). The repair stage's
