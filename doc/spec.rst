@@ -771,6 +771,14 @@ margin                                65 ps
 total                                 350 ps
 ====================================  ==========
 
+Each clock controller's own flops (the capture pulse generator) sit by the
+controller and are padded by the tree builder with delay buffers to the
+depth that it estimates for the tree on placement parasitics, which runs
+about 80 ps above the routed tree. The repair stage after routing takes
+buffers out of that chain, nearest the flops first, until the controller's
+flops are no later than the latest other sink of their domain on the
+extracted wires, so that they do not set the domain's skew.
+
 scan_clk is a test clock for shift only. Its insertion is reported without a
 cap, because shift runs at 100 MHz and its hold is signed off with the shift
 constraints.
