@@ -35,6 +35,7 @@ R7     cc94e0b  placement    132,360   +3.2      0.0       +0.4      0         -
 R7     cc94e0b  tree         109,324   -0.5      -0.8      +6.5      -         -      52,031
 R7     8a9a3b9  groute       114,305   +38.8     0.0       +7.6      0         -      52,031
 R7     8a9a3b9  route        114,305   +17.7     0.0       +5.4      0         0      52,031
+R8     f18e65b  eco          114,300   +17.7     0.0       +5.4      0         0      52,031
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from
@@ -126,6 +127,12 @@ R7     cc94e0b  make signoff, clean clone;  SIGNOFF FAIL, 28 pass; rebuilt and
        8a9a3b9  (ODB-0370), resumed after   figures), goals fails on power_mw
                 the leaf split fix          (96.3 mW); setup +17.7 ps SS, hold
                 (runs/release_2_0.rst)      +5.4 ps FF
+R7b    d4c0635  signoff --record on R7's    SIGNOFF FAIL, 28 pass; rtl fails beside
+                database, views renewed     R8's repair stage (3,279 registers)
+R8     c39f6ff  R7 from the repair stage    SIGNOFF OPEN, 29 pass, open: goals
+                (controller padding         (power_mw 96.2 mW, pending); 5 delay
+                trimmed), make signoff      buffers removed; setup +17.7 ps SS,
+                --record                    hold +5.4 ps FF
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the

@@ -14,61 +14,54 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 2.0 built, not signed off.** Release 2.0 recovers area
-and power on a new layout with the function, ports, latency, throughput
-and testbench of release 1.1. Its RTL was frozen at commit cc94e0b (104,354
-synthesized cells against 115,523) and run R7 built it to GDS in a clean
-clone at 10 threads (commits cc94e0b and 8a9a3b9, the second with the fix
-of the clock leaf split that stopped the first attempt at global route).
-`make signoff` on R7 gave **SIGNOFF FAIL** with 28 checks passing in func,
-shift and capture at SS, TT and FF, and three failing: `rebuilt` and
-`record`, because the committed views and recorded figures were still
-release 1.1's, and `goals` on `power_mw` (96.3 mW against 60). The views
-were then renewed from R7 (commit d4c0635) and a second `signoff` run of
-the same database with `--record` was started. The power goal
-cannot be met as locked: the power check adds the specification's IR-drop
-figures for the SRAMs (5 and 2 mW per macro, 56.0 mW) to every instance
-whatever its activity, and R7 draws 40.3 mW without them. It is listed in
-signoff/pending. Of the own checks on R7's database, scan shift, outline,
-the abstract check and the Liberty model check pass. The clock report
-fails on clk_cal skew (108.0 ps at SS against 80 ps), because the clk_cal
-controller's six flops sit behind a delay chain that the tree builder
-sized to its placement estimate and arrive at 340.8 ps, 37.7 ps after the
-latest other sink; the repair stage now trims that chain (commit 0aabc79),
-and run R8 repeats R7 from that stage. The four-state check cannot compile
-the RTL in Icarus (below), and the controller check passed on R7's
-database once its netlist cut cleared the new dont_touch marks.
+**Status: release 2.0 built, SIGNOFF OPEN, not signed off.** Release 2.0
+recovers area and power on a new layout with the function, ports,
+latency, throughput and testbench of release 1.1. Its RTL was frozen at
+commit cc94e0b (104,354 synthesized cells against 115,523). Run R7 built
+it to GDS in a clean clone at 10 threads (cc94e0b, resumed at global
+route on 8a9a3b9 after a fix of the clock leaf split). Run R8 repeated R7
+from the repair stage on commit c39f6ff, which trims the delay chain of
+each clock controller's flops to the routed tree, with the views renewed
+from it, and `make signoff THREADS=10 SIGNOFF_FLAGS=--record` gave
+**SIGNOFF OPEN**: 29 checks pass in func, shift and capture at SS, TT and
+FF, and the only miss is the goal `power_mw` (96.2 mW against 60), which
+is listed in signoff/pending. The power check adds the specification's
+IR-drop figures for the SRAMs (5 and 2 mW per macro, 56.0 mW) to every
+instance whatever its activity, so the goal cannot be met as locked, and
+R8 draws 40.2 mW without them. The clock report passes on R8 (clk_cal skew 70.3 ps, clk_dp 31.9 ps at
+SS, latest sink 303.1 ps), as does the controller simulation. The
+four-state check fails because Icarus cannot compile one line of the RTL
+(below). The remaining own checks of R8 are listed in runs/release_2_0.rst.
 
 Release 1.1 (commit 74421e6, run R6) stays the signed-off release. It is
 rebuilt from its own commit (below).
 
 ## Targets and results
 
-The release 2.0 figures are from run R7's `signoff` report
-(build/signoff/full) and own checks, the release 1.1 figures from run R6.
-The runs are listed in `runs/runs.rst`, and runs/release_2_0.rst holds the
-record of R7.
+The release 2.0 figures are from run R8's `signoff` report and own
+checks, the release 1.1 figures from run R6. The runs are listed in
+`runs/runs.rst`, and runs/release_2_0.rst holds the record of R7 and R8.
 
-| Target | Limit | Release 2.0 (run R7) | Release 1.1 (run R6) |
+| Target | Limit | Release 2.0 (run R8) | Release 1.1 (run R6) |
 |---|---|---|---|
 | throughput | 4 samples per clk_dp cycle | 4 (bench, workload) | 4 |
 | latency, sample port to corrected port | 9 cycles, fixed | 9, spread 0 (bench) | 9, spread 0 |
 | solve of one phase's block | 4,000 clk_cal cycles (budget 3,000) | 2,034 (bench, workload) | 1,778 |
 | four phases solved after a block | 25,600 ns | 10,728.5 ns (upper bound, includes ring polling) | 9,228.7 ns |
 | correction, reference model (not a run figure) | | SNDR 41.6 to 63.7 dB (model/figures.py, TAPS 4), unchanged since the bench is bit-exact | same |
-| setup, extracted, 5% OCV | 0 ps | SS +17.7 ps, TT +206.9 ps, FF +259.3 ps; capture the same; shift SS +213.8 ps | SS +47.9 ps, TT +183.0 ps, FF +239.6 ps |
-| hold, extracted | 0 ps | FF +5.4 ps, TT +14.7 ps, SS +27.4 ps; shift FF +6.4 ps | FF +2.0 ps, TT +8.8 ps, SS +20.5 ps |
+| setup, extracted, 5% OCV | 0 ps | SS +17.7 ps (clk_cal), TT +206.9 ps, FF +259.2 ps; capture the same; shift SS +210.0 ps | SS +47.9 ps, TT +183.0 ps, FF +239.6 ps |
+| hold, extracted | 0 ps | FF +5.4 ps, TT +14.7 ps, SS +27.7 ps; shift FF +6.4 ps | FF +2.0 ps, TT +8.8 ps, SS +20.5 ps |
 | slew, capacitance | 0.32 ns, Liberty and SDC limits | 0 pins over at SS, TT and FF in every mode (`electrical`) | same |
 | clock slew at TT | 60 ps | 36.5 ps at register clock pins (`clocks`), 25.6 ps at SRAM clock pins (clock report) | 54.5 ps at register pins, 41.1 ps at SRAM pins |
-| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 311.7, clk_cal 340.8, clk_ring 162.8 ps | clk_dp 326.6, clk_cal 306.9, clk_ring 158.4 ps |
-| skew at SS, func and capture | 80 ps per domain | clk_dp 58.5, clk_cal **108.0** (fails), clk_ring 9.4 ps | clk_dp 65.4, clk_cal 73.1, clk_ring 14.0 ps |
+| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 285.1, clk_cal 303.1, clk_ring 162.8 ps | clk_dp 326.6, clk_cal 306.9, clk_ring 158.4 ps |
+| skew at SS, func and capture | 80 ps per domain | clk_dp 31.9, clk_cal 70.3, clk_ring 9.4 ps (R7: clk_cal 108.0, fixed in R8) | clk_dp 65.4, clk_cal 73.1, clk_ring 14.0 ps |
 | synthesized cells | at most 106,000 (goal) | 104,354 | 115,523 |
-| cells after routing, without taps and fill | | 114,305 | 123,082 |
+| cells after routing, without taps and fill | | 114,300 | 123,082 |
 | die area | at most 56,725 um2 | 54,033.6 um2 (259.902 x 207.900 um) | 56,724.4 um2 |
 | utilization at floorplan, aspect | 53%, 1.25:1 | 53.01%, 1.2501 | 53.2%, 1.2499 |
 | SLVT share | at most 25% of cells | 2.7% (3,094 of 114,305) | 1.5% |
 | static IR drop | 2% per rail | VDD 0.95%, VSS 0.92% | VDD 1.36%, VSS 1.35% |
-| power at the workload, TT | at most 60 mW (goal) | 96.3 mW, of which 56.0 mW fixed macro figures (pending) | 154.2 mW |
+| power at the workload, TT | at most 60 mW (goal) | 96.2 mW, of which 56.0 mW fixed macro figures (pending) | 154.2 mW |
 | DRC, LVS, routing | no marker beyond a stock block's | pass; router 0 violations | same |
 | testbench coverage | 90% lines and branches | 98.68% lines, 97.90% branches | 98.65%, 97.87% |
 | mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | 90%, 90% |
@@ -122,10 +115,6 @@ Open:
   views renewed and `--record` passed `rebuilt` and failed only `rtl`
   (3,279 registers reported as differing), run beside another run's
   repair stage, as in trial Q1 of release 1.1.
-* The clock report fails on R7: clk_cal skew 108.0 ps at SS in func and
-  capture mode, set by the clk_cal controller's padded flops (340.8 ps;
-  without them the domain spans 232.7 to 303.1 ps). The repair stage's
-  trim of the padding (commit 0aabc79) is being run as R8.
 * The four-state check cannot compile release 2.0's RTL in Icarus 13,
   which rejects the slice carry selection ``next[s][SLICE_W]`` in a loop
   of rtl/slice_accumulator.sv (line 41). With that line written as a
