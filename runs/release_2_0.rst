@@ -180,3 +180,34 @@ picture of the final       pass      runs/route.png
 The make target was stopped after the Liberty check by a command meant for
 another clone, so the picture was drawn by hand with the same script, and
 runs/signoff.rst was not rewritten from R7.
+
+5 Run R8
+========
+
+Run R8 repeated R7 from the repair stage on commit f18e65b, which trims the
+controllers' delay chains (5 buffers taken out, 134 nets rerouted, 132 of
+them neighbours, 0 router violations). The views were renewed from it
+(commit c39f6ff) and ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` ran
+alone on the machine:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bloemhof_imc (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+The open goal is ``power_mw`` at 96.2 mW (signoff/pending). Setup is +17.7
+ps at SS and hold +5.4 ps at FF, as on R7. The clock report now passes.
+
+==========  =======  =======  =======  =======
+Clock       Min      Mean     Max      Skew
+==========  =======  =======  =======  =======
+clk_dp      253.1    261.6    285.1    31.9
+clk_cal     232.7    262.8    303.1    70.3
+clk_ring    153.4    158.6    162.8    9.4
+==========  =======  =======  =======  =======
+
+Every own check on R8's final database passed (controller simulation with
+66 checks, clock report, scan shift of 16 chains and 17,465 flops, outline,
+abstract, Liberty models, picture) except the four-state check, which
+Icarus cannot compile (section 4). ``make signoff`` therefore exits with an
+error. runs/signoff.rst and runs/signoff.csv are R8's, and runs/route.png
+is R8's final layout.
