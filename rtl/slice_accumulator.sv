@@ -38,7 +38,9 @@ module slice_accumulator
       next_part[s] = SLICE_W'(next[s]);
     end
     for (int s = 0; s < SLICES - 1; s++) begin
-      next_carry[s] = next[s][SLICE_W];
+      // A shift, not a bit select: Icarus 13 rejects a bit select of a
+      // packed array element inside a loop.
+      next_carry[s] = 1'(next[s] >> SLICE_W);
     end
   end
 
