@@ -62,8 +62,17 @@ macro area, 16 SRAMs                   13,483.0 um2
 utilization at the floorplan           53.0%
 core width x height                    255.582 x 203.580 um
 die width x height                     259.902 x 207.900 um
-die_area_um2                           54,034.6
+die_area_um2                           54,033.6
 =====================================  ======================
+
+One RTL change followed the freeze, at commit cd5a13a: the four-state
+reset check's simulator (Icarus Verilog 13) could not compile the slice
+carry of ``slice_accumulator`` written as a bit select of a packed array
+element, so that carry is now taken by a shift. The function is unchanged
+(the bench and the equivalence check of each run judge it). The netlist of
+that commit has 104,279 synthesized cells (14,091.2 um2), 75 fewer in the
+accumulator, and ``make core-size`` on it gives the same core and die as
+above, at 53.00% utilization.
 
 Release 1.0 and 1.1 were frozen at commit a3a28e3 with 114,536 synthesized
 cells on a die of 266.274 x 213.030 um (56,724.4 um2), the figure that the
