@@ -214,10 +214,12 @@ puts "eco: $trimmed delay buffers taken out of the controller chains"
 # their nets to the clock controllers' muxes from repair_design. The
 # constants are lifted for this repair only.
 unset_case_analysis [get_ports {test_mode scan_en}]
+set gates [release_sram_clock_gates $block eco]
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
 repair_timing -hold -hold_margin 5
+hold_sram_clock_gates $gates eco
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells

@@ -71,10 +71,12 @@ estimate_parasitics -global_routing
 # constants are lifted for this repair, as for scan_en in groute.tcl, and
 # set again.
 unset_case_analysis [get_ports {test_mode scan_en}]
+set gates [release_sram_clock_gates $block groute]
 repair_design -slew_margin $repair(slew_margin) -cap_margin $repair(cap_margin)
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin $repair(setup_margin) -repair_tns 100
 repair_timing -hold -hold_margin $repair(hold_margin)
+hold_sram_clock_gates $gates groute
 detailed_placement
 global_connect
 if {[catch {check_placement -verbose} message]} {

@@ -30,6 +30,45 @@ set repair(setup_margin)       45
 set repair(hold_margin)        12
 
 # ----------------------------------------------------------------------------
+# SRAM clock gates during repair
+# ----------------------------------------------------------------------------
+
+# The SRAM clock gates are dont_touch from the tree stage on (cts.tcl).
+# Where repair_design would buffer ahead of some loads of a gate's enable
+# net, it stops with RSZ-3006 on the gate's dont_touch ENA pin instead of
+# passing over it (run R9: the enable net of u_pair_p3_a, which also feeds
+# that macro's ce_in). The gates are released for the repair only. Their
+# cells are dont_use, so no gate can be resized, and each gate-to-macro net
+# keeps its own dont_touch, so no buffer lands between gate and macro.
+# release_sram_clock_gates returns the gates with their masters, and
+# hold_sram_clock_gates sets dont_touch again and stops the run where a
+# gate was changed.
+proc release_sram_clock_gates {block stage} {
+    set gates {}
+    foreach inst [$block getInsts] {
+        if {[$inst isDoNotTouch] && [string match ICG* [[$inst getMaster] getName]]} {
+            lappend gates [list $inst [[$inst getMaster] getName] [[[$inst findITerm GCLK] getNet] getName]]
+            $inst setDoNotTouch 0
+        }
+    }
+    puts "$stage: [llength $gates] SRAM clock gates released for the repair"
+    return $gates
+}
+
+proc hold_sram_clock_gates {gates stage} {
+    foreach entry $gates {
+        lassign $entry inst master net
+        $inst setDoNotTouch 1
+        set now_net [[$inst findITerm GCLK] getNet]
+        if {[[$inst getMaster] getName] ne $master || $now_net eq "NULL" || [$now_net getName] ne $net} {
+            puts "$stage: SRAM clock gate [$inst getName] was changed by the repair"
+            exit 1
+        }
+    }
+    puts "$stage: [llength $gates] SRAM clock gates held again, unchanged"
+}
+
+# ----------------------------------------------------------------------------
 # Port buffers
 # ----------------------------------------------------------------------------
 
