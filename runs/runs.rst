@@ -36,6 +36,11 @@ R7     cc94e0b  tree         109,324   -0.5      -0.8      +6.5      -         -
 R7     8a9a3b9  groute       114,305   +38.8     0.0       +7.6      0         -      52,031
 R7     8a9a3b9  route        114,305   +17.7     0.0       +5.4      0         0      52,031
 R8     f18e65b  eco          114,300   +17.7     0.0       +5.4      0         0      52,031
+R9     cd5a13a  synthesis    104,295   -         -         -         -         -      27,300
+R9     cd5a13a  placement    132,663   +0.6      0.0       +0.4      0         -      52,031
+R9     cd5a13a  tree         110,059   -0.8      -1.9      +8.1      -         -      52,031
+R9     4dfe9e4  groute       115,113   +11.9     0.0       -4.0      0         -      52,031
+R9     4dfe9e4  eco          115,120   +18.3     0.0       +4.0      0         0      52,031
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from
@@ -54,6 +59,13 @@ without the unread logic. Run P2 repeated P1 on commit
 f8f18e5 from a clean clone with the locked limits beside it; its placed
 timing is clk_dp +0.4 ps and clk_cal +3.4 ps at SS, clk_dp +0.4 ps and
 clk_cal +0.3 ps at FF, with the same die and band densities within 0.2%.
+
+Run R9 (runs/release_2_0.rst, section 6) is ``make gds`` in a clean clone
+with an empty build folder on commit cd5a13a, which changes one line of
+the accumulator after the freeze. It stopped in the repair after global
+route (RSZ-3006 on an SRAM clock gate's enable pin) and was resumed from
+global route on commit 4dfe9e4. Its groute and eco rows are OpenROAD's
+after each repair, the eco row on the stage's own extraction.
 
 The runs of the ``signoff`` command that the documents cite are listed below.
 Each used ``--only``, so none is a sign-off.
@@ -133,6 +145,10 @@ R8     c39f6ff  R7 from the repair stage    SIGNOFF OPEN, 29 pass, open: goals
                 (controller padding         (power_mw 96.2 mW, pending); 5 delay
                 trimmed), make signoff      buffers removed; setup +17.7 ps SS,
                 --record                    hold +5.4 ps FF
+F5     cd5a13a  lock, design, bench,        all pass; bench 18 of 18; 98.68% lines,
+                coverage, mutants           97.90% branches; mutants 27 of 30 and
+                                            19 of 20, the same four survivors (5,
+                                            20, 24, 105)
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the

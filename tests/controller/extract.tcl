@@ -182,9 +182,13 @@ proc output_net {inst} {
     return NULL
 }
 
+# A clock gate cell is sequential too (its latch), but it is a tree node and
+# no register: an SRAM clock gate hangs on the nets above the leaf buffers,
+# and run R9's first path from the clk_cal root met one before any flop
 proc register_clock {iterm} {
     set master [[$iterm getInst] getMaster]
-    return [expr {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"}]
+    return [expr {[$master isSequential] && [[$iterm getMTerm] getName] eq "CLK"
+                  && [$master findMTerm GCLK] eq "NULL"}]
 }
 
 proc tree_path {root} {
