@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_2_0.rst : run R7 of release 2.0
+.. release_2_0.rst : runs R7, R8 and R9 of release 2.0
 .. ===========================================================================
 
 ======================================
@@ -211,3 +211,126 @@ abstract, Liberty models, picture) except the four-state check, which
 Icarus cannot compile (section 4). ``make signoff`` therefore exits with an
 error. runs/signoff.rst and runs/signoff.csv are R8's, and runs/route.png
 is R8's final layout.
+
+6 Run R9
+========
+
+Run R9 is the build of commit cd5a13a, which changes one line of the
+accumulator after the freeze (the specification, section 1.2), in a clean
+clone with an empty build folder at 10 threads, ``make gds`` and then
+``make views``. Synthesis gave 104,279 cells (75 fewer than the frozen
+netlist, all in ``ls_accumulator``), and ``make core-size`` on it gives the
+same outline. The run stopped in the repair after global route:
+
+.. code-block:: text
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_pair_p3_a.u_clock_gate.u_icg/ENA' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net net10302
+   Error: groute_route.tcl, 74 RSZ-3006
+
+net10302 joins a placement buffer to that macro's ce_in and its gate's
+ENA. repair_design stops on the dont_touch load instead of passing over
+it. Commit 4dfe9e4 frees the 24 SRAM clock gates from dont_touch for the
+repairs after global route and on the extracted wires, and sets it again
+after them, stopping the run if a gate's cell or its clock net changed.
+The clone was brought to 4dfe9e4 and resumed from global route, with
+stages 1 to 7 unchanged. Stage figures (OpenROAD's, worst of clk_dp and
+clk_cal):
+
+=========  =======  ==========  ==========  ==========  ========
+Stage      Cells    Setup SS    Hold FF     Overflow    DRC
+=========  =======  ==========  ==========  ==========  ========
+synthesis  104,279  -           -           -           -
+placement  132,663  +0.6 ps     +0.4 ps     0           -
+tree       110,059  -0.8 ps     +8.1 ps     -           -
+groute     115,113  +11.9 ps    -4.0 ps     0           -
+eco        115,120  +18.3 ps    +4.0 ps     -           0
+=========  =======  ==========  ==========  ==========  ========
+
+The hold miss at global route (clk_cal) was a path into a pair SRAM's
+write data; the repair on the extracted wires added 11 cells, removed 4
+(the controllers' delay buffers: clk_dp controller at 286.0 ps against
+298.3, clk_cal at 329.5 against 334.4, with derates), split one clock leaf
+and rerouted 168 nets with 0 router violations. The views were renewed
+from its final database (commit 2dd75e6; the abstract was unchanged) and
+``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` ran alone on the
+machine:
+
+.. code-block:: text
+
+   SIGNOFF OPEN bloemhof_imc (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+
+The open goal is ``power_mw`` at 96.286 mW (signoff/pending); the groups
+are those of R7 to 0.1 mW (clock network 11.7, registers 21.4, logic 5.0,
+SRAMs 58.2 of which 56.0 fixed). Setup is +18.3 ps at SS and hold +4.0 ps
+at FF, set by ``u_cal_control/group_event[242]`` to
+``u_pair_p2_a.u_macro/wd_in[56]``. IR drop is 0.84% on each rail.
+
+The own checks gave the results below.
+
+=========================  ========  ==============================================
+Check                      Result    Note
+=========================  ========  ==============================================
+four-state reset           pass      compiles since cd5a13a
+controller simulation      fail,     stopped on ODB-0370: the tree path cut took
+                           then      u_taps_p0_hi.u_write_gate.u_icg for the first
+                           pass      register behind the clk_cal root. Commit
+                                     b7849c7 counts no clock gate cell as a
+                                     register; run again alone on the same
+                                     database: 66 checks pass
+clock report               fail      clk_cal skew 98.6 ps at SS (func, capture)
+scan shift                 pass      16 chains, 17,465 flops
+outline and chains         pass      SLVT 3.6%
+abstract (check_lef)       pass
+Liberty models             pass      inputs within 1 ps, outputs within 2.1 ps
+                                     at ideal edges
+picture of the final       pass      runs/route.png
+=========================  ========  ==============================================
+
+runs/signoff.rst was written by the make target after the controller
+check's second run had replaced its log, so it shows that check as
+passing and names commit b7849c7; every other script it reports on is
+unchanged between 2dd75e6 and b7849c7.
+
+The clock report's figures at SS in func and capture mode (insertion at
+the latest sink on the sign-off run's parasitics, without derates):
+
+==========  =======  =======  =======  =======
+Clock       Min      Mean     Max      Skew
+==========  =======  =======  =======  =======
+clk_dp      253.8    262.9    284.1    30.3
+clk_cal     222.6    267.8    321.2    98.6
+clk_ring    139.7    146.8    157.3    17.7
+==========  =======  =======  =======  =======
+
+The ends of clk_cal were read from the same session's sink list (flow/
+clock_report.tcl run by hand on func at SS):
+
+.. code-block:: text
+
+   sink clk_cal 222.62 ... clknet_5_27__leaf_clk_cal_root u_ls_accumulator/g_cross[2].product[15]$_DFF_P_/CLK
+   sink clk_cal 227.09 ... clknet_5_25__leaf_clk_cal_root u_ls_accumulator/sums[23]$_SDFF_PP0_/CLK
+   sink clk_cal 230.32 ... clknet_5_21__leaf_clk_cal_root u_cholesky_solver/u_multiplier.pass_sum[32]$_DFF_P_/CLK
+   sink clk_cal 236.56 ... clknet_5_21__leaf_clk_cal_root u_cholesky_solver/u_multiplier.partial_carry[58]$_DFFE_PP_/CLK
+   sink clk_cal 250.03 ... clknet_leaf_179_clk_cal_root u_ls_accumulator/sums[870]$_SDFF_PP0_/CLK
+   ...
+   sink clk_cal 313.86 ... clknet_1_1__leaf_clk_cal_regs u_cal_clock.scan_en_sync[1]$_DFF_PN0_/CLK
+   sink clk_cal 320.62 ... u_pair_p2_a.clk_macro u_pair_p2_a.u_macro/clk
+   sink clk_cal 321.23 ... u_pair_p2_b.clk_macro u_pair_p2_b.u_macro/clk
+
+The four earliest flops hang directly on upper nets of the tree (the
+nets above the leaf buffers), where the tree builder left them. The two
+latest sinks are the p2 pair SRAMs. The tree stage hung both their gates
+on ``clknet_5_15__leaf_clk_cal_root``, u_pair_p2_a's 42.0 um from that
+net's nearest pin; the repairs after global route and on the extracted
+wires each split that net for slew (worst sink 73.4 and 99.5 ps at SS),
+and left the dont_touch gates on it. Its driver takes 50.2 ps at FF into
+29.7 fF. The clk_cal controller's flops are trimmed to the latest other
+sink and follow at 313.7 ps. Without these six sinks clk_cal spans about
+250 to 306 ps. On R8, with the frozen netlist, the same flow gave 70.3 ps.
+
+The fix belongs to the tree stage: choose each gate's upper net by the
+arrival it would give, not by distance, and keep flops off the upper nets
+(or move them to the nearest leaf net in the repair stage). It was not
+made in this release, so the clock report's skew cap is missed on the
+current build.

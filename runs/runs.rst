@@ -145,6 +145,10 @@ R8     c39f6ff  R7 from the repair stage    SIGNOFF OPEN, 29 pass, open: goals
                 (controller padding         (power_mw 96.2 mW, pending); 5 delay
                 trimmed), make signoff      buffers removed; setup +17.7 ps SS,
                 --record                    hold +5.4 ps FF
+R9     2dd75e6  make signoff --record on    SIGNOFF OPEN, 29 pass, open: goals
+                R9's database, clean        (power_mw 96.3 mW, pending); setup
+                clone                       +18.3 ps SS, hold +4.0 ps FF; own
+                (runs/release_2_0.rst)      clock report fails clk_cal skew 98.6 ps
 F5     cd5a13a  lock, design, bench,        all pass; bench 18 of 18; 98.68% lines,
                 coverage, mutants           97.90% branches; mutants 27 of 30 and
                                             19 of 20, the same four survivors (5,

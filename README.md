@@ -14,53 +14,67 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 2.0 built, SIGNOFF OPEN, not signed off.** Release 2.0
-recovers area and power on a new layout with the function, ports,
-latency, throughput and testbench of release 1.1. Its RTL was frozen at
-commit cc94e0b (104,354 synthesized cells against 115,523). Run R7 built
-it to GDS in a clean clone at 10 threads (cc94e0b, resumed at global
-route on 8a9a3b9 after a fix of the clock leaf split). Run R8 repeated R7
-from the repair stage on commit c39f6ff, which trims the delay chain of
-each clock controller's flops to the routed tree, with the views renewed
-from it, and `make signoff THREADS=10 SIGNOFF_FLAGS=--record` gave
-**SIGNOFF OPEN**: 29 checks pass in func, shift and capture at SS, TT and
-FF, and the only miss is the goal `power_mw` (96.2 mW against 60), which
-is listed in signoff/pending. The power check adds the specification's
-IR-drop figures for the SRAMs (5 and 2 mW per macro, 56.0 mW) to every
-instance whatever its activity, so the goal cannot be met as locked, and
-R8 draws 40.2 mW without them. The clock report passes on R8 (clk_cal skew 70.3 ps, clk_dp 31.9 ps at
-SS, latest sink 303.1 ps), as does the controller simulation. The
-four-state check fails because Icarus cannot compile one line of the RTL
-(below). The remaining own checks of R8 are listed in runs/release_2_0.rst.
+**Status: release 2.0 built, SIGNOFF OPEN, not signed off; one own check
+fails.** Release 2.0 recovers area and power on a new layout with the
+function, ports, latency, throughput and testbench of release 1.1. Its RTL
+was frozen at commit cc94e0b (104,354 synthesized cells against 115,523),
+and one line of the accumulator was changed after the freeze (cd5a13a),
+so that the four-state check's simulator compiles it; that netlist has
+104,279 cells and the same outline. Run R9 built cd5a13a to GDS in a
+clean clone with an empty build folder at 10 threads; it stopped in the
+repair after global route (RSZ-3006 on an SRAM clock gate's enable pin)
+and was resumed from global route on 4dfe9e4, which frees the gates from
+dont_touch during each repair. With the views renewed from it (2dd75e6),
+`make signoff THREADS=10 SIGNOFF_FLAGS=--record` gave **SIGNOFF OPEN**: 29
+checks pass in func, shift and capture at SS, TT and FF, and the only
+miss is the goal `power_mw` (96.3 mW against 60), listed in
+signoff/pending. The power check adds the specification's IR-drop figures
+for the SRAMs (5 and 2 mW per macro, 56.0 mW) to every instance whatever
+its activity, so the goal cannot be met as locked; R9 draws 40.3 mW
+without them.
+
+Of the own checks on R9's final database, the **clock report fails**:
+clk_cal's skew is 98.6 ps at SS in func and capture mode against 80 ps
+(run R8 of the frozen RTL had 70.3 ps). Its late end is the two p2 pair
+SRAMs, clocked at 321 ps through gates hung at the far end of a slow upper
+tree net, and its early end four flops that the tree builder put on upper
+nets, at 223 to 237 ps (Open, below). The
+controller simulation stopped in the run on a fault of its own netlist cut
+(it took an SRAM clock gate for a register); commit b7849c7 fixes the cut,
+and the check, run again alone on the same database, passes. The
+four-state check now passes, and so do the scan, outline, abstract, model
+and picture checks. `make signoff` therefore exits with an error. The
+record is runs/release_2_0.rst, section 6.
 
 Release 1.1 (commit 74421e6, run R6) stays the signed-off release. It is
 rebuilt from its own commit (below).
 
 ## Targets and results
 
-The release 2.0 figures are from run R8's `signoff` report and own
+The release 2.0 figures are from run R9's `signoff` report and own
 checks, the release 1.1 figures from run R6. The runs are listed in
-`runs/runs.rst`, and runs/release_2_0.rst holds the record of R7 and R8.
+`runs/runs.rst`, and runs/release_2_0.rst holds the record of R7, R8 and
+R9.
 
-| Target | Limit | Release 2.0 (run R8) | Release 1.1 (run R6) |
+| Target | Limit | Release 2.0 (run R9) | Release 1.1 (run R6) |
 |---|---|---|---|
 | throughput | 4 samples per clk_dp cycle | 4 (bench, workload) | 4 |
 | latency, sample port to corrected port | 9 cycles, fixed | 9, spread 0 (bench) | 9, spread 0 |
 | solve of one phase's block | 4,000 clk_cal cycles (budget 3,000) | 2,034 (bench, workload) | 1,778 |
 | four phases solved after a block | 25,600 ns | 10,728.5 ns (upper bound, includes ring polling) | 9,228.7 ns |
 | correction, reference model (not a run figure) | | SNDR 41.6 to 63.7 dB (model/figures.py, TAPS 4), unchanged since the bench is bit-exact | same |
-| setup, extracted, 5% OCV | 0 ps | SS +17.7 ps (clk_cal), TT +206.9 ps, FF +259.2 ps; capture the same; shift SS +210.0 ps | SS +47.9 ps, TT +183.0 ps, FF +239.6 ps |
-| hold, extracted | 0 ps | FF +5.4 ps, TT +14.7 ps, SS +27.7 ps; shift FF +6.4 ps | FF +2.0 ps, TT +8.8 ps, SS +20.5 ps |
+| setup, extracted, 5% OCV | 0 ps | SS +18.3 ps (clk_cal), TT +191.6 ps, FF +246.4 ps; capture the same; shift SS +197.7 ps | SS +47.9 ps, TT +183.0 ps, FF +239.6 ps |
+| hold, extracted | 0 ps | FF +4.0 ps, TT +10.8 ps, SS +20.1 ps; shift FF +5.9 ps | FF +2.0 ps, TT +8.8 ps, SS +20.5 ps |
 | slew, capacitance | 0.32 ns, Liberty and SDC limits | 0 pins over at SS, TT and FF in every mode (`electrical`) | same |
-| clock slew at TT | 60 ps | 36.5 ps at register clock pins (`clocks`), 25.6 ps at SRAM clock pins (clock report) | 54.5 ps at register pins, 41.1 ps at SRAM pins |
-| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 285.1, clk_cal 303.1, clk_ring 162.8 ps | clk_dp 326.6, clk_cal 306.9, clk_ring 158.4 ps |
-| skew at SS, func and capture | 80 ps per domain | clk_dp 31.9, clk_cal 70.3, clk_ring 9.4 ps (R7: clk_cal 108.0, fixed in R8) | clk_dp 65.4, clk_cal 73.1, clk_ring 14.0 ps |
-| synthesized cells | at most 106,000 (goal) | 104,354 | 115,523 |
-| cells after routing, without taps and fill | | 114,300 | 123,082 |
+| clock slew at TT | 60 ps | 52.8 ps at register clock pins (`clocks`), 23.5 ps at SRAM clock pins (clock report) | 54.5 ps at register pins, 41.1 ps at SRAM pins |
+| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 284.1, clk_cal 321.2, clk_ring 157.3 ps | clk_dp 326.6, clk_cal 306.9, clk_ring 158.4 ps |
+| skew at SS, func and capture | 80 ps per domain | clk_dp 30.3, **clk_cal 98.6 (fails)**, clk_ring 17.7 ps (R8: clk_cal 70.3) | clk_dp 65.4, clk_cal 73.1, clk_ring 14.0 ps |
+| synthesized cells | at most 106,000 (goal) | 104,279 (frozen RTL 104,354) | 115,523 |
+| cells after routing, without taps and fill | | 115,120 | 123,082 |
 | die area | at most 56,725 um2 | 54,033.6 um2 (259.902 x 207.900 um) | 56,724.4 um2 |
-| utilization at floorplan, aspect | 53%, 1.25:1 | 53.01%, 1.2501 | 53.2%, 1.2499 |
-| SLVT share | at most 25% of cells | 2.7% (3,094 of 114,305) | 1.5% |
-| static IR drop | 2% per rail | VDD 0.95%, VSS 0.92% | VDD 1.36%, VSS 1.35% |
+| utilization at floorplan, aspect | 53%, 1.25:1 | 53.00%, 1.2501 | 53.2%, 1.2499 |
+| SLVT share | at most 25% of cells | 3.6% (4,111 of 115,120) | 1.5% |
+| static IR drop | 2% per rail | VDD 0.84%, VSS 0.84% | VDD 1.36%, VSS 1.35% |
 | power at the workload, TT | at most 60 mW (goal) | 96.2 mW, of which 56.0 mW fixed macro figures (pending) | 154.2 mW |
 | DRC, LVS, routing | no marker beyond a stock block's | pass; router 0 violations | same |
 | testbench coverage | 90% lines and branches | 98.68% lines, 97.90% branches | 98.65%, 97.87% |
@@ -83,54 +97,68 @@ Closed:
   of the 24 SRAM clock pins (one per pair SRAM, two per tap-set SRAM).
   The synthesized count after each step is in runs/synthesis_r2.rst. The
   solver step of the plan was measured and not taken, since the goal of
-  106,000 cells was met before it (104,280 cells).
+  106,000 cells was met before it (104,280 cells). One line changed after
+  the freeze (cd5a13a, the specification, section 1.2).
 * The testbench of release 1.1, unchanged: its twelve runs pass on the RTL
   and, in the `signoff` gate-level check, on the synthesized and final
-  netlists of R7. Coverage 98.68% of lines and 97.90% of branches, mutants
-  27 of 30 and 19 of 20. The four survivors of the freeze's draw change
-  no output (verification plan, section 4.1), and `tests/proofs/run.sh`
-  runs each sby proof and the control run that must fail.
+  netlists of R9. Coverage 98.68% of lines and 97.90% of branches, mutants
+  27 of 30 and 19 of 20 (R9 and run F5). The four survivors change no
+  output (verification plan, section 4.1), and `tests/proofs/run.sh` runs
+  each sby proof and the control run that must fail (passes on cd5a13a).
 * The flow from synthesis to GDS for the new outline (259.902 x 207.900
   um from `make core-size` on the frozen netlist), with pin channels that
   keep 14 um of rows between the pair columns (design review R20), the
   clk_cal controller under its pin, a BUFx4f by each ring output pin, the
   SRAM clock gates placed by their macros in a leaf buffer's place of the
   tree, and every SRAM clock pin held to 60 ps at TT from the clock tree
-  stage on (25.1 ps at most at that stage in R7).
-* Run R7: 28 `signoff` checks pass in func, shift and capture at SS, TT
-  and FF (slack, clocks, electrical, crossings, equivalence, gate-level
-  simulation, DRC, LVS, IR drop among them).
+  stage on (23.5 ps at most on R9's final database).
+* Run R9 from a clean clone: 29 `signoff` checks pass in func, shift and
+  capture at SS, TT and FF (slack, clocks, electrical, crossings,
+  equivalence, rtl, gate-level simulation, DRC, LVS, IR drop, views among
+  them), with the goal `power_mw` open. The four-state, controller (after
+  b7849c7), scan, outline, abstract, model and picture checks pass on its
+  final database.
 * Release 1.1's ECO and its configuration are removed, the views check is
   back in `signoff/bloemhof_imc.toml`, and `make signoff` runs one
   `signoff` run and every own check on the final database.
+* doc/integration.rst is regenerated from R9 (`make views VIEWS_RUN=R9`),
+  its hand-written parts brought to R9.
 
 Open:
 
+* The clock report fails clk_cal's skew on R9: 98.6 ps at SS in func and
+  capture mode against 80 ps (insertion 222.6 to 321.2 ps). The late end
+  is u_pair_p2_a and u_pair_p2_b (320.6 and 321.2 ps): their gates hang on
+  clknet_5_15__leaf_clk_cal_root, u_pair_p2_a's 42 um from that net's
+  nearest pin, and the repair stages split that net twice for slew (73.4
+  and 99.5 ps at SS), each time leaving the dont_touch gates on it. The
+  early end is four flops that the tree builder hung directly on upper
+  nets (clknet_5_21, 5_25 and 5_27, 222.6 to 236.6 ps, against 250 ps for
+  the earliest flop on a leaf net). The clk_cal controller's flops follow
+  the latest other sink (313.7 ps). Without those six sinks the domain
+  spans about 250 to 306 ps. Run R8 of the frozen netlist had 70.3 ps;
+  the one-line RTL change moved placement and tree enough to lose the
+  margin, so the tree stage needs to choose each gate's net by its
+  arrival rather than by distance, and keep flops off the upper nets.
+  Not done in this release.
 * `power_mw` is 96.3 mW against the goal of 60 mW (signoff/pending). The
   power check adds the IR-drop figures of the SRAMs (56.0 mW) to every
   instance whatever its activity, so the goal cannot be met as locked.
-  Without them R7 draws 40.3 mW (runs/release_2_0.rst, section 2).
-* R7's first `signoff` run failed `rebuilt` and `record` against release
-  1.1's views and figures. A second run on the same database with the
-  views renewed and `--record` passed `rebuilt` and failed only `rtl`
-  (3,279 registers reported as differing), run beside another run's
-  repair stage, as in trial Q1 of release 1.1.
-* The four-state check cannot compile release 2.0's RTL in Icarus 13,
-  which rejects the slice carry selection ``next[s][SLICE_W]`` in a loop
-  of rtl/slice_accumulator.sv (line 41). With that line written as a
-  shift in a copy outside the repository, the check passed. The RTL was
-  frozen and laid out before this was seen, so the line is to be changed
-  at the next RTL change.
+  Without them R9 draws 40.3 mW (runs/release_2_0.rst, section 6).
+* `make signoff` stopped the controller simulation on R9 (ODB-0370 in its
+  netlist cut); the result above is the same script after b7849c7, run
+  alone on the same database, and runs/signoff.rst was written after that
+  run.
 * The `signoff` check `rtl` bounds its invariant search by wall-clock time
   (30 minutes), and failed once when the machine carried about twice its
-  cores (run Q1). Sign-off runs of this block should not share the
-  machine.
+  cores (runs Q1 and R7b). Sign-off runs of this block should not share
+  the machine.
 * The clock report's scan_clk skew has no cap (scan_clk is a test clock at
-  100 MHz; the specification, section 10.1, says why).
+  100 MHz; the specification, section 10.1, says why); 135.4 ps at SS on
+  R9.
 * The views have no minimum clock-to-output in the models and carry no
   power or antenna data; no top-level flow has read them beyond the
-  project's checks. doc/integration.rst still gives release 1.1's tables
-  and has not been regenerated from R7.
+  project's checks.
 * `duplicates` lists repeated lines, most of them the RTL's per-phase
   instances, the controllers' mirrored structure and the test benches'
   shared setup. The small repeated functions in tests/*/run.py are left.
@@ -141,10 +169,11 @@ Release 1.0 and 1.1 carried 2,671 cells, 511 of them flops, whose outputs
 no function read (the specification, section 11.1, gives each group and
 its reason). Release 2.0 removes every group at its source, and the
 synthesized count fell from 115,523 to 112,852 cells in that step
-(runs/synthesis_r2.rst). On run R7's final database the repair after
+(runs/synthesis_r2.rst). On run R9's final database the repair after
 global route warns of no net with one pin (0 RSZ-0104 warnings in
-8_groute_route.log, against 196 in run R6), and `flow/unread_logic.tcl`
-reports no cell left unread (0 nets, 0 cells, 0 flops).
+8_groute_route.log and 8_groute.log, against 196 in run R6), and
+`flow/unread_logic.tcl` reports no cell left unread (0 nets, 0 cells, 0
+flops); R7 gave the same.
 
 The table below lists release 1.0's groups, counted on run R5's final
 database, which run R6 rebuilt byte for byte.
@@ -180,27 +209,30 @@ synthesized cells was met.
 | accumulator products shared over two reads of each pair | 104,280 | 2,034 |
 | 24 SRAM clock gates | 104,354 | 2,034 |
 
-The power check's groups before and after are listed below (run R6 and run
-R7, workload at TT). The SRAM figures are estimates, because the SRAM
+The power check's groups before and after are listed below (runs R6, R7
+and R9, workload at TT). The SRAM figures are estimates, because the SRAM
 models are typical-only and charge clock-pin energy on every edge.
 
-| Group | Release 1.1 (R6) | Release 2.0 (R7) |
-|---|---|---|
-| clock network | 12.8 mW | 11.7 mW |
-| registers | 22.5 mW | 21.4 mW |
-| logic | 4.9 mW | 5.0 mW |
-| SRAMs, Liberty | 58.1 mW | 2.2 mW |
-| SRAMs, fixed IR-drop figures | 56.0 mW | 56.0 mW |
-| total | 154.2 mW | 96.3 mW |
+| Group | Release 1.1 (R6) | Release 2.0 (R7) | Release 2.0 (R9) |
+|---|---|---|---|
+| clock network | 12.8 mW | 11.7 mW | 11.7 mW |
+| registers | 22.5 mW | 21.4 mW | 21.4 mW |
+| logic | 4.9 mW | 5.0 mW | 5.0 mW |
+| SRAMs, Liberty | 58.1 mW | 2.2 mW | 2.2 mW |
+| SRAMs, fixed IR-drop figures | 56.0 mW | 56.0 mW | 56.0 mW |
+| total | 154.2 mW | 96.3 mW | 96.3 mW |
 
 The register banks that load rarely were not put behind clock gates. The
 registers are the largest group after the SRAMs, but gating them saves a
 few mW, and the goal's gap comes from the fixed SRAM figures.
 
-Hold at FF is +5.4 ps on R7 (release 1.0 +5.1 ps, release 1.1 +2.0 ps).
-It is set by the path from `u_cal_control/access_event[22]` to
-`u_pair_p1_b.u_macro/wd_in[22]`, whose SRAM is clocked through its gate
-68 ps after the launching flop and has a Liberty hold time of 50 ps.
+Hold at FF is +4.0 ps on R9 (R7 and R8 +5.4 ps, release 1.0 +5.1 ps,
+release 1.1 +2.0 ps). It is set by the path from
+`u_cal_control/group_event[242]` to `u_pair_p2_a.u_macro/wd_in[56]`,
+whose SRAM is clocked through its gate at 232.9 ps, 80 ps after the
+launching flop (152.9 ps), and has a Liberty hold time of 50 ps. The
+gate's upper net driver, clkbuf_5_15__f_clk_cal_root, takes 50.2 ps at FF
+into 29.7 fF, the same net that sets clk_cal's late end above.
 
 The new outline is 259.902 x 207.900 um (54,033.6 um2), sized by `make
 core-size` for 53% utilization of the frozen netlist's cells and SRAMs at
