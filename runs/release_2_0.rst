@@ -334,3 +334,37 @@ arrival it would give, not by distance, and keep flops off the upper nets
 (or move them to the nearest leaf net in the repair stage). It was not
 made in this release, so the clock report's skew cap is missed on the
 current build.
+
+7 Trial T1: moving the ends of clk_cal in the repair stage
+==========================================================
+
+Trial T1 repeated R9's repair stage and final stage on a copy of R9's
+build folder (stages 1 to 9_route unchanged), with the repair stage
+changed on the branch r3-skew (commits 463b886 to 46b05cc; not merged):
+before the controller trim, each flop on an upper tree net moves to the
+leaf net with the earliest driver within 30 um, and each SRAM gate later
+than every flop of its domain by more than 10 ps gets a BUFx12f of its
+own, placed by the gate and fed from the net above its upper net's
+driver. It moved the five clk_cal flops on upper nets (the four above and
+one on the net that the stage's own leaf split had just made) and fed the
+two p2 pair gates from ``clknet_4_7_0_clk_cal_root``; the clk_cal
+controller was then trimmed to 318.5 ps (with derates). The stage's own
+figures after the reroute (0 router violations) were:
+
+.. code-block:: text
+
+   eco_after: setup SS "clk_dp": 66.3, "clk_cal": 1.0, "clk_ring": 9334.4
+   eco_after: hold FF "clk_dp": 7.0, "clk_cal": -16.5, "clk_ring": 8.7
+
+The p2 pair SRAMs came out later, not earlier: u_pair_p2_a's clock pin at
+FF moved from 230.3 to 242.0 ps, and the path from
+``u_cal_control/group_event[222]`` to its ``wd_in[36]`` missed hold by
+16.5 ps. The new buffers sit by their gates, so the feeding net
+(``clknet_4_7_0``, a high level of the tree) gained a long branch to them,
+and the stage's hold repair ran on parasitics that did not yet hold the
+changed nets. The approach does not work in this form: an earlier SRAM
+pin needs a feed that is itself early at the gate's place (a branch
+planned by the tree stage, or a gate placed nearer its upper driver), and
+any clock change in the repair stage needs a second repair round on the
+new extraction. No sign-off run was made on T1, and the flow in main does
+not contain it.

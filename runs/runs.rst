@@ -65,7 +65,10 @@ with an empty build folder on commit cd5a13a, which changes one line of
 the accumulator after the freeze. It stopped in the repair after global
 route (RSZ-3006 on an SRAM clock gate's enable pin) and was resumed from
 global route on commit 4dfe9e4. Its groute and eco rows are OpenROAD's
-after each repair, the eco row on the stage's own extraction.
+after each repair, the eco row on the stage's own extraction. Trial T1
+(runs/release_2_0.rst, section 7) repeated R9's repair stage with the
+clk_cal sink moves of the branch r3-skew: setup +1.0 ps at SS and hold
+-16.5 ps at FF on the stage's extraction; it has no row.
 
 The runs of the ``signoff`` command that the documents cite are listed below.
 Each used ``--only``, so none is a sign-off.
