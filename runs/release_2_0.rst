@@ -356,7 +356,19 @@ figures after the reroute (0 router violations) were:
    eco_after: setup SS "clk_dp": 66.3, "clk_cal": 1.0, "clk_ring": 9334.4
    eco_after: hold FF "clk_dp": 7.0, "clk_cal": -16.5, "clk_ring": 8.7
 
-The p2 pair SRAMs came out later, not earlier: u_pair_p2_a's clock pin at
+The same session then ran a further detailed route of 148 nets (172
+rerouted) and printed a second report, whose cause in the script was not
+traced:
+
+.. code-block:: text
+
+   eco_after: setup SS "clk_dp": 66.3, "clk_cal": -17.5, "clk_ring": 9334.4
+   eco_after: TNS SS -25.2
+   eco_after: hold FF "clk_dp": 7.0, "clk_cal": -27.0, "clk_ring": 8.7
+
+The session was stopped there, before the final stage, so the clock
+report was not run on T1 and its skew is not known. The p2 pair SRAMs
+came out later, not earlier, on the first report: u_pair_p2_a's clock pin at
 FF moved from 230.3 to 242.0 ps, and the path from
 ``u_cal_control/group_event[222]`` to its ``wd_in[36]`` missed hold by
 16.5 ps. The new buffers sit by their gates, so the feeding net

@@ -68,7 +68,9 @@ global route on commit 4dfe9e4. Its groute and eco rows are OpenROAD's
 after each repair, the eco row on the stage's own extraction. Trial T1
 (runs/release_2_0.rst, section 7) repeated R9's repair stage with the
 clk_cal sink moves of the branch r3-skew: setup +1.0 ps at SS and hold
--16.5 ps at FF on the stage's extraction; it has no row.
+-16.5 ps at FF on the stage's extraction, then -17.5 and -27.0 ps after a
+further route in the same session; it was stopped before the final stage
+and has no row.
 
 The runs of the ``signoff`` command that the documents cite are listed below.
 Each used ``--only``, so none is a sign-off.

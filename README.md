@@ -141,8 +141,9 @@ Open:
   margin, so the tree stage needs to choose each gate's net by its
   arrival rather than by distance, and keep flops off the upper nets.
   Trial T1 moved those sinks in the repair stage instead (branch
-  r3-skew, not merged): the p2 SRAMs came out later, not earlier, and
-  hold at FF fell to -16.5 ps (runs/release_2_0.rst, section 7). Not
+  r3-skew, not merged): the p2 SRAMs came out later, not earlier, hold
+  at FF fell to -16.5 ps and then -27.0 ps, and it was stopped before the
+  final stage (runs/release_2_0.rst, section 7). Not
   fixed in this release.
 * `power_mw` is 96.3 mW against the goal of 60 mW (signoff/pending). The
   power check adds the IR-drop figures of the SRAMs (56.0 mW) to every
