@@ -356,9 +356,9 @@ figures after the reroute (0 router violations) were:
    eco_after: setup SS "clk_dp": 66.3, "clk_cal": 1.0, "clk_ring": 9334.4
    eco_after: hold FF "clk_dp": 7.0, "clk_cal": -16.5, "clk_ring": 8.7
 
-The same session then ran a further detailed route of 148 nets (172
-rerouted) and printed a second report, whose cause in the script was not
-traced:
+The same session then ran a further detailed route (172 nets rerouted,
+148 of them neighbours) and printed a second report, whose cause in the
+script was not traced:
 
 .. code-block:: text
 
