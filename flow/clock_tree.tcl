@@ -79,14 +79,90 @@ proc tree_upper_nets {root} {
         if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
             continue
         }
-        foreach iterm [[$driver getInst] getITerms] {
-            set net [$iterm getNet]
-            if {[$iterm getIoType] eq "INPUT" && $net ne "NULL" && ![$net isSpecial]} {
-                dict set upper [$net getName] $net
-            }
+        set net [tree_input_net [$driver getInst]]
+        if {$net ne "NULL"} {
+            dict set upper [$net getName] $net
         }
     }
     return [dict values $upper]
+}
+
+# The clock input of a tree cell: a gate's enable is no part of the tree
+proc tree_input_net {inst} {
+    foreach iterm [$inst getITerms] {
+        set net [$iterm getNet]
+        if {[$iterm getIoType] ne "INPUT" || $net eq "NULL" || [$net isSpecial]} {
+            continue
+        }
+        if {[string match {ICG*} [[$inst getMaster] getName]] && [[$iterm getMTerm] getName] ne "CLK"} {
+            continue
+        }
+        return $net
+    }
+    return NULL
+}
+
+# Nets one level above the given ones: the clock inputs of their drivers
+proc tree_parent_nets {nets} {
+    set parents [dict create]
+    foreach net $nets {
+        set driver [driver_iterm $net]
+        if {$driver eq "NULL" || ![is_tree_cell [$driver getInst]]} {
+            continue
+        }
+        set parent [tree_input_net [$driver getInst]]
+        if {$parent ne "NULL"} {
+            dict set parents [$parent getName] $parent
+        }
+    }
+    return [dict values $parents]
+}
+
+# Registers that the tree builder hung on a net above the leaf buffers are
+# clocked one buffer ahead of the rest of their domain. Each joins the leaf
+# net with the nearest pin instead.
+proc lower_upper_registers {root stage} {
+    set upper [tree_upper_nets $root]
+    set leaves {}
+    foreach net [tree_leaf_nets $root] {
+        if {[lsearch -exact $upper $net] < 0} {
+            lappend leaves $net
+        }
+    }
+    set moved 0
+    foreach net $upper {
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal] || ![[[$iterm getInst] getMaster] isSequential]} {
+                continue
+            }
+            lassign [pin_centre $iterm] x y
+            set best NULL
+            set best_distance 1e18
+            foreach leaf $leaves {
+                foreach load [$leaf getITerms] {
+                    if {[$load isOutputSignal]} {
+                        continue
+                    }
+                    lassign [pin_centre $load] px py
+                    set distance [expr {abs($px - $x) + abs($py - $y)}]
+                    if {$distance < $best_distance} {
+                        set best $leaf
+                        set best_distance $distance
+                    }
+                }
+            }
+            if {$best eq "NULL"} {
+                puts "$stage: no leaf net below [$root getName] for [[$iterm getInst] getName]"
+                exit 1
+            }
+            $iterm disconnect
+            $iterm connect $best
+            incr moved
+            puts [format "%s: register %s moved from %s to %s" $stage \
+                [[$iterm getInst] getName] [$net getName] [$best getName]]
+        }
+    }
+    return $moved
 }
 
 # ----------------------------------------------------------------------------

@@ -95,14 +95,24 @@ clock_tree_synthesis \
 # counts in its skew.
 
 # ============================================================================
+# Registers on the upper nets
+# ============================================================================
+
+set lowered 0
+foreach root_name [lsort -unique [dict values $gate_roots]] {
+    incr lowered [lower_upper_registers [$block findNet $root_name] cts]
+}
+puts "cts: $lowered registers moved from upper nets to leaf nets"
+
+# ============================================================================
 # SRAM clock gates on the register trees
 # ============================================================================
 
-# A gate takes the place of a leaf buffer. Its clock pin joins the nearest
-# net of its domain that drives leaf buffers, so its macro pin is clocked
-# together with the domain's flops. Below a leaf buffer it would land one
-# buffer delay late.
+# A gate takes the place of a leaf buffer. Its clock pin first joins the
+# nearest net of its domain that drives leaf buffers. Below a leaf buffer it
+# would land one buffer delay late.
 set upper_nets [dict create]
+set candidate_nets [dict create]
 foreach root_name [lsort -unique [dict values $gate_roots]] {
     set nets [tree_upper_nets [$block findNet $root_name]]
     if {[llength $nets] == 0} {
@@ -110,6 +120,29 @@ foreach root_name [lsort -unique [dict values $gate_roots]] {
         exit 1
     }
     dict set upper_nets $root_name $nets
+    dict set candidate_nets $root_name [concat $nets [tree_parent_nets $nets]]
+}
+
+# The load pin of a net nearest to a point, with its distance in um; with
+# tree_only set, only the clock inputs of tree cells
+proc nearest_load {net x y {tree_only 0}} {
+    set best NULL
+    set best_distance 1e18
+    foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+            continue
+        }
+        if {$tree_only && (![is_tree_cell [$iterm getInst]] || [tree_input_net [$iterm getInst]] ne $net)} {
+            continue
+        }
+        lassign [pin_centre $iterm] px py
+        set distance [expr {abs($px - $x) + abs($py - $y)}]
+        if {$distance < $best_distance} {
+            set best $iterm
+            set best_distance $distance
+        }
+    }
+    return [list $best [expr {$best_distance / double([[ord::get_db_block] getDbUnitsPerMicron])}]]
 }
 
 set hung 0
@@ -120,19 +153,158 @@ foreach entry $gates {
     set best {}
     set best_distance 1e18
     foreach net $nets {
-        foreach iterm [$net getITerms] {
-            lassign [pin_centre $iterm] px py
-            set distance [expr {abs($px - $x) + abs($py - $y)}]
-            if {$distance < $best_distance} {
-                set best $net
-                set best_distance $distance
-            }
+        set distance [lindex [nearest_load $net $x $y] 1]
+        if {$distance < $best_distance} {
+            set best $net
+            set best_distance $distance
         }
     }
     [$inst findITerm CLK] connect $best
     incr hung
     puts [format "cts: %-28s on %s, %.1f um from its nearest pin" [$inst getName] \
-        [$best getName] [expr {$best_distance / double($dbu)}]]
+        [$best getName] $best_distance]
+}
+
+# ----------------------------------------------------------------------------
+# Gates moved by arrival
+# ----------------------------------------------------------------------------
+
+# The nearest net can still clock a macro well apart from its domain's
+# registers: the gate's own delay into the macro pin is longer than a leaf
+# buffer's, and a net whose pins lie far from the gate adds wire. Each gate
+# whose macro pin lands more than cts(gate_tolerance) from the middle of its
+# domain's register arrivals (the 1st to 99th percentile) moves to the net,
+# among the upper nets and those one level above them within
+# cts(gate_radius), whose nearest pin predicts the closest arrival: that
+# pin's arrival, cts(gate_wire) per um to the gate, and the gate's own delay
+# into its macro as measured. Every net a gate has been on is measured on
+# the estimated wires, and each gate ends on the best one.
+set ::clock_tree_built 1
+read_sdc $::env(ROOT)/constraints/func.sdc
+set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+
+proc pin_arrival_ps {iterm} {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    return [expr {[get_property [get_pins $name] arrival_max_rise] * $::to_ps}]
+}
+
+proc domain_targets {gates} {
+    set macro_insts [dict create]
+    foreach entry $gates {
+        dict set macro_insts [[[lindex $entry 1] getInst] getName] 1
+    }
+    set targets [dict create]
+    foreach clock [all_clocks] {
+        set values {}
+        foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+            set name [get_full_name $pin]
+            if {[dict exists $macro_insts [string range $name 0 [expr {[string last / $name] - 1}]]]} {
+                continue
+            }
+            lappend values [expr {[get_property $pin arrival_max_rise] * $::to_ps}]
+        }
+        if {[llength $values] == 0} {
+            continue
+        }
+        set values [lsort -real $values]
+        set low  [lindex $values [expr {int(0.01 * ([llength $values] - 1))}]]
+        set high [lindex $values [expr {int(0.99 * ([llength $values] - 1))}]]
+        dict set targets [get_name $clock] [list [expr {($low + $high) / 2}] $low $high]
+    }
+    return $targets
+}
+
+proc gate_clock {macro_pin} {
+    set name "[[$macro_pin getInst] getName]/[[$macro_pin getMTerm] getName]"
+    return [get_name [lindex [get_property [get_pins $name] clocks] 0]]
+}
+
+estimate_parasitics -placement
+set targets [domain_targets $gates]
+dict for {clock target} $targets {
+    puts [format "cts: %s registers from %.1f to %.1f ps, gates aimed at %.1f ps" \
+        $clock [lindex $target 1] [lindex $target 2] [lindex $target 0]]
+}
+
+set tried [dict create]
+for {set round 1} {$round <= $cts(gate_rounds)} {incr round} {
+    set moved 0
+    foreach entry $gates {
+        lassign $entry inst macro_pin
+        set clock_pin [$inst findITerm CLK]
+        set target  [lindex [dict get $targets [gate_clock $macro_pin]] 0]
+        set arrival [pin_arrival_ps $macro_pin]
+        set error   [expr {$arrival - $target}]
+        set current [$clock_pin getNet]
+        dict set tried [$inst getName] [$current getName] $error
+        if {abs($error) <= $cts(gate_tolerance)} {
+            continue
+        }
+        set own_delay [expr {$arrival - [pin_arrival_ps $clock_pin]}]
+        lassign [pin_centre $clock_pin] x y
+        set best NULL
+        set best_error [expr {abs($error)}]
+        set best_predicted $error
+        foreach net [dict get $candidate_nets [dict get $gate_roots [$inst getName]]] {
+            if {[dict exists $tried [$inst getName] [$net getName]]} {
+                continue
+            }
+            lassign [nearest_load $net $x $y 1] load distance
+            if {$load eq "NULL" || $distance > $cts(gate_radius)} {
+                continue
+            }
+            set predicted [expr {[pin_arrival_ps $load] + $cts(gate_wire) * $distance + $own_delay - $target}]
+            if {abs($predicted) < $best_error} {
+                set best $net
+                set best_error [expr {abs($predicted)}]
+                set best_predicted $predicted
+            }
+        }
+        if {$best eq "NULL"} {
+            continue
+        }
+        puts [format "cts: round %d %-28s %+.1f ps on %s, %+.1f ps predicted on %s" $round \
+            [$inst getName] $error [$current getName] \
+            $best_predicted [$best getName]]
+        $clock_pin disconnect
+        $clock_pin connect $best
+        incr moved
+    }
+    if {$moved == 0} {
+        break
+    }
+    estimate_parasitics -placement
+}
+
+# Each gate on the best net measured
+set returned 0
+foreach entry $gates {
+    lassign $entry inst macro_pin
+    set clock_pin [$inst findITerm CLK]
+    set target [lindex [dict get $targets [gate_clock $macro_pin]] 0]
+    dict set tried [$inst getName] [[$clock_pin getNet] getName] [expr {[pin_arrival_ps $macro_pin] - $target}]
+    set best_name {}
+    set best_error 1e18
+    dict for {name error} [dict get $tried [$inst getName]] {
+        if {abs($error) < $best_error} {
+            set best_name $name
+            set best_error [expr {abs($error)}]
+        }
+    }
+    if {$best_name ne [[$clock_pin getNet] getName]} {
+        $clock_pin disconnect
+        $clock_pin connect [$block findNet $best_name]
+        incr returned
+    }
+}
+if {$returned} {
+    estimate_parasitics -placement
+}
+foreach entry $gates {
+    lassign $entry inst macro_pin
+    set target [lindex [dict get $targets [gate_clock $macro_pin]] 0]
+    puts [format "cts: %-28s on %-34s macro pin %+.1f ps from its domain's middle" [$inst getName] \
+        [[[$inst findITerm CLK] getNet] getName] [expr {[pin_arrival_ps $macro_pin] - $target}]]
 }
 
 # The ICG cells are on the dont-use list, so a resized gate could never be
