@@ -210,7 +210,7 @@ $(VIEW_SPEFS): $(BUILD)/9_eco.odb ;
 # FF as well. The text views in views/ are copies of these, renewed by hand,
 # and the sign-off run holds them equal to the ones built here ([[rebuilt]]).
 VIEW_MODELS := func_SS func_TT func_FF capture_SS
-VIEW_LIBS   := $(VIEW_MODELS:%=$(VIEWS)/bloemhof_imc_%.lib)
+VIEW_LIBS   := $(VIEW_MODELS:%=$(VIEWS)/bloemhof_imc_%.lib) $(VIEW_MODELS:%=$(VIEWS)/bloemhof_imc_%_early.lib)
 VIEW_TREES  := $(VIEWS)/insertion/capture_TT.json $(VIEWS)/insertion/capture_FF.json
 VIEW_SDCS   := $(VIEWS)/bloemhof_imc_func.sdc $(VIEWS)/bloemhof_imc_capture.sdc \
                $(VIEWS)/bloemhof_imc_shift.sdc
@@ -277,6 +277,12 @@ $(VIEWS)/bloemhof_imc.lef: $(VIEW_DB) flow/views.tcl $(PLATFORM) | $(VIEWS)/logs
 $(VIEWS)/bloemhof_imc_%.lib: $(VIEW_DB) $(VIEW_SPEFS) flow/views_timing.tcl $(SDC_FILES) | $(VIEWS)/logs
 	$(VIEW_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) KIND=model LIBERTY=1 \
 	    $(TIMING_RUN) > $(VIEWS)/logs/model_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/model_$*.log; exit 1; }
+
+# The early model of each: its output delays from the earliest paths, for
+# the hold checks of the top (the shorter stem takes this rule)
+$(VIEWS)/bloemhof_imc_%_early.lib: $(VIEW_DB) $(VIEW_SPEFS) flow/views_timing.tcl $(SDC_FILES) | $(VIEWS)/logs
+	$(VIEW_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) KIND=model LIBERTY=early \
+	    $(TIMING_RUN) > $(VIEWS)/logs/early_$*.log 2>&1 || { tail -20 $(VIEWS)/logs/early_$*.log; exit 1; }
 
 $(VIEWS)/insertion/%.json: $(VIEW_DB) $(VIEW_SPEFS) flow/views_timing.tcl $(SDC_FILES) | $(VIEWS)/logs
 	$(VIEW_ENV) MODE=$(word 1,$(subst _, ,$*)) CORNER=$(word 2,$(subst _, ,$*)) KIND=model LIBERTY=0 \

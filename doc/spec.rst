@@ -740,10 +740,23 @@ shift, scan_en holds every gate closed and the SRAMs take no clock. In capture
 the gates follow their enables as in functional mode.
 
 Each gate is placed beside its macro's clock pin, and its clock input is
-joined to the nearest net of its domain's tree that drives leaf buffers. The
-gate thus stands in a leaf buffer's place, and its macro pin is clocked
-together with the domain's flops. The net from gate to macro carries no
-buffer. The cell is fixed in the RTL, because the ICG cells are excluded from
+joined to a net of its domain's tree above the leaf buffers, so that the
+gate stands in a leaf buffer's place. The tree stage first joins each gate
+to the nearest net that drives leaf buffers, then measures every macro pin
+on the estimated wires against the middle of its domain's register
+arrivals (between the 1st and 99th percentile). A gate more than 10 ps
+from it moves to the net, among those that drive leaf buffers and those
+one level above them within 80 um, whose nearest pin predicts the closest
+arrival (that pin's arrival, 0.5 ps per um of wire to the gate, and the
+gate's own measured delay to its macro). Three rounds are measured, and
+each gate ends on the best net measured for it. Nearest by distance alone,
+a gate could land far from the net's other pins or under a late driver:
+run R9's p2 pair SRAMs came 53 ps after clk_cal's mean sink on the routed
+wires. Registers that the tree builder hangs directly on a net above the
+leaf buffers are moved to the nearest leaf net first, since they would be
+clocked a buffer ahead of the rest of their domain (on R9, 223 to 237 ps
+against 250 ps for the earliest other flop). The net from gate to macro
+carries no buffer. The cell is fixed in the RTL, because the ICG cells are excluded from
 mapping and repair, and the flow marks the gates and their output nets so
 that no repair resizes or buffers them. Its delay matches that of the tree's
 leaf buffer (BUFx8_ASAP7_75t_SL), as the SS figures below show at the macro

@@ -70,10 +70,11 @@ def lef_obstructions(path):
     return layers
 
 
-def liberty_arcs(path):
-    """(pin, related pin, kind) to the worst value in ps, outputs at LOAD_FF."""
+def liberty_arcs(path, pick=max):
+    """(pin, related pin, kind) to the worst value in ps, outputs at LOAD_FF;
+    pick=min gives the earliest of the rising and falling output."""
     arcs = {}
-    pin = related = kind = None
+    pin = related = kind = table = None
     index = None
     text = path.read_text()
     for line in text.splitlines():
@@ -90,12 +91,17 @@ def liberty_arcs(path):
         if match:
             kind = match.group(1)
             continue
+        match = re.match(r"(\w+)\(\w*\) \{", stripped)
+        if match:
+            table = match.group(1)
+            continue
         match = re.match(r'index_1\("([^"]+)"\);', stripped)
         if match:
             index = [float(value) for value in match.group(1).split(",")]
             continue
         match = re.match(r'values\("([^"]+)"\);', stripped)
-        if match and pin and kind:
+        # Delays and checks only, not the transition tables
+        if match and pin and kind and table in ("cell_rise", "cell_fall", "rise_constraint", "fall_constraint"):
             values = [float(value) for value in match.group(1).split(",")]
             if kind in ("setup_rising", "hold_rising"):
                 value = values[0]
@@ -104,7 +110,7 @@ def liberty_arcs(path):
             else:
                 continue
             key = (pin, related, kind)
-            arcs[key] = max(arcs.get(key, value), value)
+            arcs[key] = pick(arcs.get(key, value), value)
     return arcs
 
 
@@ -306,10 +312,19 @@ def model_table(views):
             key = (base, related, label)
             groups.setdefault(key, {})
             groups[key][corner] = max(groups[key].get(corner, value), value)
+    # The early model's clock-to-output, the earliest bit of each port group
+    earliest = {}
+    for (pin, related, kind), value in liberty_arcs(views / "bloemhof_imc_func_FF_early.lib", min).items():
+        if kind != "rising_edge":
+            continue
+        key = (re.sub(r"\[\d+\]$", "", pin), related, "clock to output")
+        earliest[key] = min(earliest.get(key, value), value)
     rows = []
     for (base, related, label), values in sorted(groups.items()):
-        rows.append((base, related, label, *(f"{values[c]:.1f}" if c in values else "" for c in CORNERS)))
-    return table(("Ports", "Clock", "Figure", "SS (ps)", "TT (ps)", "FF (ps)"), rows)
+        early = earliest.get((base, related, label))
+        rows.append((base, related, label, *(f"{values[c]:.1f}" if c in values else "" for c in CORNERS),
+                     f"{early:.1f}" if early is not None else ""))
+    return table(("Ports", "Clock", "Figure", "SS (ps)", "TT (ps)", "FF (ps)", "FF early (ps)"), rows)
 
 
 def chains_table(build):

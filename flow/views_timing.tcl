@@ -92,8 +92,10 @@ if {$kind eq "signed"} {
 # on an INVx1 output 46 ps to its clock-to-output arc. The model is
 # therefore written from a copy of the mode's constraints with an ideal edge
 # at every input and no load on the outputs. Everything else is as signed off.
-set variant  $out/sdc/${mode}_${corner}_model.sdc
-set drivers  $out/sdc/interfaces_${mode}_${corner}_model.sdc
+# The early model's session runs beside the late one and keeps its own copies
+set tag [expr {$::env(LIBERTY) eq "early" ? "${mode}_${corner}_early" : "${mode}_${corner}"}]
+set variant  $out/sdc/${tag}_model.sdc
+set drivers  $out/sdc/interfaces_${tag}_model.sdc
 set note     "# $header\n# Copy of the signed-off constraints with no driving cell on the inputs and\n# no load on the outputs, which write_timing_model would count into its arcs\n"
 
 set text [read_text $sources/constraints/interfaces.sdc]
@@ -155,10 +157,125 @@ set ideal [arrivals $sinks $to_ps]
 # Timing model
 # ============================================================================
 
-if {$::env(LIBERTY)} {
+if {$::env(LIBERTY) eq "1"} {
     set name bloemhof_imc_${mode}_$corner
     write_timing_model -library_name $name -cell_name bloemhof_imc $out/$name.lib
     prepend $out/$name.lib "/* $header */\n"
+}
+
+# ============================================================================
+# Early model
+# ============================================================================
+
+# write_timing_model gives each output one arc, taken from its latest path.
+# The early model is the same model with each output's delay tables taken
+# from its earliest path instead, for the hold checks of the top, which reads
+# it as the minimum library (read_liberty -min). At each load of a table the
+# output is loaded with it, and the table's value is lowered by the
+# difference between the latest and the earliest arrival at the port from
+# the same clock edge to the same output edge. The transition tables, the
+# input checks and the clock tree paths stay as the tool wrote them.
+proc port_arrival_ps {port clock edge output_edge delay} {
+    set found [find_timing_paths -${edge}_from [get_clocks $clock] -${output_edge}_to $port \
+                   -path_delay $delay -group_path_count 1 -endpoint_path_count 1]
+    if {![llength $found]} {
+        error "views_timing.tcl: no $delay path from the $edge edge of $clock to the $output_edge edge of [get_full_name $port]"
+    }
+    return [expr {[[lindex $found 0] data_arrival_time] * 1e12}]
+}
+
+if {$::env(LIBERTY) eq "early"} {
+    set name bloemhof_imc_${mode}_${corner}_early
+    set latest $out/sdc/${name}_latest.lib
+    write_timing_model -library_name $name -cell_name bloemhof_imc $latest
+    set lines [split [read_text $latest] \n]
+
+    # The output arcs: port, clock, edge, output edge, the line of the
+    # table's values, its loads and values
+    set arcs {}
+    set pin {}
+    set direction {}
+    set related {}
+    set type {}
+    set table {}
+    set loads {}
+    for {set number 0} {$number < [llength $lines]} {incr number} {
+        set line [lindex $lines $number]
+        if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+            set direction {}
+        } elseif {[regexp {^\s*direction : (\w+);} $line -> direction]} {
+        } elseif {[regexp {^\s*timing\(\)} $line]} {
+            set related {}
+            set type {}
+        } elseif {[regexp {^\s*related_pin : "([^"]+)";} $line -> related]} {
+        } elseif {[regexp {^\s*timing_type : (\w+);} $line -> type]} {
+        } elseif {[regexp {^\s*(cell_rise|cell_fall)\((\w+)\)} $line -> table template]} {
+            set loads {}
+            if {$direction eq "output" && $template eq "scalar"} {
+                error "views_timing.tcl: scalar $table table on output $pin"
+            }
+        } elseif {$table ne "" && [regexp {^\s*index_2\(} $line]} {
+            error "views_timing.tcl: two-index $table table on output $pin"
+        } elseif {$table ne "" && [regexp {^\s*index_1\("([^"]+)"\)} $line -> text]} {
+            set loads [lmap value [split $text ,] {string trim $value}]
+        } elseif {$table ne "" && [regexp {^(\s*)values\("([^"]+)"\)(.*)$} $line -> indent text tail]} {
+            if {$direction eq "output"} {
+                if {$type ni {rising_edge falling_edge} || $related eq ""} {
+                    error "views_timing.tcl: output $pin has a $table table of a '$type' arc"
+                }
+                set values [lmap value [split $text ,] {string trim $value}]
+                if {[llength $values] != [llength $loads] || [llength $loads] == 0} {
+                    error "views_timing.tcl: $table table of $pin has [llength $values] values for [llength $loads] loads"
+                }
+                lappend arcs [list $pin $related [expr {$type eq "rising_edge" ? "rise" : "fall"}] \
+                                  [expr {$table eq "cell_rise" ? "rise" : "fall"}] $number $loads $values]
+            }
+            set table {}
+        }
+    }
+    if {[llength $arcs] == 0} {
+        error "views_timing.tcl: no output arcs in the model"
+    }
+
+    # Latest less earliest arrival, by load
+    set all_loads [lsort -unique -real [concat {*}[lmap arc $arcs {lindex $arc 5}]]]
+    set lowering [dict create]
+    foreach load $all_loads {
+        set_load $load [all_outputs]
+        foreach arc $arcs {
+            lassign $arc port clock edge output_edge
+            set key [list $port $clock $edge $output_edge $load]
+            if {[dict exists $lowering $key]} {
+                continue
+            }
+            set handle [get_ports $port]
+            set late  [port_arrival_ps $handle $clock $edge $output_edge max]
+            set early [port_arrival_ps $handle $clock $edge $output_edge min]
+            if {$early > $late + 0.01} {
+                error "views_timing.tcl: $port is earlier on its latest path than on its earliest at $load fF"
+            }
+            dict set lowering $key [expr {$late - $early}]
+        }
+    }
+
+    set largest 0
+    foreach arc $arcs {
+        lassign $arc port clock edge output_edge number loads values
+        set lowered {}
+        foreach load $loads value $values {
+            set difference [dict get $lowering [list $port $clock $edge $output_edge $load]]
+            set largest [expr {max($largest, $difference)}]
+            lappend lowered [format %.5f [expr {$value - $difference}]]
+        }
+        regexp {^(\s*)values\("[^"]+"\)(.*)$} [lindex $lines $number] -> indent tail
+        lset lines $number "${indent}values(\"[join $lowered ,]\")$tail"
+    }
+    set lib $out/$name.lib
+    write_text $lib [join $lines \n]
+    prepend $lib "/* $header */\n/* Early model: output delay tables from the earliest path at each load (views_timing.tcl) */\n"
+    puts [format "views_timing: %d output tables lowered by up to %.1f ps at %d loads" \
+              [llength $arcs] $largest [llength $all_loads]]
+    exit
 }
 
 # ============================================================================

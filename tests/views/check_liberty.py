@@ -16,6 +16,9 @@ HERE = Path(__file__).resolve().parent
 
 # Models that make views writes, by mode and corner
 MODELS = [("func", "SS"), ("func", "TT"), ("func", "FF"), ("capture", "SS")]
+# Each model has an early twin, read as the minimum library beside it, whose
+# earliest output arrivals are held to the output bound as well
+EARLY = set(MODELS)
 
 # Agreement asked at ideal port edges. Input checks are the same paths from
 # the same edge on both sides, so only rounding is allowed. An output's load
@@ -136,13 +139,16 @@ def read_result(path):
     return found if ended else None
 
 
-def compare(flat, model, label):
-    """Problems, figure rows and the largest difference of one condition."""
+def compare(flat, model, label, early_model=False):
+    """Problems, figure rows and the largest difference of one condition.
+
+    With an early model, the earliest output arrival is held to the output
+    bound too; without one it is reported only."""
     problems = []
     rows = []
     worst = 0.0
     for kind, figures in (("input", ("setup slack", "hold slack")),
-                          ("output", ("latest arrival", None))):
+                          ("output", ("latest arrival", "earliest arrival"))):
         for port, (clock, late, early) in sorted(flat[kind].items()):
             if port not in model[kind]:
                 problems.append(f"{label}: {port} is timed flat but not through the model")
@@ -150,19 +156,17 @@ def compare(flat, model, label):
             model_clock, model_late, model_early = model[kind][port]
             if model_clock != clock:
                 problems.append(f"{label}: {port} meets {clock} flat and {model_clock} in the model")
-            pairs = [(figures[0], late, model_late)]
-            if figures[1]:
-                pairs.append((figures[1], early, model_early))
-            for figure, flat_value, model_value in pairs:
+            pairs = [(figures[0], late, model_late, True),
+                     (figures[1], early, model_early, kind == "input" or early_model)]
+            for figure, flat_value, model_value, held in pairs:
                 difference = model_value - flat_value
-                allowed = TOLERANCE_PS[kind]
-                worst = max(worst, abs(difference))
                 rows.append((port, clock, figure, flat_value, model_value, difference))
-                if abs(difference) > allowed:
+                if not held:
+                    continue
+                worst = max(worst, abs(difference))
+                if abs(difference) > TOLERANCE_PS[kind]:
                     problems.append(f"{label}: {port} {figure} to {clock} is {model_value:.1f} ps "
                                     f"through the model and {flat_value:.1f} ps flat")
-            if kind == "output":
-                rows.append((port, clock, "earliest arrival", early, model_early, model_early - early))
         for port in model[kind]:
             if port not in flat[kind]:
                 problems.append(f"{label}: {port} is timed through the model but not flat")
@@ -180,6 +184,7 @@ def main():
     parser.add_argument("--sources", default=os.environ.get("SDC_ROOT", str(ROOT)),
                         help="root of the constraints")
     parser.add_argument("--lib", help="one model to check, with --mode and --corner")
+    parser.add_argument("--early", help="early model read beside --lib as the minimum library")
     parser.add_argument("--mode", default="func")
     parser.add_argument("--corner", default="SS")
     parser.add_argument("--flat", help="flat figures of an earlier run, instead of a new session")
@@ -192,9 +197,12 @@ def main():
     views = Path(args.views).resolve()
     sources = Path(args.sources).resolve()
     if args.lib:
-        models = [(args.mode, args.corner, Path(args.lib).resolve())]
+        models = [(args.mode, args.corner, Path(args.lib).resolve(),
+                   Path(args.early).resolve() if args.early else None)]
     else:
-        models = [(mode, corner, views / f"bloemhof_imc_{mode}_{corner}.lib") for mode, corner in MODELS]
+        models = [(mode, corner, views / f"bloemhof_imc_{mode}_{corner}.lib",
+                   views / f"bloemhof_imc_{mode}_{corner}_early.lib" if (mode, corner) in EARLY else None)
+                  for mode, corner in MODELS]
 
     ports = checked_ports(ROOT / "doc" / "interface.rst")
     if len(ports) < 10:
@@ -203,10 +211,13 @@ def main():
 
     failures = []
     sessions = []
-    for mode, corner, lib in models:
-        label = f"{mode} {corner}"
+    for mode, corner, lib, early_lib in models:
+        label = f"{mode} {corner}" + (" with its early model" if early_lib else "")
         if not lib.is_file():
             failures.append(f"{label}: no model at {lib}")
+            continue
+        if early_lib and not early_lib.is_file():
+            failures.append(f"{label}: no early model at {early_lib}")
             continue
         sdc = out / f"ports_{mode}.sdc"
         driver_sdc = out / f"drivers_{mode}.sdc"
@@ -226,45 +237,46 @@ def main():
                         ODB=str(Path(args.odb or Path(args.build) / "10_final.odb").resolve()),
                         SPEF=str(Path(args.signoff).resolve() / "parasitics" / f"{corner}.spef"))
         model_env = dict(base, SIDE="model", RESULT=str(out / f"model_{mode}_{corner}.txt"),
-                         MODEL_LIB=str(lib), TOP_NETLIST=str(top),
+                         MODEL_LIB=str(lib), EARLY_LIB=str(early_lib or ""), TOP_NETLIST=str(top),
                          PORT_CLOCKS=str(out / f"clocks_{mode}_{corner}.txt"))
-        sessions.append((label, mode, corner, flat_env, model_env, bool(args.flat)))
+        sessions.append((label, mode, corner, flat_env, model_env, bool(args.flat), bool(early_lib)))
 
     def run(session):
-        label, mode, corner, flat_env, model_env, reuse = session
+        label, mode, corner, flat_env, model_env, reuse, early_model = session
         flat_path = Path(flat_env["RESULT"])
         if not reuse:
             if flat_path.exists():
                 flat_path.unlink()
             if run_session(flat_env, out / f"flat_{mode}_{corner}.log", SESSION_MINUTES * 60):
-                return label, None, None
+                return label, None, None, early_model
         flat = read_result(flat_path)
         if flat is None:
-            return label, None, None
+            return label, None, None, early_model
         Path(model_env["PORT_CLOCKS"]).write_text(
             "".join(f"{port} {' '.join(clocks)}\n" for port, clocks in flat["clocks"].items()))
         model_path = Path(model_env["RESULT"])
         if model_path.exists():
             model_path.unlink()
         run_session(model_env, out / f"model_{mode}_{corner}.log", SESSION_MINUTES * 60)
-        return label, flat, read_result(model_path)
+        return label, flat, read_result(model_path), early_model
 
     with ThreadPoolExecutor(max_workers=max(1, args.jobs)) as pool:
         results = list(pool.map(run, sessions))
 
     report = out / "comparison.txt"
     with report.open("w") as stream:
-        for label, flat, model in results:
+        for label, flat, model, early_model in results:
             if flat is None:
                 failures.append(f"{label}: the flat session wrote no complete result, see {out}")
                 continue
             if model is None:
                 failures.append(f"{label}: the model session wrote no complete result, see {out}")
                 continue
-            checked = len(flat["ideal"]["input"]) * 2 + len(flat["ideal"]["output"])
+            checked = len(flat["ideal"]["input"]) * 2 + len(flat["ideal"]["output"]) * (2 if early_model else 1)
             summary = []
             for condition in CONDITIONS:
-                problems, rows, worst = compare(flat[condition], model[condition], f"{label} {condition}")
+                problems, rows, worst = compare(flat[condition], model[condition], f"{label} {condition}",
+                                                early_model)
                 if condition == "ideal":
                     failures.extend(problems)
                 summary.append(f"{worst:.1f} ps {condition}")
@@ -282,7 +294,8 @@ def main():
         print(f"FAIL: {len(failures)} problems, figures in {shown(report)}")
         return 1
     print(f"PASS: every model within {TOLERANCE_PS['input']:.0f} ps of flat timing on the inputs and "
-          f"{TOLERANCE_PS['output']:.0f} ps on the outputs at ideal port edges, figures in {shown(report)}")
+          f"{TOLERANCE_PS['output']:.0f} ps on the outputs (latest arrival, and earliest where an early "
+          f"model is read) at ideal port edges, figures in {shown(report)}")
     return 0
 
 

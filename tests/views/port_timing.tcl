@@ -21,6 +21,10 @@ if {$side eq "flat"} {
         read_liberty $lib
     }
     read_liberty $::env(MODEL_LIB)
+    # The early model, where there is one, serves the minimum delays
+    if {[info exists ::env(EARLY_LIB)] && $::env(EARLY_LIB) ne ""} {
+        read_liberty -min $::env(EARLY_LIB)
+    }
     read_verilog $::env(TOP_NETLIST)
     link_design views_top
 }
