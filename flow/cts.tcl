@@ -219,11 +219,35 @@ proc gate_clock {macro_pin} {
     return [get_name [lindex [get_property [get_pins $name] clocks] 0]]
 }
 
+# The enable latch of each root gate launches data into the tree at the
+# falling edge, which OpenSTA would give some sinks as their latest arrival
+# (a period late). Only the clock's own arc through the gate is measured.
+set root_gates [get_cells -quiet {u_dp_clock.u_root_gate u_cal_clock.u_root_gate}]
+if {[llength $root_gates] != 2} {
+    puts "cts: [llength $root_gates] clock controller root gates found, 2 expected"
+    exit 1
+}
+foreach gate $root_gates {
+    set_disable_timing -from A2 -to Y $gate
+}
+
 estimate_parasitics -placement
 set targets [domain_targets $gates]
 dict for {clock target} $targets {
     puts [format "cts: %s registers from %.1f to %.1f ps, gates aimed at %.1f ps" \
         $clock [lindex $target 1] [lindex $target 2] [lindex $target 0]]
+}
+
+# A gate this far from its domain is a fault of the measurement, not of
+# the tree, and the stage stops rather than move gates on it
+foreach entry $gates {
+    lassign $entry inst macro_pin
+    set error [expr {[pin_arrival_ps $macro_pin] - [lindex [dict get $targets [gate_clock $macro_pin]] 0]}]
+    if {abs($error) > $cts(gate_fault)} {
+        puts [format "cts: %s lands %+.1f ps from its domain's middle, beyond %.0f ps: arrivals not measured as meant" \
+            [$inst getName] $error $cts(gate_fault)]
+        exit 1
+    }
 }
 
 set tried [dict create]
@@ -305,6 +329,9 @@ foreach entry $gates {
     set target [lindex [dict get $targets [gate_clock $macro_pin]] 0]
     puts [format "cts: %-28s on %-34s macro pin %+.1f ps from its domain's middle" [$inst getName] \
         [[[$inst findITerm CLK] getNet] getName] [expr {[pin_arrival_ps $macro_pin] - $target}]]
+}
+foreach gate $root_gates {
+    unset_disable_timing -from A2 -to Y $gate
 }
 
 # The ICG cells are on the dont-use list, so a resized gate could never be
