@@ -41,6 +41,11 @@ R9     cd5a13a  placement    132,663   +0.6      0.0       +0.4      0         -
 R9     cd5a13a  tree         110,059   -0.8      -1.9      +8.1      -         -      52,031
 R9     4dfe9e4  groute       115,113   +11.9     0.0       -4.0      0         -      52,031
 R9     4dfe9e4  eco          115,120   +18.3     0.0       +4.0      0         0      52,031
+R10    706abc7  synthesis    104,295   -         -         -         -         -      27,300
+R10    706abc7  placement    132,663   +0.6      0.0       +0.4      0         -      52,031
+R10    706abc7  tree         109,211   -0.4      -0.6      +9.3      -         -      52,031
+R10    706abc7  groute       114,438   +15.0     0.0       +9.6      0         -      52,031
+R10    706abc7  eco          114,433   +28.9     0.0       +6.4      0         0      52,031
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from

@@ -46,6 +46,25 @@ four-state check now passes, and so do the scan, outline, abstract, model
 and picture checks. `make signoff` therefore exits with an error. The
 record is runs/release_2_0.rst, section 6.
 
+**Run R10 (in progress when this was written).** Commits 732409c and
+706abc7 change the tree stage: registers that the tree builder hangs on a
+net above the leaf buffers move to the nearest leaf net, and each SRAM
+clock gate moves by measured arrival to the net (one that drives leaf
+buffers, or one level above) that lands its macro pin nearest the middle
+of its domain's registers (the specification, section 9.4). On R10's
+estimated wires at the tree stage clk_cal's skew is 57.8 ps at SS and
+clk_dp's 22.6 ps (R9's tree stage: 104.0 and 34.5). Commit bc64e89 adds an
+early twin to each Liberty model, with output delays from the earliest
+paths (integration notes, section 3.1). R10 rebuilt stages 7 to 10 of
+706abc7 in the clean clone whose stages 1 to 6 it had built from scratch
+(the first attempt at the tree stage measured arrivals wrongly and was
+stopped in detailed routing; see 706abc7). The flow's own figures after
+the repair on extracted wires: setup SS +28.9 ps, hold FF +6.4 ps, 114,433
+cells, 0 router violations (runs/runs.rst). Views were renewed from it
+(45c3e8a) and `make signoff THREADS=10 SIGNOFF_FLAGS=--record` was started
+on 45c3e8a; this README is updated with its verdict and the own checks
+once they end. Until then the R9 figures below stand.
+
 Release 1.1 (commit 74421e6, run R6) stays the signed-off release. It is
 rebuilt from its own commit (below).
 
@@ -160,9 +179,10 @@ Open:
 * The clock report's scan_clk skew has no cap (scan_clk is a test clock at
   100 MHz; the specification, section 10.1, says why); 135.4 ps at SS on
   R9.
-* The views have no minimum clock-to-output in the models and carry no
-  power or antenna data; no top-level flow has read them beyond the
-  project's checks.
+* The views carry no power or antenna data; no top-level flow has read
+  them beyond the project's checks. The early models (minimum
+  clock-to-output) exist from R10 on; on R9's database all four passed
+  the model check within 2.1 ps at ideal port edges.
 * `duplicates` lists repeated lines, most of them the RTL's per-phase
   instances, the controllers' mirrored structure and the test benches'
   shared setup. The small repeated functions in tests/*/run.py are left.
