@@ -380,3 +380,61 @@ planned by the tree stage, or a gate placed nearer its upper driver), and
 any clock change in the repair stage needs a second repair round on the
 new extraction. No sign-off run was made on T1, and the flow in main does
 not contain it.
+
+8 Run R10: tree stage moves gates by arrival
+============================================
+
+Run R10 builds commit 706abc7 in a clean clone (stages 1 to 6 from an
+empty build folder at 10 threads; the same figures as R9's, since their
+inputs are unchanged). The tree stage (flow/cts.tcl) differs from R9's in
+two steps, both described in the specification, section 9.4:
+
+* The five registers that the tree builder hung on nets above the leaf
+  buffers (u_ls_accumulator/g_cross[2].product[15], sums[23],
+  g_cross[0].product[15], u_cholesky_solver/u_multiplier.pass_sum[32] and
+  partial_carry[58]) move to the nearest leaf net.
+* Each SRAM clock gate is first hung on the nearest net that drives leaf
+  buffers, then measured on the estimated wires against the middle of its
+  domain's register arrivals; a gate more than 10 ps off moves to the net
+  (among those and the nets one level above, within 80 um) whose nearest
+  pin predicts the closest arrival, for three rounds, and ends on the
+  best net measured. On R10 every macro pin ended within 16.5 ps of its
+  domain's middle.
+
+The first attempt at the tree stage (commit 732409c) read the registers'
+arrival a period late, through the data arc of each root gate's enable
+latch, and the macro pins without it, so every gate moved on errors of
+about -1,000 ps; its tree-stage clock report gave clk_dp 136.6 ps of skew
+at SS. It was stopped in detailed routing. Commit 706abc7 disables that
+arc while measuring (as the clock report does) and stops the stage if a
+macro pin lies more than 100 ps from its domain before any move. The
+clone was brought to 706abc7 and stages 7 to 10 were built again.
+
+Tree-stage clock report (placement estimates, SS, func and capture):
+
+==========  =======  =======  =======  =======  ================
+Clock       Min      Mean     Max      Skew     R9's tree stage
+==========  =======  =======  =======  =======  ================
+clk_dp      313.5    323.5    336.1    22.6     34.5
+clk_cal     309.3    328.7    367.2    57.8     104.0
+clk_ring    183.7    192.7    205.6    21.9     21.9
+==========  =======  =======  =======  =======  ================
+
+Stage figures (OpenROAD's, worst of clk_dp and clk_cal):
+
+=========  =======  ==========  ==========  ==========  ========
+Stage      Cells    Setup SS    Hold FF     Overflow    DRC
+=========  =======  ==========  ==========  ==========  ========
+synthesis  104,279  -           -           -           -
+placement  132,663  +0.6 ps     +0.4 ps     0           -
+tree       109,211  -0.4 ps     +9.3 ps     -           -
+groute     114,438  +15.0 ps    +9.6 ps     0           -
+eco        114,433  +28.9 ps    +6.4 ps     -           0
+=========  =======  ==========  ==========  ==========  ========
+
+The repair after global route split two clock leaf nets; the repair on
+the extracted wires removed 5 of the controllers' delay buffers, added,
+resized and moved none, and rerouted 150 nets with 0 router violations.
+The views were renewed from its final database (commit 45c3e8a, with the
+four early models) and ``make signoff THREADS=10 SIGNOFF_FLAGS=--record``
+was started on 45c3e8a, alone on the machine.
