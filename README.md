@@ -14,87 +14,69 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 2.0 built, SIGNOFF OPEN, not signed off; one own check
-fails.** Release 2.0 recovers area and power on a new layout with the
-function, ports, latency, throughput and testbench of release 1.1. Its RTL
-was frozen at commit cc94e0b (104,354 synthesized cells against 115,523),
-and one line of the accumulator was changed after the freeze (cd5a13a),
-so that the four-state check's simulator compiles it; that netlist has
-104,279 cells and the same outline. Run R9 built cd5a13a to GDS in a
-clean clone with an empty build folder at 10 threads; it stopped in the
-repair after global route (RSZ-3006 on an SRAM clock gate's enable pin)
-and was resumed from global route on 4dfe9e4, which frees the gates from
-dont_touch during each repair. With the views renewed from it (2dd75e6),
-`make signoff THREADS=10 SIGNOFF_FLAGS=--record` gave **SIGNOFF OPEN**: 29
-checks pass in func, shift and capture at SS, TT and FF, and the only
-miss is the goal `power_mw` (96.3 mW against 60), listed in
-signoff/pending. The power check adds the specification's IR-drop figures
-for the SRAMs (5 and 2 mW per macro, 56.0 mW) to every instance whatever
-its activity, so the goal cannot be met as locked; R9 draws 40.3 mW
-without them.
+**Status: release 2.0 built, not signed off.** Release 2.0 recovers area
+and power on a new layout with the function, ports, latency, throughput
+and testbench of release 1.1. Its RTL was frozen at commit cc94e0b
+(104,354 synthesized cells against 115,523), and one line of the
+accumulator was changed after the freeze (cd5a13a) so that the four-state
+check's simulator compiles it; that netlist has 104,279 cells and the same
+outline.
 
-Of the own checks on R9's final database, the **clock report fails**:
-clk_cal's skew is 98.6 ps at SS in func and capture mode against 80 ps
-(run R8 of the frozen RTL had 70.3 ps). Its late end is the two p2 pair
-SRAMs, clocked at 321 ps through gates hung at the far end of a slow upper
-tree net, and its early end four flops that the tree builder put on upper
-nets, at 223 to 237 ps (Open, below). The
-controller simulation stopped in the run on a fault of its own netlist cut
-(it took an SRAM clock gate for a register); commit b7849c7 fixes the cut,
-and the check, run again alone on the same database, passes. The
-four-state check now passes, and so do the scan, outline, abstract, model
-and picture checks. `make signoff` therefore exits with an error. The
-record is runs/release_2_0.rst, section 6.
+Run R10 is the current build: commit 706abc7 in a clean clone, stages 1
+to 6 from an empty build folder at 10 threads, stages 7 to 10 built again
+on 706abc7 after a first tree stage on 732409c measured arrivals wrongly
+(runs/release_2_0.rst, section 8). Its tree stage moves the registers that
+the tree builder hung above the leaf buffers to leaf nets and moves each
+SRAM clock gate by measured arrival (the specification, section 9.4).
+With the views renewed from it (45c3e8a), `make signoff THREADS=10
+SIGNOFF_FLAGS=--record` gave **SIGNOFF FAIL**: 28 checks pass in func,
+shift and capture at SS, TT and FF, the goal `power_mw` is open (96.3 mW
+against 60, signoff/pending), and `rtl` failed with 3,277 of 18,313
+registers' next states undecided as equal to the RTL (the accumulator's
+slice carries first). R9's run of the same RTL passed `rtl` alone on the
+machine, and R7b failed it the same way under load; this run's checks
+share the machine with each other (DRC, LVS and simulations in parallel).
+Setup is +28.9 ps at SS and hold +6.4 ps at FF; IR drop 0.83%.
 
-**Run R10 (in progress when this was written).** Commits 732409c and
-706abc7 change the tree stage: registers that the tree builder hangs on a
-net above the leaf buffers move to the nearest leaf net, and each SRAM
-clock gate moves by measured arrival to the net (one that drives leaf
-buffers, or one level above) that lands its macro pin nearest the middle
-of its domain's registers (the specification, section 9.4). On R10's
-estimated wires at the tree stage clk_cal's skew is 57.8 ps at SS and
-clk_dp's 22.6 ps (R9's tree stage: 104.0 and 34.5). Commit bc64e89 adds an
-early twin to each Liberty model, with output delays from the earliest
-paths (integration notes, section 3.1). R10 rebuilt stages 7 to 10 of
-706abc7 in the clean clone whose stages 1 to 6 it had built from scratch
-(the first attempt at the tree stage measured arrivals wrongly and was
-stopped in detailed routing; see 706abc7). The flow's own figures after
-the repair on extracted wires: setup SS +28.9 ps, hold FF +6.4 ps, 114,433
-cells, 0 router violations (runs/runs.rst). Views were renewed from it
-(45c3e8a) and `make signoff THREADS=10 SIGNOFF_FLAGS=--record` was started
-on 45c3e8a; this README is updated with its verdict and the own checks
-once they end. Until then the R9 figures below stand.
+The own checks on R10's final database: the **clock report passes**
+(clk_cal skew 55.1 ps at SS in func and capture mode, R9 98.6 ps; clk_dp
+25.5, clk_ring 18.8; insertion at most 304.0 ps; SRAM clock pins at most
+24.9 ps of slew at TT), and so do the four-state, controller (66 checks),
+scan shift (16 chains, 17,465 flops), outline and abstract checks; the
+model check and picture are described in runs/release_2_0.rst, section 8.
+`make signoff` exits with an error because `signoff` did not pass.
 
 Release 1.1 (commit 74421e6, run R6) stays the signed-off release. It is
 rebuilt from its own commit (below).
 
 ## Targets and results
 
-The release 2.0 figures are from run R9's `signoff` report and own
-checks, the release 1.1 figures from run R6. The runs are listed in
+The release 2.0 figures are from run R10's `signoff` report and own
+checks (build of 706abc7, sign-off run of 45c3e8a), the release 1.1
+figures from run R6. The runs are listed in
 `runs/runs.rst`, and runs/release_2_0.rst holds the record of R7, R8 and
 R9.
 
-| Target | Limit | Release 2.0 (run R9) | Release 1.1 (run R6) |
+| Target | Limit | Release 2.0 (run R10) | Release 1.1 (run R6) |
 |---|---|---|---|
 | throughput | 4 samples per clk_dp cycle | 4 (bench, workload) | 4 |
 | latency, sample port to corrected port | 9 cycles, fixed | 9, spread 0 (bench) | 9, spread 0 |
 | solve of one phase's block | 4,000 clk_cal cycles (budget 3,000) | 2,034 (bench, workload) | 1,778 |
 | four phases solved after a block | 25,600 ns | 10,728.5 ns (upper bound, includes ring polling) | 9,228.7 ns |
 | correction, reference model (not a run figure) | | SNDR 41.6 to 63.7 dB (model/figures.py, TAPS 4), unchanged since the bench is bit-exact | same |
-| setup, extracted, 5% OCV | 0 ps | SS +18.3 ps (clk_cal), TT +191.6 ps, FF +246.4 ps; capture the same; shift SS +197.7 ps | SS +47.9 ps, TT +183.0 ps, FF +239.6 ps |
-| hold, extracted | 0 ps | FF +4.0 ps, TT +10.8 ps, SS +20.1 ps; shift FF +5.9 ps | FF +2.0 ps, TT +8.8 ps, SS +20.5 ps |
+| setup, extracted, 5% OCV | 0 ps | SS +28.9 ps, TT +189.7 ps, FF +245.7 ps; capture the same; shift SS +201.2 ps (R9: SS +18.3) | SS +47.9 ps, TT +183.0 ps, FF +239.6 ps |
+| hold, extracted | 0 ps | FF +6.4 ps (u_cal_control/group_event[276] to u_pair_p2_b.u_macro), TT +11.2 ps, SS +20.5 ps; shift FF +8.3 ps (R9: FF +4.0) | FF +2.0 ps, TT +8.8 ps, SS +20.5 ps |
 | slew, capacitance | 0.32 ns, Liberty and SDC limits | 0 pins over at SS, TT and FF in every mode (`electrical`) | same |
-| clock slew at TT | 60 ps | 52.8 ps at register clock pins (`clocks`), 23.5 ps at SRAM clock pins (clock report) | 54.5 ps at register pins, 41.1 ps at SRAM pins |
-| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 284.1, clk_cal 321.2, clk_ring 157.3 ps | clk_dp 326.6, clk_cal 306.9, clk_ring 158.4 ps |
-| skew at SS, func and capture | 80 ps per domain | clk_dp 30.3, **clk_cal 98.6 (fails)**, clk_ring 17.7 ps (R8: clk_cal 70.3) | clk_dp 65.4, clk_cal 73.1, clk_ring 14.0 ps |
+| clock slew at TT | 60 ps | 32.7 ps at register clock pins (`clocks`), 24.9 ps at SRAM clock pins (clock report) | 54.5 ps at register pins, 41.1 ps at SRAM pins |
+| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 279.6, clk_cal 304.0, clk_ring 158.3 ps | clk_dp 326.6, clk_cal 306.9, clk_ring 158.4 ps |
+| skew at SS, func and capture | 80 ps per domain | clk_dp 25.5, clk_cal 55.1, clk_ring 18.8 ps (R9: clk_cal 98.6, failed) | clk_dp 65.4, clk_cal 73.1, clk_ring 14.0 ps |
 | synthesized cells | at most 106,000 (goal) | 104,279 (frozen RTL 104,354) | 115,523 |
-| cells after routing, without taps and fill | | 115,120 | 123,082 |
+| cells after routing, without taps and fill | | 114,433 | 123,082 |
 | die area | at most 56,725 um2 | 54,033.6 um2 (259.902 x 207.900 um) | 56,724.4 um2 |
 | utilization at floorplan, aspect | 53%, 1.25:1 | 53.00%, 1.2501 | 53.2%, 1.2499 |
-| SLVT share | at most 25% of cells | 3.6% (4,111 of 115,120) | 1.5% |
-| static IR drop | 2% per rail | VDD 0.84%, VSS 0.84% | VDD 1.36%, VSS 1.35% |
-| power at the workload, TT | at most 60 mW (goal) | 96.2 mW, of which 56.0 mW fixed macro figures (pending) | 154.2 mW |
+| SLVT share | at most 25% of cells | 3.2% (3,615 of 114,433) | 1.5% |
+| static IR drop | 2% per rail | 0.83% (`ir`) | VDD 1.36%, VSS 1.35% |
+| power at the workload, TT | at most 60 mW (goal) | 96.3 mW, of which 56.0 mW fixed macro figures (pending) | 154.2 mW |
 | DRC, LVS, routing | no marker beyond a stock block's | pass; router 0 violations | same |
 | testbench coverage | 90% lines and branches | 98.68% lines, 97.90% branches | 98.65%, 97.87% |
 | mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | 90%, 90% |
@@ -130,7 +112,12 @@ Closed:
   clk_cal controller under its pin, a BUFx4f by each ring output pin, the
   SRAM clock gates placed by their macros in a leaf buffer's place of the
   tree, and every SRAM clock pin held to 60 ps at TT from the clock tree
-  stage on (23.5 ps at most on R9's final database).
+  stage on (24.9 ps at most on R10's final database), and a tree stage
+  that moves each gate by measured arrival and keeps registers off the
+  nets above the leaf buffers (clk_cal skew 55.1 ps on R10).
+* Early timing models (minimum clock-to-output) beside each Liberty
+  model, checked against flat timing (integration notes, sections 3.1
+  and 3.5).
 * Run R9 from a clean clone: 29 `signoff` checks pass in func, shift and
   capture at SS, TT and FF (slack, clocks, electrical, crossings,
   equivalence, rtl, gate-level simulation, DRC, LVS, IR drop, views among
@@ -145,47 +132,38 @@ Closed:
 
 Open:
 
-* The clock report fails clk_cal's skew on R9: 98.6 ps at SS in func and
-  capture mode against 80 ps (insertion 222.6 to 321.2 ps). The late end
-  is u_pair_p2_a and u_pair_p2_b (320.6 and 321.2 ps): their gates hang on
-  clknet_5_15__leaf_clk_cal_root, u_pair_p2_a's 42 um from that net's
-  nearest pin, and the repair stages split that net twice for slew (73.4
-  and 99.5 ps at SS), each time leaving the dont_touch gates on it. The
-  early end is four flops that the tree builder hung directly on upper
-  nets (clknet_5_21, 5_25 and 5_27, 222.6 to 236.6 ps, against 250 ps for
-  the earliest flop on a leaf net). The clk_cal controller's flops follow
-  the latest other sink (313.7 ps). Without those six sinks the domain
-  spans about 250 to 306 ps. Run R8 of the frozen netlist had 70.3 ps;
-  the one-line RTL change moved placement and tree enough to lose the
-  margin, so the tree stage needs to choose each gate's net by its
-  arrival rather than by distance, and keep flops off the upper nets.
-  Trial T1 moved those sinks in the repair stage instead (branch
-  r3-skew, not merged): the p2 SRAMs came out later, not earlier, hold
-  at FF fell to -16.5 ps and then -27.0 ps, and it was stopped before the
-  final stage (runs/release_2_0.rst, section 7). Not
-  fixed in this release.
+* `signoff` failed `rtl` on R10 inside `make signoff` (3,277 registers
+  undecided, the accumulator's slice carries first), so release 2.0 has
+  no SIGNOFF PASS or OPEN verdict from one run. A run of `rtl` alone on
+  the same database was started afterwards (build/signoff/rtl_alone of
+  the clone); its result is in runs/release_2_0.rst, section 8, if it
+  ended before this landing.
 * `power_mw` is 96.3 mW against the goal of 60 mW (signoff/pending). The
   power check adds the IR-drop figures of the SRAMs (56.0 mW) to every
   instance whatever its activity, so the goal cannot be met as locked.
   Without them R9 draws 40.3 mW (runs/release_2_0.rst, section 6).
-* `make signoff` stopped the controller simulation on R9 (ODB-0370 in its
-  netlist cut); the result above is the same script after b7849c7, run
-  alone on the same database, and runs/signoff.rst was written after that
-  run.
 * The `signoff` check `rtl` bounds its invariant search by wall-clock time
-  (30 minutes), and failed once when the machine carried about twice its
-  cores (runs Q1 and R7b). Sign-off runs of this block should not share
-  the machine.
+  (30 minutes), and failed when the machine carried about twice its
+  cores (runs Q1 and R7b) and inside R10's `make signoff`, where the
+  run's own checks shared the machine. Sign-off runs of this block should
+  not share the machine.
 * The clock report's scan_clk skew has no cap (scan_clk is a test clock at
-  100 MHz; the specification, section 10.1, says why); 135.4 ps at SS on
-  R9.
+  100 MHz; the specification, section 10.1, says why); 135.0 ps at SS on
+  R10.
 * The views carry no power or antenna data; no top-level flow has read
   them beyond the project's checks. The early models (minimum
   clock-to-output) exist from R10 on; on R9's database all four passed
   the model check within 2.1 ps at ideal port edges.
+* Register banks are not behind functional clock gates. Registers are the
+  largest power group after the SRAMs (21.4 mW on R10), which the
+  requirement names as the reason to gate rarely loaded banks; this was
+  not done, because no gating can close the power goal while it counts
+  56.0 mW of fixed macro figures (runs/release_2_0.rst, section 2).
 * `duplicates` lists repeated lines, most of them the RTL's per-phase
   instances, the controllers' mirrored structure and the test benches'
-  shared setup. The small repeated functions in tests/*/run.py are left.
+  shared setup. The small repeated functions in tests/*/run.py are left,
+  and so is the nearest-pin loop written twice in flow/clock_tree.tcl and
+  flow/cts.tcl (both inputs of run R10's flow when it was found).
 
 ## Unread logic
 
