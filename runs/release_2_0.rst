@@ -438,3 +438,56 @@ resized and moved none, and rerouted 150 nets with 0 router violations.
 The views were renewed from its final database (commit 45c3e8a, with the
 four early models) and ``make signoff THREADS=10 SIGNOFF_FLAGS=--record``
 was started on 45c3e8a, alone on the machine.
+
+``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on 45c3e8a (14:07 to
+15:13, nothing else on the machine) gave:
+
+.. code-block:: text
+
+   SIGNOFF FAIL bloemhof_imc (not signed off): 28 passed; failed: rtl; open: goals; not applicable: antenna, levels, faults, record
+   FAIL  rtl          5 of 6 items passed, 2649 s
+           fail registers: 3277 of 18313 registers' next states differ from the RTL: u_ls_accumulator.g_sum[0].u_sum.carry_out, ...
+
+The ``rtl`` figure is the one R7b gave under load (3,279 registers, the
+slice carries first); R9's run of the same RTL passed it, alone on the
+machine. Inside this run it shared the machine with the run's own DRC
+(three KLayout jobs), LVS and simulations. The goal ``power_mw`` is open
+at 96.265 mW (clock network 11.7, registers 21.4, logic 5.0, SRAMs 58.2
+of which 56.0 fixed). Setup is +28.9 ps at SS and hold +6.4 ps at FF, set
+by ``u_cal_control/group_event[276]`` into ``u_pair_p2_b.u_macro``
+through its gate; IR drop is 0.83%.
+
+=========================  ========  ==============================================
+Check                      Result    Note
+=========================  ========  ==============================================
+four-state reset           pass
+controller simulation      pass      66 checks
+clock report               pass      skews below
+scan shift                 pass      16 chains, 17,465 flops
+outline and chains         pass
+abstract (check_lef)       pass
+Liberty models             pass      with the early models: inputs within 0.01 ps,
+                                     latest outputs within 2.1 ps, earliest within
+                                     1.5 ps at ideal edges
+picture of the final       pass      runs/route.png
+=========================  ========  ==============================================
+
+The clock report at SS in func and capture mode (sign-off parasitics,
+without derates):
+
+==========  =======  =======  =======  =======  ===========
+Clock       Min      Mean     Max      Skew     R9's skew
+==========  =======  =======  =======  =======  ===========
+clk_dp      254.1    265.3    279.6    25.5     30.3
+clk_cal     248.9    266.8    304.0    55.1     98.6
+clk_ring    139.5    146.8    158.3    18.8     17.7
+==========  =======  =======  =======  =======  ===========
+
+SRAM clock pins have at most 24.9 ps of slew at TT (u_taps_p0_lo wclk),
+and scan_clk's skew in shift is 135.0 ps at SS (no cap). ``make signoff``
+exited with an error because ``signoff`` did not pass.
+
+A run of ``rtl`` alone on the same database (``signoff run
+signoff/bloemhof_imc.toml -j 10 --only rtl --out build/signoff/rtl_alone``)
+was started at 15:09, after the sign-off run, beside the last own checks
+for their first minutes.

@@ -159,6 +159,12 @@ R9     2dd75e6  make signoff --record on    SIGNOFF OPEN, 29 pass, open: goals
                 R9's database, clean        (power_mw 96.3 mW, pending); setup
                 clone                       +18.3 ps SS, hold +4.0 ps FF; own
                 (runs/release_2_0.rst)      clock report fails clk_cal skew 98.6 ps
+R10    45c3e8a  make signoff --record on    SIGNOFF FAIL, 28 pass; rtl fails
+                R10's database (706abc7),   (3,277 registers, machine shared by the
+                clean clone                 run's checks), open: goals (power_mw
+                (runs/release_2_0.rst)      96.3 mW); setup +28.9 ps SS, hold +6.4
+                                            ps FF; own checks pass, clk_cal skew
+                                            55.1 ps
 F5     cd5a13a  lock, design, bench,        all pass; bench 18 of 18; 98.68% lines,
                 coverage, mutants           97.90% branches; mutants 27 of 30 and
                                             19 of 20, the same four survivors (5,
