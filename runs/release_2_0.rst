@@ -490,4 +490,14 @@ exited with an error because ``signoff`` did not pass.
 A run of ``rtl`` alone on the same database (``signoff run
 signoff/bloemhof_imc.toml -j 10 --only rtl --out build/signoff/rtl_alone``)
 was started at 15:09, after the sign-off run, beside the last own checks
-for their first minutes.
+for their first minutes. It passed:
+
+.. code-block:: text
+
+   PASS  rtl          7 of 7 items passed, 697 s
+           note: not a full proof: 1 of 56904 compare points rest on 20000 random cycles (u_resampler.interpolate.tap[2])
+
+So the same database passes ``rtl`` alone and fails it inside the full
+run. The item stands in signoff/pending with a reason that starts with
+'tool:', and release 2.0 still needs one ``make signoff`` run of one
+commit that passes; none was made after this finding.

@@ -134,10 +134,12 @@ Open:
 
 * `signoff` failed `rtl` on R10 inside `make signoff` (3,277 registers
   undecided, the accumulator's slice carries first), so release 2.0 has
-  no SIGNOFF PASS or OPEN verdict from one run. A run of `rtl` alone on
-  the same database was started afterwards (build/signoff/rtl_alone of
-  the clone); its result is in runs/release_2_0.rst, section 8, if it
-  ended before this landing.
+  no SIGNOFF PASS or OPEN verdict from one run. `rtl` alone on the same
+  database then passed (7 of 7 items, 697 s; runs/release_2_0.rst,
+  section 8). The item stands in signoff/pending as a `tool:` row, since
+  the check's verdict follows the machine's load; `equiv` of the same run
+  passed on the final netlist. A new `make signoff` of one commit is
+  still needed for the release verdict.
 * `power_mw` is 96.3 mW against the goal of 60 mW (signoff/pending). The
   power check adds the IR-drop figures of the SRAMs (56.0 mW) to every
   instance whatever its activity, so the goal cannot be met as locked.
