@@ -501,3 +501,12 @@ So the same database passes ``rtl`` alone and fails it inside the full
 run. The item stands in signoff/pending with a reason that starts with
 'tool:', and release 2.0 still needs one ``make signoff`` run of one
 commit that passes; none was made after this finding.
+
+The project's lockstep run of the accumulator (``python3
+tests/rtlcheck/run.py --netlist build/flow/1_synth.v``), the smallest own
+check for the same registers, was run on R10's synthesized netlist and
+failed to run: it paired 1,207 flops and left 279 of release 2.0's shared
+product and digit registers unpaired, and Icarus then stopped on its
+pairing file (``pairs.svh:843: the number of indices (2) is greater than
+the number of dimensions (1)``). It was written for release 1.x's
+accumulator and is open until it is brought to release 2.0's.

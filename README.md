@@ -137,8 +137,10 @@ Open:
   no SIGNOFF PASS or OPEN verdict from one run. `rtl` alone on the same
   database then passed (7 of 7 items, 697 s; runs/release_2_0.rst,
   section 8). The item stands in signoff/pending as a `tool:` row, since
-  the check's verdict follows the machine's load; `equiv` of the same run
-  passed on the final netlist. A new `make signoff` of one commit is
+  the check's verdict follows the machine's load. The project's own
+  stand-in, tests/rtlcheck (lockstep run of the accumulator), could not
+  run on R10's netlist: it was written for release 1.x's accumulator (279
+  flops not paired, then an Icarus error), so it fails and is open. A new `make signoff` of one commit is
   still needed for the release verdict.
 * `power_mw` is 96.3 mW against the goal of 60 mW (signoff/pending). The
   power check adds the IR-drop figures of the SRAMs (56.0 mW) to every
