@@ -222,7 +222,9 @@ spefs = $(foreach corner,SS TT FF,--spef $(corner)=$(1)/parasitics/$(corner).spe
 # SIGNOFF_FLAGS passes extra options to the run, e.g. --record once a run's
 # figures are to become the reference of the check 'record'
 SIGNOFF_FLAGS ?=
-SIGNOFF_JOBS  := 5
+# Four checks at a time: with five beside the run's own DRC and LVS, the rtl
+# check's first comparison ran past its time-out (run R10)
+SIGNOFF_JOBS  := 4
 
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads 1 -gui -no_init flow/picture.tcl
 
