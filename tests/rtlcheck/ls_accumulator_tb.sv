@@ -27,6 +27,7 @@ module ls_accumulator_tb
   int unsigned seed;
   int unsigned state;
   int          cycle;
+  int          checked;
   int          compared;
   int          mismatches;
   int          deposits;
@@ -95,14 +96,16 @@ module ls_accumulator_tb
     pair_valid = 1'b0;
     pair       = '0;
     finish     = 1'b0;
+    checked    = 0;
     compared   = 0;
     mismatches = 0;
     deposits   = 0;
 
-    // Both models start from one random accumulator state. A cleared flop
-    // whose gates feed its own X back into its D stays X in the netlist, as
-    // the count accumulator's sums[695] does, though both agree on every
-    // defined state.
+    // Both models start from one random accumulator state, not from X. A
+    // cleared flop whose gates feed its own X back into its D can stay X in
+    // the netlist, though both agree on every defined state. Every register
+    // must be defined once the reset is over, and an X is counted as a
+    // mismatch.
     #0.1;
     deposit_state();
     repeat (RESET_CYCLES) @(posedge clk);
@@ -117,10 +120,12 @@ module ls_accumulator_tb
       compare_registers();
       if (rtl_ready !== net_ready || rtl_sums !== net_sums) begin
         if (mismatches < 20) begin
-          $display("DIFF %0d ports ready %b %b", cycle, rtl_ready, net_ready);
+          $display("DIFF %0d ports ready rtl %b net %b sums %s", cycle, rtl_ready, net_ready,
+                   rtl_sums === net_sums ? "equal" : "differ");
         end
         mismatches++;
       end
+      checked++;
       if (cycle % STATE_EVERY == STATE_EVERY - 1) begin
         deposit_state();
         deposits++;
@@ -128,7 +133,7 @@ module ls_accumulator_tb
     end
 
     $display("LOCKSTEP %s seed %0d cycles %0d deposits %0d register compares %0d mismatches %0d",
-             mismatches == 0 ? "PASS" : "FAIL", seed, CYCLES, deposits, compared, mismatches);
+             mismatches == 0 ? "PASS" : "FAIL", seed, checked, deposits, compared, mismatches);
     $finish;
   end
 

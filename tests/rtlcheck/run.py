@@ -18,6 +18,7 @@ HERE = Path(__file__).resolve().parent
 MODULE = "ls_accumulator"
 ACC_W = 48
 SLICE_W = 12
+SAMPLE_W = 16
 DIGITS = 8
 FINISH_LAST = 6
 KIT_FILES = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
@@ -25,26 +26,37 @@ KIT_FILES = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 # Flip-flop names of the netlist, as Yosys leaves them, and the RTL register
 # bit that each one holds. Synthesis names a flop after any net that it
 # drives, so the input and digit ranks turn up under encoder and tree names.
+# Synthesis merges equal registers (the odd sample_digits bits into
+# digit_neg, the seven copies of first_take and of second_take into one
+# each), and such a flop is paired with the RTL copy it is named after.
+PRODUCT_SCOPE = r"g_row\[\d+\]\.g_square\[\d+\]\.g_tree|g_cross\[\d+\]"
+
 NAME_FORMS = [
     (re.compile(r"^sums\[(\d+)\]$"),
      lambda k: f"rtl.g_sum[{k // ACC_W}].u_sum.part[{k % ACC_W // SLICE_W}][{k % SLICE_W}]"),
-    (re.compile(r"^(addend_sum|addend_carry)\[(\d+)\]$"),
-     lambda name, k: f"rtl.{name}[{k // ACC_W}][{k % ACC_W}]"),
+    (re.compile(r"^(g_sum\[\d+\]\.u_sum\.carry_out)\[(\d+)\]$"),
+     lambda name, k: f"rtl.{name}[{k}]"),
+    (re.compile(rf"^({PRODUCT_SCOPE})\.product\[(\d+)\]$"),
+     lambda scope, k: f"rtl.{scope}.product[{k}]"),
+    (re.compile(rf"^({PRODUCT_SCOPE})\.(first_take|second_take)$"),
+     lambda scope, name: f"rtl.{scope}.{name}"),
     (re.compile(r"^(digit_one|digit_two|digit_neg)\[(\d+)\]$"),
      lambda name, k: f"rtl.{name}[{k // DIGITS}][{k % DIGITS}]"),
+    (re.compile(r"^(sample_input|sample_digits)\[(\d+)\]$"),
+     lambda name, k: f"rtl.{name}[{k // SAMPLE_W}][{k % SAMPLE_W}]"),
     (re.compile(r"^encoded_neg\[(\d+)\]$"),
      lambda k: f"rtl.sample_input[{k // DIGITS}][{2 * (k % DIGITS) + 1}]"),
     (re.compile(r"^encoded_one\[(\d+)\]$"),
      lambda k: f"rtl.sample_input[{k // DIGITS}][{2 * (k % DIGITS)}]"),
     (re.compile(r"^g_digits\[(\d+)\]\.u_encoder\.extended\[(\d+)\]$"),
      lambda i, b: f"rtl.sample_input[{i}][{b - 1}]"),
-    (re.compile(r"^g_row\[(\d+)\]\.g_square\[\d+\]\.u_tree\.doubled\[(\d+)\]$"),
+    (re.compile(r"^g_row\[(\d+)\]\.g_square\[\d+\]\.g_tree\.u_tree\.doubled\[(\d+)\]$"),
      lambda i, b: f"rtl.sample_digits[{i}][{b - 1}]"),
-    (re.compile(r"^g_row\[\d+\]\.u_cross\.doubled\[(\d+)\]$"),
+    (re.compile(r"^g_cross\[\d+\]\.u_cross\.doubled\[(\d+)\]$"),
      lambda b: f"rtl.reference_digits[{b - 1}]"),
-    (re.compile(r"^(finish_delay|reference_input)\[(\d+)\]$"),
+    (re.compile(r"^(finish_delay|reference_input|reference_digits)\[(\d+)\]$"),
      lambda name, k: f"rtl.{name}[{k}]"),
-    (re.compile(r"^(accept_input|accept_digits)$"),
+    (re.compile(r"^(accept_input|accept_digits|second|second_input|second_digits)$"),
      lambda name: f"rtl.{name}"),
     (re.compile(r"^ready$"),
      lambda: f"rtl.finish_delay[{FINISH_LAST}]"),
@@ -53,8 +65,8 @@ NAME_FORMS = [
 # Accumulator state that the bench replaces with random values
 DEPOSITED = re.compile(r"^rtl\.g_sum\[\d+\]\.u_sum\.(part|carry_out)\[")
 
-CARRY = re.compile(r"^g_sum\[(\d+)\]\.u_sum\.(carry_in|carry_out)\[(\d+)\](?:\[(\d+)\])?$")
 FLOP = re.compile(r"^\s*reg \\(\S+)\$_\w+\.IQN ;$")
+STATE = re.compile(r"^\s*reg\s")
 
 COMPILE_NOTES = [
     re.compile(r"^.*:\d+: sorry: constant selects in always_\* processes are not fully supported "
@@ -63,7 +75,8 @@ COMPILE_NOTES = [
 
 LINE_FORMS = {
     "diff": re.compile(r"^DIFF \d+ .*$"),
-    "result": re.compile(r"^LOCKSTEP (PASS|FAIL) .*$"),
+    "result": re.compile(r"^LOCKSTEP (PASS|FAIL) seed (\d+) cycles (\d+) deposits (\d+) "
+                         r"register compares (\d+) mismatches (\d+)$"),
     "finish": re.compile(r"^\S+:\d+: \$finish called at \d+ \(1ps\)$"),
 }
 
@@ -100,7 +113,7 @@ def mutate(netlist, rules):
             continue
         found = []
         for name in line.split():
-            match = re.search(rf"\\{re.escape(name)}\$\w+\s+\(\s*\.CLK\(\w+\),\s*\.D\((\w+)\)", text)
+            match = re.search(rf"\\{re.escape(name)}\$\w+\s+\(\s*\.CLK\(\w+\),\s*\.D\((\w+|\\\S+ )\)", text)
             if match is None:
                 fail(f"mutation names no flop: {name}")
             found.append(match)
@@ -134,32 +147,11 @@ def write_gate_model(args, netlist, build):
     result, elapsed = run_tool(["yosys", "-q", "-s", str(script)], args.timeout, build / "gates.log")
     if result.returncode != 0:
         fail(f"yosys exited with {result.returncode}, see {build / 'gates.log'}")
+    for line in (result.stdout + result.stderr).splitlines():
+        if line.strip():
+            print(f"yosys: {line}")
+            fail("yosys printed a line in quiet mode")
     return elapsed
-
-
-def carry_targets(names):
-    # The slice carries are a packed [2:0][1:0] vector, whose flops come out
-    # of synthesis as carry_out[0] to carry_out[5]. Netlists from the earlier
-    # unpacked carry_in array name the carry into slice s carry_in[s][b], or,
-    # where Yosys widened the memory's words, carry_in[1][3] as a [1:0][3:0]
-    # array. Those are paired by their place in the whole carry vector.
-    found = {}
-    for name in names:
-        match = CARRY.match(name)
-        if match:
-            found.setdefault(int(match.group(1)), []).append((name,) + match.groups()[1:])
-    targets = {}
-    for accumulator, bits in found.items():
-        wide = any(low is not None and int(low) > 1 for _, _, _, low in bits)
-        for name, kind, high, low in bits:
-            if kind == "carry_out":
-                position = int(high)
-            elif wide:
-                position = int(high) * 4 + int(low) - 2
-            else:
-                position = int(high) * 2 + int(low) - 2
-            targets[name] = f"rtl.g_sum[{accumulator}].u_sum.carry_out[{position // 2}][{position % 2}]"
-    return targets
 
 
 def write_pairs(build):
@@ -170,11 +162,9 @@ def write_pairs(build):
         found = FLOP.match(line)
         if found:
             flops.append((found.group(1), line.split()[1]))
-    carries = carry_targets(name for name, _ in flops)
+        elif STATE.match(line):
+            skipped.append(line.strip())
     for name, flop in flops:
-        if name in carries:
-            pairs.append((name, flop, carries[name]))
-            continue
         for form, target in NAME_FORMS:
             match = form.match(name)
             if match:
@@ -188,7 +178,7 @@ def write_pairs(build):
     deposit = ["  task automatic deposit_state();", "    logic value;"]
     for name, flop, target in pairs:
         compare += [f"    compared++;",
-                    f"    if ({target} !== ~net.{flop} ) begin",
+                    f"    if ({target} !== ~net.{flop} || $isunknown({target})) begin",
                     f"      if (mismatches < 20) $display(\"DIFF %0d {name} rtl %b net %b\", cycle, "
                     f"{target}, ~net.{flop} );",
                     f"      mismatches++;",
@@ -219,6 +209,8 @@ def main():
             fail(f"{tool} not found on PATH")
     if not args.netlist.is_file():
         fail(f"no netlist {args.netlist}")
+    if args.seeds < 1:
+        fail(f"no seed to run ({args.seeds})")
 
     build = args.build.resolve()
     build.mkdir(parents=True, exist_ok=True)
@@ -233,8 +225,18 @@ def main():
     print(f"gate model {elapsed:6.1f} s  {len(pairs)} flops paired, {len(skipped)} not paired")
     for name in skipped:
         print(f"  not paired: {name}")
+    if skipped:
+        fail(f"{len(skipped)} flops of the netlist have no RTL register")
     if not pairs:
         fail("no flop of the netlist was paired with an RTL register")
+    held = {}
+    for name, _, target in pairs:
+        held.setdefault(target, []).append(name)
+    shared = {target: names for target, names in held.items() if len(names) > 1}
+    for target, names in sorted(shared.items()):
+        print(f"  {target} held by {' '.join(names)}")
+    if shared:
+        fail(f"{len(shared)} RTL register bits are paired with more than one flop")
     deposited = sum(1 for _, _, target in pairs if DEPOSITED.match(target))
     if deposited == 0:
         fail("no accumulator flop takes a deposited state")
@@ -265,6 +267,8 @@ def main():
         if simulated.returncode != 0:
             fail(f"vvp exited with {simulated.returncode}")
         results = []
+        finishes = 0
+        diffs = 0
         for line in (simulated.stdout + simulated.stderr).splitlines():
             if not line.strip():
                 continue
@@ -274,12 +278,28 @@ def main():
                 fail("unparsed simulator line")
             if kind == "diff":
                 print(f"  {line}")
+                diffs += 1
             elif kind == "result":
                 results.append(line)
-        if len(results) != 1:
-            fail(f"seed {seed} printed {len(results)} result lines")
+            else:
+                finishes += 1
+        if len(results) != 1 or finishes != 1:
+            fail(f"seed {seed} printed {len(results)} result lines and {finishes} finish lines")
         print(f"simulate   {elapsed:6.1f} s  {results[0]}")
-        if not results[0].startswith("LOCKSTEP PASS"):
+
+        # Result line against the pairing
+        fields = LINE_FORMS["result"].match(results[0]).groups()
+        verdict = fields[0]
+        printed_seed, cycles, deposits, compares, mismatches = (int(value) for value in fields[1:])
+        if printed_seed != seed:
+            fail(f"seed {seed} reported itself as seed {printed_seed}")
+        if cycles == 0 or deposits == 0:
+            fail(f"seed {seed} compared {cycles} cycles with {deposits} deposits")
+        if compares != cycles * len(pairs):
+            fail(f"seed {seed} made {compares} register compares, not {cycles} x {len(pairs)}")
+        if (verdict == "PASS") != (mismatches == 0 and diffs == 0):
+            fail(f"seed {seed} reported {verdict} with {mismatches} mismatches and {diffs} DIFF lines")
+        if verdict != "PASS":
             failures += 1
 
     if failures:
