@@ -222,9 +222,7 @@ spefs = $(foreach corner,SS TT FF,--spef $(corner)=$(1)/parasitics/$(corner).spe
 # SIGNOFF_FLAGS passes extra options to the run, e.g. --record once a run's
 # figures are to become the reference of the check 'record'
 SIGNOFF_FLAGS ?=
-# Four checks at a time: with five beside the run's own DRC and LVS, the rtl
-# check's first comparison ran past its time-out (run R10)
-SIGNOFF_JOBS  := 4
+SIGNOFF_JOBS  := 5
 
 PICTURE := QT_QPA_PLATFORM=offscreen openroad -threads 1 -gui -no_init flow/picture.tcl
 
@@ -238,6 +236,8 @@ signoff: $(BUILD)/10_final.gds
 	    | tee $(OWN)/signoff.log || status=1; \
 	tail -1 $(OWN)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	python3 tests/fourstate/run.py --build $(OWN)/fourstate > $(OWN)/fourstate.log 2>&1 || status=1; \
+	python3 tests/rtlcheck/run.py --netlist $(BUILD)/1_synth.v --build $(OWN)/rtlcheck \
+	    --flow-home $${FLOW_HOME:-/opt/orfs/flow} > $(OWN)/rtlcheck.log 2>&1 || status=1; \
 	python3 tests/controller/run.py --source $(FINAL) --tree --build $(OWN)/controller > $(OWN)/controller.log 2>&1 || status=1; \
 	python3 flow/clock_report.py --odb $(FINAL) --out $(OWN)/clock $(call spefs,$(SIGNED_OFF)) > $(OWN)/clock.log 2>&1 || status=1; \
 	python3 tests/scan/run.py --db $(FINAL) --out $(OWN)/scan > $(OWN)/scan.log 2>&1 || status=1; \

@@ -11,6 +11,7 @@ from pathlib import Path
 
 OWN_CHECKS = (
     ("fourstate", "Four-state reset simulation"),
+    ("rtlcheck", "Accumulator lockstep against its RTL"),
     ("controller", "Clock controller simulation"),
     ("clock", "Clock insertion and skew"),
     ("scan", "Scan shift simulation"),

@@ -5,15 +5,6 @@
 include = ["signoff/bloemhof_imc.limits.toml", "signoff/bloemhof_imc.common.toml"]
 design  = "design.json"
 
-# The rtl check bounds each of its steps by a time-out. Inside a whole run,
-# beside the run's own DRC, LVS and simulations, its first comparison of the
-# netlist with the written RTL needed more than the step's time-out on this
-# 114,000-cell layout and fell back to the optimised RTL, where 3,277
-# registers failed (run R10, about 33 minutes in); run alone on the same
-# database it finished in about 4 minutes and passed. patience multiplies
-# every tool's time-out and changes no bar
-patience = 3
-
 [files]
 synth = "build/flow/1_synth.v"
 odb   = "build/flow/10_final.odb"
