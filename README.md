@@ -343,6 +343,7 @@ committed.
 | Check | Script |
 |---|---|
 | four-state reset simulation (Icarus) | `tests/fourstate/run.py` |
+| lockstep run of the synthesized accumulator against its RTL from random states (Icarus), the stand-in for the `rtl` tool row | `tests/rtlcheck/run.py` |
 | clock controller simulation on the final netlist with SDF at SS and FF (Icarus) | `tests/controller/run.py` |
 | clock insertion and skew per domain, SS and FF, func and capture capped; SRAM clock pin slew at TT capped | `flow/clock_report.py` |
 | scan shift simulation through all 16 chains (Icarus) | `tests/scan/run.py` |
