@@ -1,5 +1,5 @@
 .. ===========================================================================
-.. release_2_0.rst : runs R7, R8 and R9 of release 2.0
+.. release_2_0.rst : runs R7 to R11 of release 2.0
 .. ===========================================================================
 
 ======================================
@@ -510,3 +510,230 @@ product and digit registers unpaired, and Icarus then stopped on its
 pairing file (``pairs.svh:843: the number of indices (2) is greater than
 the number of dimensions (1)``). It was written for release 1.x's
 accumulator and is open until it is brought to release 2.0's.
+
+9 The rtl check inside a whole run
+==================================
+
+Two runs on R10's final database, in the R10 clone at commit 25f18aa
+(R10r in the run table), looked for the setting that lets ``rtl`` finish inside a whole run. That
+commit sets ``patience = 3`` (the configuration key that multiplies every
+tool's time-out) and runs four checks at a time instead of five. Both
+shared the machine with the routing stages of run R11 (10 threads).
+
+.. code-block:: text
+
+   signoff run signoff/bloemhof_imc.toml -j 4 --release --out build/signoff/release_p3    (16:33 to 17:43)
+   FAIL  rtl          5 of 6 items passed, 3934 s
+           fail registers: 3277 of 18313 registers' next states differ from the RTL: u_ls_accumulator.g_sum[0].u_sum.carry_out, ...
+   SIGNOFF FAIL bloemhof_imc (not signed off): 29 passed; failed: rtl, goals; not applicable: antenna, levels, faults
+
+   signoff run signoff/bloemhof_imc.toml -j 4 --only rtl --out build/signoff/rtl_j4      (17:45 to 17:55)
+   PASS  rtl          7 of 7 items passed, 606 s
+
+The check first compares the netlist with the RTL as written. Alone, that
+comparison finished in about four minutes and passed. Inside the whole
+run it was still working after 51 minutes (R10: 33 minutes), and the
+check then compared against the optimised RTL, in which 488 registers
+have no partner. Its points file lists 3,261 registers unmatched, the 16
+accumulator slice carries as differing and 17 solver registers as
+undecided, the same figures as in R10's ``make signoff``. The longer
+time-outs did not change the outcome, so the patience setting and the
+fifth job were taken back (b08fd92).
+
+The item returns to signoff/pending as a row whose reason starts with
+'tool:'. Its stand-in is the lockstep run of the accumulator
+(``tests/rtlcheck/run.py``), brought to release 2.0's accumulator in
+f5581da and run by ``make signoff`` on the synthesized netlist. It pairs
+all 1,486 flops of the accumulator, slice carries and shared products
+included, with their RTL bits, deposits random states into the sums, and
+compares every flop and output for 2,000 cycles on each of two seeds. It
+passed on R10's netlist in 171 s, and failed on the bad input (two
+product bits' D pins swapped, tests/cases/rtlcheck_bad) with 14,150 and
+13,361 mismatches. The final netlist's equality with the synthesized one
+is proved by ``equiv``, and the testbench's twelve runs pass on both
+netlists in ``gatesim``.
+
+The release-mode run above is on R10's database. It fails ``goals``
+because ``--release`` admits no open item, and ``power_mw`` is open.
+
+10 Run R11: the release run
+===========================
+
+Run R11 built release 2.0 in a new clone with an empty build folder, in
+two ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` commands at two
+commits whose flow inputs are the same:
+
+* At 25f18aa (16:31 to 18:48) it built every stage from synthesis to the
+  final GDS and the text views. The command was stopped as its sign-off
+  recipe began, before the ``signoff`` run, because that commit's
+  configuration (patience = 3, four jobs, no rtl row) had been found
+  wanting on R10's database meanwhile (section 9).
+* At 502b6c8 (18:54 to 20:10) every stage and view was up to date by
+  content, so the command ran the ``signoff`` run and every own check.
+
+Beside the second command, ``signoff run signoff/bloemhof_imc.toml -j 5
+--release --out build/signoff/release`` ran on the same build from 18:54
+to 19:48.
+
+The stage databases from 6_stitch.odb on, the final database and every
+view equal R10's byte for byte. Only 5_place.odb differs, by one instance
+that the detailed placer mirrored in R10 and not in R11 (50,793 against
+50,792), which the stitch stage's placement takes back. The GDS differs
+from R10's in its date fields. Every figure below is therefore R10's too.
+
+The verdicts were:
+
+.. code-block:: text
+
+   make signoff (502b6c8)
+   SIGNOFF OPEN bloemhof_imc (not signed off): 29 passed; open: goals; not applicable: antenna, levels, faults, record
+   PASS  rtl          7 of 7 items passed, 3139 s
+           note: nothing fails under the pending row bloemhof_imc:rtl:registers in signoff 1.6d: remove the row if its fault is mended
+
+   signoff run ... --release (502b6c8)
+   SIGNOFF FAIL bloemhof_imc (not signed off): 30 passed; failed: goals; not applicable: antenna, levels, faults
+
+``goals`` holds the one open item, ``power_mw`` at 96.265 mW against 60
+(signoff/pending, section 2). ``--release`` admits no open item, so the
+same figure fails there. ``rtl`` passed inside both runs, after it failed
+in R10's ``make signoff`` and in the release-mode run on R10's database.
+The rtl row stays in signoff/pending, because the same version of the
+command on the same database has passed and failed it twice each.
+
+10.1 Own checks
+---------------
+
+Every own check of ``make signoff`` passed on R11's final database.
+
+=========================  ========  ==============================================
+Check                      Result    Note
+=========================  ========  ==============================================
+four-state reset           pass
+accumulator lockstep       pass      1,486 flops paired, 2 seeds of 2,000 cycles,
+                                     0 mismatches
+controller simulation      pass      66 checks
+clock report               pass      figures in section 10.2
+scan shift                 pass      16 chains, 17,465 flops
+outline and chains         pass
+abstract (check_lef)       pass
+Liberty models             pass
+picture of the final       pass      runs/route.png
+=========================  ========  ==============================================
+
+``make signoff`` exited with an error, as it must while the verdict is
+not SIGNOFF PASS.
+
+10.2 Clocks
+-----------
+
+The clock report (``flow/clock_report.py``, sign-off parasitics, the
+signed-off clock port drivers, no derates) gives the same figures in func
+and capture mode. Insertion is each sink's latest rising arrival.
+
+==========  ======  =======  =======  =======  =======
+Clock       Corner  Min      Mean     Max      Skew
+==========  ======  =======  =======  =======  =======
+clk_dp      SS      254.1    265.3    279.6    25.5
+clk_cal     SS      248.9    266.8    304.0    55.1
+clk_ring    SS      139.5    146.8    158.3    18.8
+clk_dp      FF      165.1    173.9    185.7    20.6
+clk_cal     FF      159.9    173.9    206.5    46.6
+clk_ring    FF      85.6     91.7     101.2    15.6
+==========  ======  =======  =======  =======  =======
+
+Every SRAM clock pin has at most 24.9 ps of slew at TT. scan_clk's skew
+in shift mode is 135.0 ps at SS, which has no cap. Hold at FF is +6.4 ps,
+set by the path from ``u_cal_control/group_event[276]`` into
+``u_pair_p2_b.u_macro`` through its clock gate.
+
+10.3 Release 1.1 and release 2.0
+--------------------------------
+
+The table compares run R6 (release 1.1, commit 74421e6) with run R11.
+Release 1.1's clock figures are from its record, which lists func mode.
+Power is the workload at TT; the SRAM figures are estimates, because the
+SRAM models are typical-only and charge clock-pin energy on every edge.
+
+================================  ==================  ==================
+Figure                            Release 1.1 (R6)    Release 2.0 (R11)
+================================  ==================  ==================
+synthesized cells                 115,523             104,279
+  equalizer                       25,191              24,885
+  cholesky_solver                 24,285              24,314
+  ls_accumulator                  24,079              15,433
+  cal_control                     14,319              14,145
+  resampler                       12,051              12,019
+  dp_control                      8,347               7,441
+  ring_client                     4,758               3,589
+  input_stage                     2,389               2,325
+  top level                       104                 128
+unread cells (flops)              2,671 (511)         0 (0)
+RSZ-0104 after global route       196                 0
+placed cells                      123,082             114,433
+cell area                         18,142.1 um2        16,766.5 um2
+die                               56,724.4 um2        54,033.6 um2
+power, clock network              12.8 mW             11.7 mW
+power, registers                  22.5 mW             21.4 mW
+power, logic                      4.9 mW              5.0 mW
+power, SRAMs from Liberty         58.1 mW             2.2 mW
+power, SRAMs fixed figures        56.0 mW             56.0 mW
+power, total (``power_mw``)       154.2 mW            96.3 mW
+setup slack SS / FF               +47.9 / +239.6 ps   +28.9 / +245.7 ps
+hold slack SS / FF                +20.5 / +2.0 ps     +20.5 / +6.4 ps
+insertion clk_dp (SS)             326.6 ps            279.6 ps
+insertion clk_cal (SS)            306.9 ps            304.0 ps
+insertion clk_ring (SS)           158.4 ps            158.3 ps
+skew clk_dp (SS)                  65.4 ps             25.5 ps
+skew clk_cal (SS)                 73.1 ps             55.1 ps
+skew clk_ring (SS)                14.0 ps             18.8 ps
+SRAM clock pin slew (TT)          41.1 ps             24.9 ps
+IR drop                           1.36%               0.83%
+solve cycles                      1,778               2,034
+================================  ==================  ==================
+
+The unread cells of release 1.1 were counted on run R5's final database,
+which R6 rebuilt byte for byte. Release 2.0's count is
+``flow/unread_logic.tcl`` on R11's final database (0 nets, 0 cells, 0
+flops), and the RSZ-0104 count is that of 8_groute.log,
+8_groute_route.log and 9_eco.log of R11.
+
+10.4 Views
+----------
+
+The committed text views equal the ones R11 built (``rebuilt``, 12 of 12
+items). Their SHA-256 digests:
+
+.. code-block:: text
+
+   0b8b7cee2ab2776eaccd10e1912a74687b9f78000393780ab7534432036cd508  views/bloemhof_imc.lef
+   0ed9079959893ebed365d67e9af7926c245a0a372594753256c3434900611a42  views/bloemhof_imc_capture_SS.lib
+   d830bbb3294b85ffe051019b32868bb18cb060b5c5cda7b1ec16e2b7b2cafcfe  views/bloemhof_imc_capture_SS_early.lib
+   58634b6956416f9a637569dda1e9071d736e9d6756c0d60c2f22005d6c902d39  views/bloemhof_imc_func_FF.lib
+   59d54b78e89f354c32c0b1d0fe4880c300da3205caa50929aab8a66528062d9c  views/bloemhof_imc_func_FF_early.lib
+   c9a1b7e156923e6cf11ce1a183ace2bbd6692a2ee74cccf55874326fa9630c89  views/bloemhof_imc_func_SS.lib
+   98c61b445176b24b099984264a1afe3997234380fa96718f0a9b4a4a5ca546f3  views/bloemhof_imc_func_SS_early.lib
+   2b24b2e8d731eab7d1f8660249f79ec828dd4828997c745329a08d0738c88334  views/bloemhof_imc_func_TT.lib
+   f193212996e2d6dd0f56a94077518ddd726b16d25ba0de2e04a77d3ab9c161ba  views/bloemhof_imc_func_TT_early.lib
+   c02bf6b63ede4f0349a28ad51f1e71e50825c633206f5d6041b05949fc77441c  views/bloemhof_imc_capture.sdc
+   8426b62dd9d81eb128adb6b0917c9f3869aced9b8b6c793812d14d7074691c56  views/bloemhof_imc_func.sdc
+   e5a22372f9102a4d0cc3e072b4ec796b3b39c289c75aa9f93a82644592a8433b  views/bloemhof_imc_shift.sdc
+
+The views that are not committed, from ``make views VIEWS_RUN=R11`` in
+the clone (build/views/sha256.txt, with sizes in bytes). The sign-off
+run's three SPEFs are one file, since one set of RC rules serves every
+corner.
+
+.. code-block:: text
+
+   bb5e2b0c389b4feb5530da6c225c4339e719d9e0e6d4bffc07076b97a1ebe885     22886761  build/views/bloemhof_imc.v
+   934aa10990680d1d92c2f39495157fc445eb5b14d7ada32cdc7f0585f7c40f6f     40145269  build/views/bloemhof_imc_physical.v
+   f3b103868bebb923b76718052ec25959dd60893b2855ebc7e15d2c41773d448f    187308501  build/signoff/full/parasitics/SS.spef
+   f3b103868bebb923b76718052ec25959dd60893b2855ebc7e15d2c41773d448f    187308501  build/signoff/full/parasitics/TT.spef
+   f3b103868bebb923b76718052ec25959dd60893b2855ebc7e15d2c41773d448f    187308501  build/signoff/full/parasitics/FF.spef
+   d729cd32e1e8e464d1598efc16f9a8adf470cbf7798a70883ff87119eae833dd    187308501  build/flow/reports/eco_after.spef
+   81c742a0ff903cb36e2ef273415e52072f28b15363cd9be03ef2ef5edac3e374    174066630  build/flow/10_final.gds
+
+The routed layout is runs/route.png (the final database of R11, the same
+picture as R10's).
+
+.. image:: route.png

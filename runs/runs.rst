@@ -165,6 +165,18 @@ R10    45c3e8a  make signoff --record on    SIGNOFF FAIL, 28 pass; rtl fails
                 (runs/release_2_0.rst)      96.3 mW); setup +28.9 ps SS, hold +6.4
                                             ps FF; own checks pass, clk_cal skew
                                             55.1 ps
+R10r   25f18aa  signoff --release on R10's  SIGNOFF FAIL, 29 pass; rtl fails (3,277
+                database, patience = 3,     registers, as in R10), goals fails
+                -j 4 (runs/release_2_0.rst  (power_mw); rtl alone at -j 4 on the
+                section 9)                  same database: pass, 606 s
+R11    25f18aa  make signoff --record from  SIGNOFF OPEN, 29 pass, open: goals
+       and      an empty build folder       (power_mw 96.3 mW); rtl passes (3,139
+       502b6c8  (stages and views at        s); every own check passes; database
+                25f18aa, sign-off run and   and views equal R10's; --release on
+                own checks at 502b6c8),     the same build: SIGNOFF FAIL, 30 pass,
+                signoff --release           goals fails (power_mw)
+                (runs/release_2_0.rst,
+                section 10)
 F5     cd5a13a  lock, design, bench,        all pass; bench 18 of 18; 98.68% lines,
                 coverage, mutants           97.90% branches; mutants 27 of 30 and
                                             19 of 20, the same four survivors (5,

@@ -14,50 +14,49 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 2.0 built, not signed off.** Release 2.0 recovers area
-and power on a new layout with the function, ports, latency, throughput
-and testbench of release 1.1. Its RTL was frozen at commit cc94e0b
-(104,354 synthesized cells against 115,523), and one line of the
-accumulator was changed after the freeze (cd5a13a) so that the four-state
-check's simulator compiles it; that netlist has 104,279 cells and the same
-outline.
+**Status: release 2.0 built and signed off as SIGNOFF OPEN, not PASS.**
+Release 2.0 recovers area and power on a new layout with the function,
+ports, latency, throughput and testbench of release 1.1. Its RTL was
+frozen at commit cc94e0b (104,354 synthesized cells against 115,523), and
+one line of the accumulator was changed after the freeze (cd5a13a) so
+that the four-state check's simulator compiles it; that netlist has
+104,279 cells and the same outline.
 
-Run R10 is the current build: commit 706abc7 in a clean clone, stages 1
-to 6 from an empty build folder at 10 threads, stages 7 to 10 built again
-on 706abc7 after a first tree stage on 732409c measured arrivals wrongly
-(runs/release_2_0.rst, section 8). Its tree stage moves the registers that
-the tree builder hung above the leaf buffers to leaf nets and moves each
-SRAM clock gate by measured arrival (the specification, section 9.4).
-With the views renewed from it (45c3e8a), `make signoff THREADS=10
-SIGNOFF_FLAGS=--record` gave **SIGNOFF FAIL**: 28 checks pass in func,
-shift and capture at SS, TT and FF, the goal `power_mw` is open (96.3 mW
-against 60, signoff/pending), and `rtl` failed with 3,277 of 18,313
-registers' next states undecided as equal to the RTL (the accumulator's
-slice carries first). R9's run of the same RTL passed `rtl` alone on the
-machine, and R7b failed it the same way under load; this run's checks
-share the machine with each other (DRC, LVS and simulations in parallel).
-Setup is +28.9 ps at SS and hold +6.4 ps at FF; IR drop 0.83%.
+Run R11 is the release run (runs/release_2_0.rst, section 10). A new
+clone with an empty build folder built every stage and view with `make
+signoff THREADS=10 SIGNOFF_FLAGS=--record` at 25f18aa, and was stopped
+before its `signoff` run. At 502b6c8, whose flow inputs are the same,
+the same command found every stage and view up to date and ran the
+`signoff` run and every own check. It gave **SIGNOFF OPEN**: 29 checks
+pass in func, shift and capture at SS, TT and FF, among them `rtl`,
+`rebuilt` (the committed views) and `equiv`, and the one open item is the
+goal `power_mw` (96.3 mW against 60, signoff/pending). `signoff run
+signoff/bloemhof_imc.toml --release` on the same build gave **SIGNOFF
+FAIL** with 30 checks passing and `goals` failing on `power_mw` alone,
+since a release run admits no open item. Every own check passed. `make
+signoff` exits with an error because the verdict is not SIGNOFF PASS.
+Setup is +28.9 ps at SS and hold +6.4 ps at FF; IR drop 0.83%; clk_cal
+skew 55.1 ps at SS.
 
-The own checks on R10's final database: the **clock report passes**
-(clk_cal skew 55.1 ps at SS in func and capture mode, R9 98.6 ps; clk_dp
-25.5, clk_ring 18.8; insertion at most 304.0 ps; SRAM clock pins at most
-24.9 ps of slew at TT), and so do the four-state, controller (66 checks),
-scan shift (16 chains, 17,465 flops), outline and abstract checks; the
-model check and picture are described in runs/release_2_0.rst, section 8.
-`make signoff` exits with an error because `signoff` did not pass.
+R11's final database and views equal run R10's byte for byte (R10 built
+706abc7; its own `make signoff` failed `rtl` on the same database). The
+`rtl` check has passed and failed twice each on that database with the
+same version of `signoff`, so it stays in signoff/pending as a `tool:`
+row, with `tests/rtlcheck` (lockstep run of the synthesized accumulator
+against its RTL) as the project's stand-in in `make signoff`.
 
 Release 1.1 (commit 74421e6, run R6) stays the signed-off release. It is
 rebuilt from its own commit (below).
 
 ## Targets and results
 
-The release 2.0 figures are from run R10's `signoff` report and own
-checks (build of 706abc7, sign-off run of 45c3e8a), the release 1.1
-figures from run R6. The runs are listed in
-`runs/runs.rst`, and runs/release_2_0.rst holds the record of R7, R8 and
-R9.
+The release 2.0 figures are from run R11's `signoff` report and own
+checks (build of 25f18aa, sign-off run of 502b6c8), the release 1.1
+figures from run R6. The runs are listed in `runs/runs.rst`, and
+runs/release_2_0.rst holds the record of R7 to R11 and the comparison of
+the two releases (section 10.3).
 
-| Target | Limit | Release 2.0 (run R10) | Release 1.1 (run R6) |
+| Target | Limit | Release 2.0 (run R11) | Release 1.1 (run R6) |
 |---|---|---|---|
 | throughput | 4 samples per clk_dp cycle | 4 (bench, workload) | 4 |
 | latency, sample port to corrected port | 9 cycles, fixed | 9, spread 0 (bench) | 9, spread 0 |
@@ -102,8 +101,8 @@ Closed:
   the freeze (cd5a13a, the specification, section 1.2).
 * The testbench of release 1.1, unchanged: its twelve runs pass on the RTL
   and, in the `signoff` gate-level check, on the synthesized and final
-  netlists of R9. Coverage 98.68% of lines and 97.90% of branches, mutants
-  27 of 30 and 19 of 20 (R9 and run F5). The four survivors change no
+  netlists of R11. Coverage 98.68% of lines and 97.90% of branches, mutants
+  27 of 30 and 19 of 20 (R11 and run F5). The four survivors change no
   output (verification plan, section 4.1), and `tests/proofs/run.sh` runs
   each sby proof and the control run that must fail (passes on cd5a13a).
 * The flow from synthesis to GDS for the new outline (259.902 x 207.900
@@ -112,62 +111,65 @@ Closed:
   clk_cal controller under its pin, a BUFx4f by each ring output pin, the
   SRAM clock gates placed by their macros in a leaf buffer's place of the
   tree, and every SRAM clock pin held to 60 ps at TT from the clock tree
-  stage on (24.9 ps at most on R10's final database), and a tree stage
+  stage on (24.9 ps at most on R11's final database), and a tree stage
   that moves each gate by measured arrival and keeps registers off the
-  nets above the leaf buffers (clk_cal skew 55.1 ps on R10).
+  nets above the leaf buffers (clk_cal skew 55.1 ps on R11).
 * Early timing models (minimum clock-to-output) beside each Liberty
   model, checked against flat timing (integration notes, sections 3.1
   and 3.5).
-* Run R9 from a clean clone: 29 `signoff` checks pass in func, shift and
-  capture at SS, TT and FF (slack, clocks, electrical, crossings,
-  equivalence, rtl, gate-level simulation, DRC, LVS, IR drop, views among
-  them), with the goal `power_mw` open. The four-state, controller (after
-  b7849c7), scan, outline, abstract, model and picture checks pass on its
-  final database.
+* Run R11 from a new clone with an empty build folder (section 10 of
+  runs/release_2_0.rst): `make signoff` gives SIGNOFF OPEN with 29
+  `signoff` checks passing in func, shift and capture at SS, TT and FF
+  (slack, clocks, electrical, crossings, equivalence, rtl, gate-level
+  simulation, DRC, LVS, IR drop, rebuilt views among them) and only the
+  goal `power_mw` open. The four-state, accumulator lockstep, controller
+  (66 checks), clock report, scan (16 chains, 17,465 flops), outline,
+  abstract, model and picture checks pass on its final database.
+* `tests/rtlcheck` pairs all 1,486 flops of release 2.0's synthesized
+  accumulator with their RTL bits and passes (2 seeds of 2,000 cycles);
+  its bad input (two product bits' D pins swapped) fails with 14,150 and
+  13,361 mismatches. `make signoff` runs it.
 * Release 1.1's ECO and its configuration are removed, the views check is
   back in `signoff/bloemhof_imc.toml`, and `make signoff` runs one
   `signoff` run and every own check on the final database.
-* doc/integration.rst is regenerated from R9 (`make views VIEWS_RUN=R9`),
-  its hand-written parts brought to R9.
+* doc/integration.rst is regenerated from R11 (`make views VIEWS_RUN=R11`),
+  its hand-written parts brought to R11.
 
 Open:
 
-* `signoff` failed `rtl` on R10 inside `make signoff` (3,277 registers
-  undecided, the accumulator's slice carries first), so release 2.0 has
-  no SIGNOFF PASS or OPEN verdict from one run. `rtl` alone on the same
-  database then passed (7 of 7 items, 697 s; runs/release_2_0.rst,
-  section 8). The item stands in signoff/pending as a `tool:` row, since
-  the check's verdict follows the machine's load. The project's own
-  stand-in, tests/rtlcheck (lockstep run of the accumulator), could not
-  run on R10's netlist: it was written for release 1.x's accumulator (279
-  flops not paired, then an Icarus error), so it fails and is open. A new `make signoff` of one commit is
-  still needed for the release verdict.
-* `power_mw` is 96.3 mW against the goal of 60 mW (signoff/pending). The
+* `power_mw` is 96.3 mW against the goal of 60 mW (signoff/pending), so
+  release 2.0 has no SIGNOFF PASS and its release-mode run fails. The
   power check adds the IR-drop figures of the SRAMs (56.0 mW) to every
-  instance whatever its activity, so the goal cannot be met as locked.
-  Without them R9 draws 40.3 mW (runs/release_2_0.rst, section 6).
-* The `signoff` check `rtl` bounds its invariant search by wall-clock time
-  (30 minutes), and failed when the machine carried about twice its
-  cores (runs Q1 and R7b) and inside R10's `make signoff`, where the
-  run's own checks shared the machine. Sign-off runs of this block should
-  not share the machine.
+  instance whatever its activity, so the goal cannot be met as locked:
+  the limit misstates the requirements, which set no power figure.
+  Without them R11 draws 40.3 mW (runs/release_2_0.rst, section 10.3).
+* `rtl` (signoff/pending, `tool:` row). On the same final database it
+  failed inside R10's `make signoff` and inside a release-mode run (3,277
+  registers, after its comparison with the written RTL ran out of time),
+  and passed alone twice and inside both of R11's runs. `patience = 3`
+  and four jobs did not change the failure (runs/release_2_0.rst,
+  section 9). The row stays until the command decides this design the
+  same way every time; its stand-in is `tests/rtlcheck`.
 * The clock report's scan_clk skew has no cap (scan_clk is a test clock at
   100 MHz; the specification, section 10.1, says why); 135.0 ps at SS on
-  R10.
+  R11.
 * The views carry no power or antenna data; no top-level flow has read
-  them beyond the project's checks. The early models (minimum
-  clock-to-output) exist from R10 on; on R9's database all four passed
-  the model check within 2.1 ps at ideal port edges.
+  them beyond the project's checks.
 * Register banks are not behind functional clock gates. Registers are the
-  largest power group after the SRAMs (21.4 mW on R10), which the
+  largest power group after the SRAMs (21.4 mW on R11), which the
   requirement names as the reason to gate rarely loaded banks; this was
   not done, because no gating can close the power goal while it counts
   56.0 mW of fixed macro figures (runs/release_2_0.rst, section 2).
 * `duplicates` lists repeated lines, most of them the RTL's per-phase
-  instances, the controllers' mirrored structure and the test benches'
-  shared setup. The small repeated functions in tests/*/run.py are left,
-  and so is the nearest-pin loop written twice in flow/clock_tree.tcl and
-  flow/cts.tcl (both inputs of run R10's flow when it was found).
+  instances, the controllers' mirrored structure, the flow stages' common
+  opening lines and the test benches' shared setup. None was merged in
+  this release: the RTL is frozen, and every flow script is an input of
+  the release run's stages. The nearest-pin loop is written twice, in
+  flow/clock_tree.tcl and flow/cts.tcl.
+* The detailed placer mirrored one instance differently in R10 and R11
+  (5_place.odb); the stitch stage's placement took it back, so the
+  release run reproduced R10 byte for byte, but placement at 10 threads
+  is not exactly repeatable.
 
 ## Unread logic
 
@@ -175,11 +177,11 @@ Release 1.0 and 1.1 carried 2,671 cells, 511 of them flops, whose outputs
 no function read (the specification, section 11.1, gives each group and
 its reason). Release 2.0 removes every group at its source, and the
 synthesized count fell from 115,523 to 112,852 cells in that step
-(runs/synthesis_r2.rst). On run R9's final database the repair after
+(runs/synthesis_r2.rst). On run R11's final database the repair after
 global route warns of no net with one pin (0 RSZ-0104 warnings in
-8_groute_route.log and 8_groute.log, against 196 in run R6), and
+8_groute_route.log, 8_groute.log and 9_eco.log, against 196 in run R6), and
 `flow/unread_logic.tcl` reports no cell left unread (0 nets, 0 cells, 0
-flops); R7 gave the same.
+flops); R7 and R9 gave the same.
 
 The table below lists release 1.0's groups, counted on run R5's final
 database, which run R6 rebuilt byte for byte.
@@ -215,30 +217,37 @@ synthesized cells was met.
 | accumulator products shared over two reads of each pair | 104,280 | 2,034 |
 | 24 SRAM clock gates | 104,354 | 2,034 |
 
-The power check's groups before and after are listed below (runs R6, R7
-and R9, workload at TT). The SRAM figures are estimates, because the SRAM
+The power check's groups before and after are listed below (runs R6, R7,
+R9 and R11, workload at TT). The SRAM figures are estimates, because the SRAM
 models are typical-only and charge clock-pin energy on every edge.
 
-| Group | Release 1.1 (R6) | Release 2.0 (R7) | Release 2.0 (R9) |
-|---|---|---|---|
-| clock network | 12.8 mW | 11.7 mW | 11.7 mW |
-| registers | 22.5 mW | 21.4 mW | 21.4 mW |
-| logic | 4.9 mW | 5.0 mW | 5.0 mW |
-| SRAMs, Liberty | 58.1 mW | 2.2 mW | 2.2 mW |
-| SRAMs, fixed IR-drop figures | 56.0 mW | 56.0 mW | 56.0 mW |
-| total | 154.2 mW | 96.3 mW | 96.3 mW |
+| Group | Release 1.1 (R6) | Release 2.0 (R7) | Release 2.0 (R9) | Release 2.0 (R11) |
+|---|---|---|---|---|
+| clock network | 12.8 mW | 11.7 mW | 11.7 mW | 11.7 mW |
+| registers | 22.5 mW | 21.4 mW | 21.4 mW | 21.4 mW |
+| logic | 4.9 mW | 5.0 mW | 5.0 mW | 5.0 mW |
+| SRAMs, Liberty | 58.1 mW | 2.2 mW | 2.2 mW | 2.2 mW |
+| SRAMs, fixed IR-drop figures | 56.0 mW | 56.0 mW | 56.0 mW | 56.0 mW |
+| total | 154.2 mW | 96.3 mW | 96.3 mW | 96.3 mW |
 
 The register banks that load rarely were not put behind clock gates. The
 registers are the largest group after the SRAMs, but gating them saves a
 few mW, and the goal's gap comes from the fixed SRAM figures.
 
-Hold at FF is +4.0 ps on R9 (R7 and R8 +5.4 ps, release 1.0 +5.1 ps,
-release 1.1 +2.0 ps). It is set by the path from
-`u_cal_control/group_event[242]` to `u_pair_p2_a.u_macro/wd_in[56]`,
-whose SRAM is clocked through its gate at 232.9 ps, 80 ps after the
-launching flop (152.9 ps), and has a Liberty hold time of 50 ps. The
-gate's upper net driver, clkbuf_5_15__f_clk_cal_root, takes 50.2 ps at FF
-into 29.7 fF, the same net that sets clk_cal's late end above.
+Hold at FF is +6.4 ps on R11 (R10 the same, R9 +4.0 ps, R7 and R8 +5.4
+ps, release 1.0 +5.1 ps, release 1.1 +2.0 ps). It is set by the path from
+`u_cal_control/group_event[276]` into `u_pair_p2_b.u_macro`, whose clock
+pin is reached through its SRAM clock gate; the SRAM's Liberty hold time
+is 50 ps. On R10's and R11's tree stage every macro pin ended within
+16.5 ps of its domain's middle arrival, on placement estimates.
+
+Release 2.0 is rebuilt in a clean clone with an empty build folder:
+
+```
+make signoff THREADS=10 SIGNOFF_FLAGS=--record
+signoff run signoff/bloemhof_imc.toml --release -j 5 --out build/signoff/release
+make views THREADS=10 VIEWS_RUN=R11
+```
 
 The new outline is 259.902 x 207.900 um (54,033.6 um2), sized by `make
 core-size` for 53% utilization of the frozen netlist's cells and SRAMs at
