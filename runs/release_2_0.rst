@@ -597,8 +597,9 @@ The verdicts were:
 (signoff/pending, section 2). ``--release`` admits no open item, so the
 same figure fails there. ``rtl`` passed inside both runs, after it failed
 in R10's ``make signoff`` and in the release-mode run on R10's database.
-The rtl row stays in signoff/pending, because the same version of the
-command on the same database has passed and failed it twice each.
+The rtl row stays in signoff/pending, because inside whole runs the same
+version of the command on the same database has passed it twice and
+failed it twice.
 
 10.1 Own checks
 ---------------

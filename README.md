@@ -14,7 +14,7 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 2.0 built and signed off as SIGNOFF OPEN, not PASS.**
+**Status: release 2.0 built, SIGNOFF OPEN, not signed off.**
 Release 2.0 recovers area and power on a new layout with the function,
 ports, latency, throughput and testbench of release 1.1. Its RTL was
 frozen at commit cc94e0b (104,354 synthesized cells against 115,523), and
@@ -40,8 +40,8 @@ skew 55.1 ps at SS.
 
 R11's final database and views equal run R10's byte for byte (R10 built
 706abc7; its own `make signoff` failed `rtl` on the same database). The
-`rtl` check has passed and failed twice each on that database with the
-same version of `signoff`, so it stays in signoff/pending as a `tool:`
+`rtl` check, inside whole runs on that database with the same version of
+`signoff`, has passed twice and failed twice, so it stays in signoff/pending as a `tool:`
 row, with `tests/rtlcheck` (lockstep run of the synthesized accumulator
 against its RTL) as the project's stand-in in `make signoff`.
 
