@@ -153,8 +153,9 @@ Open:
 * The clock report's scan_clk skew has no cap (scan_clk is a test clock at
   100 MHz; the specification, section 10.1, says why); 135.0 ps at SS on
   R11.
-* The views carry no power or antenna data; no top-level flow has read
-  them beyond the project's checks.
+* The views carry no power data, and no antenna data (the ASAP7 kit has
+  no antenna rules, and `signoff` reports `antenna` as not applicable);
+  no top-level flow has read them beyond the project's checks.
 * Register banks are not behind functional clock gates. Registers are the
   largest power group after the SRAMs (21.4 mW on R11), which the
   requirement names as the reason to gate rarely loaded banks; this was
