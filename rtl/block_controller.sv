@@ -15,6 +15,8 @@ module block_controller
 
   // Resampler
   input  logic                                      group_valid,
+  input  logic                                      group_formed,
+  input  logic                                      group_pending,
   input  logic [PHASES-1:0][PAIR_SAMPLE_W*TAPS-1:0] group_samples,
   input  logic [REF_W-1:0]                          group_word,
   input  logic                                      group_ovr,
@@ -49,35 +51,52 @@ module block_controller
   logic                                      send_missed;
   logic                                      overrun;
   logic                                      abort;
+  logic                                      abort_waiting;
+  logic                                      restart;
   logic                                      accept;
+  logic                                      formed_capture;
+  logic [POINT_W-1:0]                        formed_point;
 
   logic [PHASES-1:0][PAIR_SAMPLE_W*TAPS-1:0] samples;
   logic [REF_W-1:0]                          word;
+  logic [POINT_W-1:0]                        group_point;
   logic                                      over_range;
   logic [29:0]                               h2;
   logic [25:0]                               x2;
   logic                                      first;
   logic                                      last;
 
-  // A group still in the pipeline or waiting for the crossing loses its place
-  // in the block, so the block is abandoned and the next group sent is first.
-  assign abort       = lock_lost | ~capture_enable;
-  assign overrun     = group_valid & (|stage);
-  assign accept      = group_valid & ~abort & ~overrun;
+  // Capture state and point are taken when the resampler takes the strobe's
+  // word, so a group keeps them however long it is in flight.
+  always_ff @(posedge clk) begin
+    if (group_formed) begin
+      formed_capture <= capture_enable;
+      formed_point   <= point;
+    end
+  end
 
-  assign send_sets   = sets_due & ~abort & ~sender_busy;
-  assign send_group  = stage[3] & ~abort & ~sender_busy & ~sets_due;
-  assign send_missed = stage[3] & ~abort & (sender_busy | sets_due);
+  // An abort restarts the count once the group of a locked strobe that is
+  // still in the resampler has taken its place, so that group is sent with
+  // the block it was formed in. Groups already accepted are sent as well.
+  assign abort       = lock_lost | ~capture_enable;
+  assign restart     = (abort | abort_waiting) & (~group_pending | group_valid);
+  assign overrun     = group_valid & formed_capture & (|stage);
+  assign accept      = group_valid & formed_capture & ~overrun;
+
+  assign send_sets   = sets_due & ~sender_busy;
+  assign send_group  = stage[3] & ~sender_busy & ~sets_due;
+  assign send_missed = stage[3] & (sender_busy | sets_due);
 
   always_ff @(posedge clk) begin
     if (accept) begin
-      samples    <= group_samples;
-      word       <= group_word;
-      over_range <= group_ovr;
-      h2         <= group_h2;
-      x2         <= group_x2;
-      first      <= (block_groups == 8'd0);
-      last       <= (block_groups == 8'd255);
+      samples     <= group_samples;
+      word        <= group_word;
+      group_point <= formed_point;
+      over_range  <= group_ovr;
+      h2          <= group_h2;
+      x2          <= group_x2;
+      first       <= (block_groups == 8'd0);
+      last        <= (block_groups == 8'd255);
     end
   end
 
@@ -89,18 +108,23 @@ module block_controller
     if (rst) begin
       stage          <= '0;
       sets_due       <= 1'b0;
+      abort_waiting  <= 1'b0;
       block_groups   <= '0;
       groups_sent    <= '0;
       groups_dropped <= '0;
     end else begin
-      if (abort | overrun | send_missed) begin
+      abort_waiting <= (abort | abort_waiting) & group_pending & ~group_valid;
+
+      if (overrun | send_missed) begin
         stage        <= '0;
         sets_due     <= 1'b0;
         block_groups <= '0;
       end else begin
         stage <= {stage[2:0], accept};
 
-        if (accept) begin
+        if (restart) begin
+          block_groups <= '0;
+        end else if (accept) begin
           block_groups <= block_groups + 8'd1;
         end
 
@@ -171,7 +195,7 @@ module block_controller
 
   always_comb begin
     for (int phase = 0; phase < PHASES; phase++) begin
-      payload[phase] = GROUP_WORD_W'({reject, last, first, over_range, point, word, samples[phase]});
+      payload[phase] = GROUP_WORD_W'({reject, last, first, over_range, group_point, word, samples[phase]});
       sets[phase]    = GROUP_WORD_W'(active_sets[phase]);
     end
   end

@@ -162,6 +162,8 @@ module bloemhof_imc
 
   logic                                      resampler_enable;
   logic                                      group_valid;
+  logic                                      group_formed;
+  logic                                      group_pending;
   logic [PHASES-1:0][PAIR_SAMPLE_W*TAPS-1:0] group_samples;
   logic [REF_W-1:0]                          group_word;
   logic                                      group_ovr;
@@ -225,6 +227,8 @@ module bloemhof_imc
     .ref_period     (ref_period),
     .ref_latency    (ref_latency),
     .group_valid    (group_valid),
+    .group_formed   (group_formed),
+    .group_pending  (group_pending),
     .group_samples  (group_samples),
     .group_word     (group_word),
     .group_ovr      (group_ovr),
@@ -239,6 +243,8 @@ module bloemhof_imc
     .rst                  (rst_dp),
     .enable               (resampler_enable),
     .group_valid          (group_valid),
+    .group_formed         (group_formed),
+    .group_pending        (group_pending),
     .group_samples        (group_samples),
     .group_word           (group_word),
     .group_ovr            (group_ovr),

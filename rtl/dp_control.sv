@@ -11,6 +11,8 @@ module dp_control
   // Resampler
   output logic                                      enable,
   input  logic                                      group_valid,
+  input  logic                                      group_formed,
+  input  logic                                      group_pending,
   input  logic [PHASES-1:0][PAIR_SAMPLE_W*TAPS-1:0] group_samples,
   input  logic [REF_W-1:0]                          group_word,
   input  logic                                      group_ovr,
@@ -397,6 +399,8 @@ module dp_control
     .point          (settings.point),
     .hf_limit       (settings.hf_limit),
     .group_valid    (group_valid),
+    .group_formed   (group_formed),
+    .group_pending  (group_pending),
     .group_samples  (group_samples),
     .group_word     (group_word),
     .group_ovr      (group_ovr),

@@ -6,7 +6,8 @@ module resampler
   import imc_pkg::*;
 #(
   localparam int HISTORY     = 18,
-  localparam int HISTORY_OVR = 18
+  localparam int HISTORY_OVR = 18,
+  localparam int SPAN_OVR    = (TAPS == 4) ? 17 : 18
 ) (
   input  logic                                      clk,
   input  logic                                      rst,
@@ -19,6 +20,8 @@ module resampler
   input  logic [7:0]                                ref_period,
   input  logic [6:0]                                ref_latency,
   output logic                                      group_valid,    // one cycle per locked strobe
+  output logic                                      group_formed,   // the strobe's word is taken
+  output logic                                      group_pending,  // word taken, group not yet out
   output logic [PHASES-1:0][PAIR_SAMPLE_W*TAPS-1:0] group_samples,  // pair samples, sample j at [16j+15:16j]
   output logic [REF_W-1:0]                          group_word,
   output logic                                      group_ovr,
@@ -116,6 +119,29 @@ module resampler
     end
   end
 
+  // A late snapshot is counted from its own locked strobe, so that a strobe
+  // out of place before it cannot move or cancel it.
+  logic [3:0] since_locked;
+  logic [3:0] since_next;
+  logic       since_reached;
+
+  always_comb begin
+    if (rst || !enable) begin
+      since_next = '0;
+    end else if (strobe_locked) begin
+      since_next = 4'd1;
+    end else if (since_locked != 4'hf) begin
+      since_next = since_locked + 4'd1;
+    end else begin
+      since_next = since_locked;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    since_locked  <= since_next;
+    since_reached <= (since_next == snapshot_count[3:0]);
+  end
+
   logic snapshot_due;
 
   always_comb begin
@@ -124,7 +150,7 @@ module resampler
     end else if (snapshot_at_strobe) begin
       snapshot_due = strobe_locked;
     end else begin
-      snapshot_due = enable && locked && !strobe && snapshot_reached;
+      snapshot_due = enable && since_reached;
     end
   end
 
@@ -143,11 +169,14 @@ module resampler
   logic abort;
   logic done;
 
-  assign group_valid = word_ready && results_ready;
+  assign group_valid   = word_ready && results_ready;
+  assign group_formed  = take_word;
+  assign group_pending = word_ready;
 
   // An early snapshot waits for its strobe, a late one follows it. Anything
   // that does not fit that order drops the group rather than pair a word
-  // with samples of another instant.
+  // with samples of another instant. Once the word of a locked strobe is
+  // taken, a loss of lock no longer drops the group.
   always_comb begin
     word_next    = word_ready;
     pending_next = snapshot_pending;
@@ -196,7 +225,7 @@ module resampler
       results_next = 1'b1;
     end
 
-    if (rst || !enable || lost) begin
+    if (rst || !enable || (lost && !word_next)) begin
       take_word    = 1'b0;
       start        = 1'b0;
       abort        = 1'b1;
@@ -217,7 +246,7 @@ module resampler
       group_word <= strobe_word;
     end
     if (start) begin
-      group_ovr <= |history_ovr;
+      group_ovr <= |history_ovr[SPAN_OVR-1:0];
     end
   end
 

@@ -427,7 +427,7 @@ module ring_client
   logic [7:0]  status_error;
 
   assign status_ok    = 8'h80 + command;
-  assign status_error = 8'hC0 + command;
+  assign status_error = {2'b11, command[5:0]};
 
   // An access abandoned at the time-out may still finish later. Its done or
   // failed pulse comes while the sender is busy and is not waited for, so it
