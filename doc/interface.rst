@@ -88,15 +88,15 @@ section 7.4).
 
 Commands are 0x01 (read) and 0x02 (write). Any other command gets the error
 status. The status byte is 0x80 plus the command for success and 0xC0 plus the
-command for an error: an address that is not decoded, or an access to a
-domain that is not in service or in reset.
+low six bits of the command for an error: an address that is not decoded, or
+an access to a domain that is not in service or in reset.
 
 3.2 Register map
 ----------------
 
 Addresses are of 32-bit registers. Settings are staged and take effect in dp
-and cal at a write of COMMIT. Writes to bits that are not listed are ignored,
-and such bits read as 0.
+and cal at a write of COMMIT. A read of a setting returns its staged value.
+Writes to bits that are not listed are ignored, and such bits read as 0.
 
 ===========  ====================  ======  ====  ===========  ==========================================
 Address      Name                  Bits    Acc.  Default      Function
@@ -141,9 +141,10 @@ is ignored and answered without error.
 ------------------
 
 A 128-bit memory word is reached as four 32-bit registers, word 0 holding bits
-31:0. Writes of words 0 to 2 are held in the client; a write of word 3 writes
-the whole 128-bit word at once. Reads return the word's 32 bits as stored at
-the time of the read.
+31:0. Writes of words 0 to 2 are held in the client, and a write of word 3
+writes the whole 128-bit word at once. The client holds one copy of words 0 to
+2 for both windows, which the next word-3 write takes, at whatever address.
+Reads return the word's 32 bits as stored at the time of the read.
 
 =============  ===========================================================
 Window         Address bits
@@ -152,9 +153,10 @@ PAIR_STORE     0x4000 + phase[1:0] << 11 + block[0] << 10 + index[7:0] << 2 + wo
 TAP_STORE      0x8000 + phase[1:0] << 9 + point[6:0] << 2 + word[1:0]
 =============  ===========================================================
 
-Block 0 is SRAM A of the phase. A tap-set write sets the point's valid flag
-for that phase and is announced to dp like a solved set. A tap-store read goes
-to dp, which reads it under the read lock.
+Block 0 is SRAM A of the phase. Address bits 12:11 of TAP_STORE are ignored, so
+0x8800 to 0x9FFF repeat 0x8000 to 0x87FF. A tap-set write sets the point's
+valid flag for that phase and is announced to dp like a solved set. A tap-store
+read goes to dp, which reads it under the read lock.
 
 4 Resets
 ========
@@ -162,4 +164,8 @@ to dp, which reads it under the read lock.
 A reset of one domain alone has the effects listed in the specification,
 section 6.1. A ring access to a domain in reset gets the error status. The
 first access after a reset ends is served normally once the domain is in
-service; before that it gets the error status.
+service; before that it gets the error status. An access that meets a reset
+of its domain gets the error status, and a write so refused may still have
+been made. The ring client leaves reset through its two-stage synchronizer,
+so a packet whose first byte comes in the first two clk_ring cycles after
+rst_ring_n rises is neither answered nor forwarded.

@@ -110,7 +110,8 @@ tap offset     18     1/64 converter LSB
 
 A tap set holds ``TAPS`` taps and one offset. Tap j occupies bits
 [18j+17 : 18j] and the offset bits [18 TAPS + 17 : 18 TAPS] of a 128-bit
-word. Unused upper bits are written as 0 and ignored on read. The identity
+word. The solver writes unused upper bits as 0, a ring write stores them as
+written, and dp ignores them. The identity
 set has tap C equal to 65536, every other tap 0 and offset 0. At TAPS = 6 the
 set uses 126 bits, at TAPS = 4 90 bits.
 
@@ -213,7 +214,9 @@ of the sample captured at edge s - L, where L is the ``ref_latency`` setting
 default 100). A strobe is *locked* if the previous strobe came exactly
 ``ref_period`` cycles earlier. A pair group is formed only for a locked
 strobe. A strobe at any other spacing aborts the block under capture
-(section 4.4) and counts as a first strobe again.
+(section 4.4) and counts as a first strobe again. A strobe that is missing
+``ref_period`` cycles after the previous one also ends the lock and aborts the
+block, and DP_STATUS then reads lock 0 and count 0.
 
 4.2 Interpolation
 -----------------
@@ -266,9 +269,10 @@ section 4.3, so a group takes 13 TAPS + 2 steps. ``ref_period`` must therefore
 be at least 13 TAPS + 21 (73 at TAPS = 4, 86 at TAPS = 5), and ``ref_latency``
 must not exceed ``ref_period`` + 8. The results and the word are each held
 until both are present, so any latency from 0 to 99 cycles works and the next
-snapshot never overwrites a snapshot in use. The group is handed to the block
-controller 85 - L cycles after the strobe, or one cycle after it for L of 84
-or more.
+snapshot never overwrites a snapshot in use. The group reaches the block
+controller 13 TAPS + 21 - L cycles after the edge that captures the strobe
+(73 - L at TAPS = 4), or 2 cycles after it where that is less, and is handed
+to the crossing three cycles later (section 4.3).
 
 ``over_range`` is set in all four pairs of a group if adc_ovr was set for any
 sample of the span above.
@@ -309,8 +313,11 @@ route.
 A block is 256 pair groups. The dp block controller counts groups once dp is
 in service (section 6.2). The first group of a block carries ``first``, the
 256th carries ``last``, and the next locked strobe starts the next block. A
-strobe lost from lock, a point change or a dp reset aborts the block under
-capture; nothing marks the abort, and the next group sent carries ``first``.
+strobe lost from lock, a point change, a dp reset or a group lost at a busy
+crossing aborts the block under capture. Nothing marks the abort, and the next
+group sent carries ``first``. A group whose strobe was locked is still sent
+when the block is aborted before it leaves, and the abort acts on the groups
+after it. A dp reset drops every group in flight.
 The dp block controller sends, immediately after the first group of every
 block, the four active tap sets as a *current-set* transfer (section 7.1).
 The block boundary of section 3.3 is the cycle in which the group with
@@ -474,7 +481,9 @@ announced to dp (section 7.3). The solve of a phase, from its first pair read
 to its tap-set write, takes 2,034 clk_cal cycles at TAPS = 4 (512 reads, the
 accumulator's drain and 1,511 solver cycles), against a budget of 3,000 and a
 limit of 4,000. Its length does not depend on the data unless a floor stops
-the factorization early. SOLVE_CYCLES reports the longest phase of the last
+the factorization early. A phase that writes no set ends one cycle earlier,
+at the end of its factorization, and a write that waits for the read lock adds
+the cycles it waits. SOLVE_CYCLES reports the longest phase of the last
 solve.
 
 6 Resets, service and settings
@@ -494,8 +503,9 @@ Reset       Effect
 rst_dp_n    sample pipeline and out_valid cleared, block under capture aborted,
             dp settings copy and active taps invalid, requests to cal dropped
 rst_cal_n   collection stopped, solve abandoned without a write, valid flags
-            cleared (every point runs identity until solved or written again),
-            cal settings copy invalid
+            cleared (every point reads as identity until solved or written
+            again, while dp keeps the sets it holds until its next read), cal
+            settings copy invalid
 rst_ring_n  ring client idle, staging and committed registers to their
             defaults; dp and cal keep their copies until the next commit
 ==========  =================================================================
@@ -508,8 +518,10 @@ the ring client and accepts no transfer until it has one. dp then reads the
 current point's sets into the active registers, clears its pipeline and only
 then raises out_valid and forms pairs. out_valid rises 9 cycles after the
 first sample that passes the active taps and stays high while dp is in
-service. cal accepts groups and ring memory accesses only once it has its copy.
-A domain whose ring client is held in reset waits in that state. dp takes a
+service. The window of the first valid output takes the samples of the cycle
+before it as they came. cal accepts groups and ring memory accesses only once
+it has its copy. A domain whose ring client is held in reset waits in that
+state. dp takes a
 settings copy only between two tap-store reads, and it also waits for the
 read lock while cal is held in reset. cal grants the lock from the end of its
 own reset, because its valid flags are clear then and it writes nothing before
@@ -522,7 +534,8 @@ formed, but out_valid stays high and the strobe lock is kept.
 Settings are written into staging registers by the ring and copied into the
 committed registers by a write to COMMIT. A commit sends the committed set to
 dp and to cal, each over its own crossing. The destinations use their copies
-from the cycle in which they take them.
+from the cycle in which they take them. A group formed while dp takes a new
+ref_latency may use the old or the new value.
 
 7 Crossings
 ===========
