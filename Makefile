@@ -24,6 +24,10 @@ export RTL_FILES
 
 SDC_FILES := constraints/interfaces.sdc constraints/func.sdc \
              constraints/shift.sdc constraints/capture.sdc
+
+# The stages read func.sdc and shift.sdc. capture.sdc reaches only the tree
+# stage's clock report, which changes no database.
+FLOW_SDC  := constraints/interfaces.sdc constraints/func.sdc constraints/shift.sdc
 PLATFORM  := flow/platform.tcl
 
 # Coverage runs in CI from RTL freeze on
@@ -57,15 +61,15 @@ $(BUILD)/3_pdn.hash: $(BUILD)/2_floorplan.odb FORCE
 	@$(STAMP) $@ $< flow/pdn.tcl flow/floorplan.cfg $(PLATFORM)
 
 $(BUILD)/4_scan.hash: $(BUILD)/3_pdn.odb FORCE
-	@$(STAMP) $@ $< flow/scan_swap.tcl flow/floorplan.cfg $(PLATFORM) $(SDC_FILES)
+	@$(STAMP) $@ $< flow/scan_swap.tcl flow/floorplan.cfg $(PLATFORM) $(FLOW_SDC)
 
 $(BUILD)/5_place.hash: $(BUILD)/4_scan.odb FORCE
-	@$(STAMP) $@ $< flow/place.tcl flow/floorplan.cfg $(PLATFORM) $(SDC_FILES)
+	@$(STAMP) $@ $< flow/place.tcl flow/floorplan.cfg $(PLATFORM) $(FLOW_SDC)
 
-BACKEND := flow/backend.cfg flow/clock_tree.tcl flow/floorplan.cfg $(PLATFORM) $(SDC_FILES)
+BACKEND := flow/backend.cfg flow/clock_tree.tcl flow/floorplan.cfg $(PLATFORM) $(FLOW_SDC)
 
 $(BUILD)/6_stitch.hash: $(BUILD)/5_place.odb FORCE
-	@$(STAMP) $@ $< flow/scan_stitch.tcl flow/floorplan.cfg $(PLATFORM) $(SDC_FILES)
+	@$(STAMP) $@ $< flow/scan_stitch.tcl flow/floorplan.cfg $(PLATFORM) $(FLOW_SDC)
 
 $(BUILD)/7_cts.hash: $(BUILD)/6_stitch.odb FORCE
 	@$(STAMP) $@ $< flow/cts.tcl flow/cts_shift.tcl $(BACKEND)

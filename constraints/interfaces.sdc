@@ -51,7 +51,7 @@ proc chain_clock {port} {
 }
 
 # Half a period each way at every chain end, and on the test controls
-proc scan_port_budgets {} {
+proc scan_port_budgets {{controls {scan_en test_mode}}} {
     set inputs  [dict create]
     set outputs [dict create]
     foreach port [get_ports scan_in*] {
@@ -75,8 +75,8 @@ proc scan_port_budgets {} {
     }
 
     set outside [at_mean_arrival scan_clk]
-    set_input_delay {*}$outside -max 5000 [get_ports {scan_en test_mode}]
-    set_input_delay {*}$outside -min 0    [get_ports {scan_en test_mode}]
+    set_input_delay {*}$outside -max 5000 [get_ports $controls]
+    set_input_delay {*}$outside -min 0    [get_ports $controls]
 }
 
 # ----------------------------------------------------------------------------
