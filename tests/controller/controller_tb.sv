@@ -17,13 +17,11 @@ module controller_tb;
 
   // Clock edges, ps. scan_clk edges sit at least 250 ps from every clk_dp and
   // clk_cal edge, so each edge at a controller output can be traced to the
-  // input edge that caused it.
+  // input edge that caused it. clk_ring comes from ring_clock.
   localparam int DP_HALF       = 500;
   localparam int DP_START      = 137;
   localparam int CAL_HALF      = 625;
   localparam int CAL_START     = 411;
-  localparam int RING_HALF     = 10000;
-  localparam int RING_START    = 3730;
   localparam int SCAN_HALF     = 5000;
   localparam int SCAN_RISE     = 6387;
 
@@ -34,10 +32,11 @@ module controller_tb;
   // Each capture is 12 shift cycles and a 40 ns capture window, 16 scan_clk
   // periods in all. scan_en falls between 1.7 and 5.3 ns after a scan_clk
   // falling edge, at offsets of 4 ns x k / 17, which puts the fall at 16
-  // distinct phases of clk_dp and of clk_cal in every group of 16.
+  // distinct phases of clk_dp and of clk_cal in every group of 16. The last
+  // group is the ring pattern, with both counts 0.
   localparam int SHIFT_CYCLES  = 12;
   localparam int SLOT_CYCLES   = 16;
-  localparam int GROUPS        = 3;
+  localparam int GROUPS        = 4;
   localparam int PER_GROUP     = 16;
   localparam int FALL_BASE     = 1700;
   localparam int FALL_SPAN     = 4000;
@@ -45,7 +44,7 @@ module controller_tb;
 
   logic       clk_dp;
   logic       clk_cal;
-  logic       clk_ring;
+  wire        clk_ring;
   logic       scan_clk;
   logic       scan_en;
   logic       test_mode;
@@ -116,15 +115,6 @@ module controller_tb;
   end
 
   initial begin
-    clk_ring = 1'b0;
-    #(RING_START);
-    forever begin
-      clk_ring = ~clk_ring;
-      #(RING_HALF);
-    end
-  end
-
-  initial begin
     scan_clk = 1'b0;
     #(SCAN_RISE);
     forever begin
@@ -132,6 +122,15 @@ module controller_tb;
       #(SCAN_HALF);
     end
   end
+
+  ring_clock ring (
+    .test_mode       (test_mode),
+    .scan_en         (scan_en),
+    .scan_clk        (scan_clk),
+    .test_dp_pulses  (test_dp_pulses),
+    .test_cal_pulses (test_cal_pulses),
+    .clk_ring        (clk_ring)
+  );
 
   // ==========================================================================
   // Edge log
@@ -153,8 +152,8 @@ module controller_tb;
 
   int slot_start;
   int fall_time;
-  int dp_counts  [GROUPS] = '{1, 2, 0};
-  int cal_counts [GROUPS] = '{2, 0, 1};
+  int dp_counts  [GROUPS] = '{1, 2, 0, 0};
+  int cal_counts [GROUPS] = '{2, 0, 1, 0};
 
   initial begin
     test_mode       = 1'b0;

@@ -4,6 +4,7 @@
 # ============================================================================
 
 import argparse
+import bisect
 import gzip
 import json
 import os
@@ -25,6 +26,7 @@ MIN_SHARE = 0.45
 MAX_SHARE = 0.55
 PHASE_BINS = 8
 MATCH_PS = 40
+RING_CLEAR = 1000
 KIT_FILES = ["AO", "INVBUF", "OA", "SIMPLE", "SEQ"]
 
 ROOTS = {
@@ -263,7 +265,7 @@ def write_probes(target, paths, tree):
 # ============================================================================
 
 def read_log(text):
-    edges = {}
+    edges = {"scan_en": []}
     captures = []
     shift_starts = []
     phases = {}
@@ -282,9 +284,11 @@ def read_log(text):
             phases[fields[0]] = int(fields[1])
         elif kind == "scan_en":
             shift_starts.append(int(fields[0]))
+            edges["scan_en"].append((int(fields[0]), "1"))
         elif kind == "capture":
             captures.append({"index": int(fields[0]), "dp": int(fields[1]), "cal": int(fields[2]),
                              "fall": int(fields[3])})
+            edges["scan_en"].append((int(fields[3]), "0"))
         elif kind == "done":
             done = int(fields[0])
     if done is None:
@@ -296,6 +300,7 @@ def read_log(text):
         if not later:
             fail(f"capture {capture['index']} has no following shift")
         capture["rise"] = later[0]
+    phases["done"] = done
     return edges, captures, phases
 
 
@@ -305,6 +310,11 @@ def between(edges, start, stop):
 
 def last_before(edges, when, level):
     found = [time_ for time_, value in edges if time_ <= when and value == level]
+    return found[-1] if found else None
+
+
+def level_at(edges, when):
+    found = [value for time_, value in edges if time_ <= when]
     return found[-1] if found else None
 
 
@@ -445,20 +455,128 @@ def check_probe(checks, corner, probe, domain, edges, captures, phases):
                + f" of {PHASE_BINS} phase bins")
 
 
-def check_ring(checks, corner, edges, captures):
-    # In capture the ring root passes clk_ring and never scan_clk
-    source = edges["ring_in"]
+def ring_windows(captures):
+    # A ring pattern has both pulse counts at 0
+    return [capture for capture in captures if capture["dp"] == 0 and capture["cal"] == 0]
+
+
+def in_ring_window(windows, when):
+    return next((capture for capture in windows
+                 if capture["fall"] + RING_CLEAR <= when <= capture["rise"] - RING_CLEAR), None)
+
+
+def scan_en_place(edges, captures, when):
+    found = [(time_, level) for time_, level in edges["scan_en"] if time_ <= when]
+    if not found:
+        return "before the first shift"
+    edge, level = found[-1]
+    key = "fall" if level == "0" else "rise"
+    owner = [capture["index"] for capture in captures if capture[key] == edge]
+    label = f"capture {owner[0]}" if owner else "first shift"
+    return f"{when - edge} ps after scan_en {moves(level)} ({label})"
+
+
+def moves(level):
+    return "rises" if level == "1" else "falls"
+
+
+def lags(sources, out):
+    # Median delay from each source edge to the next output edge of its level
+    found = {}
+    for level in "01":
+        times = [when for when, value in out if value == level]
+        delays = []
+        for when in (time_ for time_, value in sources if value == level):
+            after = bisect.bisect_left(times, when)
+            if after < len(times):
+                delays.append(times[after] - when)
+        found[level] = statistics.median(delays) if delays else None
+    return found
+
+
+def check_ring(checks, corner, edges, captures, phases):
+    ring = edges["ring_in"]
+    scan = edges["scan"]
     out = edges["ring_out"]
-    misses = []
-    seen = 0
-    for capture in captures:
-        first = capture["fall"] + SCAN_PERIOD // 2
-        for when, level in between(out, first, capture["rise"]):
-            seen += 1
-            cause = last_before(source, when, level)
-            if cause is None or when - cause > 500:
-                misses.append(f"capture {capture['index']}: ring edge at {when} ps")
-    checks.add(corner, "ring_out", "capture", misses, f"{seen} clk_ring edges in capture windows")
+    start = phases["func"]
+    windows = ring_windows(captures)
+
+    # clk_ring as the test procedure gives it
+    held_misses = []
+    for when, level in edges["scan_en"]:
+        high = [name for name, clock in (("clk_ring", ring), ("scan_clk", scan))
+                if level_at(clock, when) != "0"]
+        if high:
+            held_misses.append(f"{' and '.join(high)} high as scan_en {moves(level)} at {when} ps")
+    pulses = {capture["index"]: "" for capture in windows}
+    for when, level in between(ring, phases["test"], phases["done"]):
+        capture = in_ring_window(windows, when)
+        if capture is None:
+            held_misses.append(f"clk_ring {moves(level)} at {when} ps, "
+                               + scan_en_place(edges, captures, when))
+        else:
+            pulses[capture["index"]] += level
+    for index, levels in pulses.items():
+        if levels != "10":
+            held_misses.append(f"capture {index}: clk_ring edges {levels or 'none'} for one pulse")
+    moved = len(between(ring, phases["test"], phases["done"]))
+    checks.add(corner, "ring_in", "held", held_misses,
+               f"{len(edges['scan_en'])} scan_en edges, {moved} clk_ring edges in test mode, "
+               f"{len(windows)} ring patterns")
+
+    unknown = [when for when, level in out if level not in "01" and when >= start]
+    checks.add(corner, "ring_out", "known", unknown, f"{len(out)} edges, {len(unknown)} unknown after reset")
+
+    # Edges the procedure's clocks give at the root: clk_ring in functional
+    # mode and in the pulse of a ring pattern, scan_clk in shift
+    ring_given = [(when, level) for when, level in between(ring, start, phases["done"])
+                  if when < phases["test"] or in_ring_window(windows, when)]
+    scan_given = [(when, level) for when, level in between(scan, phases["test"], phases["done"])
+                  if level_at(edges["scan_en"], when) == "1"]
+    ring_lag = lags(ring_given, out)
+    scan_lag = lags(scan_given, out)
+    if None in ring_lag.values() or None in scan_lag.values():
+        checks.add(corner, "ring_out", "edges", ["no clk_ring or no scan_clk edge reaches the root"], "")
+        return
+
+    # Every given edge meets exactly one root edge within MATCH_PS
+    known = [(when, level) for when, level in between(out, start, phases["done"]) if level in "01"]
+    times = [when for when, _ in known]
+    used = set()
+    lost = {"clk_ring": [], "scan_clk": []}
+    for name, given, lag in (("clk_ring", ring_given, ring_lag), ("scan_clk", scan_given, scan_lag)):
+        for when, level in given:
+            target = when + lag[level]
+            first = bisect.bisect_left(times, target - MATCH_PS)
+            last = bisect.bisect_right(times, target + MATCH_PS)
+            match = next((number for number in range(first, last)
+                          if number not in used and known[number][1] == level), None)
+            if match is None:
+                lost[name].append(f"{name} {moves(level)} at {when} ps and the root does not follow, "
+                                  + scan_en_place(edges, captures, when))
+            else:
+                used.add(match)
+    checks.add(corner, "ring_out", "shift", lost["scan_clk"],
+               f"scan_clk delay {scan_lag['1']:.0f}/{scan_lag['0']:.0f} ps (rise/fall)")
+    checks.add(corner, "ring_out", "ring", lost["clk_ring"],
+               f"clk_ring delay {ring_lag['1']:.0f}/{ring_lag['0']:.0f} ps (rise/fall), "
+               f"{len(windows)} ring pulses")
+
+    # No other root edge, from reset release and across every scan_en edge
+    extra = []
+    for number, (when, level) in enumerate(known):
+        if number in used:
+            continue
+        causes = []
+        for name, clock in (("clk_ring", ring), ("scan_clk", scan)):
+            cause = last_before(clock, when, level)
+            if cause is not None and when - cause <= 500:
+                causes.append(f"{name} at {cause} ps")
+        extra.append(f"root {moves(level)} at {when} ps, " + scan_en_place(edges, captures, when)
+                     + f", after {' or '.join(causes) or 'no clock edge'}")
+    checks.add(corner, "ring_out", "edges", extra,
+               f"{len(known)} root edges, all from clk_ring or scan_clk" if not extra
+               else f"{len(extra)} of {len(known)} root edges not given by the procedure's clocks")
 
 
 # ============================================================================
@@ -472,7 +590,8 @@ def main():
     parser.add_argument("--tree", action="store_true",
                         help="the database has its clock trees; also check one register clock pin")
     parser.add_argument("--corners", nargs="+", default=["SS", "FF"], choices=["SS", "FF"])
-    parser.add_argument("--case", type=Path, help="bad-input folder with netlist_edits.json")
+    parser.add_argument("--case", type=Path,
+                        help="bad-input folder with netlist_edits.json, ring_clock.sv or both")
     parser.add_argument("--build", type=Path, default=ROOT / "build" / "pulsesim" / "run",
                         help="folder for netlists, SDF, models and logs")
     parser.add_argument("--timeout", type=int, default=600, help="limit per tool, seconds")
@@ -496,14 +615,21 @@ def main():
     if args.tree and not args.source.name.endswith(".odb"):
         fail("--tree needs a database")
     edits = []
+    ring_source = HERE / "ring_clock.sv"
     if args.case is not None:
         edit_file = args.case / "netlist_edits.json"
-        if not edit_file.is_file():
-            fail(f"missing {edit_file}")
-        edits = json.loads(edit_file.read_text())["edits"]
+        case_ring = args.case / "ring_clock.sv"
+        if not edit_file.is_file() and not case_ring.is_file():
+            fail(f"no netlist_edits.json or ring_clock.sv in {args.case}")
+        if edit_file.is_file():
+            edits = json.loads(edit_file.read_text())["edits"]
+        if case_ring.is_file():
+            ring_source = case_ring
+            print(f"stimulus  clk_ring from {ring_source}")
     bench = HERE / "controller_tb.sv"
-    if not bench.is_file():
-        fail(f"missing {bench}")
+    for needed in (bench, ring_source):
+        if not needed.is_file():
+            fail(f"missing {needed}")
 
     print(f"source    {args.source}{' (clock trees)' if args.tree else ''}")
     args.netlist = args.source
@@ -533,7 +659,7 @@ def main():
         # Compile
         model = folder / "controller_tb.vvp"
         model.unlink(missing_ok=True)
-        sources = [bench, folder / "probes.sv", netlist, folder / "cells.v"]
+        sources = [bench, ring_source, folder / "probes.sv", netlist, folder / "cells.v"]
         compiled, compile_time = run_tool(
             ["iverilog", "-g2012", "-gspecify", "-ginterconnect", "-s", "controller_tb",
              f"-DCONTROLLER_TOP={args.top}", "-o", str(model)] + [str(path) for path in sources],
@@ -560,7 +686,7 @@ def main():
             check_probe(checks, corner, f"{domain}_out", domain, edges, captures, phases)
             if args.tree:
                 check_probe(checks, corner, f"{domain}_sink", domain, edges, captures, phases)
-        check_ring(checks, corner, edges, captures)
+        check_ring(checks, corner, edges, captures, phases)
 
     # Verdict
     for corner, probe, name, verdict, detail, misses in checks.rows:
