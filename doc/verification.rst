@@ -894,7 +894,10 @@ The check in ``tests/controller/`` simulates the root gates of both clock
 controllers and the ring clock mux at the block's input ports, with SDF
 delays, and shows that a capture gives exactly the programmed number of
 full-width clock pulses and passes no scan_clk edge. It covers the scan_en
-timing of design review finding R7 and the enable latch of finding T1.
+timing of design review finding R7 and the enable latch of finding T1. The
+ring clock mux is a plain mux on test_mode and scan_en, so the check also
+shows that its output moves only with the edges of clk_ring and scan_clk
+that the test procedure gives, across every scan_en edge.
 
 7.1 Netlist and delays
 ----------------------
@@ -959,13 +962,13 @@ scan_clk    10 ns     6.387 ns
 ==========  ========  ===========
 
 The resets are released at 5.2 ns and the block runs in functional mode until
-test_mode rises at 22.687 ns, with every clock low. Then 48 captures follow.
+test_mode rises at 22.687 ns, with every clock low. Then 64 captures follow.
 Each one has 12 scan_clk cycles of shift and a capture window of 40 ns, from
 the fall of scan_en to its rise, both in the low phase of scan_clk. scan_en
 falls 1.7 + 4k / 17 ns after a scan_clk falling edge, for k = 0 to 15 in each
 group of 16 captures. This places the fall at 16 different phases of clk_dp
-and of clk_cal in every group. The pulse counts of the three groups are given
-below.
+and of clk_cal in every group. The pulse counts of the four groups are given
+below. The last group holds the ring patterns, in which both counts are 0.
 
 ========  ==============  ===============
 Captures  test_dp_pulses  test_cal_pulses
@@ -973,7 +976,18 @@ Captures  test_dp_pulses  test_cal_pulses
 0 to 15   1               2
 16 to 31  2               0
 32 to 47  0               1
+48 to 63  0               0
 ========  ==============  ===============
+
+clk_ring is driven as the test procedure gives it (Bloemhof-IMC integration
+notes, section 6). It runs in functional mode only, and its last edge there
+falls at 13.73 ns. It is then held low through shift, through every scan_en
+edge and through every clk_dp or clk_cal pattern. In each ring pattern it
+gives one pulse of 10 ns, which rises 2.5 ns after the first scan_clk rise of
+the capture window. The pulse therefore starts 3.7 to 7.2 ns after scan_en
+falls and ends 23 ns before scan_en rises. The module ``ring_clock.sv`` drives
+clk_ring, so a bad input can replace the stimulus without a change to the
+testbench.
 
 7.3 Checks
 ----------
@@ -997,8 +1011,27 @@ scan_clk    no output edge within 40 ps of the shift delay after any
             scan_clk edge in the capture window
 resume      the first output rise after scan_en rises follows a scan_clk rise
 phases      the scan_en falls cover all eight eighths of T for each count
-ring        every clk_ring_root edge in a capture window follows clk_ring
 ==========  ==================================================================
+
+The ring clock root is checked from the reset release to the end of the run,
+so every scan_en edge, rising and falling, lies inside the checked time. A
+root edge is given by the procedure when it follows a clk_ring edge in
+functional mode or in the pulse of a ring pattern, or a scan_clk edge while
+scan_en is high, within 40 ps of the median delay of that clock and edge
+direction. Each given edge must be matched by one root edge of the same
+direction. The checks on clk_ring and on the ring root are listed below.
+
+==========  =========  =======================================================
+Probe       Check      Pass condition
+==========  =========  =======================================================
+clk_ring    held       clk_ring and scan_clk low at every scan_en edge, no
+                       clk_ring edge in test mode except one pulse in each
+                       ring pattern, at least 1 ns from both scan_en edges
+ring root   known      no unknown level after the reset release
+ring root   shift      every scan_clk edge in shift reaches the root
+ring root   ring       every given clk_ring edge reaches the root
+ring root   edges      no root edge other than the given ones
+==========  =========  =======================================================
 
 7.4 Running
 -----------
@@ -1016,22 +1049,27 @@ per tool are failures. Build products go to ``build/pulsesim/run``.
    python3 tests/controller/run.py --source build/flow/1_synth.v
    python3 tests/controller/run.py --source build/flow/10_final.odb --tree
 
-A bad input is a folder with ``netlist_edits.json``. Its edits name
-instances as the database does and are made in OpenROAD before any delay is
-written, so a changed cell or wire has its own delays. An edit moves a pin
-to a named net or to the net of another pin, or swaps a cell for one with
-the same pins. The bad inputs are listed below.
+A bad input is a folder with ``netlist_edits.json``, ``ring_clock.sv`` or
+both, given with ``--case``. The edits name instances as the database does
+and are made in OpenROAD before any delay is written, so a changed cell or
+wire has its own delays. An edit moves a pin to a named net or to the net of
+another pin, or swaps a cell for one with the same pins. A ``ring_clock.sv``
+in the folder is compiled in place of the testbench's own. The bad inputs are
+listed below.
 
-==========================  ===================================================
-Input                       Edit in both controllers
-==========================  ===================================================
-``controller_bad/``         enable latch replaced by a rising-edge flop
-                            (DFFHQx4)
-``controller_unlatched/``   root gate enable taken from the latch input, so
-                            from the pulse generator flop
-``controller_scan_en/``     latch input on the inverse of raw scan_en (the A3
-                            net), the design that finding R7 rejects
-==========================  ===================================================
+============================  =================================================
+Input                         Change
+============================  =================================================
+``controller_bad/``           enable latch of both controllers replaced by a
+                              rising-edge flop (DFFHQx4)
+``controller_unlatched/``     root gate enable of both controllers taken from
+                              the latch input, so from the pulse generator flop
+``controller_scan_en/``       latch input of both controllers on the inverse of
+                              raw scan_en (the A3 net), the design that finding
+                              R7 rejects
+``controller_ring_free/``     clk_ring running free at 20 ns through shift and
+                              every capture, as before the ring patterns
+============================  =================================================
 
 .. code-block:: sh
 
@@ -1041,25 +1079,41 @@ Input                       Edit in both controllers
 7.5 Results
 -----------
 
-The table below gives the runs at SS and FF on the RTL. Times are wall-clock
-times of the script.
+The table below gives the runs at SS and FF on the RTL and on the block's
+synthesized netlist (``build/flow/1_synth.v``). Times are wall-clock times of
+the script.
 
-==========  ==========================  ======  ===================================  ======
-Source      Input                       Result  Checks missed                        Time
-==========  ==========================  ======  ===================================  ======
-``rtl/``    good                        pass    none (34 checks)                     30 s
-``rtl/``    ``controller_bad/``         fail    count and width of both controllers  29 s
-``rtl/``    ``controller_unlatched/``   fail    count and width of both controllers  34 s
-``rtl/``    ``controller_scan_en/``     fail    count of both controllers            34 s
-==========  ==========================  ======  ===================================  ======
+=============  ============================  ======  ===================================  ======
+Source         Input                         Result  Checks missed                        Time
+=============  ============================  ======  ===================================  ======
+``rtl/``       good                          pass    none (42 checks)                     16 s
+``rtl/``       ``controller_bad/``           fail    count and width of both controllers  14 s
+``rtl/``       ``controller_unlatched/``     fail    count and width of both controllers  13 s
+``rtl/``       ``controller_scan_en/``       fail    count of both controllers            14 s
+``rtl/``       ``controller_ring_free/``     fail    clk_ring held, ring root edges       15 s
+``1_synth.v``  good                          pass    none (42 checks)                     28 s
+``1_synth.v``  ``controller_ring_free/``     fail    clk_ring held, ring root edges       28 s
+=============  ============================  ======  ===================================  ======
 
-On the RTL both controllers give exactly 1 or 2 pulses, or none, in all 48
+On the RTL both controllers give exactly 1 or 2 pulses, or none, in all 64
 captures at both corners, with scan_en falling in all eight phase bins. The
 narrowest phase of any capture pulse is 0.500 T at SS and at FF, and no
 scan_clk edge reaches either output in a capture window. The delay from the
 clock port to the controller output in functional mode is 46 ps at SS and
-24 ps at FF, driver and root gate included. The block's synthesized
-netlist, with the same controller RTL, passes all 34 checks as well (63 s).
+24 ps at FF, driver and root gate included.
+
+All 1,572 edges of the ring root from the reset release on are given by the
+procedure's clocks, on both sources and at both corners. The delays to the
+ring root are listed below (rise/fall).
+
+=============  ======  ================  ================
+Source         Corner  From clk_ring     From scan_clk
+=============  ======  ================  ================
+``rtl/``       SS      27/32 ps          33/35 ps
+``rtl/``       FF      16/18 ps          19/20 ps
+``1_synth.v``  SS      15/21 ps          18/22 ps
+``1_synth.v``  FF      9/12 ps           11/12 ps
+=============  ======  ================  ================
 
 With the flop in place of the latch the enable changes just after the clock
 rises at the root gate. The first capture pulse of clk_dp is then 0.442 T
@@ -1067,6 +1121,24 @@ wide at SS and a runt of 0.061 T follows the last, so every capture with
 pulses programmed has one pulse too many. Without the latch the figures are 0.423 T and 0.075 T. With
 raw scan_en at the latch the gate stays open for the whole window and clk_dp
 gives 39 or 40 pulses where 1 is programmed.
+
+With clk_ring running free at 20 ns, clk_ring is high at 101 of the 129
+scan_en edges. The ring root then moves with the mux select alone, with no
+clock edge behind it: it falls 76 ps after every one of the 65 scan_en rises
+and rises 78 ps after 36 of the 64 falls (SS). Another 175 root edges follow
+clk_ring inside capture windows and one follows it before the first shift,
+277 edges in all at each corner and on both sources. The first lines at SS
+on the RTL are given below. The earlier ring check, which started 5 ns after
+each scan_en fall and accepted every edge that followed clk_ring, passed on
+this stimulus.
+
+.. code-block:: text
+
+   SS  ring_out  edges     FAIL  277 of 1870 root edges not given by the procedure's clocks
+       root rises at 23757 ps, before the first shift, after clk_ring at 23730 ps
+       root falls at 32076 ps, 76 ps after scan_en rises (first shift), after no clock edge
+       root rises at 151778 ps, 78 ps after scan_en falls (capture 0), after no clock edge
+       root falls at 153762 ps, 2062 ps after scan_en falls (capture 0), after clk_ring at 153730 ps
 
 The earlier runs on the placed and routed databases of runs B1 and R1 were
 made on the previous controller (an ICG and two AO22 mux levels). All 66
@@ -1088,3 +1160,11 @@ and do not follow the input slew of the moment. The RTL source and the placed
 database have no clock tree, so their delays end at the controller output,
 and the RTL source has no wires. Only one register clock pin per domain is
 simulated behind the tree.
+
+The ring registers are not simulated, so nothing shows what a ring pattern
+captures. The ring root is checked only against the one clk_ring pulse that
+the testbench gives in a ring pattern, placed 3.7 ns or more from both
+scan_en edges. A pulse nearer to a scan_en edge, and a scan_en edge with
+scan_clk high, are not simulated. The check with this clk_ring has not been
+run on a database, so the arrival of scan_en at the ring mux through the
+layout's scan_en tree is not covered.
