@@ -24,7 +24,7 @@ set_dont_use $dont_use
 # Scan enable tree
 # ============================================================================
 
-# Case analysis holds scan_en in every mode, so no repair so far has seen
+# func.sdc holds scan_en by case analysis, so no repair so far has seen
 # its 18,500 loads. The constant is lifted for the one repair that builds
 # its buffer tree, and set again.
 unset_case_analysis [get_ports scan_en]

@@ -65,7 +65,7 @@ detailed_placement
 buffer_bare_inputs $block $repair(port_buffer) groute
 split_slow_clock_leaves $block $repair(clock_leaf_buffer) $repair(clock_sink_slew_ss) groute
 estimate_parasitics -global_routing
-# test_mode and scan_en are held by case analysis in every mode, so
+# func.sdc holds test_mode and scan_en by case analysis, so
 # repair_design does not see the nets they drive to the three clock
 # controllers (0.35 to 0.50 ns of slew at SS in runs B1 and R1). The
 # constants are lifted for this repair, as for scan_en in groute.tcl, and

@@ -74,9 +74,9 @@ proc hold_sram_clock_gates {gates stage} {
 
 # Inputs that switch and meet logic with no buffer between get one at their
 # pin. Clock ports feed the tree's root buffers or the clock controllers'
-# muxes, and test_mode and scan_en are held by case analysis in every mode.
+# muxes, and test_mode is held by case analysis in every mode.
 proc buffer_bare_inputs {block buffer stage} {
-    set skip {clk_dp clk_cal clk_ring scan_clk test_mode scan_en}
+    set skip {clk_dp clk_cal clk_ring scan_clk test_mode}
     set count 0
     set dbu  [$block getDbUnitsPerMicron]
     set core [$block getCoreArea]
