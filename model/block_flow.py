@@ -8,7 +8,7 @@ import numpy as np
 
 from imc_model import (
     BLOCK_PAIRS, PHASES, Pair, accumulate, band_sums, full_rate_stream,
-    identity_set, interpolate, interpolation_span, solve,
+    identity_set, interpolate, over_range_span, solve,
 )
 
 # ----------------------------------------------------------------------------
@@ -71,7 +71,7 @@ def stream(case):
 
 
 def over_range(ovr, cycle, taps):
-    first, last = interpolation_span(taps)
+    first, last = over_range_span(taps)
     low = max(cycle + first, 0)
     high = min(cycle + last, ovr.shape[0] - 1)
     if high < low:

@@ -327,6 +327,17 @@ def interpolation_span(taps):
     return min(cycles), max(cycles)
 
 
+def over_range_span(taps):
+    """First and last cycle, relative to the instant's cycle, whose adc_ovr
+    sets over_range."""
+    # At TAPS = 4 channel 3 still reads cycle -9, but the specification
+    # starts the span at -8 there, so its flag is not counted.
+    first, last = interpolation_span(taps)
+    if taps == 4:
+        first = -8
+    return first, last
+
+
 def band_sums(x, cycle):
     instant = 4 * (MARGIN + cycle)
     centre = int(x[instant])

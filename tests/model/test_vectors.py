@@ -104,3 +104,10 @@ def test_over_range_covers_the_snapshot():
     ovr = np.zeros((60, 4), dtype=np.int64)
     ovr[20, 3] = 1
     assert [over_range(ovr, cycle, 5) for cycle in (11, 12, 28, 29, 30)] == [0, 1, 1, 1, 0]
+
+
+def test_over_range_span_at_four_taps():
+    from block_flow import over_range
+    ovr = np.zeros((60, 4), dtype=np.int64)
+    ovr[20, 3] = 1
+    assert [over_range(ovr, cycle, 4) for cycle in (11, 12, 28, 29)] == [0, 1, 1, 0]
