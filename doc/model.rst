@@ -128,8 +128,8 @@ last.
 ----------
 
 The first strobe of a stimulus is never locked. Every later strobe is
-locked when it comes exactly 100 rows after the previous strobe, and only a
-locked strobe forms a pair group. The first locked strobe (normally the
+locked when it comes exactly REF_PERIOD rows after the previous strobe (100
+in every case but ``period``), and only a locked strobe forms a pair group. The first locked strobe (normally the
 second strobe of the stimulus) starts block 1. A block is 256 groups, and
 the locked strobe after its last group starts the next block. A strobe at
 any other spacing, a point change or a reset aborts the block under capture,
@@ -232,26 +232,28 @@ CAL_STATUS bit 8 to clear before it reads the status and the stores.
 2.9 Cases
 ---------
 
-The cases below are written by ``python3 model/gen_cases.py`` (522,840 rows
+The cases below are written by ``python3 model/gen_cases.py`` (618,840 rows
 in all). The signals and the converter mismatch are given in section 3.
 The first strobe is at row 150 and the reference latency is 40 cycles
 unless stated otherwise.
 
-==========  =======  ==  ======  =========================================================
-Case        Rows     K   Blocks  Content
-==========  =======  ==  ======  =========================================================
-workload    77,400   3   3       broadband input, generations 1 and 2 from blocks 1 and 2
-floors      103,000  1   4       quiet block, all-over-range block, strobe-locked tone, weak channel 3
-tone        77,400   3   3       two broadband blocks, then a 97.3 MHz tone block
-latency     54,200   2   2       block at ref_latency 95, gap, block at ref_latency 2
-point       77,840   1   2       point 1 committed in mid-block, displaced strobe, block
-outofband   26,200   1   1       600 to 900 MHz input, block rejected
-overrange   2,000    1   0       saturating output through a written set, no strobes
-reset_dp    26,200   1   1       broadband traffic
-reset_cal   26,200   1   1       broadband traffic
-reset_ring  26,200   1   1       broadband traffic
-ring        26,200   1   1       broadband traffic at ref_latency 0
-==========  =======  ==  ======  =========================================================
+==============  =======  ==  ======  =======================================================================
+Case            Rows     K   Blocks  Content
+==============  =======  ==  ======  =======================================================================
+workload        77,400   3   3       broadband input, generations 1 and 2 from blocks 1 and 2
+floors          103,000  1   4       quiet block, all-over-range block, strobe-locked tone, weak channel 3
+tone            77,400   3   3       two broadband blocks, then a 97.3 MHz tone block
+latency         54,200   2   2       block at ref_latency 95, gap, block at ref_latency 2
+point           77,840   1   2       point 1 committed in mid-block, displaced strobe, block
+outofband       26,200   1   1       600 to 900 MHz input, block rejected
+overrange       2,000    1   0       saturating output through a written set, no strobes
+period          69,800   2   2       broadband blocks at REF_PERIOD 73, missing and early strobe after them
+overrange_span  26,200   1   1       adc_ovr of phase 0 only in cycle s - 9 of every locked strobe
+reset_dp        26,200   1   1       broadband traffic
+reset_cal       26,200   1   1       broadband traffic
+reset_ring      26,200   1   1       broadband traffic
+ring            26,200   1   1       broadband traffic at ref_latency 0
+==============  =======  ==  ======  =======================================================================
 
 In ``latency`` the ref_latency change is committed at row 25,950, and the
 strobes stop from row 25,750 to row 28,150, so block 2 starts at the
@@ -273,6 +275,20 @@ In ``overrange`` the initial lines write a set of gain 1.9, -1.9, 1.2 and
 and +2047 on phases 2 and 3. A clipped 21.7 MHz sine of 3000 LSB then drives
 every phase into output saturation with adc_ovr set on the clipped
 samples.
+
+In ``period`` REF_PERIOD is 73 (13 TAPS + 21) and ref_latency 0. Block 1
+ends at row 18,838 and no strobe follows for 30,000 rows. Block 2 ends at
+row 67,526, the next strobe comes at row 67,598, one row early, and 24 more
+follow 73 rows apart, so a third block begins and never completes. Block 1
+is solved into generation 1, which switches at row 67,526. Block 2 is
+written to the store after the last row.
+
+In ``overrange_span`` the reference latency is 0, and adc_ovr of phase 0 is
+set in row s - 9 for every locked strobe at row s and clear in every other
+row, while the broadband input never clips. At TAPS = 4 the model takes
+over_range from rows s - L - 8 to s - L + 8 (specification, section 4.2),
+although the interpolation of channel 3 still reads row s - L - 9. No pair
+carries over_range, and the block is written.
 
 For ``reset_dp``, ``reset_cal``, ``reset_ring`` and ``ring`` the bench adds
 the resets and ring accesses itself, and the expected values hold only

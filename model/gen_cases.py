@@ -20,7 +20,7 @@ sys.path.insert(0, str(Path(__file__).resolve().parent))
 from block_flow import Case, settle
 from imc_model import (
     ADC_W, PHASES, REGISTER, REF_W, Settings, TapSet, center,
-    equalize, pack_pair, pack_set, package_taps, settings_writes,
+    equalize, over_range_span, pack_pair, pack_set, package_taps, settings_writes,
     tap_store_writes, to_unsigned, unpack_set, wrap,
 )
 from scenarios import (
@@ -43,8 +43,8 @@ PERIOD       = 100
 BLOCK_ROWS   = 256 * PERIOD
 
 
-def strobe_train(start, count):
-    return [start + PERIOD * index for index in range(count)]
+def strobe_train(start, count, period=PERIOD):
+    return [start + period * index for index in range(count)]
 
 
 def block_end(block):
@@ -178,6 +178,38 @@ def case_overrange(taps):
                     [], [], commits, 700, store, writes)
 
 
+# Blocks at the shortest strobe period, 13 TAPS + 21 cycles, where the last
+# group of a block leaves the block controller after the next strobe is due.
+# Block 1 is followed by no strobe, block 2 by one that comes a cycle early,
+# and the train then goes on for PERIOD_AFTER strobes.
+PERIOD_GAP   = 30000
+PERIOD_AFTER = 24
+
+
+def case_period(taps):
+    period = 13 * taps + 21
+    first = strobe_train(FIRST_STROBE, 257, period)
+    second = strobe_train(first[-1] + PERIOD_GAP, 257, period)
+    after = strobe_train(second[-1] + period - 1, PERIOD_AFTER + 1, period)
+    strobe_rows = first + second + after
+    commits = [(0, Settings(ref_period=period, ref_latency=0))]
+    return assemble("period", taps, strobe_rows[-1] + 450, Program([(0, broadband(81))]),
+                    strobe_rows, [0] * len(strobe_rows), commits, 800)
+
+
+# adc_ovr of phase 0 is set in the cycle just before the over-range span of
+# every locked strobe (cycle s - 9 at ref_latency 0), and nowhere else.
+def case_overrange_span(taps):
+    strobe_rows = strobe_train(FIRST_STROBE, 257)
+    case = assemble("overrange_span", taps, strobe_rows[-1] + 450, Program([(0, broadband(91))]),
+                    strobe_rows, [0] * len(strobe_rows), [(0, Settings(ref_latency=0))], 900)
+    if case.ovr.any():
+        raise ValueError("overrange_span: the input clips")
+    first, _ = over_range_span(taps)
+    case.ovr[[row + first - 1 for row in strobe_rows[1:]], 0] = 1
+    return case
+
+
 def traffic(name, latency, seed):
     def build(taps):
         return uniform(name, taps, 1, Program([(0, broadband(seed))]), latency, 10 * seed)
@@ -192,6 +224,8 @@ BUILDERS = {
     "point":      case_point,
     "outofband":  case_outofband,
     "overrange":  case_overrange,
+    "period":     case_period,
+    "overrange_span": case_overrange_span,
     "reset_dp":   traffic("reset_dp", LATENCY, 71),
     "reset_cal":  traffic("reset_cal", LATENCY, 72),
     "reset_ring": traffic("reset_ring", LATENCY, 73),
