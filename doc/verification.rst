@@ -13,8 +13,9 @@ The self-checking testbench ``bloemhof_imc_tb`` drives one instance of
 ``bloemhof_imc`` through its ports only. It is built from the Bloemhof-IMC
 specification, the Bloemhof-IMC interface document and the vector files of
 the Bloemhof-IMC reference model (section 2), and never looks inside the
-design. Every run but capture reads one case from ``tests/cases/<case>/``
-with ``$readmemh``, and no run writes a file.
+design. Every run but capture reads its case from ``tests/cases/<case>/``
+with ``$readmemh``, the latency and overrange runs read a second case after
+it (section 2.6), and no run writes a file.
 
 The bench is made of three modules.
 
@@ -100,7 +101,7 @@ because no limit then lies one step on either side of it.
 ======
 
 The runs are selected with ``+test=<name>``, and each but capture reads the
-case of the same name. The table below gives what each run checks beyond the output
+case of the same name first. The table below gives what each run checks beyond the output
 checks of section 1.3, and the part of the specification or the review
 finding that it covers. Review findings are named as in the Bloemhof-IMC
 design review.
@@ -152,7 +153,9 @@ design review.
    * - ring
      - ID, settings, CAL_STATUS, counters and DP_STATUS before the first
        solve. Twelve undecoded addresses and five bad commands get the
-       error status and write nothing. Requests with hop counts 1, 2, 7 and
+       error status and write nothing. Commands 0xC1, 0xC2, 0x41, 0x42, 0x81
+       and 0x82 to POINT get 0xC0 plus their low six bits and leave POINT
+       unchanged. Requests with hop counts 1, 2, 7 and
        254 leave one cycle later with the count decreased, and two
        responses pass unchanged. PAIR_STORE is written and read back in both
        SRAMs, with words 0 to 2 held until word 3. A TAP_STORE set for the
@@ -179,8 +182,11 @@ design review.
      - Blocks at ref_latency 95 and 2. HF_LIMIT lies one step above the
        ratio of block 1, which is written as the model, and one step below
        that of block 2, which is rejected (CAL_STATUS 0x0F) and leaves the
-       sets of block 1 in the store. SOLVE_CYCLES as in workload.
-     - specification 4.1, 4.2 and 4.3; R14, S5
+       sets of block 1 in the store. SOLVE_CYCLES as in workload. The
+       period case follows, whose two blocks at REF_PERIOD 73 must each be
+       solved and written although the strobe after them is missing or
+       early (section 2.7).
+     - specification 4.1, 4.2, 4.3 and 4.4; R14, S5
    * - point
      - Point change in mid-block. The set solved for the old point never
        becomes active, and block 2 is written to point 1.
@@ -190,8 +196,11 @@ design review.
      - specification 4.3; S2
    * - overrange
      - A high-gain set written to point 1 gives saturated outputs and
-       out_ovr as the model.
-     - specification 3.2; interface 2
+       out_ovr as the model. The overrange_span case follows, with adc_ovr
+       of phase 0 set only in cycle s - 9 of every locked strobe, so word 2
+       of six pairs in each phase must show over_range clear and the block
+       must be written as the model (CAL_STATUS 0xF0).
+     - specification 3.2 and 4.2; interface 2
    * - capture
      - Runs on the bench's own rows (section 2.1) with no case. A set written
        to one phase of point 5 sets only that phase's TAP_VALID bit. The
@@ -360,6 +369,45 @@ scan_clk edge in shift, which the RTL never shows, and then skips this
 check with a note. On such a netlist the SRAM blocking is left unchecked by
 the testbench.
 
+2.6 Second case
+---------------
+
+The latency and overrange runs play a second case once their own has been
+checked. dp and cal are reset together, so every valid flag clears and dp
+returns to service on identity sets. The new case's initial settings are
+written and committed before rst_dp_n is released, as at the start of a
+run. Until its first row the output is checked with the bench's own
+equalizer, and GROUPS_SENT and BLOCKS_SOLVED count from these resets.
+
+2.7 Blocks at the shortest period
+---------------------------------
+
+At REF_PERIOD 13 TAPS + 21 (73 at TAPS = 4) and ref_latency 0, the last
+group of a block leaves the block controller after the next strobe is due.
+A strobe that is missing or early at that point must abort only the groups
+that follow. The period case has two broadband blocks at this period, each
+begun by an unlocked strobe. Block 1 is followed by no strobe for 30,000
+cycles. Block 2 is followed by a strobe one cycle early and 24 more strobes
+73 cycles apart, which begin a block that never completes. The checks are
+listed below.
+
+======================  ========================================================
+Check                   Expected
+======================  ========================================================
+BLOCKS_SOLVED           counts the block within 25,600 ns of its last strobe,
+                        polling included
+CAL_STATUS              0xF0 after each block
+pair 255                as the model in every phase, ``last`` set
+TAP_STORE               the model's generation 1 after block 1, ``store.hex``
+                        at the end
+GROUPS_SENT             256 after block 1, 536 at the end
+output                  generation 1 from the boundary of block 2
+======================  ========================================================
+
+A GROUPS_SENT reading must lie between the locked strobes captured 200
+cycles before the request and those captured by the response. It is exact
+when no strobe falls in that span, as after block 1 and at the end.
+
 3 Figures
 =========
 
@@ -411,6 +459,13 @@ answered, either served or refused.
 The group counts of GROUPS_SENT and DP_STATUS are checked to within two
 groups of the locked strobes since dp entered service, because the first
 strobe after service cannot lock and the last group may still be in flight.
+The period case checks GROUPS_SENT exactly (section 2.7), but after block 2
+the strobes go on, so the count of that block is seen only at the end.
+
+The over_range span is checked at its early edge alone, with adc_ovr of
+phase 0 in cycle s - 9, which must not count. The flags of cycles s - 8 and
+s + 8, and that of phase 3 in cycle s - 9, whose sample the interpolation
+still reads at TAPS = 4, are not checked.
 
 A pair of a complete block is read only while that block still holds its
 SRAM. Once the block after next is about to start, the read is skipped with

@@ -46,6 +46,7 @@ module bloemhof_imc_tb;
   localparam int          SOLVE_SPREAD        = 16;
   localparam int          SOLVE_WAIT_CYCLES   = 16000;
   localparam int          REPORT_LIMIT        = 20;
+  localparam real         SOLVED_WITHIN_NS    = 25600.0;
 
   // ==========================================================================
   // Ports
@@ -336,7 +337,7 @@ module bloemhof_imc_tb;
       if (!stimulus[r][20]) begin
         continue;
       end
-      if (previous >= 0 && r - previous == STROBE_SPACING) begin
+      if (previous >= 0 && r - previous == case_period(r)) begin
         if (in_block) begin
           groups++;
           if (groups == BLOCK_PAIRS) begin
@@ -766,10 +767,6 @@ module bloemhof_imc_tb;
   // ==========================================================================
 
   task automatic bring_up();
-    logic [ADC_W-1:0] offsets [PHASES];
-    logic [127:0]     sets [PHASES];
-    int               point;
-
     #(40.0);
     samples.armed = 1'b1;
     #(real'(random_range(1, 19000)) / 1000.0);
@@ -777,6 +774,14 @@ module bloemhof_imc_tb;
     #(real'(random_range(1, 40000)) / 1000.0);
     rst_cal_n = 1'b1;
     ring.idle(3);
+    enter_case();
+  endtask
+
+  // Initial settings of the case, then dp enters service with them
+  task automatic enter_case();
+    logic [ADC_W-1:0] offsets [PHASES];
+    logic [127:0]     sets [PHASES];
+    int               point;
 
     for (int i = 0; i < settings_lines; i++) begin
       if (settings_file[i][79:48] == 0) begin
@@ -804,6 +809,34 @@ module bloemhof_imc_tb;
     rst_dp_n = 1'b1;
     wait_service(20000);
     @(negedge clk_dp);
+  endtask
+
+  // A second case in the same run. dp and cal are reset, so no set is valid
+  // and dp enters service on identity with the new case's settings.
+  task automatic restart_case(input string name);
+    logic [127:0] sets [PHASES];
+
+    assert_reset(0);
+    assert_reset(1);
+    override_count = 0;
+    load_case(name);
+
+    // Until the new pass starts, the output is judged by the bench's own
+    // equalizer, because the model rows now belong to the new case
+    samples.expected_rows = 0;
+    clear_valid_mirror();
+    for (int b = 0; b < MAX_BLOCKS; b++) begin
+      block_sram[b] = -1;
+    end
+    for (int p = 0; p < PHASES; p++) begin
+      sets[p] = samples.identity_set();
+    end
+    samples.jump_generation(sets);
+
+    wait_dp(20);
+    release_reset(1);
+    ring.idle(3);
+    enter_case();
   endtask
 
   task automatic wait_service(input int limit);
@@ -834,6 +867,10 @@ module bloemhof_imc_tb;
     return value;
   endfunction
 
+  function automatic int case_period(input int row);
+    return int'(case_setting_at(row, REG_REF_PERIOD));
+  endfunction
+
   // Offset-removed full-rate sample of the stimulus; inputs are low outside its rows
   function automatic longint case_x(input longint index, input int row);
     longint                  cycle;
@@ -859,7 +896,7 @@ module bloemhof_imc_tb;
     high   = 0;
     energy = 0;
     for (int g = 0; g < BLOCK_PAIRS; g++) begin
-      row = block_first_row[block] + STROBE_SPACING * g;
+      row = block_first_row[block] + case_period(block_first_row[block]) * g;
       if (!stimulus[row][20]) begin
         fail($sformatf("block %0d has no strobe at row %0d", block, row));
       end
@@ -936,6 +973,47 @@ module bloemhof_imc_tb;
       end
     end
     fail("CAL_STATUS reports the solver busy for too long");
+  endtask
+
+  // Polls BLOCKS_SOLVED until it counts the block. The poll that shows it
+  // must end within the limit after the capture edge of the block's last
+  // strobe, so the limit holds with the polling delay included.
+  task automatic solved_within(input int block, input real limit_ns);
+    logic [31:0] data;
+    real         deadline;
+    deadline = block_last_time[block] + limit_ns;
+    do begin
+      read_register(REG_BLOCKS_SOLVED, data);
+    end while (int'(data[15:0]) < block && $realtime < deadline);
+    if (int'(data[15:0]) < block || $realtime > deadline) begin
+      fail($sformatf("BLOCKS_SOLVED %0d read %0.0f ns after the last strobe of block %0d, expected %0d within %0.0f ns",
+                     data[15:0], $realtime - block_last_time[block], block, block, limit_ns));
+    end else begin
+      note($sformatf("block %0d counted by BLOCKS_SOLVED %0.0f ns after its last strobe", block,
+                     $realtime - block_last_time[block]));
+    end
+  endtask
+
+  // GROUPS_SENT against the locked strobes of the pass. dp samples the
+  // counter between request and response, and a group leaves less than 100
+  // cycles after its strobe, so strobes captured less than 200 cycles before
+  // the request may or may not be counted.
+  task automatic expect_groups_sent(input string name);
+    logic [31:0] data;
+    longint      issued;
+    int          fewest;
+    int          most;
+    issued = samples.edge_count;
+    read_register(REG_GROUPS_SENT, data);
+    fewest = locked_strobes_after(0, issued - 200);
+    most   = locked_strobes_after(0, samples.edge_count);
+    if (int'(data[15:0]) < fewest || int'(data[15:0]) > most) begin
+      if (fewest == most) begin
+        fail($sformatf("%s is %0d, expected %0d", name, data[15:0], fewest));
+      end else begin
+        fail($sformatf("%s is %0d, expected %0d to %0d", name, data[15:0], fewest, most));
+      end
+    end
   endtask
 
   // A solve that writes all four phases takes the same number of cycles
@@ -1039,6 +1117,27 @@ module bloemhof_imc_tb;
     if (((word ^ expected) & mask) != 0) begin
       fail($sformatf("pair %0d of phase %0d, block %0d (SRAM %0d): read %032h, expected %032h",
                      index, phase, block, sram, word, expected));
+    end
+  endtask
+
+  // The 32-bit word of a pair that holds over_range (pair bit 16 TAPS + 25),
+  // read from the SRAM that complete block b takes after a cal reset
+  task automatic check_over_range_word(input int block, input int phase, input int index);
+    logic [127:0] expected;
+    logic [127:0] mask;
+    logic [31:0]  data;
+    int           word;
+
+    expected = pairs_file[1024 * (block - 1) + 256 * phase + index];
+    mask     = pair_mask(expected);
+    word     = PAIR_OVR_BIT / 32;
+    ring.read(pair_address(phase, (block - 1) % 2, index, word), data);
+    if (data[PAIR_OVR_BIT % 32] !== expected[PAIR_OVR_BIT]) begin
+      fail($sformatf("over_range %b in pair %0d of phase %0d, block %0d, expected %b",
+                     data[PAIR_OVR_BIT % 32], index, phase, block, expected[PAIR_OVR_BIT]));
+    end else if (((data ^ expected[32 * word +: 32]) & mask[32 * word +: 32]) != 0) begin
+      fail($sformatf("word %0d of pair %0d of phase %0d, block %0d: read %08h, expected %08h",
+                     word, index, phase, block, data, expected[32 * word +: 32]));
     end
   endtask
 
@@ -1282,6 +1381,34 @@ module bloemhof_imc_tb;
 
   task automatic run_overrange();
     run_case_plain("overrange");
+    run_overrange_span();
+  endtask
+
+  // adc_ovr of phase 0 is set only in the cycle before the span of each
+  // locked strobe, so no pair may carry over_range and the block is solved
+  // from all 256 pairs as the model
+  task automatic run_overrange_span();
+    logic [3:0] flags [POINTS];
+    int         indices [6];
+
+    restart_case("overrange_span");
+    if (complete_blocks != 1 || final_status != 8'hF0) begin
+      fail("the overrange_span case no longer has one block that writes every phase");
+    end
+    fork
+      play_pass();
+      case_ring_activity(1'b0);
+    join
+    hold_until_solved();
+
+    indices = '{0, 1, 85, 170, 254, 255};
+    for (int p = 0; p < PHASES; p++) begin
+      foreach (indices[i]) begin
+        check_over_range_word(1, p, indices[i]);
+      end
+    end
+    model_valid(flags);
+    check_final(1'b0, flags, 1'b1);
   endtask
 
   // The case sets HF_LIMIT one step above the ratio of block 4, whose
@@ -1349,6 +1476,66 @@ module bloemhof_imc_tb;
     end
 
     play_case();
+    run_period();
+  endtask
+
+  // Blocks at REF_PERIOD 13 TAPS + 21. The last group of a block leaves
+  // later than the next strobe is due, so the strobe that is missing after
+  // block 1 and the early one after block 2 must not cost the block its
+  // last group.
+  task automatic run_period();
+    logic [3:0] flags [POINTS];
+
+    restart_case("period");
+    if (complete_blocks != 2 || model_gens != 2 || case_period(0) != 13 * TAPS + 21) begin
+      fail("the period case no longer has two complete blocks at REF_PERIOD 13 TAPS + 21");
+    end
+    fork
+      play_pass();
+      period_checks();
+    join
+    hold_until_solved();
+    expect_groups_sent("GROUPS_SENT at the end of the period case");
+    model_valid(flags);
+    check_final(1'b0, flags, 1'b1);
+  endtask
+
+  task automatic period_checks();
+    logic [127:0] set;
+    logic [127:0] expected;
+    int           point;
+    int           cycles;
+    bit           full;
+
+    point = int'(dp_copy[REG_POINT]);
+    for (int block = 1; block <= derived_blocks && block < MAX_BLOCKS; block++) begin
+      wait_row(longint'(block_last_row[block]) + 300);
+      expect_groups_sent($sformatf("GROUPS_SENT after block %0d", block));
+      solved_within(block, SOLVED_WITHIN_NS);
+      wait_idle_solver(60);
+      if (status_known[block]) begin
+        expect_register(REG_CAL_STATUS, {24'h0, block_status[block]}, 32'h1FF,
+                        $sformatf("CAL_STATUS after block %0d", block));
+      end
+      read_solve_cycles(cycles, full);
+
+      // The group with last
+      for (int p = 0; p < PHASES; p++) begin
+        check_pair(block, p, BLOCK_PAIRS - 1);
+      end
+
+      // Block 1's sets are generation 1 of the model
+      if (block == 1) begin
+        for (int p = 0; p < PHASES; p++) begin
+          expected = model_set(1, p);
+          read_set(point, p, set);
+          if (set[SET_W-1:0] != expected[SET_W-1:0]) begin
+            fail($sformatf("TAP_STORE point %0d phase %0d holds %032h after block 1, expected %032h",
+                           point, p, set, expected));
+          end
+        end
+      end
+    end
   endtask
 
   task automatic run_workload();
@@ -1476,7 +1663,7 @@ module bloemhof_imc_tb;
       if (!stimulus[r][20]) begin
         continue;
       end
-      if (previous >= 0 && r - previous == STROBE_SPACING &&
+      if (previous >= 0 && r - previous == case_period(r) &&
           pass_edge + r > edge_from && pass_edge + r <= edge_to) begin
         count++;
       end
@@ -1838,6 +2025,30 @@ module bloemhof_imc_tb;
     expect_register(REG_POINT, committed[REG_POINT], 32'hFFFFFFFF, "POINT after bad commands");
   endtask
 
+  // Commands whose low bits are those of read or write. The error status is
+  // 0xC0 plus the low six bits of the command, never 0x80 plus the command,
+  // and the write forms must leave POINT alone.
+  task automatic ring_error_codes();
+    logic [7:0]  commands [6];
+    logic [7:0]  status;
+    logic [31:0] data;
+    bit          done;
+
+    commands = '{8'hC1, 8'hC2, 8'h41, 8'h42, 8'h81, 8'h82};
+    if (staged[REG_POINT] == 32'h55) begin
+      fail("POINT is staged at 0x55, so a write of it would go unseen");
+    end
+    foreach (commands[i]) begin
+      ring.access(commands[i], REG_POINT, 32'h0000_0055, status, data, done);
+      if (done && status != {2'b11, commands[i][5:0]}) begin
+        fail($sformatf("command %02h at %04h gave status %02h, expected the error status %02h",
+                       commands[i], REG_POINT, status, {2'b11, commands[i][5:0]}));
+      end
+      expect_register(REG_POINT, staged[REG_POINT], 32'hFFFFFFFF,
+                      $sformatf("POINT after command %02h", commands[i]));
+    end
+  endtask
+
   // Requests for later clients and passing responses
   task automatic ring_forwarding();
     ring.forward(ring.request(8'd1, CMD_WRITE, REG_POINT, 32'h0000_0055));
@@ -2023,6 +2234,7 @@ module bloemhof_imc_tb;
     store_valid[point] = data[3:0];
 
     ring_errors();
+    ring_error_codes();
     ring_forwarding();
 
     // A set for another point is stored but never used
