@@ -232,7 +232,7 @@ CAL_STATUS bit 8 to clear before it reads the status and the stores.
 2.9 Cases
 ---------
 
-The cases below are written by ``python3 model/gen_cases.py`` (618,840 rows
+The cases below are written by ``python3 model/gen_cases.py`` (637,564 rows
 in all). The signals and the converter mismatch are given in section 3.
 The first strobe is at row 150 and the reference latency is 40 cycles
 unless stated otherwise.
@@ -247,7 +247,7 @@ latency         54,200   2   2       block at ref_latency 95, gap, block at ref_
 point           77,840   1   2       point 1 committed in mid-block, displaced strobe, block
 outofband       26,200   1   1       600 to 900 MHz input, block rejected
 overrange       2,000    1   0       saturating output through a written set, no strobes
-period          69,800   2   2       broadband blocks at REF_PERIOD 73, missing and early strobe after them
+period          88,524   3   3       broadband blocks at REF_PERIOD 73, missing and early strobes, aborted block
 overrange_span  26,200   1   1       adc_ovr of phase 0 only in cycle s - 9 of every locked strobe
 reset_dp        26,200   1   1       broadband traffic
 reset_cal       26,200   1   1       broadband traffic
@@ -278,10 +278,12 @@ samples.
 
 In ``period`` REF_PERIOD is 73 (13 TAPS + 21) and ref_latency 0. Block 1
 ends at row 18,838 and no strobe follows for 30,000 rows. Block 2 ends at
-row 67,526, the next strobe comes at row 67,598, one row early, and 24 more
-follow 73 rows apart, so a third block begins and never completes. Block 1
-is solved into generation 1, which switches at row 67,526. Block 2 is
-written to the store after the last row.
+row 67,526, and the next strobe comes at row 67,598, one row early. The 24
+locked strobes after it begin a block that the strobe at row 69,386, 36
+rows after the last of them, aborts. Block 3 runs from row 69,459 to row
+88,074. Blocks 1 and 2 are solved into generations 1 and 2, which switch at
+rows 67,526 and 88,074, and block 3 is written to the store after the last
+row.
 
 In ``overrange_span`` the reference latency is 0, and adc_ovr of phase 0 is
 set in row s - 9 for every locked strobe at row s and clear in every other

@@ -183,9 +183,9 @@ design review.
        ratio of block 1, which is written as the model, and one step below
        that of block 2, which is rejected (CAL_STATUS 0x0F) and leaves the
        sets of block 1 in the store. SOLVE_CYCLES as in workload. The
-       period case follows, whose two blocks at REF_PERIOD 73 must each be
+       period case follows, whose three blocks at REF_PERIOD 73 must each be
        solved and written although the strobe after them is missing or
-       early (section 2.7).
+       early, and after an abort inside a block (section 2.7).
      - specification 4.1, 4.2, 4.3 and 4.4; R14, S5
    * - point
      - Point change in mid-block. The set solved for the old point never
@@ -382,14 +382,16 @@ equalizer, and GROUPS_SENT and BLOCKS_SOLVED count from these resets.
 2.7 Blocks at the shortest period
 ---------------------------------
 
-At REF_PERIOD 13 TAPS + 21 (73 at TAPS = 4) and ref_latency 0, the last
-group of a block leaves the block controller after the next strobe is due.
-A strobe that is missing or early at that point must abort only the groups
-that follow. The period case has two broadband blocks at this period, each
-begun by an unlocked strobe. Block 1 is followed by no strobe for 30,000
-cycles. Block 2 is followed by a strobe one cycle early and 24 more strobes
-73 cycles apart, which begin a block that never completes. The checks are
-listed below.
+At REF_PERIOD 13 TAPS + 21 (73 at TAPS = 4) and ref_latency 0, a group
+leaves the block controller after the next strobe is due. A strobe that is
+missing or early at that point must abort only the groups that follow. The
+period case has three broadband blocks at this period, each begun by an
+unlocked strobe. Block 1 is followed by no strobe for 30,000 cycles. Block 2
+is followed by a strobe one cycle early and 24 locked strobes. A strobe 36
+cycles after the last of them aborts their block while its 24th group is
+still in the resampler, so the abort must wait for that group. Block 3
+follows, and a block controller that loses the waiting abort ends it 24
+groups early. The checks are listed below.
 
 ======================  ========================================================
 Check                   Expected
@@ -400,8 +402,9 @@ CAL_STATUS              0xF0 after each block
 pair 255                as the model in every phase, ``last`` set
 TAP_STORE               the model's generation 1 after block 1, ``store.hex``
                         at the end
-GROUPS_SENT             256 after block 1, 536 at the end
-output                  generation 1 from the boundary of block 2
+GROUPS_SENT             256 after block 1, 792 at the end
+output                  generation 1 from the boundary of block 2, generation 2
+                        from that of block 3
 ======================  ========================================================
 
 A GROUPS_SENT reading must lie between the locked strobes captured 200
@@ -460,7 +463,8 @@ The group counts of GROUPS_SENT and DP_STATUS are checked to within two
 groups of the locked strobes since dp entered service, because the first
 strobe after service cannot lock and the last group may still be in flight.
 The period case checks GROUPS_SENT exactly (section 2.7), but after block 2
-the strobes go on, so the count of that block is seen only at the end.
+the strobes go on, so the counts of blocks 2 and 3 and of the aborted block
+are seen only together at the end.
 
 The over_range span is checked at its early edge alone, with adc_ovr of
 phase 0 in cycle s - 9, which must not count. The flags of cycles s - 8 and

@@ -178,20 +178,23 @@ def case_overrange(taps):
                     [], [], commits, 700, store, writes)
 
 
-# Blocks at the shortest strobe period, 13 TAPS + 21 cycles, where the last
-# group of a block leaves the block controller after the next strobe is due.
-# Block 1 is followed by no strobe, block 2 by one that comes a cycle early,
-# and the train then goes on for PERIOD_AFTER strobes.
-PERIOD_GAP   = 30000
-PERIOD_AFTER = 24
+# Blocks at the shortest strobe period, 13 TAPS + 21 cycles, where a group
+# leaves the block controller after the next strobe is due. Block 1 is
+# followed by no strobe and block 2 by one that comes a cycle early. The
+# train goes on for PERIOD_ABORTED locked strobes, and a strobe half a
+# period after the last of them aborts their block while its last group is
+# still in the resampler. Block 3 follows.
+PERIOD_GAP     = 30000
+PERIOD_ABORTED = 24
 
 
 def case_period(taps):
     period = 13 * taps + 21
     first = strobe_train(FIRST_STROBE, 257, period)
     second = strobe_train(first[-1] + PERIOD_GAP, 257, period)
-    after = strobe_train(second[-1] + period - 1, PERIOD_AFTER + 1, period)
-    strobe_rows = first + second + after
+    aborted = strobe_train(second[-1] + period - 1, PERIOD_ABORTED + 1, period)
+    third = strobe_train(aborted[-1] + period // 2, 257, period)
+    strobe_rows = first + second + aborted + third
     commits = [(0, Settings(ref_period=period, ref_latency=0))]
     return assemble("period", taps, strobe_rows[-1] + 450, Program([(0, broadband(81))]),
                     strobe_rows, [0] * len(strobe_rows), commits, 800)

@@ -1479,16 +1479,17 @@ module bloemhof_imc_tb;
     run_period();
   endtask
 
-  // Blocks at REF_PERIOD 13 TAPS + 21. The last group of a block leaves
-  // later than the next strobe is due, so the strobe that is missing after
-  // block 1 and the early one after block 2 must not cost the block its
-  // last group.
+  // Blocks at REF_PERIOD 13 TAPS + 21. A group leaves later than the next
+  // strobe is due, so the strobe that is missing after block 1 and the
+  // early one after block 2 must not cost the block its last group. The
+  // early strobe before block 3 aborts a block of 24 groups, and block 3
+  // must then be counted from its own first group.
   task automatic run_period();
     logic [3:0] flags [POINTS];
 
     restart_case("period");
-    if (complete_blocks != 2 || model_gens != 2 || case_period(0) != 13 * TAPS + 21) begin
-      fail("the period case no longer has two complete blocks at REF_PERIOD 13 TAPS + 21");
+    if (complete_blocks != 3 || model_gens != 3 || case_period(0) != 13 * TAPS + 21) begin
+      fail("the period case no longer has three complete blocks at REF_PERIOD 13 TAPS + 21");
     end
     fork
       play_pass();
@@ -1511,6 +1512,12 @@ module bloemhof_imc_tb;
     for (int block = 1; block <= derived_blocks && block < MAX_BLOCKS; block++) begin
       wait_row(longint'(block_last_row[block]) + 300);
       expect_groups_sent($sformatf("GROUPS_SENT after block %0d", block));
+
+      // The group with last, read before the next block can take its SRAM
+      for (int p = 0; p < PHASES; p++) begin
+        check_pair(block, p, BLOCK_PAIRS - 1);
+      end
+
       solved_within(block, SOLVED_WITHIN_NS);
       wait_idle_solver(60);
       if (status_known[block]) begin
@@ -1518,11 +1525,6 @@ module bloemhof_imc_tb;
                         $sformatf("CAL_STATUS after block %0d", block));
       end
       read_solve_cycles(cycles, full);
-
-      // The group with last
-      for (int p = 0; p < PHASES; p++) begin
-        check_pair(block, p, BLOCK_PAIRS - 1);
-      end
 
       // Block 1's sets are generation 1 of the model
       if (block == 1) begin
