@@ -129,12 +129,13 @@ last.
 
 The first strobe of a stimulus is never locked. Every later strobe is
 locked when it comes exactly REF_PERIOD rows after the previous strobe (100
-in every case but ``period``), and only a locked strobe forms a pair group. The first locked strobe (normally the
-second strobe of the stimulus) starts block 1. A block is 256 groups, and
-the locked strobe after its last group starts the next block. A strobe at
-any other spacing, a point change or a reset aborts the block under capture,
-and the next locked strobe after it starts a new block. The number of
-complete blocks is given in ``summary.hex``.
+in every case but ``period``), and only a locked strobe forms a pair group.
+The first locked strobe (normally the second strobe of the stimulus) starts
+block 1. A block is 256 groups, and the locked strobe after its last group
+starts the next block. A strobe at any other spacing, a point change or a
+reset aborts the block under capture, and the next locked strobe after it
+starts a new block. The number of complete blocks is given in
+``summary.hex``.
 
 A complete block is solved while the next one is captured. A phase that
 passes every floor is written to the tap store at the block's point and
