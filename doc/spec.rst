@@ -74,6 +74,13 @@ that commit has 104,279 synthesized cells (14,091.2 um2), 75 fewer in the
 accumulator, and ``make core-size`` on it gives the same core and die as
 above, at 53.00% utilization.
 
+Three RTL mends followed at commit dcb44c3: the group of a locked strobe is
+sent when the block is aborted before it leaves (section 4.4), ``over_range``
+takes the TAPS = 4 span (section 4.2), and the error status keeps the low six
+bits of the command (interface, section 3.1). Its netlist has 105,177
+synthesized cells (14,148.2 um2), and the outline above is kept, at 53.11%
+utilization.
+
 Release 1.0 and 1.1 were frozen at commit a3a28e3 with 114,536 synthesized
 cells on a die of 266.274 x 213.030 um (56,724.4 um2), the figure that the
 specification's die-area ceiling of 56,725 um2 still holds. The outline
