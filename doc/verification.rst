@@ -496,15 +496,17 @@ section 4.1, each with the argument that it changes no output.
 4.1 Mutants that survive
 ------------------------
 
-Four mutants of the sign-off mutants check survive every run of release
-2.0. Each of them changes no output of the block, for the reasons given
-below, and each argument was checked by sby. The table lists them with the
-line of the current RTL.
+Three mutants of the sign-off mutants check survive on the current RTL
+(items 2 to 4), and item 1 survived every run of release 2.0 before the
+block controller's abort was mended, which took its line out of the draw.
+Each of them changes no output of the block, for the reasons given below,
+and each argument was checked by sby on the current RTL. The table lists
+them with the line of the current RTL.
 
 =====  ===========================  ==============================================  =====================
 Item   Place                        Change                                          Check
 =====  ===========================  ==============================================  =====================
-1      block_controller.sv, 73      bit 4 of the hold mux of ``word`` inverted      sby, k-induction
+1      block_controller.sv, 93      bit 4 of the hold mux of ``word`` inverted      sby, k-induction
 2      slice_accumulator.sv, 49     clear ignored by ``carry_out`` of g_sum[12]      sby, pdr
 3      sequential_divider.sv, 46    start ignored by the update of ``quotient``     sby, pdr
 4      solve_sequencer.sv, 72       Q of ``read_address[7]`` inverted                sby, k-induction
