@@ -210,11 +210,184 @@ foreach {clock controller} {clk_dp u_dp_clock clk_cal u_cal_clock} {
 unset_disable_timing -from A2 -to Y $root_gates
 puts "eco: $trimmed delay buffers taken out of the controller chains"
 
+# ----------------------------------------------------------------------------
+# Scan enable tree
+# ----------------------------------------------------------------------------
+
+# The repair after global route buffers scan_en for slew and capacitance
+# alone, as a chain of about 50 buffers, and capture mode bounds its fall at
+# one clk_dp period (2.66 ns at SS on run R12's groute database). The chain
+# is taken out, and the sinks are driven through a trunk buffer at the core
+# centre, one buffer per region of a coarse grid and one per region of a
+# fine grid, which repair_design below then sizes. The SRAM wrappers'
+# inverted scan_en has its own buffer chain to every SRAM, so that inverter
+# is cloned at each of its loads and the clones join the tree.
+
+# Buffers under a net, their output nets and the other loads below them
+proc buffered_loads {net} {
+    set buffers {}
+    set nets {}
+    set loads {}
+    set queue [list $net]
+    while {[llength $queue]} {
+        set net   [lindex $queue 0]
+        set queue [lrange $queue 1 end]
+        foreach iterm [$net getITerms] {
+            if {[$iterm isOutputSignal]} {
+                continue
+            }
+            set inst [$iterm getInst]
+            if {[string match {BUF*} [[$inst getMaster] getName]] && ![$inst isDoNotTouch]} {
+                set out [[$inst findITerm Y] getNet]
+                lappend buffers $inst
+                lappend nets $out
+                lappend queue $out
+            } else {
+                lappend loads $iterm
+            }
+        }
+    }
+    return [list $buffers $nets $loads]
+}
+
+proc scan_enable_tree {block master_name fine coarse} {
+    set master [[ord::get_db] findMaster $master_name]
+    set root [[$block findBTerm scan_en] getNet]
+    set loads [lmap iterm [$root getITerms] {$iterm getInst}]
+    if {[llength $loads] == 1 && [string match {port_buf_*} [[lindex $loads 0] getName]]} {
+        set port_buffer [lindex $loads 0]
+        $port_buffer swapMaster $master
+        set root [[$port_buffer findITerm Y] getNet]
+    }
+
+    lassign [buffered_loads $root] buffers nets loads
+    set removed [llength $buffers]
+    foreach inst $buffers {
+        odb::dbInst_destroy $inst
+    }
+    foreach net $nets {
+        odb::dbNet_destroy $net
+    }
+
+    # Inverters of scan_en, one clone at each load
+    set sinks  {}
+    set clones 0
+    foreach iterm $loads {
+        set inst [$iterm getInst]
+        if {![string match {INV*} [[$inst getMaster] getName]] || [$inst isDoNotTouch]} {
+            lappend sinks $iterm
+            continue
+        }
+        set out [[$inst findITerm Y] getNet]
+        lassign [buffered_loads $out] buffers nets inverted
+        incr removed [llength $buffers]
+        foreach buffer $buffers {
+            odb::dbInst_destroy $buffer
+        }
+        foreach net [concat [list $out] $nets] {
+            odb::dbNet_destroy $net
+        }
+        # The inverter keeps its place and the load nearest to it
+        lassign [pin_centre [$inst findITerm Y]] ix iy
+        set ordered [lsort -integer -index 1 [lmap load $inverted {
+            lassign [pin_centre $load] x y
+            list $load [expr {abs($x - $ix) + abs($y - $iy)}]}]]
+        set net [odb::dbNet_create $block scan_en_inv_net_[$inst getName]]
+        [$inst findITerm Y] connect $net
+        [lindex $ordered 0 0] connect $net
+        lappend sinks [$inst findITerm A]
+        foreach pair [lrange $ordered 1 end] {
+            set load [lindex $pair 0]
+            lassign [pin_centre $load] x y
+            set clone [odb::dbInst_create $block [$inst getMaster] scan_en_inv_$clones]
+            set net   [odb::dbNet_create $block scan_en_inv_net_$clones]
+            $clone setLocation $x $y
+            $clone setPlacementStatus PLACED
+            [$clone findITerm Y] connect $net
+            $load connect $net
+            lappend sinks [$clone findITerm A]
+            incr clones
+        }
+    }
+
+    # Each sink goes to the fine region that holds it
+    set core   [$block getCoreArea]
+    set x0     [$core xMin]
+    set y0     [$core yMin]
+    set width  [$core dx]
+    set height [$core dy]
+    set regions [dict create]
+    foreach iterm $sinks {
+        lassign [pin_centre $iterm] x y
+        set i [expr {max(0, min($fine - 1, ($x - $x0) * $fine / $width))}]
+        set j [expr {max(0, min($fine - 1, ($y - $y0) * $fine / $height))}]
+        dict lappend regions "$i $j" $iterm
+    }
+
+    # Leaf buffers at their sinks' centre, grouped by coarse region
+    set groups [dict create]
+    set count 0
+    dict for {region members} $regions {
+        set sx 0
+        set sy 0
+        foreach iterm $members {
+            lassign [pin_centre $iterm] x y
+            incr sx $x
+            incr sy $y
+        }
+        set n    [llength $members]
+        set leaf [odb::dbInst_create $block $master scan_en_leaf_$count]
+        set net  [odb::dbNet_create $block scan_en_leaf_net_$count]
+        $leaf setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+        $leaf setPlacementStatus PLACED
+        [$leaf findITerm Y] connect $net
+        foreach iterm $members {
+            $iterm disconnect
+            $iterm connect $net
+        }
+        lassign $region i j
+        dict lappend groups "[expr {$i * $coarse / $fine}] [expr {$j * $coarse / $fine}]" $leaf
+        incr count
+    }
+
+    # One buffer per coarse region, all driven by the trunk buffer
+    set trunk     [odb::dbInst_create $block $master scan_en_trunk]
+    set trunk_net [odb::dbNet_create $block scan_en_trunk_net]
+    $trunk setLocation [expr {$x0 + $width / 2}] [expr {$y0 + $height / 2}]
+    $trunk setPlacementStatus PLACED
+    [$trunk findITerm A] connect $root
+    [$trunk findITerm Y] connect $trunk_net
+    set middle 0
+    dict for {region leaves} $groups {
+        set sx 0
+        set sy 0
+        foreach leaf $leaves {
+            set box [$leaf getBBox]
+            incr sx [$box xMin]
+            incr sy [$box yMin]
+        }
+        set n   [llength $leaves]
+        set mid [odb::dbInst_create $block $master scan_en_mid_$middle]
+        set net [odb::dbNet_create $block scan_en_mid_net_$middle]
+        $mid setLocation [expr {$sx / $n}] [expr {$sy / $n}]
+        $mid setPlacementStatus PLACED
+        [$mid findITerm A] connect $trunk_net
+        [$mid findITerm Y] connect $net
+        foreach leaf $leaves {
+            [$leaf findITerm A] connect $net
+        }
+        incr middle
+    }
+    puts "eco: scan_en tree, $removed buffers taken out, $clones inverter clones,\
+          [llength $sinks] sinks under $count leaf and $middle middle buffers"
+}
+
 # test_mode and scan_en are held by case analysis, which hides the slew on
 # their nets to the clock controllers' muxes from repair_design. The
 # constants are lifted for this repair only.
 unset_case_analysis [get_ports {test_mode scan_en}]
 set gates [release_sram_clock_gates $block eco]
+scan_enable_tree $block BUFx12f_ASAP7_75t_R 20 5
 repair_design -slew_margin 10 -cap_margin 10
 set_case_analysis 0 [get_ports {test_mode scan_en}]
 repair_timing -setup -setup_margin 5 -repair_tns 100
