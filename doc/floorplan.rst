@@ -604,7 +604,7 @@ router, so the repair moved ahead of detailed routing
 (``flow/groute_route.tcl`` and ``flow/repair.tcl``):
 
 1. Each input that switches and meets logic with no buffer gets a BUFx2 at
-   its pin. Clock ports, test_mode and scan_en are left out.
+   its pin. Clock ports and test_mode are left out.
 2. Each clock leaf net (a tree net with a sink that is not a tree buffer)
    whose slowest sink edge is over 62 ps at SS is split at the median of
    its sinks' longer side. The half away from the driver gets a new
@@ -678,16 +678,24 @@ The second session reads ``9_route.odb`` and that SPEF at SS and FF and
 then works as follows:
 
 1. Fillers are removed and the incremental global route is started.
-2. repair_design with 10% slew and capacitance margins (case analysis on
+2. The scan_en tree is rebuilt for the capture-mode bound of one clk_dp
+   period on the fall of scan_en. Every buffer under the port buffer is
+   taken out, the SRAM wrappers' scan_en inverter is cloned at each of its
+   loads, and the sinks are driven through a trunk buffer at the core
+   centre, one buffer per region of a 5 x 5 grid and one per region of a
+   20 x 20 grid (all BUFx12f, the port buffer sized up to match). The
+   repair after global route had left a chain of about 50 buffers, 2.66 ns
+   long at SS on run R12's placement estimate.
+3. repair_design with 10% slew and capacitance margins (case analysis on
    test_mode and scan_en lifted), setup repair with a 5 ps margin and hold
    repair with a 5 ps margin, on the extracted parasitics.
-3. Every unchanged cell is locked while the new and resized cells are
+4. Every unchanged cell is locked while the new and resized cells are
    legalized, so only those move.
-4. The wires of every net on a new or resized cell are destroyed, the
+5. The wires of every net on a new or resized cell are destroyed, the
    incremental global route ends, the fillers are placed again, and the
    detailed router runs with the settings of the route stage. Any router
    violation or unrouted net stops the stage.
-5. ``9_eco.odb`` is written, and only then is the layout extracted again
+6. ``9_eco.odb`` is written, and only then is the layout extracted again
    for the figures after repair and the list of cells added and resized.
 
 The margins are small because the parasitics are the routed wires' own.

@@ -701,8 +701,14 @@ Mode       test_mode  scan_en  Clocks timed
 =========  =========  =======  ================================================
 func       0          0        clk_dp, clk_cal, clk_ring
 shift      1          1        scan_clk at every scan register
-capture    1          0        clk_dp and clk_cal through their gates, clk_ring
+capture    1          falls    clk_dp and clk_cal through their gates, clk_ring
 =========  =========  =======  ================================================
+
+In capture mode the clock roots are held at their capture selection, and
+the fall of scan_en is bounded to one clk_dp period from the port to every
+register, SRAM clock gate and SRAM pin that it reaches, ignoring clock
+latency. A controller passes its first pulse three functional cycles after
+the fall reaches its synchronizer.
 
 9.3 Scan
 --------
