@@ -588,6 +588,16 @@ final.tcl           10_final.odb, .def,   final views and outline figures
 stream.py           10_final.gds          GDS through the kit's layer map
 ==================  ====================  ===========================================
 
+The scan_en tree is built for the capture-mode bound of one clk_dp
+period on the fall of scan_en. A BUFx12f at the pin drives a trunk buffer
+at the core centre, which drives one buffer per region of a 5 x 5 grid and
+through them one leaf buffer per region of a 20 x 20 grid, each at the
+centre of its sinks. The SRAM wrappers' scan_en inverter is cloned at each
+of its loads, and the clones take their input from the leaves. repair_design
+then sizes the tree. A repair for slew and capacitance alone had built a
+chain of about 50 buffers, 2.66 ns long at SS on run R12's first global
+route.
+
 Global route runs first in a session without timing views, since with them
 each congestion iteration took about 40 s against 2 s. The views and the
 func constraints are read after it, and the repair works on the parasitics
@@ -678,24 +688,16 @@ The second session reads ``9_route.odb`` and that SPEF at SS and FF and
 then works as follows:
 
 1. Fillers are removed and the incremental global route is started.
-2. The scan_en tree is rebuilt for the capture-mode bound of one clk_dp
-   period on the fall of scan_en. Every buffer under the port buffer is
-   taken out, the SRAM wrappers' scan_en inverter is cloned at each of its
-   loads, and the sinks are driven through a trunk buffer at the core
-   centre, one buffer per region of a 5 x 5 grid and one per region of a
-   20 x 20 grid (all BUFx12f, the port buffer sized up to match). The
-   repair after global route had left a chain of about 50 buffers, 2.66 ns
-   long at SS on run R12's placement estimate.
-3. repair_design with 10% slew and capacitance margins (case analysis on
+2. repair_design with 10% slew and capacitance margins (case analysis on
    test_mode and scan_en lifted), setup repair with a 5 ps margin and hold
    repair with a 5 ps margin, on the extracted parasitics.
-4. Every unchanged cell is locked while the new and resized cells are
+3. Every unchanged cell is locked while the new and resized cells are
    legalized, so only those move.
-5. The wires of every net on a new or resized cell are destroyed, the
+4. The wires of every net on a new or resized cell are destroyed, the
    incremental global route ends, the fillers are placed again, and the
    detailed router runs with the settings of the route stage. Any router
    violation or unrouted net stops the stage.
-6. ``9_eco.odb`` is written, and only then is the layout extracted again
+5. ``9_eco.odb`` is written, and only then is the layout extracted again
    for the figures after repair and the list of cells added and resized.
 
 The margins are small because the parasitics are the routed wires' own.
