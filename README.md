@@ -99,12 +99,17 @@ Closed:
   solver step of the plan was measured and not taken, since the goal of
   106,000 cells was met before it (104,280 cells). One line changed after
   the freeze (cd5a13a, the specification, section 1.2).
-* The testbench of release 1.1, unchanged: its twelve runs pass on the RTL
-  and, in the `signoff` gate-level check, on the synthesized and final
-  netlists of R11. Coverage 98.68% of lines and 97.90% of branches, mutants
-  27 of 30 and 19 of 20 (R11 and run F5). The four survivors change no
-  output (verification plan, section 4.1), and `tests/proofs/run.sh` runs
-  each sby proof and the control run that must fail (passes on cd5a13a).
+* The testbench's twelve runs pass on the RTL of release 2.1 (`signoff
+  --only lock,design,bench,coverage,mutants` at 9f36224). The latency run
+  also plays the period case (REF_PERIOD 73, the strobes stopping after a
+  block or the next one a cycle early), the overrange run the over_range
+  span at TAPS = 4, and the ring run the error status of unknown commands;
+  each of the three fails on the RTL of release 2.0 (runs/release_2_1.rst,
+  section 1). Coverage 98.70% of lines and 97.92% of branches, mutants 28
+  of 30 and 19 of 20. The three survivors change no output (verification
+  plan, section 4.1), and `tests/proofs/run.sh` runs each sby proof and
+  the control run that must fail (all nine as expected on the current
+  RTL).
 * The flow from synthesis to GDS for the new outline (259.902 x 207.900
   um from `make core-size` on the frozen netlist), with pin channels that
   keep 14 um of rows between the pair columns (design review R20), the
