@@ -83,20 +83,6 @@ scheme = "static"
 from   = ["test_mode"]
 reason = "Held by case analysis in every mode."
 
-[[crossing]]
-scheme = "other"
-modes  = ["capture"]
-from   = ["scan_en"]
-to     = ["u_input_stage*", "u_equalizer*", "u_resampler*", "u_dp_control*", "u_ls_accumulator*",
-          "u_cholesky_solver*", "u_cal_control*", "u_ring_client*", "u_pair_*", "u_taps_*"]
-reason = "The scan enable of every scan flop, each SRAM clock gate enable and each SRAM access pin take scan_en unsynchronized. In capture mode its fall is bounded to one clk_dp period from the port, inside the three functional cycles before a clock controller passes its first pulse, and scan_en stays low until the pattern ends."
-
-[[crossing]]
-scheme = "static"
-from   = ["scan_en"]
-to     = ["u_dp_clock.scan_en_sync*", "u_cal_clock.scan_en_sync*"]
-reason = "The fall of scan_en that starts a capture is synchronized by two flops inside each clock controller, which pass the first pulse three functional cycles after it."
-
 # ----------------------------------------------------------------------------
 # Handshakes
 # ----------------------------------------------------------------------------
