@@ -46,6 +46,10 @@ R10    706abc7  placement    132,663   +0.6      0.0       +0.4      0         -
 R10    706abc7  tree         109,211   -0.4      -0.6      +9.3      -         -      52,031
 R10    706abc7  groute       114,438   +15.0     0.0       +9.6      0         -      52,031
 R10    706abc7  eco          114,433   +28.9     0.0       +6.4      0         0      52,031
+R12    dcb44c3  synthesis    105,177   -         -         -         -         -      27,357
+R12    67b892d  placement    -         +0.5      0.0       +0.3      0         -      52,031
+R12    2de85d3  groute       112,878   -7.0      -8.7      +6.8      0         -      52,031
+R12    2de85d3  eco          112,880   +7.7      0.0       +6.4      0         0      52,031
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from

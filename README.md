@@ -14,71 +14,66 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 2.0 built, SIGNOFF OPEN, not signed off.**
-Release 2.0 recovers area and power on a new layout with the function,
-ports, latency, throughput and testbench of release 1.1. Its RTL was
-frozen at commit cc94e0b (104,354 synthesized cells against 115,523), and
-one line of the accumulator was changed after the freeze (cd5a13a) so
-that the four-state check's simulator compiles it; that netlist has
-104,279 cells and the same outline.
+**Status: release 2.1 built, SIGNOFF OPEN, not signed off.**
+Release 2.1 is release 2.0 with three RTL mends (a complete block is no
+longer lost when the strobe after it is missing or mistimed, the
+over_range span at TAPS = 4, and the error status of unknown ring
+commands), a capture-mode bound on the fall of scan_en that the layout
+meets, and a controller simulation that follows the clk_ring rule of the
+test procedure (section Release 2.1 below, runs/release_2_1.rst).
 
-Run R11 is the release run (runs/release_2_0.rst, section 10). A new
-clone with an empty build folder built every stage and view with `make
-signoff THREADS=10 SIGNOFF_FLAGS=--record` at 25f18aa, and was stopped
-before its `signoff` run. At 502b6c8, whose flow inputs are the same,
-the same command found every stage and view up to date and ran the
-`signoff` run and every own check. It gave **SIGNOFF OPEN**: 29 checks
-pass in func, shift and capture at SS, TT and FF, among them `rtl`,
-`rebuilt` (the committed views) and `equiv`, and the one open item is the
-goal `power_mw` (96.3 mW against 60, signoff/pending). `signoff run
-signoff/bloemhof_imc.toml --release` on the same build gave **SIGNOFF
-FAIL** with 30 checks passing and `goals` failing on `power_mw` alone,
-since a release run admits no open item. Every own check passed. `make
-signoff` exits with an error because the verdict is not SIGNOFF PASS.
-Setup is +28.9 ps at SS and hold +6.4 ps at FF; IR drop 0.83%; clk_cal
-skew 55.1 ps at SS.
+Run R12 built it in a new clone with an empty build folder with `make
+gds THREADS=10` (stages 1 to 3 at dcb44c3, stages 4 to 7 at 67b892d, stages 8
+to 10 at 2de85d3), wrote the views, which were
+committed (b50bc38), and ran `make signoff THREADS=10
+SIGNOFF_FLAGS=--record` at 9837e4f, whose flow inputs are those of
+2de85d3. The `signoff` run gave **SIGNOFF OPEN**: 29 checks pass in
+func, shift and capture at SS, TT and FF, among them `rtl` (2,371 s),
+`crossings`, `rebuilt` (the committed views), `equiv`, `frozen` and
+`gatesim`, and the one open item is the goal `power_mw` (96.3 mW against
+60, signoff/pending). Setup is +7.7 ps at SS and hold +5.0 ps at FF
+(shift mode; +6.4 ps in func and capture); IR drop 0.95%. The fall of
+scan_en meets its 1 ns bound with 196.3 ps to spare at SS. Every own
+check passed, the controller simulation with 74 checks. A
+release-mode run was not made, because it admits no open item and
+`power_mw` stays open. `make signoff` exits with an error because the
+verdict is not SIGNOFF PASS.
 
-R11's final database and views equal run R10's byte for byte (R10 built
-706abc7; its own `make signoff` failed `rtl` on the same database). The
-`rtl` check, inside whole runs on that database with the same version of
-`signoff`, has passed twice and failed twice, so it stays in signoff/pending as a `tool:`
-row, with `tests/rtlcheck` (lockstep run of the synthesized accumulator
-against its RTL) as the project's stand-in in `make signoff`.
-
-Release 1.1 (commit 74421e6, run R6) stays the signed-off release. It is
-rebuilt from its own commit (below).
+Release 2.0 (commit 68fb930, run R11) and release 1.1 (commit 74421e6,
+run R6, the signed-off release) are rebuilt from their own commits
+(below).
 
 ## Targets and results
 
-The release 2.0 figures are from run R11's `signoff` report and own
-checks (build of 25f18aa, sign-off run of 502b6c8), the release 1.1
-figures from run R6. The runs are listed in `runs/runs.rst`, and
-runs/release_2_0.rst holds the record of R7 to R11 and the comparison of
-the two releases (section 10.3).
+The release 2.1 figures are from run R12's `signoff` report and own
+checks, the release 2.0 figures from run R11. The runs are listed in
+`runs/runs.rst`; runs/release_2_1.rst holds the record of R12 and the
+comparison with release 2.0, and runs/release_2_0.rst that of R7 to R11.
 
-| Target | Limit | Release 2.0 (run R11) | Release 1.1 (run R6) |
+| Target | Limit | Release 2.1 (run R12) | Release 2.0 (run R11) |
 |---|---|---|---|
 | throughput | 4 samples per clk_dp cycle | 4 (bench, workload) | 4 |
 | latency, sample port to corrected port | 9 cycles, fixed | 9, spread 0 (bench) | 9, spread 0 |
-| solve of one phase's block | 4,000 clk_cal cycles (budget 3,000) | 2,034 (bench, workload) | 1,778 |
-| four phases solved after a block | 25,600 ns | 10,728.5 ns (upper bound, includes ring polling) | 9,228.7 ns |
-| correction, reference model (not a run figure) | | SNDR 41.6 to 63.7 dB (model/figures.py, TAPS 4), unchanged since the bench is bit-exact | same |
-| setup, extracted, 5% OCV | 0 ps | SS +28.9 ps, TT +189.7 ps, FF +245.7 ps; capture the same; shift SS +201.2 ps (R9: SS +18.3) | SS +47.9 ps, TT +183.0 ps, FF +239.6 ps |
-| hold, extracted | 0 ps | FF +6.4 ps (u_cal_control/group_event[276] to u_pair_p2_b.u_macro), TT +11.2 ps, SS +20.5 ps; shift FF +8.3 ps (R9: FF +4.0) | FF +2.0 ps, TT +8.8 ps, SS +20.5 ps |
+| solve of one phase's block | 4,000 clk_cal cycles (budget 3,000) | 2,034 (bench, workload) | 2,034 |
+| four phases solved after a block | 25,600 ns | 10,728.5 ns (upper bound, includes ring polling) | 10,728.5 ns |
+| correction, reference model (not a run figure) | | SNDR 41.6 to 63.7 dB (model/figures.py, TAPS 4) | same |
+| setup, extracted, 5% OCV | 0 ps | SS +7.7 ps (u_ls_accumulator/digit_neg[19] to a square product), TT +215.3 ps, FF +267.5 ps; capture the same; shift SS +219.6 ps | SS +28.9 ps, TT +189.7 ps, FF +245.7 ps |
+| hold, extracted | 0 ps | FF +6.4 ps in func and capture (u_cholesky_solver multiplier), TT +12.3 ps, SS +21.5 ps; shift FF +5.0 ps (scan_in[7] into its chain's first flop) | FF +6.4 ps, TT +11.2 ps, SS +20.5 ps; shift FF +8.3 ps |
+| fall of scan_en, capture mode | 1 clk_dp period from the port | 707.3 ps at most at SS, +196.3 ps (u_taps_p3_hi.u_read_gate.u_icg/ENA) | not timed |
 | slew, capacitance | 0.32 ns, Liberty and SDC limits | 0 pins over at SS, TT and FF in every mode (`electrical`) | same |
-| clock slew at TT | 60 ps | 32.7 ps at register clock pins (`clocks`), 24.9 ps at SRAM clock pins (clock report) | 54.5 ps at register pins, 41.1 ps at SRAM pins |
-| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 279.6, clk_cal 304.0, clk_ring 158.3 ps | clk_dp 326.6, clk_cal 306.9, clk_ring 158.4 ps |
-| skew at SS, func and capture | 80 ps per domain | clk_dp 25.5, clk_cal 55.1, clk_ring 18.8 ps (R9: clk_cal 98.6, failed) | clk_dp 65.4, clk_cal 73.1, clk_ring 14.0 ps |
-| synthesized cells | at most 106,000 (goal) | 104,279 (frozen RTL 104,354) | 115,523 |
-| cells after routing, without taps and fill | | 114,433 | 123,082 |
-| die area | at most 56,725 um2 | 54,033.6 um2 (259.902 x 207.900 um) | 56,724.4 um2 |
-| utilization at floorplan, aspect | 53%, 1.25:1 | 53.00%, 1.2501 | 53.2%, 1.2499 |
-| SLVT share | at most 25% of cells | 3.2% (3,615 of 114,433) | 1.5% |
-| static IR drop | 2% per rail | 0.83% (`ir`) | VDD 1.36%, VSS 1.35% |
-| power at the workload, TT | at most 60 mW (goal) | 96.3 mW, of which 56.0 mW fixed macro figures (pending) | 154.2 mW |
+| clock slew at TT | 60 ps | 37.9 ps at register clock pins (`clocks`), 25.4 ps at SRAM clock pins (clock report) | 32.7 ps, 24.9 ps |
+| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 288.4, clk_cal 269.5, clk_ring 170.6 ps | clk_dp 279.6, clk_cal 304.0, clk_ring 158.3 ps |
+| skew at SS, func and capture | 80 ps per domain | clk_dp 26.7, clk_cal 43.0, clk_ring 16.2 ps | clk_dp 25.5, clk_cal 55.1, clk_ring 18.8 ps |
+| synthesized cells | at most 106,000 (goal) | 105,161 (`size`; 105,177 in Yosys's own count) | 104,279 |
+| cells after routing, without taps and fill | | 112,880 | 114,433 |
+| die area | at most 56,725 um2 | 54,033.6 um2 (259.902 x 207.900 um), release 2.0's outline | 54,033.6 um2 |
+| utilization at floorplan, aspect | 53%, 1.25:1 | 53.11% of the same core, 1.2501 | 53.00%, 1.2501 |
+| SLVT share | at most 25% of cells | 1.8% (2,044 of 112,880) | 3.2% |
+| static IR drop | 2% per rail | 0.95% (`ir`) | 0.83% |
+| power at the workload, TT | at most 60 mW (goal) | 96.3 mW, of which 56.0 mW fixed macro figures (pending) | 96.3 mW |
 | DRC, LVS, routing | no marker beyond a stock block's | pass; router 0 violations | same |
-| testbench coverage | 90% lines and branches | 98.68% lines, 97.90% branches | 98.65%, 97.87% |
-| mutants | 85% of 30, 70% of 20 | 90% (27 of 30), 95% (19 of 20) | 90%, 90% |
+| testbench coverage | 90% lines and branches | 98.70% lines, 97.92% branches | 98.68%, 97.90% |
+| mutants | 85% of 30, 70% of 20 | 93% (28 of 30), 95% (19 of 20) | 90%, 95% |
 
 The SRAMs have typical views only, so every timing and power figure
 through an SRAM is an estimate.
@@ -208,6 +203,37 @@ database, which run R6 rebuilt byte for byte.
 | four responses | ack_data of the 1-bit settings, group and announce crossings | 4 | 8 | 0 |
 | total | | 352 | 2,671 | 511 |
 
+## Release 2.1
+
+Release 2.1 is release 2.0 with three RTL mends, each with a test in the
+testbench that fails on release 2.0's RTL (runs/release_2_1.rst, section
+1):
+
+* The group of a locked strobe is sent even when the block is aborted
+  before it leaves, and the abort acts on the groups after it
+  (specification, section 4.4). Before, at REF_PERIOD 73 and REF_LATENCY
+  0 the abort for a missing or mistimed strobe after a complete block
+  removed that block's 256th group, so the block was never solved.
+* over_range takes the span that the pair samples use at TAPS = 4,
+  cycles s - L - 8 to s - L + 8 (section 4.2).
+* The error status is 0xC0 plus the low six bits of the command, so no
+  refused command answers with a success code (interface, section 3.1).
+
+Capture mode now times the fall of scan_en from its port to every
+register, SRAM clock gate and SRAM pin that it reaches, at one clk_dp
+period, and the flow builds the scan_en tree for that bound at global
+route. The controller simulation holds clk_ring low as the test procedure
+says and checks the ring root across every scan_en edge. The RTL
+synthesizes to 105,177 cells (104,279 in release 2.0) and keeps release
+2.0's outline.
+
+Release 2.1 is rebuilt in a clean clone with an empty build folder:
+
+```
+make signoff THREADS=10 SIGNOFF_FLAGS=--record
+make views THREADS=10 VIEWS_RUN=R12
+```
+
 ## Release 2.0
 
 Release 2.0 keeps the function, ports, latency, throughput, TAPS = 4,
@@ -247,9 +273,11 @@ pin is reached through its SRAM clock gate; the SRAM's Liberty hold time
 is 50 ps. On R10's and R11's tree stage every macro pin ended within
 16.5 ps of its domain's middle arrival, on placement estimates.
 
-Release 2.0 is rebuilt in a clean clone with an empty build folder:
+Release 2.0 is commit 68fb930, rebuilt from its own commit in a clean
+clone with an empty build folder:
 
 ```
+git checkout 68fb930
 make signoff THREADS=10 SIGNOFF_FLAGS=--record
 signoff run signoff/bloemhof_imc.toml --release -j 5 --out build/signoff/release
 make views THREADS=10 VIEWS_RUN=R11
