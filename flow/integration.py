@@ -124,6 +124,9 @@ def interpolate(index, values, at):
 def port_budgets(sources):
     """Rows of the port budgets from the mode and interface constraints."""
     rows = []
+    # func.sdc calls scan_port_budgets with the default test controls
+    interfaces = (sources / "constraints" / "interfaces.sdc").read_text()
+    default = re.search(r"proc scan_port_budgets \{\{controls \{([^}]*)\}\}\}", interfaces)
     for name in ("func.sdc", "interfaces.sdc"):
         clock = None
         for line in (sources / "constraints" / name).read_text().splitlines():
@@ -132,9 +135,13 @@ def port_budgets(sources):
                 clock = match.group(1)
                 continue
             match = re.match(r"\s*set_(input|output)_delay\s+\{\*\}\$outside\s+-(max|min)\s+(\d+)\s+"
-                             r"\[get_ports \{([^}]*)\}\]", line)
+                             r"\[get_ports (?:\{([^}]*)\}|(\$controls))\]", line)
             if match and clock:
-                direction, side, value, ports = match.groups()
+                direction, side, value, ports, controls = match.groups()
+                if controls:
+                    if not default:
+                        raise ValueError("scan_port_budgets has no default test controls")
+                    ports = default.group(1)
                 rows.append((ports, clock, direction, side, int(value)))
     merged = {}
     for ports, clock, direction, side, value in rows:
