@@ -185,6 +185,17 @@ F5     cd5a13a  lock, design, bench,        all pass; bench 18 of 18; 98.68% lin
                 coverage, mutants           97.90% branches; mutants 27 of 30 and
                                             19 of 20, the same four survivors (5,
                                             20, 24, 105)
+F6     9f36224  lock, design, bench,        all pass; bench 18 of 18; 98.70% lines,
+                coverage, mutants           97.92% branches; mutants 28 of 30 and
+                                            19 of 20, three survivors (20, 24, 105)
+R12a   2de85d3  make signoff --record on    stopped: crossings failed on both scan_en
+                R12's database, first run   entries (no crossing from scan_en is
+                                            searched); slack 60 of 60 passed
+R12    9837e4f  make signoff --record from  SIGNOFF OPEN, 29 pass, open: goals
+                an empty build folder       (power_mw 96.3 mW); rtl passes (2,371
+                (stages at dcb44c3,         s); every own check passes; setup +7.7
+                67b892d and 2de85d3)        ps SS, hold +5.0 ps FF (shift); scan_en
+                (runs/release_2_1.rst)      fall +196.3 ps against 1 ns
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the

@@ -85,7 +85,7 @@ Closed:
 * Specification, interface, floorplan and verification documents, and the
   review table with the findings of all three reviews, release 2.0's R16
   to R20 among them (doc/).
-* Bit-exact reference model with eleven vector cases (doc/model.rst).
+* Bit-exact reference model with thirteen vector cases (doc/model.rst).
 * Release 2.0 RTL at TAPS = 4 with all 16 SRAMs, frozen at cc94e0b: the
   unread logic of release 1.1 removed at its source, the accumulator's
   products shared over two reads of each pair, and a clock gate at each
@@ -93,7 +93,8 @@ Closed:
   The synthesized count after each step is in runs/synthesis_r2.rst. The
   solver step of the plan was measured and not taken, since the goal of
   106,000 cells was met before it (104,280 cells). One line changed after
-  the freeze (cd5a13a, the specification, section 1.2).
+  the freeze (cd5a13a), and release 2.1's three mends followed (dcb44c3,
+  the specification, section 1.2).
 * The testbench's twelve runs pass on the RTL of release 2.1 (`signoff
   --only lock,design,bench,coverage,mutants` at 9f36224). The latency run
   also plays the period case (REF_PERIOD 73, the strobes stopping after a
@@ -111,20 +112,23 @@ Closed:
   clk_cal controller under its pin, a BUFx4f by each ring output pin, the
   SRAM clock gates placed by their macros in a leaf buffer's place of the
   tree, and every SRAM clock pin held to 60 ps at TT from the clock tree
-  stage on (24.9 ps at most on R11's final database), and a tree stage
+  stage on (25.4 ps at most on R12's final database), a tree stage
   that moves each gate by measured arrival and keeps registers off the
-  nets above the leaf buffers (clk_cal skew 55.1 ps on R11).
+  nets above the leaf buffers (clk_cal skew 43.0 ps on R12), and a
+  scan_en tree built at global route for the capture-mode bound (floorplan
+  document, section 12.1).
 * Early timing models (minimum clock-to-output) beside each Liberty
   model, checked against flat timing (integration notes, sections 3.1
   and 3.5).
-* Run R11 from a new clone with an empty build folder (section 10 of
-  runs/release_2_0.rst): `make signoff` gives SIGNOFF OPEN with 29
-  `signoff` checks passing in func, shift and capture at SS, TT and FF
-  (slack, clocks, electrical, crossings, equivalence, rtl, gate-level
-  simulation, DRC, LVS, IR drop, rebuilt views among them) and only the
-  goal `power_mw` open. The four-state, accumulator lockstep, controller
-  (66 checks), clock report, scan (16 chains, 17,465 flops), outline,
-  abstract, model and picture checks pass on its final database.
+* Run R12 from a new clone with an empty build folder (runs/release_2_1.rst,
+  section 2): `make signoff` gives SIGNOFF OPEN with 29 `signoff` checks
+  passing in func, shift and capture at SS, TT and FF (slack with the
+  capture-mode bound on scan_en, clocks, electrical, crossings,
+  equivalence, rtl, gate-level simulation, DRC, LVS, IR drop, rebuilt
+  views among them) and only the goal `power_mw` open. The four-state,
+  accumulator lockstep, controller (74 checks, the ring root traced across
+  every scan_en edge), clock report, scan (16 chains, 17,486 flops),
+  outline, abstract, model and picture checks pass on its final database.
 * `tests/rtlcheck` pairs all 1,486 flops of release 2.0's synthesized
   accumulator with their RTL bits and passes (2 seeds of 2,000 cycles);
   its bad input (two product bits' D pins swapped) fails with 14,150 and
@@ -132,41 +136,59 @@ Closed:
 * Release 1.1's ECO and its configuration are removed, the views check is
   back in `signoff/bloemhof_imc.toml`, and `make signoff` runs one
   `signoff` run and every own check on the final database.
-* doc/integration.rst is regenerated from R11 (`make views VIEWS_RUN=R11`),
-  its hand-written parts brought to R11.
+* doc/integration.rst is regenerated from R12 (`make views VIEWS_RUN=R12`),
+  its hand-written parts brought to R12.
 
 Open:
 
 * `power_mw` is 96.3 mW against the goal of 60 mW (signoff/pending), so
-  release 2.0 has no SIGNOFF PASS and its release-mode run fails. The
+  release 2.1 has no SIGNOFF PASS and a release-mode run would fail. The
   power check adds the IR-drop figures of the SRAMs (56.0 mW) to every
   instance whatever its activity, so the goal cannot be met as locked:
   the limit misstates the requirements, which set no power figure.
-  Without them R11 draws 40.3 mW (runs/release_2_0.rst, section 10.3).
+  Without them R12 draws 40.3 mW (clock network 11.7, registers 21.4,
+  logic 4.9, SRAM clock pins 2.2).
 * `rtl` (signoff/pending, `tool:` row). On the same final database it
   failed inside R10's `make signoff` and inside a release-mode run (3,277
   registers, after its comparison with the written RTL ran out of time),
-  and passed alone twice and inside both of R11's runs. `patience = 3`
-  and four jobs did not change the failure (runs/release_2_0.rst,
-  section 9). The row stays until the command decides this design the
+  and passed alone twice, inside both of R11's runs and inside R12's run
+  (2,371 s). `patience = 3` and four jobs did not change the failure
+  (runs/release_2_0.rst, section 9). The row stays until the command decides this design the
   same way every time; its stand-in is `tests/rtlcheck`.
 * The clock report's scan_clk skew has no cap (scan_clk is a test clock at
-  100 MHz; the specification, section 10.1, says why); 135.0 ps at SS on
-  R11.
+  100 MHz; the specification, section 10.1, says why); 108.5 ps at SS on
+  R12.
 * The views carry no power data, and no antenna data (the ASAP7 kit has
   no antenna rules, and `signoff` reports `antenna` as not applicable);
   no top-level flow has read them beyond the project's checks.
 * Register banks are not behind functional clock gates. Registers are the
-  largest power group after the SRAMs (21.4 mW on R11), which the
+  largest power group after the SRAMs (21.4 mW on R12), which the
   requirement names as the reason to gate rarely loaded banks; this was
   not done, because no gating can close the power goal while it counts
   56.0 mW of fixed macro figures (runs/release_2_0.rst, section 2).
 * `duplicates` lists repeated lines, most of them the RTL's per-phase
   instances, the controllers' mirrored structure, the flow stages' common
-  opening lines and the test benches' shared setup. None was merged in
-  this release: the RTL is frozen, and every flow script is an input of
-  the release run's stages. The nearest-pin loop is written twice, in
-  flow/clock_tree.tcl and flow/cts.tcl.
+  opening lines and the test benches' shared setup. None was merged: every
+  RTL file and flow script is an input of the release run's stages. The
+  nearest-pin loop is written twice, in flow/clock_tree.tcl and
+  flow/cts.tcl, and release 2.1 added two more pairs: the resampler's new
+  late-snapshot counter has the shape of its strobe-spacing counter, and
+  the controller simulation's bad clk_ring stimulus is a near copy of the
+  good one, as a bad input is.
+* The over_range mend leaves the input stage's oldest flag cycle unread at
+  TAPS = 4: 4 flops and 4 other cells of `history_ovr[17]` on R12's final
+  database (`flow/unread_logic.tcl`), and 4 RSZ-0104 warnings of one-pin
+  nets in 8_groute_route.log. They stay until the input stage's flag
+  history is sized by TAPS, which needs a new layout run.
+* Setup at SS is +7.7 ps on R12 (+28.9 ps on R11), on a clk_cal path of
+  the accumulator.
+* The testbench leaves parts of the mended behaviour unchecked: the
+  over_range span is checked only at its early edge, a loss of lock with
+  an early snapshot or inside a block and a wrong strobe before a late
+  snapshot are not simulated, nor a point change with a group in flight
+  (runs/release_2_1.rst, section 2.3). The testbench's capture run keeps
+  clk_ring running, which the test procedure forbids on silicon; the
+  controller simulation follows the procedure.
 * The detailed placer mirrored one instance differently in R10 and R11
   (5_place.odb); the stitch stage's placement took it back, so the
   release run reproduced R10 byte for byte, but placement at 10 threads
@@ -182,7 +204,9 @@ synthesized count fell from 115,523 to 112,852 cells in that step
 global route warns of no net with one pin (0 RSZ-0104 warnings in
 8_groute_route.log, 8_groute.log and 9_eco.log, against 196 in run R6), and
 `flow/unread_logic.tcl` reports no cell left unread (0 nets, 0 cells, 0
-flops); R7 and R9 gave the same.
+flops); R7 and R9 gave the same. On run R12 it reports 4 nets, 8 cells
+and 4 flops, the input stage's oldest over-range flags, which the mended
+over_range no longer reads at TAPS = 4 (open, above).
 
 The table below lists release 1.0's groups, counted on run R5's final
 database, which run R6 rebuilt byte for byte.
