@@ -188,7 +188,7 @@ F5     cd5a13a  lock, design, bench,        all pass; bench 18 of 18; 98.68% lin
 F6     9f36224  lock, design, bench,        all pass; bench 18 of 18; 98.70% lines,
                 coverage, mutants           97.92% branches; mutants 28 of 30 and
                                             19 of 20, three survivors (20, 24, 105)
-R12a   2de85d3  make signoff --record on    stopped: crossings failed on both scan_en
+R12a   b50bc38  make signoff --record on    stopped: crossings failed on both scan_en
                 R12's database, first run   entries (no crossing from scan_en is
                                             searched); slack 60 of 60 passed
 R12    9837e4f  make signoff --record from  SIGNOFF OPEN, 29 pass, open: goals
