@@ -249,7 +249,11 @@ period, and the flow builds the scan_en tree for that bound at global
 route. The controller simulation holds clk_ring low as the test procedure
 says and checks the ring root across every scan_en edge. The RTL
 synthesizes to 105,177 cells (104,279 in release 2.0) and keeps release
-2.0's outline.
+2.0's outline. A first version rebuilt the scan_en tree in the ECO stage
+(flow/eco.tcl at commit b8f020e, run on R12's first routed database); it
+stopped the incremental detailed route on DRT-1231, and the layout no
+longer needs it, because the tree is now built at global route with the
+same procedures (flow/groute.tcl).
 
 Release 2.1 is rebuilt in a clean clone with an empty build folder:
 
