@@ -41,22 +41,48 @@ module resampler
 
   // An early snapshot is counted from the previous strobe. A latency above
   // ref_period + 8 would need it before that strobe, so none is taken.
-  logic       snapshot_early;
-  logic       snapshot_possible;
-  logic       snapshot_at_strobe;
-  logic [7:0] snapshot_count;
+  logic       setting_early;
+  logic       setting_possible;
+  logic       setting_at_strobe;
+  logic [7:0] setting_count;
   logic [8:0] early_count;
 
   assign early_count = 9'(ref_period) + 9'(SNAPSHOT_LEAD) - 9'(ref_latency);
 
   always_ff @(posedge clk) begin
-    snapshot_early     <= (ref_latency > 7'(SNAPSHOT_LEAD));
-    snapshot_possible  <= (ref_latency <= 7'(SNAPSHOT_LEAD)) || (!early_count[8] && early_count != '0);
-    snapshot_at_strobe <= (ref_latency == 7'(SNAPSHOT_LEAD));
+    setting_early     <= (ref_latency > 7'(SNAPSHOT_LEAD));
+    setting_possible  <= (ref_latency <= 7'(SNAPSHOT_LEAD)) || (!early_count[8] && early_count != '0);
+    setting_at_strobe <= (ref_latency == 7'(SNAPSHOT_LEAD));
     if (ref_latency > 7'(SNAPSHOT_LEAD)) begin
-      snapshot_count <= early_count[7:0];
+      setting_count <= early_count[7:0];
     end else begin
-      snapshot_count <= 8'(SNAPSHOT_LEAD) - 8'(ref_latency);
+      setting_count <= 8'(SNAPSHOT_LEAD) - 8'(ref_latency);
+    end
+  end
+
+  // The snapshot instant of a strobe is fixed at the strobe before it, where
+  // its count starts. A new ref_latency can then no longer move the instant
+  // behind a count already passed, which would leave the strobe without a
+  // group.
+  logic       snapshot_early;
+  logic       snapshot_possible;
+  logic       snapshot_at_strobe;
+  logic [7:0] snapshot_count;
+  logic [7:0] snapshot_count_next;
+
+  assign snapshot_count_next = strobe ? setting_count : snapshot_count;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      snapshot_early     <= 1'b0;
+      snapshot_possible  <= 1'b0;
+      snapshot_at_strobe <= 1'b0;
+      snapshot_count     <= '0;
+    end else if (strobe) begin
+      snapshot_early     <= setting_early;
+      snapshot_possible  <= setting_possible;
+      snapshot_at_strobe <= setting_at_strobe;
+      snapshot_count     <= setting_count;
     end
   end
 
@@ -91,7 +117,7 @@ module resampler
   always_ff @(posedge clk) begin
     count            <= count_next;
     period_reached   <= (count_next == ref_period);
-    snapshot_reached <= (count_next == snapshot_count);
+    snapshot_reached <= (count_next == snapshot_count_next);
   end
 
   assign strobe_locked = enable && strobe && seen && period_reached;
@@ -120,10 +146,17 @@ module resampler
   end
 
   // A late snapshot is counted from its own locked strobe, so that a strobe
-  // out of place before it cannot move or cancel it.
+  // out of place before it cannot move or cancel it. It is dropped when the
+  // next strobe's early snapshot comes first.
   logic [3:0] since_locked;
   logic [3:0] since_next;
   logic       since_reached;
+  logic [3:0] late_count;
+  logic [3:0] late_count_next;
+  logic       late_waiting;
+  logic       late_due;
+  logic       early_due;
+  logic       snapshot_due;
 
   always_comb begin
     if (rst || !enable) begin
@@ -137,20 +170,23 @@ module resampler
     end
   end
 
+  assign late_count_next = strobe_locked ? snapshot_count[3:0] : late_count;
+
   always_ff @(posedge clk) begin
     since_locked  <= since_next;
-    since_reached <= (since_next == snapshot_count[3:0]);
+    late_count    <= late_count_next;
+    since_reached <= (since_next == late_count_next);
   end
 
-  logic snapshot_due;
+  assign early_due    = enable && seen && !strobe && snapshot_reached && snapshot_early && snapshot_possible;
+  assign late_due     = enable && since_reached && late_waiting;
+  assign snapshot_due = early_due || late_due || (strobe_locked && snapshot_at_strobe);
 
-  always_comb begin
-    if (snapshot_early) begin
-      snapshot_due = enable && seen && !strobe && snapshot_reached && snapshot_possible;
-    end else if (snapshot_at_strobe) begin
-      snapshot_due = strobe_locked;
-    end else begin
-      snapshot_due = enable && since_reached;
+  always_ff @(posedge clk) begin
+    if (rst || !enable || early_due || late_due) begin
+      late_waiting <= 1'b0;
+    end else if (strobe_locked) begin
+      late_waiting <= !snapshot_early && !snapshot_at_strobe;
     end
   end
 
@@ -191,34 +227,34 @@ module resampler
       results_next = 1'b0;
     end
 
-    if (snapshot_early) begin
-      if (snapshot_due) begin
-        start        = 1'b1;
-        word_next    = 1'b0;
-        pending_next = 1'b1;
-        results_next = 1'b0;
-      end
-      if (strobe_locked && word_next) begin
+    if (early_due) begin
+      start        = 1'b1;
+      word_next    = 1'b0;
+      pending_next = 1'b1;
+      results_next = 1'b0;
+    end
+
+    if (strobe_locked && snapshot_early) begin
+      if (word_next) begin
         abort        = 1'b1;
         word_next    = 1'b0;
         pending_next = 1'b0;
         results_next = 1'b0;
-      end else if (strobe_locked && pending_next) begin
+      end else if (pending_next) begin
         take_word = 1'b1;
         word_next = 1'b1;
       end
-    end else begin
-      if (strobe_locked) begin
-        abort        = 1'b1;
-        take_word    = 1'b1;
-        word_next    = 1'b1;
-        pending_next = 1'b0;
-        results_next = 1'b0;
-      end
-      if (snapshot_due && word_next && !pending_next) begin
-        start        = 1'b1;
-        pending_next = 1'b1;
-      end
+    end else if (strobe_locked) begin
+      abort        = 1'b1;
+      take_word    = 1'b1;
+      word_next    = 1'b1;
+      pending_next = 1'b0;
+      results_next = 1'b0;
+    end
+
+    if (snapshot_due && !early_due && word_next && !pending_next) begin
+      start        = 1'b1;
+      pending_next = 1'b1;
     end
 
     if (done && !start && !abort && pending_next) begin
