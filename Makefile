@@ -34,7 +34,7 @@ PLATFORM  := flow/platform.tcl
 FAST_CHECKS := lock,design,bench,coverage,mutants
 
 .PHONY: all model synth floorplan pdn scan place stitch cts groute route eco final gds \
-        check early fourstate picture core-size \
+        check early fourstate resampler picture core-size \
         signoff signoff-fast mutants test-model ci clean FORCE
 
 all: place
@@ -181,6 +181,9 @@ fourstate:
 test-model:
 	python3 -m pytest -p no:cacheprovider tests/model tests/flow
 
+resampler:
+	python3 tests/resampler/run.py --build build/resampler
+
 # Pytest goes last, so that its summary closes the log
 ci:
 	$(MAKE) signoff-fast
@@ -188,6 +191,7 @@ ci:
 	$(MAKE) picture
 	$(MAKE) early
 	$(MAKE) check
+	$(MAKE) resampler
 	$(MAKE) test-model
 
 # ----------------------------------------------------------------------------
@@ -240,6 +244,7 @@ signoff: $(BUILD)/10_final.gds
 	    | tee $(OWN)/signoff.log || status=1; \
 	tail -1 $(OWN)/signoff.log | grep -q '^SIGNOFF PASS' || status=1; \
 	python3 tests/fourstate/run.py --build $(OWN)/fourstate > $(OWN)/fourstate.log 2>&1 || status=1; \
+	python3 tests/resampler/run.py --build $(OWN)/resampler > $(OWN)/resampler.log 2>&1 || status=1; \
 	python3 tests/rtlcheck/run.py --netlist $(BUILD)/1_synth.v --build $(OWN)/rtlcheck \
 	    --flow-home $${FLOW_HOME:-/opt/orfs/flow} > $(OWN)/rtlcheck.log 2>&1 || status=1; \
 	python3 tests/controller/run.py --source $(FINAL) --tree --build $(OWN)/controller > $(OWN)/controller.log 2>&1 || status=1; \

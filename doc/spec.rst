@@ -281,6 +281,14 @@ controller 13 TAPS + 21 - L cycles after the edge that captures the strobe
 (73 - L at TAPS = 4), or 2 cycles after it where that is less, and is handed
 to the crossing three cycles later (section 4.3).
 
+The snapshot instant of a strobe is fixed at the strobe before it, where its
+count starts, so a new ref_latency is first used for the second strobe that
+dp captures after taking it. A rise of ref_latency by more than
+``ref_period`` - (13 TAPS + 11) cycles (10 at ref_period 73 and TAPS = 4)
+brings the last snapshot at the old value and the first at the new one closer
+than a group takes, and the group of one locked strobe is then lost. Such a
+rise must be made in steps.
+
 ``over_range`` is set in all four pairs of a group if adc_ovr was set for any
 sample of the span above.
 

@@ -1229,3 +1229,64 @@ scan_en edges. A pulse nearer to a scan_en edge, and a scan_en edge with
 scan_clk high, are not simulated. The check with this clk_ring has not been
 run on a database, so the arrival of scan_en at the ring mux through the
 layout's scan_en tree is not covered.
+
+8 Resampler sweep
+=================
+
+The testbench of section 1 reaches a ref_latency change only at the few
+instants that its runs give. The resampler is therefore also simulated alone
+(``tests/resampler/latency_change_tb.sv``, Verilator), with every change of
+ref_latency between two values of the set below, made in every cycle of the
+strobe period.
+
+8.1 Stimulus
+------------
+
+Each case resets the resampler, sets ``ref_period`` and the first latency,
+and gives six strobes exactly ``ref_period`` cycles apart, so five of them
+are locked. The second latency is applied at one cycle of the period after
+the third strobe. Every history entry holds the number of the cycle in which
+it was sampled, so phase 0's centre sample of a group names its instant. The
+cases are taken from the values below, in every combination that the
+specification allows (ref_latency at most ``ref_period`` + 8).
+
+===================  ================================================
+Setting              Values
+===================  ================================================
+ref_period           73, 100, 196
+ref_latency          0, 5, 6, 8, 9, 10, 12, 20, 50, 81, 90, 99
+change cycle         0 to ``ref_period`` - 1 after the third strobe
+===================  ================================================
+
+8.2 Checks
+----------
+
+Every group must sample its strobe at the old or the new latency, with the
+constant offset that the first locked strobe shows. A case must give five
+groups, or four where the latency rises by more than ``ref_period`` - (13
+TAPS + 11) cycles (specification, section 4.2).
+
+8.3 Running
+-----------
+
+``python3 tests/resampler/run.py`` builds and runs the sweep in about a
+minute and prints ``SWEEP PASS`` with the number of cases. ``--patch`` runs
+it on a patched copy of the resampler. ``make signoff`` and ``make ci`` run
+it. Its bad input, ``tests/cases/resampler_latency_bad.patch``, lets the
+snapshot settings follow ref_latency in every cycle as release 2.1 did for
+the early count.
+
+8.4 Results
+-----------
+
+On the resampler of this release all 45,642 cases pass. The bad input fails
+2,789 cases, and the released resampler of release 2.1 failed 3,088, three
+of them with a group sampled at neither latency.
+
+8.5 Limits
+----------
+
+The sweep runs at TAPS = 4 only. The rise limit at TAPS = 6 (89 cycles) was
+found by the same kind of sweep on a copy of the package, which is not part
+of the check. The history carries no over-range flags, and the strobe word
+and the history are not checked beyond the instant.

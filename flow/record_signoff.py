@@ -11,6 +11,7 @@ from pathlib import Path
 
 OWN_CHECKS = (
     ("fourstate", "Four-state reset simulation"),
+    ("resampler", "Resampler sweep over ref_latency changes"),
     ("rtlcheck", "Accumulator lockstep against its RTL"),
     ("controller", "Clock controller simulation"),
     ("clock", "Clock insertion and skew"),
