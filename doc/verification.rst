@@ -185,8 +185,13 @@ design review.
        sets of block 1 in the store. SOLVE_CYCLES as in workload. The
        period case follows, whose three blocks at REF_PERIOD 73 must each be
        solved and written although the strobe after them is missing or
-       early, and after an abort inside a block (section 2.7).
-     - specification 4.1, 4.2, 4.3 and 4.4; R14, S5
+       early, and after an abort inside a block (section 2.7). Last,
+       REF_LATENCY is changed back and forth under lock at REF_PERIOD 196,
+       with dp taking each new value at a spread of cycles around a strobe.
+       Every locked strobe must still form its group, so GROUPS_SENT must
+       equal the locked strobes after each pair of values and GROUPS_DROPPED
+       must stay 0 (section 2.8).
+     - specification 4.1, 4.2, 4.3, 4.4 and 6.3; R14, S5
    * - point
      - Point change in mid-block. The set solved for the old point never
        becomes active, and block 2 is written to point 1.
@@ -411,6 +416,47 @@ A GROUPS_SENT reading must lie between the locked strobes captured 200
 cycles before the request and those captured by the response. It is exact
 when no strobe falls in that span, as after block 1 and at the end.
 
+2.8 Latency changes under lock
+------------------------------
+
+After the period case the latency run drives the bench's own rows (section
+2.1) with a strobe every 196 cycles, at REF_PERIOD 196 and otherwise default
+settings. REF_LATENCY is committed to a new value and back while the strobes
+stay locked. A group formed while dp takes the new value may use either
+value (specification, section 6.3), but it must be formed.
+
+The take of a commit is not visible at the ports, so it is measured once.
+Two commits move INPUT_OFFSET[0] to 64 and back, and the first input cycle
+whose output stays at the new offset gives the delay from the ring edge
+before the COMMIT request (214 clk_dp cycles in the RTL). Both commits must
+agree to within one cycle. Each change to the new value is then sent from the
+ring edge that puts its take at an offset from a strobe, modulo the period,
+that has not yet been used. The offsets run from 4 cycles before the earliest
+to 4 cycles after the latest of three cycles, the strobe s and its snapshot
+instants s - L + 9 for the old and the new L (specification, section 4.2).
+They are 4 cycles apart within 12 cycles of the strobe and 12 cycles apart
+elsewhere. The margins cover the cycle or two between the take and the
+output switch. The change back is committed at once, without placement.
+
+The following table gives the three pairs of values.
+
+========  ========  ====================  ==================  ========
+From      To        Take offsets, cycles  Changes placed      Changes
+========  ========  ====================  ==================  ========
+12        81        -76 to 4              9                   18
+0         6         -4 to 13              5                   10
+0         50        -45 to 13             9                   18
+========  ========  ====================  ==================  ========
+
+One more change, from 12 to 0, lies between the first and second pairs, so
+the run makes 47 changes. The strobes of each pair start after a gap, so the
+first of them is unlocked. They stop once the last take has passed, and
+GROUPS_SENT is read after REF_PERIOD + 200 quiet cycles. It must then equal
+the locked strobes of the period case and of the bench's rows together.
+GROUPS_DROPPED must read 0 at the end. A run of strobes must not exceed
+240, so no block completes and the active sets do not change under the
+output check.
+
 3 Figures
 =========
 
@@ -462,9 +508,10 @@ answered, either served or refused.
 The group counts of GROUPS_SENT and DP_STATUS are checked to within two
 groups of the locked strobes since dp entered service, because the first
 strobe after service cannot lock and the last group may still be in flight.
-The period case checks GROUPS_SENT exactly (section 2.7), but after block 2
-the strobes go on, so the counts of blocks 2 and 3 and of the aborted block
-are seen only together at the end.
+The period case and the latency changes check GROUPS_SENT exactly
+(sections 2.7 and 2.8). In the period case the strobes go on after block 2,
+so the counts of blocks 2 and 3 and of the aborted block are seen only
+together at the end.
 
 The over_range span is checked at its early edge alone, with adc_ovr of
 phase 0 in cycle s - 9, which must not count. The flags of cycles s - 8 and

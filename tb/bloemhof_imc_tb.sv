@@ -32,6 +32,7 @@ module bloemhof_imc_tb;
   localparam logic [15:0] REG_TAP_VALID       = 16'h0180;
   localparam logic [15:0] REG_DP_STATUS       = 16'h0200;
   localparam logic [15:0] REG_GROUPS_SENT     = 16'h0201;
+  localparam logic [15:0] REG_GROUPS_DROPPED  = 16'h0202;
   localparam logic [15:0] PAIR_BASE           = 16'h4000;
   localparam logic [15:0] TAP_BASE            = 16'h8000;
 
@@ -1477,6 +1478,7 @@ module bloemhof_imc_tb;
 
     play_case();
     run_period();
+    latency_changes();
   endtask
 
   // Blocks at REF_PERIOD 13 TAPS + 21. A group leaves later than the next
@@ -1538,6 +1540,178 @@ module bloemhof_imc_tb;
         end
       end
     end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // REF_LATENCY changes under lock
+  // --------------------------------------------------------------------------
+
+  localparam int CHANGE_PERIOD = 196;
+  localparam int CHANGE_SPREAD = 240;
+
+  int commit_delay   = 0;
+  int changes_made   = 0;
+  int locked_driven  = 0;
+  int change_strobes = 0;
+
+  // A commit that moves INPUT_OFFSET[0]. The offset and ref_latency reach dp
+  // in the same settings copy, so the first input cycle from which out_data
+  // stays at the new offset marks the take. It is counted from the ring
+  // edge after which the request is sent.
+  task automatic timed_commit(output int delay);
+    longint first;
+    longint last;
+    longint switched;
+
+    @(negedge clk_ring);
+    first = samples.edge_count;
+    open_blackout(first);
+    write_tracked(REG_COMMIT, 32'h0);
+    dp_takes_copy(first, samples.edge_count + 200);
+    wait_dp(20);
+
+    last     = samples.edge_count - samples.lag - 2;
+    switched = -1;
+    for (longint c = last; c > first && switched < 0; c--) begin
+      if (samples.seen[int'((c + samples.lag - 1) % 1024)] !== samples.equalize(c, samples.generation)) begin
+        switched = c + 1;
+      end
+    end
+    delay = int'(switched - first);
+    if (switched < 0 || switched > last - 20) begin
+      fail("out_data did not move to the committed INPUT_OFFSET[0]");
+      delay = 0;
+    end
+  endtask
+
+  // Waits for a ring edge from which a COMMIT would be taken at one of the
+  // offsets still open, modulo the period, from the last strobe
+  task automatic place_commit(input int targets [$], inout bit placed [$]);
+    longint take;
+    int     offset;
+
+    for (int i = 0; i < 200; i++) begin
+      @(negedge clk_ring);
+      take   = samples.edge_count + commit_delay;
+      offset = int'((take - last_strobe_edge) % CHANGE_PERIOD);
+      foreach (targets[k]) begin
+        if (!placed[k] && (offset - targets[k] + 2 * CHANGE_PERIOD) % CHANGE_PERIOD < 4) begin
+          placed[k] = 1'b1;
+          return;
+        end
+      end
+    end
+    fail("no ring edge reached an open strobe offset within 200 ring cycles");
+  endtask
+
+  task automatic latency_commit(input int value);
+    write_tracked(REG_REF_LATENCY, 32'(value));
+    write_tracked(REG_COMMIT, 32'h0);
+    dp_takes_copy(0, -1);
+    changes_made++;
+  endtask
+
+  // The first strobe after a gap is unlocked. No run of strobes may reach a
+  // whole block, because a solve would change the sets under the output
+  // check.
+  task automatic strobes_on();
+    strobe_spacing   = CHANGE_PERIOD;
+    strobe_countdown = 0;
+    change_strobes   = strobes_driven;
+    synthetic_strobe = 1'b1;
+    while (strobes_driven < change_strobes + 2) begin
+      @(negedge clk_dp);
+    end
+  endtask
+
+  task automatic strobes_off();
+    wait_dp(commit_delay + 2 * CHANGE_PERIOD);
+    synthetic_strobe = 1'b0;
+    locked_driven += strobes_driven - change_strobes - 1;
+    if (strobes_driven - change_strobes > CHANGE_SPREAD) begin
+      fail($sformatf("%0d strobes in one run of REF_LATENCY changes, at most %0d planned",
+                     strobes_driven - change_strobes, CHANGE_SPREAD));
+    end
+    wait_dp(CHANGE_PERIOD + 200);
+  endtask
+
+  // No strobe is within 200 cycles of the request, so the count is exact
+  task automatic expect_locked_groups(input string name);
+    logic [31:0] data;
+    int          expected;
+    expected = locked_strobes_after(0, samples.edge_count) + locked_driven;
+    read_register(REG_GROUPS_SENT, data);
+    if (int'(data[15:0]) != expected) begin
+      fail($sformatf("GROUPS_SENT is %0d after %s, expected %0d", data[15:0], name, expected));
+    end
+  endtask
+
+  // Takes spread over the span from the earlier to the later of the strobe
+  // and its two snapshot instants (s - L + 9), 4 cycles wider on each side,
+  // every 4 cycles near the strobe and every 12 cycles elsewhere
+  task automatic latency_pair(input int base, input int value);
+    int targets [$];
+    bit placed [$];
+    int low;
+    int high;
+    int made;
+
+    low  = 9 - ((base > value) ? base : value) - 4;
+    high = 9 - ((base < value) ? base : value) + 4;
+    low  = (low > -4) ? -4 : low;
+    high = (high < 4) ? 4 : high;
+    for (int t = low; t <= high; t += (t >= -12 && t < 12) ? 4 : 12) begin
+      targets.push_back(t);
+      placed.push_back(1'b0);
+    end
+
+    made = changes_made;
+    strobes_on();
+    foreach (targets[k]) begin
+      // Placed change
+      write_tracked(REG_REF_LATENCY, 32'(value));
+      place_commit(targets, placed);
+      write_tracked(REG_COMMIT, 32'h0);
+      dp_takes_copy(0, -1);
+      changes_made++;
+
+      // Back at once
+      latency_commit(base);
+    end
+    strobes_off();
+
+    note($sformatf("REF_LATENCY %0d to %0d and back: %0d changes, takes %0d to %0d cycles from a strobe, %0d groups expected",
+                   base, value, changes_made - made, low, high,
+                   locked_strobes_after(0, samples.edge_count) + locked_driven));
+    expect_locked_groups($sformatf("the changes between REF_LATENCY %0d and %0d", base, value));
+  endtask
+
+  // REF_PERIOD 196 on the bench's rows, after the period case
+  task automatic latency_changes();
+    int delay;
+
+    synthetic = 1'b1;
+    write_tracked(REG_REF_PERIOD, CHANGE_PERIOD);
+    write_tracked(REG_REF_LATENCY, 32'd12);
+    write_tracked(REG_INPUT_OFFSET, 32'd64);
+    timed_commit(commit_delay);
+    write_tracked(REG_INPUT_OFFSET, 32'd0);
+    timed_commit(delay);
+    if (delay > commit_delay + 1 || delay < commit_delay - 1) begin
+      fail($sformatf("dp took two commits %0d and %0d cycles after the ring edge", commit_delay,
+                     delay));
+    end
+    note($sformatf("out_data takes a commit %0d cycles after the ring edge before its request",
+                   commit_delay));
+
+    latency_pair(12, 81);
+    latency_commit(0);
+    latency_pair(0, 6);
+    latency_pair(0, 50);
+    note($sformatf("%0d REF_LATENCY changes in all, %0d locked strobes on the bench's rows",
+                   changes_made, locked_driven));
+    expect_register(REG_GROUPS_DROPPED, 32'h0, 32'hFFFF, "GROUPS_DROPPED after the REF_LATENCY changes");
+    synthetic = 1'b0;
   endtask
 
   task automatic run_workload();
