@@ -1253,8 +1253,10 @@ made on the previous controller (an ICG and two AO22 mux levels). All 66
 checks passed on the routed databases at SS and FF. On a database with clock
 trees but without the scan_en buffer tree, which the global-route stage now
 builds, every capture failed, because scan_en reached the controllers 50 to
-72 ns late at SS against a capture window of 40 ns. No database with the
-root gate exists yet, so the check with ``--tree`` has not been run on it.
+72 ns late at SS against a capture window of 40 ns. On run R13's final
+database, with the root gates and the scan_en tree of the global-route
+stage, ``--tree`` passes all 74 checks at SS and FF, and all 1,572 edges of
+the ring root come from clk_ring or scan_clk.
 
 7.6 Limits
 ----------
@@ -1273,9 +1275,7 @@ The ring registers are not simulated, so nothing shows what a ring pattern
 captures. The ring root is checked only against the one clk_ring pulse that
 the testbench gives in a ring pattern, placed 3.7 ns or more from both
 scan_en edges. A pulse nearer to a scan_en edge, and a scan_en edge with
-scan_clk high, are not simulated. The check with this clk_ring has not been
-run on a database, so the arrival of scan_en at the ring mux through the
-layout's scan_en tree is not covered.
+scan_clk high, are not simulated.
 
 8 Resampler sweep
 =================

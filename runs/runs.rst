@@ -50,6 +50,10 @@ R12    dcb44c3  synthesis    105,177   -         -         -         -         -
 R12    67b892d  placement    -         +0.5      0.0       +0.3      0         -      52,031
 R12    2de85d3  groute       112,878   -7.0      -8.7      +6.8      0         -      52,031
 R12    2de85d3  eco          112,880   +7.7      0.0       +6.4      0         0      52,031
+R13    e2f09a6  synthesis    104,980   -         -         -         -         -      27,347
+R13    e2f09a6  placement    -         +2.9      0.0       +0.4      0         -      52,031
+R13    e2f09a6  groute       112,879   +33.9     0.0       +6.7      0         -      52,031
+R13    e2f09a6  eco          112,879   +38.5     0.0       +7.1      0         0      52,031
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from
@@ -196,6 +200,14 @@ R12    9837e4f  make signoff --record from  SIGNOFF OPEN, 29 pass, open: goals
                 (stages at dcb44c3,         s); every own check passes; setup +7.7
                 67b892d and 2de85d3)        ps SS, hold +5.0 ps FF (shift); scan_en
                 (runs/release_2_1.rst)      fall +196.3 ps against 1 ns
+F7     c69f044  lock, design, bench,        all pass; bench 18 of 18; 98.98% lines,
+                coverage, mutants           98.10% branches; mutants 28 of 30 and
+                                            19 of 20, three survivors (20, 24, 104)
+R13    fe1b2a7  make signoff --record from  SIGNOFF OPEN, 29 pass, open: goals
+                an empty build folder       (power_mw 96.4 mW); rtl passes (2,409
+                (stages at e2f09a6)         s); every own check passes; setup +38.5
+                (runs/release_2_2.rst)      ps SS, hold +7.1 ps FF; scan_en fall
+                                            +137.9 ps against 1 ns
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the

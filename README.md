@@ -14,66 +14,62 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 2.1 built, SIGNOFF OPEN, not signed off.**
-Release 2.1 is release 2.0 with three RTL mends (a complete block is no
-longer lost when the strobe after it is missing or mistimed, the
-over_range span at TAPS = 4, and the error status of unknown ring
-commands), a capture-mode bound on the fall of scan_en that the layout
-meets, and a controller simulation that follows the clk_ring rule of the
-test procedure (section Release 2.1 below, runs/release_2_1.rst).
+**Status: release 2.2 built, SIGNOFF OPEN, not signed off.**
+Release 2.2 is release 2.1 with one RTL mend: a locked strobe no longer
+loses its pair group when dp takes a new REF_LATENCY while the strobe's
+snapshot count runs (section Release 2.2 below, runs/release_2_2.rst).
 
-Run R12 built it in a new clone with an empty build folder with `make
-gds THREADS=10` (stages 1 to 3 at dcb44c3, stages 4 to 7 at 67b892d, stages 8
-to 10 at 2de85d3), wrote the views, which were
-committed (b50bc38), and ran `make signoff THREADS=10
-SIGNOFF_FLAGS=--record` at 9837e4f, whose flow inputs are those of
-2de85d3. The `signoff` run gave **SIGNOFF OPEN**: 29 checks pass in
-func, shift and capture at SS, TT and FF, among them `rtl` (2,371 s),
-`crossings`, `rebuilt` (the committed views), `equiv`, `frozen` and
-`gatesim`, and the one open item is the goal `power_mw` (96.3 mW against
-60, signoff/pending). Setup is +7.7 ps at SS and hold +5.0 ps at FF
-(shift mode; +6.4 ps in func and capture); IR drop 0.95%. The fall of
-scan_en meets its 1 ns bound with 196.3 ps to spare at SS. Every own
-check passed, the controller simulation with 74 checks. A
+Run R13 built it with an empty build folder with `make gds THREADS=10`,
+every stage at e2f09a6, wrote the views, which were committed (fe1b2a7),
+and ran `make signoff THREADS=10 SIGNOFF_FLAGS=--record` at fe1b2a7,
+whose flow inputs are those of e2f09a6. The `signoff` run gave **SIGNOFF
+OPEN**: 29 checks pass in func, shift and capture at SS, TT and FF, among
+them `rtl` (2,409 s), `crossings`, `rebuilt` (the committed views),
+`equiv`, `frozen` and `gatesim`, and the one open item is the goal
+`power_mw` (96.4 mW against 60, signoff/pending). Setup is +38.5 ps at SS
+and hold +7.1 ps at FF; IR drop 0.64%. The fall of scan_en meets its 1 ns
+bound with 137.9 ps to spare at SS. Every own check passed, the resampler
+sweep with 45,642 cases and the controller simulation with 74 checks. A
 release-mode run was not made, because it admits no open item and
 `power_mw` stays open. `make signoff` exits with an error because the
 verdict is not SIGNOFF PASS.
 
-Release 2.0 (commit 68fb930, run R11) and release 1.1 (commit 74421e6,
-run R6, the signed-off release) are rebuilt from their own commits
-(below).
+Release 2.1 (commit 0093e44, run R12), release 2.0 (commit 68fb930, run
+R11) and release 1.1 (commit 74421e6, run R6, the signed-off release) are
+rebuilt from their own commits (below).
 
 ## Targets and results
 
-The release 2.1 figures are from run R12's `signoff` report and own
-checks, the release 2.0 figures from run R11. The runs are listed in
-`runs/runs.rst`; runs/release_2_1.rst holds the record of R12 and the
-comparison with release 2.0, and runs/release_2_0.rst that of R7 to R11.
+The release 2.2 figures are from run R13's `signoff` report and own
+checks, the release 2.1 figures from run R12. The runs are listed in
+`runs/runs.rst`; runs/release_2_2.rst holds the record of R13 and the
+comparison with release 2.1, runs/release_2_1.rst that of R12, and
+runs/release_2_0.rst that of R7 to R11.
 
-| Target | Limit | Release 2.1 (run R12) | Release 2.0 (run R11) |
+| Target | Limit | Release 2.2 (run R13) | Release 2.1 (run R12) |
 |---|---|---|---|
 | throughput | 4 samples per clk_dp cycle | 4 (bench, workload) | 4 |
 | latency, sample port to corrected port | 9 cycles, fixed | 9, spread 0 (bench) | 9, spread 0 |
 | solve of one phase's block | 4,000 clk_cal cycles (budget 3,000) | 2,034 (bench, workload) | 2,034 |
-| four phases solved after a block | 25,600 ns | 10,728.5 ns (upper bound, includes ring polling) | 10,728.5 ns |
+| four phases solved after a block | 25,600 ns | 10,728 ns (upper bound, includes ring polling) | 10,728.5 ns |
 | correction, reference model (not a run figure) | | SNDR 41.6 to 63.7 dB (model/figures.py, TAPS 4) | same |
-| setup, extracted, 5% OCV | 0 ps | SS +7.7 ps (u_ls_accumulator/digit_neg[19] to a square product), TT +215.3 ps, FF +267.5 ps; capture the same; shift SS +219.6 ps | SS +28.9 ps, TT +189.7 ps, FF +245.7 ps |
-| hold, extracted | 0 ps | FF +6.4 ps in func and capture (u_cholesky_solver multiplier), TT +12.3 ps, SS +21.5 ps; shift FF +5.0 ps (scan_in[7] into its chain's first flop) | FF +6.4 ps, TT +11.2 ps, SS +20.5 ps; shift FF +8.3 ps |
-| fall of scan_en, capture mode | 1 clk_dp period from the port | 707.3 ps at most at SS, +196.3 ps (u_taps_p3_hi.u_read_gate.u_icg/ENA) | not timed |
+| setup, extracted, 5% OCV | 0 ps | SS +38.5 ps (u_cholesky_solver/phase[0] to total[60]), TT +207.5 ps, FF +258.9 ps; capture the same; shift SS +219.8 ps | SS +7.7 ps, TT +215.3 ps, FF +267.5 ps; shift SS +219.6 ps |
+| hold, extracted | 0 ps | FF +7.1 ps in func, capture and shift (u_dp_control/group_data[287] to group_data[232]), TT +16.2 ps, SS +29.7 ps | FF +6.4 ps, TT +12.3 ps, SS +21.5 ps; shift FF +5.0 ps |
+| fall of scan_en, capture mode | 1 clk_dp period from the port | 770.0 ps at most at SS, +137.9 ps (u_taps_p2_hi.u_read_gate.u_icg) | 707.3 ps, +196.3 ps |
 | slew, capacitance | 0.32 ns, Liberty and SDC limits | 0 pins over at SS, TT and FF in every mode (`electrical`) | same |
-| clock slew at TT | 60 ps | 37.9 ps at register clock pins (`clocks`), 25.4 ps at SRAM clock pins (clock report) | 32.7 ps, 24.9 ps |
-| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 288.4, clk_cal 269.5, clk_ring 170.6 ps | clk_dp 279.6, clk_cal 304.0, clk_ring 158.3 ps |
-| skew at SS, func and capture | 80 ps per domain | clk_dp 26.7, clk_cal 43.0, clk_ring 16.2 ps | clk_dp 25.5, clk_cal 55.1, clk_ring 18.8 ps |
-| synthesized cells | at most 106,000 (goal) | 105,161 (`size`; 105,177 in Yosys's own count) | 104,279 |
-| cells after routing, without taps and fill | | 112,880 | 114,433 |
+| clock slew at TT | 60 ps | 32.2 ps at register clock pins (`clocks`), 25.3 ps at SRAM clock pins (clock report) | 37.9 ps, 25.4 ps |
+| insertion delay at SS, func and capture | 350 ps per domain | clk_dp 300.2, clk_cal 267.4, clk_ring 169.3 ps | clk_dp 288.4, clk_cal 269.5, clk_ring 170.6 ps |
+| skew at SS, func and capture | 80 ps per domain | clk_dp 38.0, clk_cal 39.3, clk_ring 14.2 ps | clk_dp 26.7, clk_cal 43.0, clk_ring 16.2 ps |
+| synthesized cells | at most 106,000 (goal) | 104,964 (`size`; 104,980 in Yosys's own count) | 105,161 |
+| cells after routing, without taps and fill | | 112,879 | 112,880 |
 | die area | at most 56,725 um2 | 54,033.6 um2 (259.902 x 207.900 um), release 2.0's outline | 54,033.6 um2 |
-| utilization at floorplan, aspect | 53%, 1.25:1 | 53.11% of the same core, 1.2501 | 53.00%, 1.2501 |
-| SLVT share | at most 25% of cells | 1.8% (2,044 of 112,880) | 3.2% |
-| static IR drop | 2% per rail | 0.95% (`ir`) | 0.83% |
-| power at the workload, TT | at most 60 mW (goal) | 96.3 mW, of which 56.0 mW fixed macro figures (pending) | 96.3 mW |
+| utilization at floorplan, aspect | 53%, 1.25:1 | 53.1% of the same core, 1.2501 | 53.11%, 1.2501 |
+| SLVT share | at most 25% of cells | 2.1% (2,404 of 112,879) | 1.8% |
+| static IR drop | 2% per rail | 0.64% (`ir`) | 0.95% |
+| power at the workload, TT | at most 60 mW (goal) | 96.4 mW, of which 56.0 mW fixed macro figures (pending) | 96.3 mW |
 | DRC, LVS, routing | no marker beyond a stock block's | pass; router 0 violations | same |
-| testbench coverage | 90% lines and branches | 98.70% lines, 97.92% branches | 98.68%, 97.90% |
-| mutants | 85% of 30, 70% of 20 | 93% (28 of 30), 95% (19 of 20) | 90%, 95% |
+| testbench coverage | 90% lines and branches | 98.98% lines, 98.10% branches | 98.70%, 97.92% |
+| mutants | 85% of 30, 70% of 20 | 93% (28 of 30), 95% (19 of 20) | 93%, 95% |
 
 The SRAMs have typical views only, so every timing and power figure
 through an SRAM is an estimate.
@@ -93,41 +89,49 @@ Closed:
   The synthesized count after each step is in runs/synthesis_r2.rst. The
   solver step of the plan was measured and not taken, since the goal of
   106,000 cells was met before it (104,280 cells). One line changed after
-  the freeze (cd5a13a), and release 2.1's three mends followed (dcb44c3,
-  the specification, section 1.2).
-* The testbench's twelve runs pass on the RTL of release 2.1 (`signoff
-  --only lock,design,bench,coverage,mutants` at 9f36224). The latency run
-  also plays the period case (REF_PERIOD 73, the strobes stopping after a
-  block or the next one a cycle early), the overrange run the over_range
-  span at TAPS = 4, and the ring run the error status of unknown commands;
-  each of the three fails on the RTL of release 2.0 (runs/release_2_1.rst,
-  section 1). Coverage 98.70% of lines and 97.92% of branches, mutants 28
-  of 30 and 19 of 20. The three survivors change no output (verification
-  plan, section 4.1), and `tests/proofs/run.sh` runs each sby proof and
-  the control run that must fail (all nine as expected on the current
-  RTL).
+  the freeze (cd5a13a), release 2.1's three mends followed (dcb44c3, the
+  specification, section 1.2), and release 2.2's resampler mend (e2f09a6).
+* The testbench's twelve runs pass on the RTL of release 2.2 (`signoff
+  --only lock,design,bench,coverage,mutants` at c69f044, and inside R13's
+  run). The latency run also plays the period case (REF_PERIOD 73, the
+  strobes stopping after a block or the next one a cycle early) and 47
+  changes of REF_LATENCY under lock at REF_PERIOD 196, the overrange run
+  the over_range span at TAPS = 4, and the ring run the error status of
+  unknown commands. The REF_LATENCY changes fail on release 2.1's RTL
+  (runs/release_2_2.rst, section 1), the other three on release 2.0's
+  (runs/release_2_1.rst, section 1). Coverage 98.98% of lines and 98.10%
+  of branches, mutants 28 of 30 and 19 of 20. The three survivors change
+  no output (verification plan, section 4.1), and `tests/proofs/run.sh`
+  runs each sby proof and the control run that must fail (all nine as
+  expected on the current RTL).
+* `tests/resampler` simulates the resampler alone through every change of
+  REF_LATENCY between twelve values, in every cycle of the period, at
+  REF_PERIOD 73, 100 and 196, and checks each group's count and instant
+  (45,642 cases). It passes on the current RTL, fails 3,088 cases on
+  release 2.1's resampler and 2,789 on its bad input. `make signoff` and
+  `make ci` run it.
 * The flow from synthesis to GDS for the new outline (259.902 x 207.900
   um from `make core-size` on the frozen netlist), with pin channels that
   keep 14 um of rows between the pair columns (design review R20), the
   clk_cal controller under its pin, a BUFx4f by each ring output pin, the
   SRAM clock gates placed by their macros in a leaf buffer's place of the
   tree, and every SRAM clock pin held to 60 ps at TT from the clock tree
-  stage on (25.4 ps at most on R12's final database), a tree stage
+  stage on (25.3 ps at most on R13's final database), a tree stage
   that moves each gate by measured arrival and keeps registers off the
-  nets above the leaf buffers (clk_cal skew 43.0 ps on R12), and a
+  nets above the leaf buffers (clk_cal skew 39.3 ps on R13), and a
   scan_en tree built at global route for the capture-mode bound (floorplan
   document, section 12.1).
 * Early timing models (minimum clock-to-output) beside each Liberty
   model, checked against flat timing (integration notes, sections 3.1
   and 3.5).
-* Run R12 from a new clone with an empty build folder (runs/release_2_1.rst,
-  section 2): `make signoff` gives SIGNOFF OPEN with 29 `signoff` checks
-  passing in func, shift and capture at SS, TT and FF (slack with the
-  capture-mode bound on scan_en, clocks, electrical, crossings,
-  equivalence, rtl, gate-level simulation, DRC, LVS, IR drop, rebuilt
-  views among them) and only the goal `power_mw` open. The four-state,
+* Run R13 with an empty build folder (runs/release_2_2.rst, section 2):
+  `make signoff` gives SIGNOFF OPEN with 29 `signoff` checks passing in
+  func, shift and capture at SS, TT and FF (slack with the capture-mode
+  bound on scan_en, clocks, electrical, crossings, equivalence, rtl,
+  gate-level simulation, DRC, LVS, IR drop, rebuilt views among them) and
+  only the goal `power_mw` open. The four-state, resampler sweep,
   accumulator lockstep, controller (74 checks, the ring root traced across
-  every scan_en edge), clock report, scan (16 chains, 17,486 flops),
+  every scan_en edge), clock report, scan (16 chains, 17,502 flops),
   outline, abstract, model and picture checks pass on its final database.
 * `tests/rtlcheck` pairs all 1,486 flops of release 2.0's synthesized
   accumulator with their RTL bits and passes (2 seeds of 2,000 cycles);
@@ -136,33 +140,33 @@ Closed:
 * Release 1.1's ECO and its configuration are removed, the views check is
   back in `signoff/bloemhof_imc.toml`, and `make signoff` runs one
   `signoff` run and every own check on the final database.
-* doc/integration.rst is regenerated from R12 (`make views VIEWS_RUN=R12`),
-  its hand-written parts brought to R12.
+* doc/integration.rst is regenerated from R13 (`make views VIEWS_RUN=R13`),
+  its hand-written parts brought to R13.
 
 Open:
 
 * `power_mw` is 96.3 mW against the goal of 60 mW (signoff/pending), so
-  release 2.1 has no SIGNOFF PASS and a release-mode run would fail. The
+  release 2.2 has no SIGNOFF PASS and a release-mode run would fail. The
   power check adds the IR-drop figures of the SRAMs (56.0 mW) to every
   instance whatever its activity, so the goal cannot be met as locked:
   the limit misstates the requirements, which set no power figure.
-  Without them R12 draws 40.3 mW (clock network 11.7, registers 21.4,
+  Without them R13 draws 40.4 mW (clock network 11.8, registers 21.4,
   logic 4.9, SRAM clock pins 2.2).
 * `rtl` (signoff/pending, `tool:` row). On the same final database it
   failed inside R10's `make signoff` and inside a release-mode run (3,277
   registers, after its comparison with the written RTL ran out of time),
-  and passed alone twice, inside both of R11's runs and inside R12's run
-  (2,371 s). `patience = 3` and four jobs did not change the failure
+  and passed alone twice, inside both of R11's runs, inside R12's run
+  (2,371 s) and inside R13's run (2,409 s). `patience = 3` and four jobs did not change the failure
   (runs/release_2_0.rst, section 9). The row stays until the command decides this design the
   same way every time; its stand-in is `tests/rtlcheck`.
 * The clock report's scan_clk skew has no cap (scan_clk is a test clock at
-  100 MHz; the specification, section 10.1, says why); 108.5 ps at SS on
-  R12.
+  100 MHz; the specification, section 10.1, says why); 109.9 ps at SS on
+  R13.
 * The views carry no power data, and no antenna data (the ASAP7 kit has
   no antenna rules, and `signoff` reports `antenna` as not applicable);
   no top-level flow has read them beyond the project's checks.
 * Register banks are not behind functional clock gates. Registers are the
-  largest power group after the SRAMs (21.4 mW on R12), which the
+  largest power group after the SRAMs (21.4 mW on R13), which the
   requirement names as the reason to gate rarely loaded banks; this was
   not done, because no gating can close the power goal while it counts
   56.0 mW of fixed macro figures (runs/release_2_0.rst, section 2).
@@ -174,19 +178,29 @@ Open:
   flow/cts.tcl, and release 2.1 added two more pairs: the resampler's new
   late-snapshot counter has the shape of its strobe-spacing counter, and
   the controller simulation's bad clk_ring stimulus is a near copy of the
-  good one, as a bad input is.
+  good one, as a bad input is. Release 2.2 added only port lists: the
+  resampler sweep's instance of the resampler repeats the top's.
 * The over_range mend leaves the input stage's oldest flag cycle unread at
-  TAPS = 4: 4 flops and 4 other cells of `history_ovr[17]` on R12's final
-  database (`flow/unread_logic.tcl`), and 4 RSZ-0104 warnings of one-pin
-  nets in 8_groute_route.log. They stay until the input stage's flag
-  history is sized by TAPS, which needs a new layout run.
-* Setup at SS is +7.7 ps on R12 (+28.9 ps on R11), on a clk_cal path of
-  the accumulator.
+  TAPS = 4: 4 flops and 4 other cells of `history_ovr[17]` on R12's and
+  R13's final databases (`flow/unread_logic.tcl`), and 4 RSZ-0104 warnings
+  of one-pin nets in 8_groute_route.log. They stay until the input stage's
+  flag history is sized by TAPS. Release 2.2 carries the resampler mend
+  alone, so R13 did not take this up.
+* A rise of REF_LATENCY by more than REF_PERIOD - (13 TAPS + 11) cycles in
+  one commit still loses one pair group, uncounted, because one
+  interpolator serves every group and the two snapshots around the change
+  then lie closer than a group takes (10 cycles at REF_PERIOD 73, no legal
+  rise at REF_PERIOD 162 and above, at TAPS = 4). The specification
+  (section 4.2) and the integration notes state the limit, and the
+  resampler sweep expects the loss. The limit at TAPS = 6 (89 cycles) was
+  found by a sweep on a copy of the package that is not committed.
 * The testbench leaves parts of the mended behaviour unchecked: the
   over_range span is checked only at its early edge, a loss of lock with
   an early snapshot or inside a block and a wrong strobe before a late
   snapshot are not simulated, nor a point change with a group in flight
-  (runs/release_2_1.rst, section 2.3). The testbench's capture run keeps
+  (runs/release_2_1.rst, section 2.3). The REF_LATENCY changes of the
+  latency run are checked by their group count, and the pairs formed
+  across a change are compared with no model. The testbench's capture run keeps
   clk_ring running, which the test procedure forbids on silicon; the
   controller simulation follows the procedure.
 * The detailed placer mirrored one instance differently in R10 and R11
@@ -204,9 +218,9 @@ synthesized count fell from 115,523 to 112,852 cells in that step
 global route warns of no net with one pin (0 RSZ-0104 warnings in
 8_groute_route.log, 8_groute.log and 9_eco.log, against 196 in run R6), and
 `flow/unread_logic.tcl` reports no cell left unread (0 nets, 0 cells, 0
-flops); R7 and R9 gave the same. On run R12 it reports 4 nets, 8 cells
-and 4 flops, the input stage's oldest over-range flags, which the mended
-over_range no longer reads at TAPS = 4 (open, above).
+flops); R7 and R9 gave the same. On runs R12 and R13 it reports 4 nets,
+8 cells and 4 flops, the input stage's oldest over-range flags, which the
+mended over_range no longer reads at TAPS = 4 (open, above).
 
 The table below lists release 1.0's groups, counted on run R5's final
 database, which run R6 rebuilt byte for byte.
@@ -226,6 +240,41 @@ database, which run R6 rebuilt byte for byte.
 | load_sets | load_sets[p][127:90], dp_control | 152 | 304 | 0 |
 | four responses | ack_data of the 1-bit settings, group and announce crossings | 4 | 8 | 0 |
 | total | | 352 | 2,671 | 511 |
+
+## Release 2.2
+
+Release 2.2 is release 2.1 with one RTL mend. A strobe's snapshot instant
+could be lost when dp took a new REF_LATENCY while the strobe's count was
+running. The new snapshot count then lay below the count already reached,
+and the locked strobe formed no group and was counted neither as sent nor as dropped
+(runs/release_2_2.rst, section 1). The resampler now fixes each strobe's
+snapshot settings at the strobe before it, where its count starts, so a new
+value is first used for the second strobe that dp captures after taking it
+(commit e2f09a6, specification, section 4.2). The latency run changes
+REF_LATENCY 47 times under lock at REF_PERIOD 196, with dp taking the new
+value at a spread of cycles around a strobe, and it fails on release 2.1's
+resampler, where 5, 1 and 6 groups go missing over its three pairs of
+values. The resampler sweep
+(`tests/resampler`, verification document, section 8) makes every change
+between twelve latencies in every cycle of the period at REF_PERIOD 73,
+100 and 196. All 45,642 cases pass, against 3,088 failures on release
+2.1's resampler.
+
+One interpolator serves every group, so a rise of REF_LATENCY by more than
+REF_PERIOD - (13 TAPS + 11) cycles in one commit still loses one group,
+whatever the cycle of the take (10 cycles at REF_PERIOD 73, and none of
+the legal rises at REF_PERIOD 162 and above, at TAPS = 4). The
+specification now states this limit (section 4.2), and the sweep expects
+exactly one lost group there.
+
+The mend adds 16 flops, and the RTL synthesizes to 104,980 cells in
+Yosys's own count (105,177 in release 2.1) within release 2.0's outline.
+Release 2.2 is rebuilt in a clean clone with an empty build folder:
+
+```
+make signoff THREADS=10 SIGNOFF_FLAGS=--record
+make views THREADS=10 VIEWS_RUN=R13
+```
 
 ## Release 2.1
 
@@ -255,9 +304,11 @@ stopped the incremental detailed route on DRT-1231, and the layout no
 longer needs it, because the tree is now built at global route with the
 same procedures (flow/groute.tcl).
 
-Release 2.1 is rebuilt in a clean clone with an empty build folder:
+Release 2.1 is commit 0093e44, rebuilt from its own commit in a clean
+clone with an empty build folder:
 
 ```
+git checkout 0093e44
 make signoff THREADS=10 SIGNOFF_FLAGS=--record
 make views THREADS=10 VIEWS_RUN=R12
 ```
@@ -387,8 +438,8 @@ CI calls it through `.ci/run`, which installs what is missing first. It runs
 the flow through placement (`make place`, which fails on an unconstrained
 endpoint, a constraint that matches nothing, an illegal macro or an
 unconnected supply), `signoff run --early` on the placed database, the
-floorplan and scan check (`flow/check_floorplan.py`) and the model's unit
-tests.
+floorplan and scan check (`flow/check_floorplan.py`), the resampler sweep
+(`tests/resampler/run.py`, Verilator) and the model's unit tests.
 
 ## Full sign-off
 
@@ -414,6 +465,7 @@ committed.
 | Check | Script |
 |---|---|
 | four-state reset simulation (Icarus) | `tests/fourstate/run.py` |
+| resampler sweep over REF_LATENCY changes (Verilator) | `tests/resampler/run.py` |
 | lockstep run of the synthesized accumulator against its RTL from random states (Icarus), the stand-in for the `rtl` tool row | `tests/rtlcheck/run.py` |
 | clock controller simulation on the final netlist with SDF at SS and FF (Icarus) | `tests/controller/run.py` |
 | clock insertion and skew per domain, SS and FF, func and capture capped; SRAM clock pin slew at TT capped | `flow/clock_report.py` |
