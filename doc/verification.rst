@@ -1320,15 +1320,13 @@ TAPS + 11) cycles (specification, section 4.2).
 minute and prints ``SWEEP PASS`` with the number of cases. ``--patch`` runs
 it on a patched copy of the resampler. ``make signoff`` and ``make ci`` run
 it. Its bad input, ``tests/cases/resampler_latency_bad.patch``, lets the
-snapshot settings follow ref_latency in every cycle as release 2.1 did for
-the early count.
+snapshot settings follow ref_latency in every cycle.
 
 8.4 Results
 -----------
 
-On the resampler of this release all 45,642 cases pass. The bad input fails
-2,789 cases, and the released resampler of release 2.1 failed 3,088, three
-of them with a group sampled at neither latency.
+All 45,642 cases pass on the current resampler, and the bad input fails
+2,789 of them.
 
 8.5 Limits
 ----------
