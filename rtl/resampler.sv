@@ -44,6 +44,7 @@ module resampler
   logic       setting_early;
   logic       setting_possible;
   logic       setting_at_strobe;
+  logic [7:0] setting_period;
   logic [7:0] setting_count;
   logic [8:0] early_count;
 
@@ -53,6 +54,7 @@ module resampler
     setting_early     <= (ref_latency > 7'(SNAPSHOT_LEAD));
     setting_possible  <= (ref_latency <= 7'(SNAPSHOT_LEAD)) || (!early_count[8] && early_count != '0);
     setting_at_strobe <= (ref_latency == 7'(SNAPSHOT_LEAD));
+    setting_period    <= ref_period;
     if (ref_latency > 7'(SNAPSHOT_LEAD)) begin
       setting_count <= early_count[7:0];
     end else begin
@@ -60,28 +62,34 @@ module resampler
     end
   end
 
-  // The snapshot instant of a strobe is fixed at the strobe before it, where
-  // its count starts. A new ref_latency can then no longer move the instant
-  // behind a count already passed, which would leave the strobe without a
-  // group.
+  // The snapshot instant of a strobe and the period that judges its lock are
+  // fixed together at the strobe before it, where its count starts. A new
+  // setting taken between two strobes then can neither move the instant
+  // behind a count already passed nor lock a strobe whose snapshot was timed
+  // by another period.
   logic       snapshot_early;
   logic       snapshot_possible;
   logic       snapshot_at_strobe;
+  logic [7:0] snapshot_period;
+  logic [7:0] snapshot_period_next;
   logic [7:0] snapshot_count;
   logic [7:0] snapshot_count_next;
 
-  assign snapshot_count_next = strobe ? setting_count : snapshot_count;
+  assign snapshot_period_next = strobe ? setting_period : snapshot_period;
+  assign snapshot_count_next  = strobe ? setting_count : snapshot_count;
 
   always_ff @(posedge clk) begin
     if (rst) begin
       snapshot_early     <= 1'b0;
       snapshot_possible  <= 1'b0;
       snapshot_at_strobe <= 1'b0;
+      snapshot_period    <= '0;
       snapshot_count     <= '0;
     end else if (strobe) begin
       snapshot_early     <= setting_early;
       snapshot_possible  <= setting_possible;
       snapshot_at_strobe <= setting_at_strobe;
+      snapshot_period    <= setting_period;
       snapshot_count     <= setting_count;
     end
   end
@@ -101,6 +109,9 @@ module resampler
   logic       strobe_wrong;
   logic       strobe_late;
   logic       lost;
+  logic       early_reached;
+  logic       early_missed;
+  logic       group_held;
 
   always_comb begin
     if (rst || !enable) begin
@@ -116,12 +127,12 @@ module resampler
 
   always_ff @(posedge clk) begin
     count            <= count_next;
-    period_reached   <= (count_next == ref_period);
+    period_reached   <= (count_next == snapshot_period_next);
     snapshot_reached <= (count_next == snapshot_count_next);
   end
 
-  assign strobe_locked = enable && strobe && seen && period_reached;
-  assign strobe_wrong  = enable && strobe && seen && !period_reached;
+  assign strobe_locked = enable && strobe && seen && period_reached && !early_missed;
+  assign strobe_wrong  = enable && strobe && seen && (!period_reached || early_missed);
   assign strobe_late   = enable && !strobe && seen && period_reached;
   assign lost          = strobe_wrong || strobe_late;
 
@@ -146,8 +157,7 @@ module resampler
   end
 
   // A late snapshot is counted from its own locked strobe, so that a strobe
-  // out of place before it cannot move or cancel it. It is dropped when the
-  // next strobe's early snapshot comes first.
+  // out of place before it cannot move or cancel it.
   logic [3:0] since_locked;
   logic [3:0] since_next;
   logic       since_reached;
@@ -178,12 +188,26 @@ module resampler
     since_reached <= (since_next == late_count_next);
   end
 
-  assign early_due    = enable && seen && !strobe && snapshot_reached && snapshot_early && snapshot_possible;
+  // An early snapshot that falls while the previous group is still held is
+  // not taken, so that group is kept. Its strobe then has no group and is
+  // handled as a strobe out of lock. Only a rise of ref_latency by more than
+  // ref_period - (13 TAPS + 11) in one commit brings this about.
+  assign early_reached = enable && seen && !strobe && snapshot_reached && snapshot_early && snapshot_possible;
+  assign early_due     = early_reached && !group_held;
+
+  always_ff @(posedge clk) begin
+    if (rst || !enable || strobe) begin
+      early_missed <= 1'b0;
+    end else if (early_reached && group_held) begin
+      early_missed <= 1'b1;
+    end
+  end
+
   assign late_due     = enable && since_reached && late_waiting;
   assign snapshot_due = early_due || late_due || (strobe_locked && snapshot_at_strobe);
 
   always_ff @(posedge clk) begin
-    if (rst || !enable || early_due || late_due) begin
+    if (rst || !enable || late_due) begin
       late_waiting <= 1'b0;
     end else if (strobe_locked) begin
       late_waiting <= !snapshot_early && !snapshot_at_strobe;
@@ -206,6 +230,7 @@ module resampler
   logic done;
 
   assign group_valid   = word_ready && results_ready;
+  assign group_held    = (word_ready || snapshot_pending) && !group_valid;
   assign group_formed  = take_word;
   assign group_pending = word_ready;
 
