@@ -219,11 +219,16 @@ The word captured with ref_strobe at edge s belongs to the instant of phase 0
 of the sample captured at edge s - L, where L is the ``ref_latency`` setting
 (0 to 99). Strobes are expected exactly ``ref_period`` cycles apart (setting,
 default 100). A strobe is *locked* if the previous strobe came exactly
-``ref_period`` cycles earlier. A pair group is formed only for a locked
-strobe. A strobe at any other spacing aborts the block under capture
-(section 4.4) and counts as a first strobe again. A strobe that is missing
-``ref_period`` cycles after the previous one also ends the lock and aborts the
-block, and DP_STATUS then reads lock 0 and count 0.
+``ref_period`` cycles earlier, by the ``ref_period`` that dp held at that
+previous strobe, so a new value first judges the second strobe that dp
+captures after taking it. A pair group is formed only for a locked strobe.
+A strobe at any other spacing aborts the block under capture (section 4.4)
+and counts as a first strobe again. So does a strobe whose snapshot
+(section 4.2) would fall while the group of the previous strobe is still
+held, which only a rise of ``ref_latency`` by more than ``ref_period`` -
+(13 TAPS + 11) cycles in one commit brings about. A strobe that is missing
+``ref_period`` cycles after the previous one also ends the lock and aborts
+the block, and DP_STATUS then reads lock 0 and count 0.
 
 4.2 Interpolation
 -----------------
@@ -283,11 +288,7 @@ to the crossing three cycles later (section 4.3).
 
 The snapshot instant of a strobe is fixed at the strobe before it, where its
 count starts, so a new ref_latency is first used for the second strobe that
-dp captures after taking it. A rise of ref_latency by more than
-``ref_period`` - (13 TAPS + 11) cycles (10 at ref_period 73 and TAPS = 4)
-brings the last snapshot at the old value and the first at the new one closer
-than a group takes, and the group of one locked strobe is then lost. Such a
-rise must be made in steps.
+dp captures after taking it.
 
 ``over_range`` is set in all four pairs of a group if adc_ovr was set for any
 sample of the span above.

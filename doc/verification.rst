@@ -1280,58 +1280,91 @@ scan_clk high, are not simulated.
 8 Resampler sweep
 =================
 
-The testbench of section 1 reaches a ref_latency change only at the few
-instants that its runs give. The resampler is therefore also simulated alone
-(``tests/resampler/latency_change_tb.sv``, Verilator), with every change of
-ref_latency between two values of the set below, made in every cycle of the
-strobe period.
+The testbench of section 1 reaches a change of ref_latency or ref_period
+only at the few instants that its runs give. The resampler is therefore also
+simulated alone (``tests/resampler/latency_change_tb.sv``, Verilator), with
+every change between two values of the sets below, taken in every cycle of
+a span of strobes.
 
 8.1 Stimulus
 ------------
 
-Each case resets the resampler, sets ``ref_period`` and the first latency,
-and gives six strobes exactly ``ref_period`` cycles apart, so five of them
-are locked. The second latency is applied at one cycle of the period after
-the third strobe. Every history entry holds the number of the cycle in which
-it was sampled, so phase 0's centre sample of a group names its instant. The
-cases are taken from the values below, in every combination that the
-specification allows (ref_latency at most ``ref_period`` + 8).
+Each case resets the resampler, sets the first ``ref_period`` and
+``ref_latency``, and gives seven strobes. The first three come the first
+period apart and the others the second period apart. Both settings move to
+their second values in one cycle. Every history entry holds the number of
+the cycle in which it was sampled, so phase 0's centre sample of a group
+names its instant. Inputs change at the falling clock edge, and outputs are
+read there. The cases are taken from the values below, in every combination
+that the specification allows (ref_latency at most ``ref_period`` + 8).
 
-===================  ================================================
-Setting              Values
-===================  ================================================
-ref_period           73, 100, 196
-ref_latency          0, 5, 6, 8, 9, 10, 12, 20, 50, 81, 90, 99
-change cycle         0 to ``ref_period`` - 1 after the third strobe
-===================  ================================================
+==================  ==============================  ===================================
+Setting             ref_latency changes             ref_period changes
+==================  ==============================  ===================================
+ref_period          73, 100, 196 (both values)      from one of 73, 100, 157, 211 to
+                                                    another
+ref_latency         from one of 0, 5, 6, 8, 9, 10,  0, 9, 12, 48, 81 (both values)
+                    12, 20, 50, 81, 90, 99 to
+                    another
+change cycle        every cycle of the period       every cycle from the second strobe
+                    after the third strobe          to the fifth
+cases               45,642                          24,405
+==================  ==============================  ===================================
 
 8.2 Checks
 ----------
 
-Every group must sample its strobe at the old or the new latency, with the
-constant offset that the first locked strobe shows. A case must give five
-groups, or four where the latency rises by more than ``ref_period`` - (13
-TAPS + 11) cycles (specification, section 4.2).
+The sweep predicts each strobe from the settings held at the strobe before
+it (specification, sections 4.1 and 4.2). A strobe is locked when its
+spacing equals the held ``ref_period``, and its group must sample the
+instant of the held ``ref_latency``, with the constant offset that the first
+group of the sweep shows. Every locked strobe must give exactly one group,
+and no other strobe may give one. The one exception is a strobe whose held
+latency exceeds that of the previous group by more than ``ref_period`` -
+(13 TAPS + 11) cycles. It must give no group and must raise ``lock_lost`` in
+the cycle after it, and a case with such a rise must have exactly one such
+strobe. A strobe that gives its group must not raise ``lock_lost``.
 
 8.3 Running
 -----------
 
-``python3 tests/resampler/run.py`` builds and runs the sweep in about a
-minute and prints ``SWEEP PASS`` with the number of cases. ``--patch`` runs
+``python3 tests/resampler/run.py`` builds and runs the sweep in about two
+minutes and prints ``SWEEP PASS`` with the number of cases. ``--patch`` runs
 it on a patched copy of the resampler. ``make signoff`` and ``make ci`` run
-it. Its bad input, ``tests/cases/resampler_latency_bad.patch``, lets the
-snapshot settings follow ref_latency in every cycle.
+it. Its three bad inputs in ``tests/cases/`` each undo one rule, as the
+table below lists.
+
+===============================  ============================================
+Bad input                        Change to the resampler
+===============================  ============================================
+resampler_latency_bad.patch      snapshot settings follow the settings in
+                                 every cycle
+resampler_period_bad.patch       lock judged by the live ``ref_period``
+resampler_collision_bad.patch    early snapshot taken over a held group
+===============================  ============================================
 
 8.4 Results
 -----------
 
-All 45,642 cases pass on the current resampler, and the bad input fails
-2,789 of them.
+All 70,047 cases pass on the current resampler. Release 2.2's resampler
+fails 21,515 of them. In the 4,979 cases of a rise beyond the bound above, a
+locked strobe has no group and no strobe leaves lock. In 16,536 cases of a
+ref_period change, a strobe that the held period puts out of lock forms a
+group, or a locked strobe has none. The bad inputs fail as the table below
+shows.
+
+===============================  ============
+Bad input                        Cases failed
+===============================  ============
+resampler_latency_bad.patch      60,345
+resampler_period_bad.patch       17,031
+resampler_collision_bad.patch    4,979
+===============================  ============
 
 8.5 Limits
 ----------
 
-The sweep runs at TAPS = 4 only. The rise limit at TAPS = 6 (89 cycles) was
-found by the same kind of sweep on a copy of the package, which is not part
-of the check. The history carries no over-range flags, and the strobe word
-and the history are not checked beyond the instant.
+The sweep runs at TAPS = 4 only. The history carries no over-range flags,
+and the strobe word and the history are not checked beyond the instant.
+Settings change once per case, so two changes between the same two strobes
+are not simulated.

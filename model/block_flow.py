@@ -102,6 +102,9 @@ def run_flow(case, commit_delay, solve_delays, x=None, interpolator=interpolate)
     band = [0, 0]
     current = None
     previous_strobe = None
+    previous_latency = None
+    held = settings
+    group_cycles = 13 * case.taps + 11
     busy_until = -1
     dropped = 0
     sent = 0
@@ -136,15 +139,22 @@ def run_flow(case, commit_delay, solve_delays, x=None, interpolator=interpolate)
             settings = payload
             continue
 
-        # Strobe lock
-        locked = previous_strobe is not None and row - previous_strobe == settings.ref_period
+        # Strobe lock, by the settings held at the previous strobe. A snapshot
+        # that would fall while the previous group is still held makes its
+        # strobe out of lock.
+        locked = previous_strobe is not None and row - previous_strobe == held.ref_period
+        if locked and previous_latency is not None:
+            locked = held.ref_latency - previous_latency <= held.ref_period - group_cycles
+        latency = held.ref_latency
         previous_strobe = row
+        held = settings
+        previous_latency = latency if locked else None
         if not locked:
             groups = []
             continue
 
         # Pair group
-        cycle = row - settings.ref_latency
+        cycle = row - latency
         samples = interpolator(x, cycle, case.taps)
         flag = over_range(case.ovr, cycle, case.taps)
         if not groups:

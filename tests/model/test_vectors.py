@@ -99,6 +99,36 @@ def test_displaced_strobe_aborts_the_block_under_capture():
     assert flow.groups == 49 + 299
 
 
+def test_strobe_is_judged_by_the_period_held_at_the_previous_strobe():
+    from block_flow import Case, run_flow, SOLVE_EARLY
+    from imc_model import Settings
+    rows = 6000
+    strobe_rows = [100 + 157 * index for index in range(10)]
+    strobe_rows += [strobe_rows[-1] + 211 * index for index in range(1, 11)]
+    first = strobe_rows[10]
+    case = Case("period", 4, np.zeros((rows, 4), dtype=np.int64), np.zeros((rows, 4), dtype=np.int64),
+                [(row, 64) for row in strobe_rows],
+                [(0, Settings(ref_period=157, ref_latency=48)),
+                 (first + 63, Settings(ref_period=211, ref_latency=48))])
+    flow = run_flow(case, 0, SOLVE_EARLY)
+    assert flow.groups == 9 + 8
+
+
+def test_latency_rise_beyond_a_group_makes_one_strobe_out_of_lock():
+    from block_flow import Case, run_flow, SOLVE_EARLY
+    from imc_model import Settings
+    rows = 3000
+    strobe_rows = [100 + 100 * index for index in range(20)]
+    groups = {}
+    for latency in (49, 50):
+        case = Case("latency", 4, np.zeros((rows, 4), dtype=np.int64), np.zeros((rows, 4), dtype=np.int64),
+                    [(row, 64) for row in strobe_rows],
+                    [(0, Settings(ref_period=100, ref_latency=12)),
+                     (strobe_rows[5] + 30, Settings(ref_period=100, ref_latency=latency))])
+        groups[latency] = run_flow(case, 0, SOLVE_EARLY).groups
+    assert groups == {49: 19, 50: 18}
+
+
 def test_over_range_covers_the_snapshot():
     from block_flow import over_range
     ovr = np.zeros((60, 4), dtype=np.int64)

@@ -85,6 +85,7 @@ module latency_change_tb;
 
   int cases;
   int failures;
+  int failed_cases;
   int offset_base;
   bit calibrated;
   int out_of_lock;
@@ -110,7 +111,9 @@ module latency_change_tb;
     int     seen_distance;
     int     index;
     string  name;
+    int     failures_before;
 
+    failures_before = failures;
     name = $sformatf("period %0d to %0d latency %0d to %0d at %0d", first_period, second_period,
                      first_latency, second_latency, change);
     issue[0] = LEAD;
@@ -225,6 +228,9 @@ module latency_change_tb;
       $display("FAIL %s: %0d groups and %0d collisions for %0d locked strobes", name, groups,
                lost_count, expected);
     end
+    if (failures != failures_before) begin
+      failed_cases++;
+    end
     cases++;
   endtask
 
@@ -236,12 +242,13 @@ module latency_change_tb;
   int stop;
 
   initial begin
-    cycle       = 0;
-    cases       = 0;
-    failures    = 0;
-    offset_base = 0;
-    calibrated  = 1'b0;
-    out_of_lock = 0;
+    cycle        = 0;
+    cases        = 0;
+    failures     = 0;
+    failed_cases = 0;
+    offset_base  = 0;
+    calibrated   = 1'b0;
+    out_of_lock  = 0;
 
     // ref_latency changes under lock, taken at every cycle of the period
     // after the third strobe
@@ -281,7 +288,7 @@ module latency_change_tb;
     if (failures == 0 && cases > 0) begin
       $display("SWEEP PASS %0d cases", cases);
     end else begin
-      $display("SWEEP FAIL %0d of %0d checks", failures, cases);
+      $display("SWEEP FAIL %0d of %0d cases, %0d failed checks", failed_cases, cases, failures);
     end
     $finish;
   end
