@@ -424,7 +424,16 @@ module bloemhof_imc_tb;
   int          strobe_countdown = 0;
   int          strobe_spacing   = STROBE_SPACING;
   int          strobes_driven   = 0;
+  int          strobes_stop     = -1;
   logic [17:0] strobe_word [4];
+
+  // Rows and strobes of the bench, kept long enough for pair reads
+  localparam int LOG_DEPTH = 65536;
+
+  logic [47:0] row_log      [LOG_DEPTH];
+  longint      row_log_edge [LOG_DEPTH];
+  logic [17:0] word_log     [LOG_DEPTH];
+  longint      strobe_log   [$];
 
   task automatic synthetic_row();
     for (int p = 0; p < PHASES; p++) begin
@@ -446,9 +455,16 @@ module bloemhof_imc_tb;
           strobe_word[strobes_driven] = ref_data;
         end
         strobes_driven++;
+        if (strobes_driven == strobes_stop) begin
+          synthetic_strobe = 1'b0;
+        end
+        strobe_log.push_back(last_strobe_edge);
+        word_log[int'(last_strobe_edge % LOG_DEPTH)] = ref_data;
       end
       strobe_countdown--;
     end
+    row_log[int'((samples.edge_count + 1) % LOG_DEPTH)]      = adc_data;
+    row_log_edge[int'((samples.edge_count + 1) % LOG_DEPTH)] = samples.edge_count + 1;
     synthetic_rows++;
   endtask
 
@@ -1479,6 +1495,7 @@ module bloemhof_imc_tb;
     play_case();
     run_period();
     latency_changes();
+    setting_changes();
   endtask
 
   // Blocks at REF_PERIOD 13 TAPS + 21. A group leaves later than the next
@@ -1586,16 +1603,16 @@ module bloemhof_imc_tb;
 
   // Waits for a ring edge from which a COMMIT would be taken at one of the
   // offsets still open, modulo the period, from the last strobe
-  task automatic place_commit(input int targets [$], inout bit placed [$]);
+  task automatic place_commit(input int period, input int targets [$], inout bit placed [$]);
     longint take;
     int     offset;
 
     for (int i = 0; i < 200; i++) begin
       @(negedge clk_ring);
       take   = samples.edge_count + commit_delay;
-      offset = int'((take - last_strobe_edge) % CHANGE_PERIOD);
+      offset = int'((take - last_strobe_edge) % period);
       foreach (targets[k]) begin
-        if (!placed[k] && (offset - targets[k] + 2 * CHANGE_PERIOD) % CHANGE_PERIOD < 4) begin
+        if (!placed[k] && (offset - targets[k] + 2 * period) % period < 4) begin
           placed[k] = 1'b1;
           return;
         end
@@ -1670,7 +1687,7 @@ module bloemhof_imc_tb;
     foreach (targets[k]) begin
       // Placed change
       write_tracked(REG_REF_LATENCY, 32'(value));
-      place_commit(targets, placed);
+      place_commit(CHANGE_PERIOD, targets, placed);
       write_tracked(REG_COMMIT, 32'h0);
       dp_takes_copy(0, -1);
       changes_made++;
@@ -1711,6 +1728,502 @@ module bloemhof_imc_tb;
     note($sformatf("%0d REF_LATENCY changes in all, %0d locked strobes on the bench's rows",
                    changes_made, locked_driven));
     expect_register(REG_GROUPS_DROPPED, 32'h0, 32'hFFFF, "GROUPS_DROPPED after the REF_LATENCY changes");
+    synthetic = 1'b0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // REF_PERIOD and REF_LATENCY changes between strobes
+  // --------------------------------------------------------------------------
+
+  localparam int RISE_MARGIN = 13 * TAPS + 11;
+
+  // Interpolation rows 1 to 3, m from -8 to 7
+  localparam int WEIGHT [3][16] = '{
+    '{-28, 130, -391, 937, -1957, 3796, -7477, 19477,
+      58391, -10443, 4621, -2245, 1040, -424, 138, -29},
+    '{-40, 189, -573, 1389, -2946, 5872, -12277, 41154,
+      41154, -12277, 5872, -2946, 1389, -573, 189, -40},
+    '{-29, 138, -424, 1040, -2245, 4621, -10443, 58391,
+      19477, -7477, 3796, -1957, 937, -391, 130, -28}
+  };
+
+  longint take_edge     [$];
+  int     take_period   [$];
+  int     take_latency  [$];
+  bit     strobe_locked [$];
+  int     status_delay  = 0;
+  int     capture_sram  = 0;
+
+  function automatic void held_setting(input longint cycle, output int period, output int latency);
+    period  = take_period[0];
+    latency = take_latency[0];
+    foreach (take_edge[k]) begin
+      if (take_edge[k] <= cycle) begin
+        period  = take_period[k];
+        latency = take_latency[k];
+      end
+    end
+  endfunction
+
+  // Commit from the ring edge just passed, take logged
+  task automatic logged_commit();
+    take_edge.push_back(samples.edge_count + commit_delay);
+    take_period.push_back(int'(staged[REG_REF_PERIOD]));
+    take_latency.push_back(int'(staged[REG_REF_LATENCY]));
+    write_tracked(REG_COMMIT, 32'h0);
+    dp_takes_copy(0, -1);
+  endtask
+
+  task automatic settings_commit(input int period, input int latency);
+    write_tracked(REG_REF_PERIOD, 32'(period));
+    write_tracked(REG_REF_LATENCY, 32'(latency));
+    @(negedge clk_ring);
+    logged_commit();
+    wait_dp(period + 200);
+  endtask
+
+  // Locked strobes of the log from entry first on. A strobe is locked when
+  // it follows the previous one by the REF_PERIOD that dp held at that one.
+  // It is out of lock when the previous one was locked and the REF_LATENCY
+  // it uses lies more than REF_PERIOD - (13 TAPS + 11) above the previous
+  // one's, because its snapshot would meet that group.
+  function automatic int judge_strobes(input int first);
+    int period;
+    int latency;
+    int period_before;
+    int latency_before;
+    int locked;
+
+    strobe_locked.delete();
+    locked = 0;
+    for (int i = 0; i < strobe_log.size(); i++) begin
+      strobe_locked.push_back(1'b0);
+      if (i <= first) begin
+        continue;
+      end
+      held_setting(strobe_log[i - 1], period, latency);
+      strobe_locked[i] = (strobe_log[i] - strobe_log[i - 1] == longint'(period));
+      if (strobe_locked[i] && strobe_locked[i - 1] && i >= 2) begin
+        held_setting(strobe_log[i - 2], period_before, latency_before);
+        if (latency - latency_before > period - RISE_MARGIN) begin
+          strobe_locked[i] = 1'b0;
+        end
+      end
+      if (strobe_locked[i]) begin
+        locked++;
+      end
+    end
+    return locked;
+  endfunction
+
+  // Entry of the strobe whose group began the last block up to an edge
+  function automatic int block_start(input int first, input longint cycle);
+    int start;
+    start = -1;
+    for (int i = first + 1; i < strobe_log.size() && strobe_log[i] <= cycle; i++) begin
+      if (strobe_locked[i] && !strobe_locked[i - 1]) begin
+        start = i;
+      end
+    end
+    return start;
+  endfunction
+
+  function automatic longint strobe_before(input longint cycle);
+    longint found;
+    found = -1;
+    foreach (strobe_log[i]) begin
+      if (strobe_log[i] <= cycle) begin
+        found = strobe_log[i];
+      end
+    end
+    return found;
+  endfunction
+
+  function automatic int locked_between(input int start, input longint cycle);
+    int count;
+    count = 0;
+    for (int i = start; i >= 0 && i < strobe_log.size() && strobe_log[i] <= cycle; i++) begin
+      if (strobe_locked[i]) begin
+        count++;
+      end
+    end
+    return count;
+  endfunction
+
+  // Offset-removed full-rate sample of the logged rows
+  function automatic longint logged_x(input longint index);
+    longint                  cycle;
+    int                      phase;
+    logic signed [ADC_W-1:0] adc;
+    logic signed [ADC_W-1:0] removed;
+    cycle   = index >>> 2;
+    phase   = int'(index & 3);
+    adc     = row_log[int'(cycle % LOG_DEPTH)][ADC_W * phase +: ADC_W];
+    removed = copy_offset(phase);
+    return longint'(adc) - longint'(removed);
+  endfunction
+
+  // Pair of one phase at instant t = 4 (s - L)
+  function automatic logic [127:0] expected_pair(input int phase, input longint strobe,
+                                                 input int latency, input bit first);
+    logic [127:0] pair;
+    longint       instant;
+    longint       centre;
+    longint       sum;
+    longint       value;
+    int           channel;
+    int           weight;
+
+    pair    = '0;
+    instant = 4 * (strobe - longint'(latency));
+    for (int j = 0; j < TAPS; j++) begin
+      channel = (phase + j - CENTER + PHASES) % PHASES;
+      centre  = (instant + j - CENTER - channel + phase) >>> 2;
+      sum     = 0;
+      for (int m = -8; m < 8; m++) begin
+        if (phase == 0) begin
+          weight = (m == 0) ? 65536 : 0;
+        end else begin
+          weight = WEIGHT[phase - 1][m + 8];
+        end
+        sum += longint'(weight) * logged_x(4 * (centre + m) + channel);
+      end
+      value = (sum + 4096) >>> 13;
+      value = (value > 32767) ? 32767 : (value < -32768) ? -32768 : value;
+      pair[PAIR_SAMPLE_W * j +: PAIR_SAMPLE_W] = PAIR_SAMPLE_W'(value);
+    end
+    pair[PAIR_REF_LSB +: REF_W]     = word_log[int'(strobe % LOG_DEPTH)];
+    pair[PAIR_POINT_LSB +: POINT_W] = dp_copy[REG_POINT][POINT_W-1:0];
+    pair[PAIR_FIRST_BIT]            = first;
+    return pair;
+  endfunction
+
+  // Pair of the new block against its own strobe
+  task automatic check_block_pair(input string name, input int start, input int index,
+                                  input int phase);
+    logic [127:0] expected;
+    logic [127:0] word;
+    longint       strobe;
+    longint       holder;
+    int           entry;
+    int           period;
+    int           latency;
+
+    entry = start;
+    for (int n = 0; n < index; n++) begin
+      entry++;
+    end
+    if (start < 1 || entry >= strobe_log.size() || !strobe_locked[entry]) begin
+      fail($sformatf("%s: the new block has no locked strobe for pair %0d", name, index));
+      return;
+    end
+    strobe = strobe_log[entry];
+    held_setting(strobe_log[entry - 1], period, latency);
+    if (row_log_edge[int'((strobe - latency - 9) % LOG_DEPTH)] != strobe - latency - 9 ||
+        samples.edge_count - strobe > LOG_DEPTH - 200) begin
+      fail($sformatf("%s: the rows of the strobe at edge %0d are no longer logged", name, strobe));
+      return;
+    end
+
+    expected = expected_pair(phase, strobe, latency, index == 0);
+    ring.read_word(pair_address(phase, capture_sram, index, 0), word);
+    if (((word ^ expected) & pair_mask(expected)) != 0) begin
+      holder = -1;
+      foreach (strobe_log[i]) begin
+        if (word_log[int'(strobe_log[i] % LOG_DEPTH)] == word[PAIR_REF_LSB +: REF_W] &&
+            samples.edge_count - strobe_log[i] < LOG_DEPTH) begin
+          holder = strobe_log[i];
+        end
+      end
+      fail($sformatf("%s: pair %0d of phase %0d reads %032h, expected %032h for the strobe at edge %0d (REF_LATENCY %0d); its word is that of the strobe at edge %0d",
+                     name, index, phase, word, expected, strobe, latency, holder));
+    end
+  endtask
+
+  task automatic read_groups(output int sent, output int dropped);
+    logic [31:0] data;
+    read_register(REG_GROUPS_SENT, data);
+    sent = int'(data[15:0]);
+    read_register(REG_GROUPS_DROPPED, data);
+    dropped = int'(data[15:0]);
+  endtask
+
+  // Read with the strobes stopped, so no group is in flight
+  task automatic expect_case_groups(input string name, input int sent_before,
+                                    input int dropped_before, input int locked);
+    int sent;
+    int dropped;
+    read_groups(sent, dropped);
+    locked_driven += locked;
+    if (sent + dropped - dropped_before != sent_before + locked) begin
+      fail($sformatf("GROUPS_SENT is %0d after %s, expected %0d (%0d before it, %0d strobes locked)",
+                     sent, name, sent_before + locked - (dropped - dropped_before), sent_before,
+                     locked));
+    end
+    if (dropped != dropped_before) begin
+      fail($sformatf("GROUPS_DROPPED is %0d after %s, expected %0d", dropped, name, dropped_before));
+    end
+  endtask
+
+  task automatic wait_strobes(input int count);
+    int target;
+    target = strobes_driven + count;
+    while (strobes_driven < target) begin
+      @(negedge clk_dp);
+    end
+  endtask
+
+  // The first strobe of a train follows a gap, so it is unlocked
+  task automatic train_on(input int spacing, input int count);
+    strobe_spacing   = spacing;
+    strobe_countdown = 0;
+    synthetic_strobe = 1'b1;
+    wait_strobes(count);
+  endtask
+
+  task automatic train_off(input int period);
+    synthetic_strobe = 1'b0;
+    wait_dp(period + 200);
+  endtask
+
+  // Cycles from the ring edge before a DP_STATUS request to the edge at
+  // which dp samples it. The second of two strobes, the locked one, is moved
+  // by halves until the lock bit of the response turns.
+  task automatic timed_status(input int period, output int delay);
+    logic [31:0] status;
+    int          low;
+    int          high;
+    int          middle;
+
+    low  = period + 1;
+    high = 600;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      @(negedge clk_ring);
+      strobes_stop     = strobes_driven + 2;
+      strobe_spacing   = period;
+      strobe_countdown = middle - period - 1;
+      synthetic_strobe = 1'b1;
+      read_register(REG_DP_STATUS, status);
+      wait (!synthetic_strobe);
+      if (status[1]) begin
+        low = middle;
+      end else begin
+        high = middle;
+      end
+      wait_dp(period + 200);
+    end
+    delay = high;
+    if (delay <= period + 1 || delay >= 600) begin
+      fail($sformatf("no DP_STATUS sample delay found between %0d and 600 cycles", period + 1));
+    end
+  endtask
+
+  // DP_STATUS against the groups of the block in progress when dp samples
+  // the read. A group is counted within 80 cycles of its strobe. With placed
+  // set, no strobe lies that near the sample, so a single count is right.
+  task automatic expect_block_count(input string name, input int first, input int period,
+                                    input bit placed);
+    logic [31:0] status;
+    longint      sample;
+    int          start;
+    int          fewest;
+    int          most;
+
+    do begin
+      @(negedge clk_ring);
+      sample = samples.edge_count + status_delay;
+    end while (placed && ((sample - last_strobe_edge) % period < 85 ||
+                          (sample - last_strobe_edge) % period > period - 10));
+    read_register(REG_DP_STATUS, status);
+
+    void'(judge_strobes(first));
+    start  = block_start(first, sample);
+    fewest = locked_between(start, sample - 80);
+    most   = locked_between(start, sample + 5);
+    if (status[1:0] != 2'b11 || int'(status[9:2]) < fewest || int'(status[9:2]) > most) begin
+      fail($sformatf("%s: DP_STATUS is %08h (count %0d), expected lock and %0d to %0d groups of the block from edge %0d",
+                     name, status, status[9:2], fewest, most, (start > 0) ? strobe_log[start] : -1));
+    end
+  endtask
+
+  // REF_PERIOD change at an offset from strobe s0, the last before the take
+  task automatic period_change(input int from, input int to, input int latency, input int offset);
+    string name;
+    int    targets [$];
+    bit    placed  [$];
+    int    sent;
+    int    dropped;
+    int    first;
+    int    locked;
+    int    start;
+
+    name = $sformatf("REF_PERIOD %0d to %0d at REF_LATENCY %0d", from, to, latency);
+    settings_commit(from, latency);
+    read_groups(sent, dropped);
+    first = strobe_log.size();
+    train_on(from, 6);
+
+    // Longer: the strobes are out of lock before the take
+    if (to > from) begin
+      strobe_spacing = to;
+      wait_strobes(3);
+    end
+
+    write_tracked(REG_REF_PERIOD, 32'(to));
+    targets.push_back(offset);
+    placed.push_back(1'b0);
+    place_commit((to > from) ? to : from, targets, placed);
+
+    // Shorter: s0 is the next strobe and the ones after it come at the new
+    // spacing
+    if (to < from) begin
+      if (samples.edge_count + commit_delay - last_strobe_edge >= 2 * from) begin
+        fail($sformatf("%s: the take falls more than one strobe ahead", name));
+      end
+      strobe_spacing = to;
+    end
+    logged_commit();
+    wait_strobes(4);
+    expect_block_count(name, first, to, 1'b1);
+    train_off(to);
+
+    locked = judge_strobes(first);
+    start  = block_start(first, samples.edge_count);
+    note($sformatf("%s: take %0d cycles after a strobe, %0d of %0d strobes locked, new block from edge %0d",
+                   name, take_edge[$] - strobe_before(take_edge[$]), locked,
+                   strobe_log.size() - first, (start > 0) ? strobe_log[start] : -1));
+    expect_case_groups(name, sent, dropped, locked);
+    for (int index = 0; index < 2; index++) begin
+      for (int p = 0; p < PHASES; p++) begin
+        check_block_pair(name, start, index, p);
+      end
+    end
+  endtask
+
+  // REF_LATENCY rise at one offset per train, returned a few strobes later
+  task automatic latency_rise(input int period, input int base, input int value,
+                              input int offsets [$], input bit between);
+    string       name;
+    logic [31:0] status;
+    int          targets [$];
+    bit          placed  [$];
+    int          sent;
+    int          dropped;
+    int          first;
+    int          locked;
+    int          start;
+    longint      take;
+    longint      outside;
+    longint      reach;
+
+    settings_commit(period, base);
+    foreach (offsets[k]) begin
+      name = $sformatf("REF_LATENCY %0d to %0d at REF_PERIOD %0d, take %0d cycles after a strobe",
+                       base, value, period, offsets[k]);
+      read_groups(sent, dropped);
+      write_tracked(REG_REF_LATENCY, 32'(value));
+      first = strobe_log.size();
+
+      // The train is phased so that a ring edge after its fourth strobe can
+      // take the commit at the wanted offset, because at REF_PERIOD 100 the
+      // ring edges reach only every 20th offset of a train. That edge is
+      // found from the clock periods, as the ring edges drift against clk_dp.
+      @(negedge clk_ring);
+      reach = samples.edge_count +
+              longint'($floor(($realtime - dp_rise_time + real'(4 * period / 20 + 2) * 2.0 * ring_half) /
+                              dp_period));
+      strobe_spacing   = period;
+      strobe_countdown = int'(((reach + commit_delay - offsets[k] - 2 - samples.edge_count) % period +
+                               period) % period);
+      synthetic_strobe = 1'b1;
+      wait_strobes(4);
+
+      // Rise
+      targets.delete();
+      placed.delete();
+      targets.push_back(offsets[k]);
+      placed.push_back(1'b0);
+      place_commit(period, targets, placed);
+      logged_commit();
+      take = take_edge[$];
+
+      if (between) begin
+        // Read between the strobe out of lock and the next one
+        outside = strobe_before(take) + 2 * period;
+        do begin
+          @(negedge clk_ring);
+        end while (samples.edge_count + status_delay < outside + 20);
+        if (samples.edge_count + status_delay > outside + period - 20) begin
+          fail($sformatf("%s: no ring edge puts the DP_STATUS read between the strobes at edges %0d and %0d",
+                         name, outside, outside + period));
+        end else begin
+          read_register(REG_DP_STATUS, status);
+          if (status[9:0] != 10'h001) begin
+            fail($sformatf("%s: DP_STATUS is %08h after the strobe at edge %0d, expected 00000001 (lock 0, count 0)",
+                           name, status, outside));
+          end
+        end
+      end else begin
+        wait_dp(int'(take + 3 * period + 100 - samples.edge_count));
+        expect_block_count(name, first, period, 1'b0);
+      end
+
+      // Fall back under lock
+      write_tracked(REG_REF_LATENCY, 32'(base));
+      @(negedge clk_ring);
+      logged_commit();
+      wait_strobes(3);
+      train_off(period);
+
+      locked = judge_strobes(first);
+      start  = block_start(first, samples.edge_count);
+      expect_case_groups(name, sent, dropped, locked);
+      for (int p = 0; p < ((k == 0) ? PHASES : 1); p++) begin
+        check_block_pair(name, start, 0, p);
+      end
+      check_block_pair(name, start, 1, 0);
+    end
+  endtask
+
+  // After the REF_LATENCY changes, on the bench's rows
+  task automatic setting_changes();
+    int offsets [$];
+    int made;
+
+    synthetic = 1'b1;
+    made      = take_edge.size();
+
+    // The period case swapped each of its complete blocks after the cal
+    // reset, and no block has completed since
+    capture_sram = complete_blocks % 2;
+    take_edge.push_back(0);
+    take_period.push_back(int'(dp_copy[REG_REF_PERIOD]));
+    take_latency.push_back(int'(dp_copy[REG_REF_LATENCY]));
+
+    settings_commit(100, 12);
+    timed_status(100, status_delay);
+    note($sformatf("dp samples a DP_STATUS read %0d cycles after the ring edge before its request",
+                   status_delay));
+
+    // REF_PERIOD changes
+    period_change(157, 211, 48, 63);
+    period_change(211, 157, 48, 67);
+    period_change(217, 145, 91, 70);
+    period_change(145, 217, 91, 70);
+
+    // REF_LATENCY rises beyond the limit and up to it
+    offsets = {4, 15, 26, 37, 48, 59, 70, 81, 92};
+    latency_rise(100, 12, 50, offsets, 1'b0);
+    offsets = {10, 40, 70, 92};
+    latency_rise(100, 0, 99, offsets, 1'b0);
+    offsets = {4, 26, 48, 70, 92};
+    latency_rise(100, 12, 12 + 100 - RISE_MARGIN, offsets, 1'b0);
+    offsets = {4};
+    latency_rise(161, 0, 99, offsets, 1'b1);
+
+    note($sformatf("%0d REF_PERIOD and REF_LATENCY commits logged between strobes",
+                   take_edge.size() - made - 1));
     synthetic = 1'b0;
   endtask
 
@@ -2912,7 +3425,8 @@ module bloemhof_imc_tb;
 
   initial begin
     real limit_ns;
-    limit_ns = 300000.0;
+    #(0.001);
+    limit_ns = (test_name == "latency") ? 800000.0 : 300000.0;
     void'($value$plusargs("watchdog_ns=%f", limit_ns));
     #(limit_ns);
     if (!finished) begin
