@@ -190,7 +190,10 @@ design review.
        with dp taking each new value at a spread of cycles around a strobe.
        Every locked strobe must still form its group, so GROUPS_SENT must
        equal the locked strobes after each pair of values and GROUPS_DROPPED
-       must stay 0 (section 2.8).
+       must stay 0 (section 2.8). Then REF_PERIOD and REF_LATENCY are
+       changed between strobes, and the groups, DP_STATUS and the first
+       pairs of each restarted block must follow the lock rule
+       (section 2.9).
      - specification 4.1, 4.2, 4.3, 4.4 and 6.3; R14, S5
    * - point
      - Point change in mid-block. The set solved for the old point never
@@ -315,7 +318,8 @@ workload run completes this scan of all 128 points at the end.
 
 Every run prints ``FIGURE latency_cycles`` once it has seen corrected
 samples, and ends with ``BENCH PASS`` only when no check has failed. A
-watchdog ends a run that is still going after 300 us of simulated time.
+watchdog ends a run that is still going after 300 us of simulated time
+(800 us in the latency run).
 
 2.4 Lock at the top period
 --------------------------
@@ -456,6 +460,52 @@ the locked strobes of the period case and of the bench's rows together.
 GROUPS_DROPPED must read 0 at the end. A run of strobes must not exceed
 240, so no block completes and the active sets do not change under the
 output check.
+
+2.9 Setting changes between strobes
+-----------------------------------
+
+After the REF_LATENCY changes the latency run commits REF_PERIOD and
+REF_LATENCY between strobes on the bench's rows, each commit placed at an
+offset from a strobe with the delay of section 2.8. The bench judges every
+strobe by the rule of the specification, section 4.1. A strobe is locked
+when it follows the previous one by the REF_PERIOD that dp held at that
+strobe, and out of lock when its REF_LATENCY, the value held at the
+previous strobe, lies more than REF_PERIOD - (13 TAPS + 11) above that of
+the locked strobe before it. The cases are listed in the table below.
+
+=====================================  ==============  ======================
+Change                                 Setting fixed   Take offsets, cycles
+=====================================  ==============  ======================
+REF_PERIOD 157 to 211, 211 to 157      REF_LATENCY 48  63, 67
+REF_PERIOD 217 to 145, 145 to 217      REF_LATENCY 91  70, 70
+REF_LATENCY 12 to 50                   REF_PERIOD 100  4 to 92, nine takes
+REF_LATENCY 0 to 99                    REF_PERIOD 100  10, 40, 70, 92
+REF_LATENCY 12 to 49 (largest rise     REF_PERIOD 100  4 to 92, five takes
+kept in lock)
+REF_LATENCY 0 to 99                    REF_PERIOD 161  4
+=====================================  ==============  ======================
+
+For a REF_PERIOD change the strobes move to the new spacing around the
+take. Each rise of REF_LATENCY has its own train of strobes and falls back
+to the old value under lock a few strobes later. After each case, with the
+strobes stopped, GROUPS_SENT and GROUPS_DROPPED must add up to the locked
+strobes, and GROUPS_DROPPED must not change. DP_STATUS must read lock 1 and
+count the groups of the block that restarted. Pairs 0 and 1 of that block
+are read from the capture SRAM and must match, bit for bit, the pairs that
+the bench forms from its logged rows at each strobe's instant t = 4 (s - L)
+with the weights of section 4.2, with ``first`` set in pair 0. The cycle in
+which dp samples a DP_STATUS read is measured once from the lock bit (212
+cycles after the ring edge before the request). At REF_PERIOD 161 the rise
+from 0 to 99 places a DP_STATUS read between the strobe out of lock and the
+next one, where it must read in service, lock 0 and count 0.
+
+A COMMIT response arrives about 400 cycles after its ring edge, so at
+REF_PERIOD 100 and in the REF_PERIOD changes no read can fall between the
+strobe out of lock and the next one. There the restarted block's count and
+pair 0 stand for the lock 0 reading. Takes within 3 cycles of a strobe, a
+change of both settings in one commit and a REF_PERIOD take near a strobe
+are not simulated. The pairs read carry no over_range, last or reject, and
+only pairs 0 and 1 are read.
 
 3 Figures
 =========
