@@ -593,8 +593,8 @@ section 4.1, each with the argument that it changes no output.
 4.1 Mutants that survive
 ------------------------
 
-Three mutants of the sign-off mutants check survive on the current RTL
-(items 2 to 4), and item 1 survived every run of release 2.0 before the
+Four mutants of the sign-off mutants check survive on the current RTL
+(items 2 to 5), and item 1 survived every run of release 2.0 before the
 block controller's abort was mended, which took its line out of the draw.
 Each of them changes no output of the block, for the reasons given below,
 and each argument was checked by sby on the current RTL. The table lists
@@ -607,10 +607,8 @@ Item   Place                        Change                                      
 2      slice_accumulator.sv, 49     clear ignored by ``carry_out`` of g_sum[12]      sby, pdr
 3      sequential_divider.sv, 46    start ignored by the update of ``quotient``     sby, pdr
 4      solve_sequencer.sv, 72       Q of ``read_address[7]`` inverted                sby, k-induction
+5      solve_sequencer.sv, 85       ``phase`` kept when IDLE sees start             sby, k-induction
 =====  ===========================  ==============================================  =====================
-
-Release 2.0's draw no longer leaves release 1.1's fourth survivor
-(``phase`` kept when IDLE sees start), so its proof is dropped.
 
 The checks are kept in ``tests/proofs/`` and run with Yosys 0.69 and its
 slang front end. Each adds its assertion to an unchanged copy of the RTL by
@@ -627,6 +625,7 @@ word_bit          smtbmc yices, depth 6         PASS        < 1 s   FAIL at step
 slice_carry       abc pdr                       PASS        3 s     FAIL at step 2
 divider_start     abc pdr                       PASS        49 s    FAIL (11 s)
 read_address      smtbmc yices, depth 4         PASS        < 1 s   FAIL at step 3
+phase_start       smtbmc yices, depth 4         PASS        < 1 s   FAIL at step 1
 ================  ============================  ==========  ======  ====================
 
 4.1.1 Pair-group word bit
@@ -726,6 +725,23 @@ function, and in READ the end test of the shadow equals that of the RTL,
 with the stored values related as above. Both assertions hold by
 k-induction of depth 4. With the end-test comparison inverted, the check
 fails at step 3, the first READ cycle.
+
+4.1.5 Solve phase at start
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The mutant ignores ``start`` in the update of ``phase`` only, so IDLE no
+longer clears ``phase`` when a solve starts. ``phase`` is 0 after reset and
+steps once at each phase end, and the sequencer returns to IDLE only at
+the end of phase 3, when ``phase`` wraps to 0. IDLE therefore always holds
+``phase`` at 0, the clear at start writes the value already held, and no
+register or output changes.
+
+The check runs on solve_sequencer alone with every input free and a reset
+in the first cycle. A shadow register follows the mutant's next-state
+function for ``phase``. ``phase`` is 0 in IDLE and equals the shadow, and
+both assertions hold by k-induction of depth 4. The control asserts that
+``phase`` is not 0 when IDLE sees start and fails at step 1, which shows
+that a start in IDLE is reached.
 
 5 Four-state reset simulation
 =============================

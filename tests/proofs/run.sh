@@ -17,7 +17,7 @@ expect() {
 }
 
 cd "$here"
-for proof in word_bit slice_carry divider_start read_address; do
+for proof in word_bit slice_carry divider_start read_address phase_start; do
   sby -f --prefix "$out/$proof" $proof.sby > "$out/$proof.log" 2>&1
 done
 
@@ -30,5 +30,7 @@ expect divider_start proof   PASS
 expect divider_start control FAIL
 expect read_address  proof   PASS
 expect read_address  control FAIL
+expect phase_start   proof   PASS
+expect phase_start   control FAIL
 
 exit $failed

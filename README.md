@@ -179,30 +179,29 @@ Open:
   late-snapshot counter has the shape of its strobe-spacing counter, and
   the controller simulation's bad clk_ring stimulus is a near copy of the
   good one, as a bad input is. Release 2.2 added only port lists: the
-  resampler sweep's instance of the resampler repeats the top's.
+  resampler sweep's instance of the resampler repeats the top's. Release
+  2.3 adds one pair: the latency run's offset-removed sample of its logged
+  rows repeats the sample checker's, over a deeper log.
 * The over_range mend leaves the input stage's oldest flag cycle unread at
   TAPS = 4: 4 flops and 4 other cells of `history_ovr[17]` on R12's and
   R13's final databases (`flow/unread_logic.tcl`), and 4 RSZ-0104 warnings
   of one-pin nets in 8_groute_route.log. They stay until the input stage's
   flag history is sized by TAPS. Release 2.2 carries the resampler mend
   alone, so R13 did not take this up.
-* A rise of REF_LATENCY by more than REF_PERIOD - (13 TAPS + 11) cycles in
-  one commit still loses one pair group, uncounted, because one
-  interpolator serves every group and the two snapshots around the change
-  then lie closer than a group takes (10 cycles at REF_PERIOD 73, no legal
-  rise at REF_PERIOD 162 and above, at TAPS = 4). The specification
-  (section 4.2) and the integration notes state the limit, and the
-  resampler sweep expects the loss. The limit at TAPS = 6 (89 cycles) was
-  found by a sweep on a copy of the package that is not committed.
 * The testbench leaves parts of the mended behaviour unchecked: the
   over_range span is checked only at its early edge, a loss of lock with
   an early snapshot or inside a block and a wrong strobe before a late
   snapshot are not simulated, nor a point change with a group in flight
-  (runs/release_2_1.rst, section 2.3). The REF_LATENCY changes of the
-  latency run are checked by their group count, and the pairs formed
-  across a change are compared with no model. The testbench's capture run keeps
-  clk_ring running, which the test procedure forbids on silicon; the
-  controller simulation follows the procedure.
+  (runs/release_2_1.rst, section 2.3). The REF_LATENCY changes under lock
+  at REF_PERIOD 196 are checked by their group count alone. The setting
+  changes between strobes (verification plan, section 2.9) read lock 0
+  and count 0 from DP_STATUS only at REF_PERIOD 161, because a COMMIT
+  response takes about 400 cycles; they take no commit within 3 cycles of
+  a strobe, change never both settings in one commit, and read only pairs
+  0 and 1 of each restarted block. The resampler sweep runs at TAPS = 4
+  only. The testbench's capture run keeps clk_ring running, which the
+  test procedure forbids on silicon; the controller simulation follows
+  the procedure.
 * The detailed placer mirrored one instance differently in R10 and R11
   (5_place.odb); the stitch stage's placement took it back, so the
   release run reproduced R10 byte for byte, but placement at 10 threads
@@ -241,40 +240,45 @@ database, which run R6 rebuilt byte for byte.
 | four responses | ack_data of the 1-bit settings, group and announce crossings | 4 | 8 | 0 |
 | total | | 352 | 2,671 | 511 |
 
-## Release 2.2
+## Release 2.3
 
-Release 2.2 is release 2.1 with one RTL mend. A strobe's snapshot instant
-could be lost when dp took a new REF_LATENCY while the strobe's count was
-running. The new snapshot count then lay below the count already reached,
-and the locked strobe formed no group and was counted neither as sent nor as dropped
-(runs/release_2_2.rst, section 1). The resampler now fixes each strobe's
-snapshot settings at the strobe before it, where its count starts, so a new
-value is first used for the second strobe that dp captures after taking it
-(commit e2f09a6, specification, section 4.2). The latency run changes
-REF_LATENCY 47 times under lock at REF_PERIOD 196, with dp taking the new
-value at a spread of cycles around a strobe, and it fails on release 2.1's
-resampler, where 5, 1 and 6 groups go missing over its three pairs of
-values. The resampler sweep
-(`tests/resampler`, verification document, section 8) makes every change
-between twelve latencies in every cycle of the period at REF_PERIOD 73,
-100 and 196. All 45,642 cases pass, against 3,088 failures on release
-2.1's resampler.
+Release 2.3 is release 2.2 with two mends in the resampler, both at a
+setting change under lock (runs/release_2_3.rst, section 1; commit
+395b99a). The ref_period that judges a strobe's lock is latched at the
+strobe before it, with the settings that time its snapshot, so a new
+REF_PERIOD first judges the second strobe that dp captures after taking
+it. An early snapshot that would fall while the previous group is still
+held is not taken, and its strobe is out of lock: it aborts the block
+under capture and counts as a first strobe. Only a rise of REF_LATENCY by
+more than REF_PERIOD - (13 TAPS + 11) cycles in one commit brings this
+about, and no locked strobe is left without its group (specification,
+section 4.1). The reference model follows both rules, and every
+generated case is unchanged.
 
-One interpolator serves every group, so a rise of REF_LATENCY by more than
-REF_PERIOD - (13 TAPS + 11) cycles in one commit still loses one group,
-whatever the cycle of the take (10 cycles at REF_PERIOD 73, and none of
-the legal rises at REF_PERIOD 162 and above, at TAPS = 4). The
-specification now states this limit (section 4.2), and the sweep expects
-exactly one lost group there.
+The latency run changes REF_PERIOD and REF_LATENCY between strobes and
+checks the group counts, DP_STATUS and the first pairs of each restarted
+block against pairs that the testbench forms itself (verification plan,
+section 2.9). It fails with 90 errors on release 2.2's resampler. The
+resampler sweep (`tests/resampler`, verification plan, section 8) makes
+70,047 changes of either setting in every cycle of a span of strobes.
+All pass, against 21,515 failing cases on release 2.2's resampler.
 
-The mend adds 16 flops, and the RTL synthesizes to 104,980 cells in
-Yosys's own count (105,177 in release 2.1) within release 2.0's outline.
-Release 2.2 is rebuilt in a clean clone with an empty build folder:
+The mend adds 17 flops (the latched period and the missed-snapshot flag), and the RTL synthesizes to 105,192 cells in
+Yosys's own count (104,980 in release 2.2) within release 2.0's outline.
+Release 2.3 is rebuilt in a clean clone with an empty build folder:
 
 ```
 make signoff THREADS=10 SIGNOFF_FLAGS=--record
-make views THREADS=10 VIEWS_RUN=R13
+make views THREADS=10 VIEWS_RUN=R14
 ```
+
+## Release 2.2
+
+Release 2.2 (commit 39bd737, run R13) latched each strobe's snapshot
+settings at the strobe before it, so that a new REF_LATENCY taken while a
+strobe's count ran could no longer leave that strobe without a snapshot
+(runs/release_2_2.rst). It still judged the lock by the live REF_PERIOD
+and let a large rise of REF_LATENCY cost a group, which release 2.3 mends.
 
 ## Release 2.1
 
