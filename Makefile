@@ -131,12 +131,16 @@ $(BUILD)/8_groute.odb: $(BUILD)/8_groute.hash | $(LOGS)
 $(BUILD)/9_route.odb: $(BUILD)/9_route.hash | $(LOGS)
 	$(OPENROAD) flow/droute.tcl 2>&1 | tee $(LOGS)/9_route.log
 
-# Repair on the routed wires' extracted parasitics, then an incremental route.
-# The extraction ahead of repair has a session of its own, because the
-# extractor rewrites the wires of the database it reads.
+# Repair on the routed wires' extracted parasitics, then an incremental route,
+# first under the functional constraints and then for the hold of the scan
+# paths under the shift constraints. Each extraction has a session of its
+# own, because the extractor rewrites the wires of the database it reads.
 $(BUILD)/9_eco.odb: $(BUILD)/9_eco.hash | $(LOGS)
 	ECO_STEP=extract $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_extract.log
 	ECO_STEP=repair $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco.log
+	ECO_STEP=report $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_after.log
+	ECO_STEP=shift $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_shift.log
+	ECO_STEP=report $(OPENROAD) flow/eco.tcl 2>&1 | tee $(LOGS)/9_eco_report.log
 
 $(BUILD)/10_final.odb: $(BUILD)/10_final.hash | $(LOGS)
 	$(OPENROAD) flow/final.tcl 2>&1 | tee $(LOGS)/10_final.log

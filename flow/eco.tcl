@@ -10,7 +10,7 @@ source $::env(ROOT)/flow/repair.tcl
 
 set build $::env(BUILD)
 set step  $::env(ECO_STEP)
-if {$step ni {extract repair}} {
+if {$step ni {extract repair shift report}} {
     puts "eco: unknown ECO_STEP $step"
     exit 1
 }
@@ -18,10 +18,21 @@ set_thread_count $::env(THREADS)
 
 read_platform_lefs
 read_platform_liberty {SS FF}
-read_db $build/9_route.odb
+if {$step in {extract repair}} {
+    read_db $build/9_route.odb
+} else {
+    read_db $build/9_eco.odb
+}
 
+# The shift step repairs the hold of the scan paths, which only the shift
+# constraints time. Run R14 signed off with scan_in[13] into a scan flop's
+# SI 3.3 ps short of hold at FF after the repair under placement estimates.
 set ::clock_tree_built 1
-read_sdc $::env(ROOT)/constraints/func.sdc
+if {$step eq "shift"} {
+    read_sdc $::env(ROOT)/constraints/shift.sdc
+} else {
+    read_sdc $::env(ROOT)/constraints/func.sdc
+}
 source $rc_script
 set_wire_rc -clock -layer $cts(wire_layer)
 set_dont_use $dont_use
@@ -57,13 +68,18 @@ if {$step eq "extract"} {
     extract_and_report before
     exit 0
 }
+if {$step eq "report"} {
+    extract_and_report after
+    exit 0
+}
 
 # ============================================================================
 # Repair on the extracted parasitics
 # ============================================================================
 
+set parasitics [expr {$step eq "shift" ? "eco_after" : "eco_before"}]
 foreach corner {SS FF} {
-    read_spef -corner $corner $build/reports/eco_before.spef
+    read_spef -corner $corner $build/reports/$parasitics.spef
 }
 
 # Each cell's master, place and orientation, and each wire's size, as read
@@ -103,123 +119,131 @@ global_route -start_incremental
 # Sets up the legalizer that the repair commands call for new buffers
 detailed_placement
 
-# Clock leaves that routing made slow are split as after global route, now
-# on the extracted wires. Run R2 signed off with one clock pin at 111.18 ps
-# against the 60 ps limit at TT (u_equalizer/out_valid, on a leaf that also
-# drives two SRAM read clocks, 46 um from its buffer), which the split after
-# global route had not seen. The limit here is 70 ps at SS, about 54 ps at
-# TT by the ratio of 1.29 between the corners measured on run B1's leaves.
-# repair_design leaves clock nets alone, so nothing else repairs them.
-set eco(clock_sink_slew_ss) 70
-set leaf_pins [dict create]
-foreach net [$block getNets] {
-    if {[string match {clknet_*} [$net getName]]} {
-        dict set leaf_pins [$net getName] [llength [$net getITerms]]
-    }
-}
-set leaves_split [split_slow_clock_leaves $block $repair(clock_leaf_buffer) \
-    $eco(clock_sink_slew_ss) eco eco_clk_split]
-# A split leaf keeps its driver and loses half its sinks: its wires go with
-# the nets of the cells that were added or resized. The net above it gains
-# the new buffer's input, and is rerouted as a net of an added cell.
-set split_nets {}
-dict for {name count} $leaf_pins {
-    set net [$block findNet $name]
-    if {[llength [$net getITerms]] < $count} {
-        lappend split_nets $net
-    }
-}
-if {[llength $split_nets] != $leaves_split} {
-    puts "eco: $leaves_split leaves split but [llength $split_nets] leaf nets changed"
-    exit 1
-}
-
-# ----------------------------------------------------------------------------
-# Controller padding
-# ----------------------------------------------------------------------------
-
-# The tree builder pads each clock controller's own flops with a chain of
-# delay buffers to the tree depth that it estimates, which lay 40 to 80 ps
-# above the routed tree in run R7 (clk_cal controller 340.8 ps against 303.1
-# ps for the latest other sink at SS, skew 108 ps). Buffers are taken out of
-# the chain, nearest the flops first, until the controller's flops are no
-# later than the latest other sink of their domain.
-proc latest_arrival {pins} {
-    set latest -1e9
-    foreach pin $pins {
-        set arrival [get_property $pin arrival_max_rise]
-        if {$arrival > $latest} {
-            set latest $arrival
+if {$step eq "shift"} {
+    set split_nets   {}
+    set trimmed_nets {}
+    set leaves_split 0
+    set trimmed      0
+    repair_timing -hold -hold_margin 5
+} else {
+    # Clock leaves that routing made slow are split as after global route, now
+    # on the extracted wires. Run R2 signed off with one clock pin at 111.18 ps
+    # against the 60 ps limit at TT (u_equalizer/out_valid, on a leaf that also
+    # drives two SRAM read clocks, 46 um from its buffer), which the split after
+    # global route had not seen. The limit here is 70 ps at SS, about 54 ps at
+    # TT by the ratio of 1.29 between the corners measured on run B1's leaves.
+    # repair_design leaves clock nets alone, so nothing else repairs them.
+    set eco(clock_sink_slew_ss) 70
+    set leaf_pins [dict create]
+    foreach net [$block getNets] {
+        if {[string match {clknet_*} [$net getName]]} {
+            dict set leaf_pins [$net getName] [llength [$net getITerms]]
         }
     }
-    return $latest
-}
-
-# Each root gate's enable latch launches data into the tree at the falling
-# edge, which OpenSTA would give as the sinks' latest arrival, so only the
-# clock's own arc through the gate is measured here.
-set root_gates [get_cells {u_dp_clock.u_root_gate u_cal_clock.u_root_gate}]
-set_disable_timing -from A2 -to Y $root_gates
-
-set trimmed_nets {}
-set trimmed 0
-foreach {clock controller} {clk_dp u_dp_clock clk_cal u_cal_clock} {
-    set own {}
-    set others {}
-    foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
-        if {[string match "$controller.*" [get_full_name $pin]]} {
-            lappend own $pin
-        } else {
-            lappend others $pin
+    set leaves_split [split_slow_clock_leaves $block $repair(clock_leaf_buffer) \
+        $eco(clock_sink_slew_ss) eco eco_clk_split]
+    # A split leaf keeps its driver and loses half its sinks: its wires go with
+    # the nets of the cells that were added or resized. The net above it gains
+    # the new buffer's input, and is rerouted as a net of an added cell.
+    set split_nets {}
+    dict for {name count} $leaf_pins {
+        set net [$block findNet $name]
+        if {[llength [$net getITerms]] < $count} {
+            lappend split_nets $net
         }
     }
-    if {[llength $own] == 0 || [llength $others] == 0} {
-        puts "eco: no controller flops or no other sinks in $clock"
+    if {[llength $split_nets] != $leaves_split} {
+        puts "eco: $leaves_split leaves split but [llength $split_nets] leaf nets changed"
         exit 1
     }
-    set regs_net [$block findNet ${clock}_regs]
-    if {$regs_net eq "NULL" || [driver_iterm $regs_net] eq "NULL"} {
-        puts "eco: no driver of the controller's register tree ${clock}_regs"
-        exit 1
-    }
-    set regs_buffer [[driver_iterm $regs_net] getInst]
-    set limit [latest_arrival $others]
-    while {[latest_arrival $own] > $limit} {
-        set chain_net [[$regs_buffer findITerm A] getNet]
-        set driver [driver_iterm $chain_net]
-        if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
-            break
-        }
-        set delay_buffer [$driver getInst]
-        set upstream [[$delay_buffer findITerm A] getNet]
-        foreach iterm [$chain_net getITerms] {
-            if {![$iterm isOutputSignal]} {
-                $iterm disconnect
-                $iterm connect $upstream
+
+    # ----------------------------------------------------------------------------
+    # Controller padding
+    # ----------------------------------------------------------------------------
+
+    # The tree builder pads each clock controller's own flops with a chain of
+    # delay buffers to the tree depth that it estimates, which lay 40 to 80 ps
+    # above the routed tree in run R7 (clk_cal controller 340.8 ps against 303.1
+    # ps for the latest other sink at SS, skew 108 ps). Buffers are taken out of
+    # the chain, nearest the flops first, until the controller's flops are no
+    # later than the latest other sink of their domain.
+    proc latest_arrival {pins} {
+        set latest -1e9
+        foreach pin $pins {
+            set arrival [get_property $pin arrival_max_rise]
+            if {$arrival > $latest} {
+                set latest $arrival
             }
         }
-        odb::dbInst_destroy $delay_buffer
-        odb::dbNet_destroy $chain_net
-        lappend trimmed_nets $upstream
-        incr trimmed
+        return $latest
     }
-    set to_ps [expr {[sta::unit_scale time] / 1e-12}]
-    puts [format "eco: %s controller at %.1f ps, latest other sink %.1f ps" $clock \
-        [expr {[latest_arrival $own] * $to_ps}] [expr {$limit * $to_ps}]]
-}
-unset_disable_timing -from A2 -to Y $root_gates
-puts "eco: $trimmed delay buffers taken out of the controller chains"
 
-# test_mode and scan_en are held by case analysis, which hides the slew on
-# their nets to the clock controllers' muxes from repair_design. The
-# constants are lifted for this repair only.
-unset_case_analysis [get_ports {test_mode scan_en}]
-set gates [release_sram_clock_gates $block eco]
-repair_design -slew_margin 10 -cap_margin 10
-set_case_analysis 0 [get_ports {test_mode scan_en}]
-repair_timing -setup -setup_margin 5 -repair_tns 100
-repair_timing -hold -hold_margin 5
-hold_sram_clock_gates $gates eco
+    # Each root gate's enable latch launches data into the tree at the falling
+    # edge, which OpenSTA would give as the sinks' latest arrival, so only the
+    # clock's own arc through the gate is measured here.
+    set root_gates [get_cells {u_dp_clock.u_root_gate u_cal_clock.u_root_gate}]
+    set_disable_timing -from A2 -to Y $root_gates
+
+    set trimmed_nets {}
+    set trimmed 0
+    foreach {clock controller} {clk_dp u_dp_clock clk_cal u_cal_clock} {
+        set own {}
+        set others {}
+        foreach pin [all_registers -clock_pins -edge_triggered -clock $clock] {
+            if {[string match "$controller.*" [get_full_name $pin]]} {
+                lappend own $pin
+            } else {
+                lappend others $pin
+            }
+        }
+        if {[llength $own] == 0 || [llength $others] == 0} {
+            puts "eco: no controller flops or no other sinks in $clock"
+            exit 1
+        }
+        set regs_net [$block findNet ${clock}_regs]
+        if {$regs_net eq "NULL" || [driver_iterm $regs_net] eq "NULL"} {
+            puts "eco: no driver of the controller's register tree ${clock}_regs"
+            exit 1
+        }
+        set regs_buffer [[driver_iterm $regs_net] getInst]
+        set limit [latest_arrival $others]
+        while {[latest_arrival $own] > $limit} {
+            set chain_net [[$regs_buffer findITerm A] getNet]
+            set driver [driver_iterm $chain_net]
+            if {$driver eq "NULL" || ![string match delaybuf_* [[$driver getInst] getName]]} {
+                break
+            }
+            set delay_buffer [$driver getInst]
+            set upstream [[$delay_buffer findITerm A] getNet]
+            foreach iterm [$chain_net getITerms] {
+                if {![$iterm isOutputSignal]} {
+                    $iterm disconnect
+                    $iterm connect $upstream
+                }
+            }
+            odb::dbInst_destroy $delay_buffer
+            odb::dbNet_destroy $chain_net
+            lappend trimmed_nets $upstream
+            incr trimmed
+        }
+        set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+        puts [format "eco: %s controller at %.1f ps, latest other sink %.1f ps" $clock \
+            [expr {[latest_arrival $own] * $to_ps}] [expr {$limit * $to_ps}]]
+    }
+    unset_disable_timing -from A2 -to Y $root_gates
+    puts "eco: $trimmed delay buffers taken out of the controller chains"
+
+    # test_mode and scan_en are held by case analysis, which hides the slew on
+    # their nets to the clock controllers' muxes from repair_design. The
+    # constants are lifted for this repair only.
+    unset_case_analysis [get_ports {test_mode scan_en}]
+    set gates [release_sram_clock_gates $block eco]
+    repair_design -slew_margin 10 -cap_margin 10
+    set_case_analysis 0 [get_ports {test_mode scan_en}]
+    repair_timing -setup -setup_margin 5 -repair_tns 100
+    repair_timing -hold -hold_margin 5
+    hold_sram_clock_gates $gates eco
+}
 
 # ----------------------------------------------------------------------------
 # Legalization of new and resized cells
@@ -347,7 +371,8 @@ if {$unrouted > 0} {
 
 write_db $build/9_eco.odb
 
-set stream [open $build/reports/eco_changes.json w]
+set changes [expr {$step eq "shift" ? "eco_shift_changes" : "eco_changes"}]
+set stream [open $build/reports/$changes.json w]
 puts $stream "\{"
 puts $stream "  \"clock_leaves_split\": $leaves_split,"
 puts $stream "  \"controller_delay_buffers_removed\": $trimmed,"
@@ -360,11 +385,3 @@ puts $stream "  \"neighbour_nets_rerouted\": $neighbours,"
 puts $stream "  \"route_violations\": $violations"
 puts $stream "\}"
 close $stream
-
-# ============================================================================
-# Figures after repair
-# ============================================================================
-
-# The database is written already, so the extractor's rewrite of the wires
-# stays in this session
-extract_and_report after
