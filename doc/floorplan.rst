@@ -582,7 +582,8 @@ groute.tcl          8_groute_in.odb       scan_en buffer tree, legalization
 groute_route.tcl    8_groute.odb          global route, repair on its parasitics,
                                           incremental global route
 droute.tcl          9_route.odb           fill, detailed route
-eco.tcl             9_eco.odb             extraction, repair, incremental route
+eco.tcl             9_eco.odb             extraction, repair in func and shift,
+                                          incremental route
 final.tcl           10_final.odb, .def,   final views and outline figures
                     .v
 stream.py           10_final.gds          GDS through the kit's layer map
@@ -677,7 +678,7 @@ capacitance limit in R1.
 --------------
 
 The ECO stage (``flow/eco.tcl``) repairs what routing left on the routed
-database, in two sessions. The first extracts ``9_route.odb`` with the
+database, in five sessions. The first extracts ``9_route.odb`` with the
 platform's RC rules, writes the SPEF and the figures before repair, and
 writes no database, because the extractor rewrites every routed wire in
 memory and drops the router's patch rectangles (trial E1,
@@ -697,8 +698,18 @@ then works as follows:
    incremental global route ends, the fillers are placed again, and the
    detailed router runs with the settings of the route stage. Any router
    violation or unrouted net stops the stage.
-5. ``9_eco.odb`` is written, and only then is the layout extracted again
-   for the figures after repair and the list of cells added and resized.
+5. ``9_eco.odb`` is written with the list of cells added and resized, and
+   a session of its own extracts it again for the figures after repair.
+
+The shift constraints time the scan paths that the functional ones leave
+out, and the tree stage repairs their hold only on placement estimates. A
+fourth session therefore reads ``9_eco.odb`` with the shift constraints and
+the wires just extracted, repairs hold with a 5 ps margin, and legalizes
+and routes the change as in steps 3 and 4. A last session extracts the
+final wires, which the views and the figures after repair read. Run R14
+missed one shift hold path by 3.3 ps at FF without this session
+(scan_in[13] into a scan flop's SI), and a trial of it on R14's database
+added one buffer for two endpoints.
 
 The margins are small because the parasitics are the routed wires' own.
 The ``signoff`` configuration's [frozen] table holds the result to the
