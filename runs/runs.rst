@@ -54,6 +54,11 @@ R13    e2f09a6  synthesis    104,980   -         -         -         -         -
 R13    e2f09a6  placement    -         +2.9      0.0       +0.4      0         -      52,031
 R13    e2f09a6  groute       112,879   +33.9     0.0       +6.7      0         -      52,031
 R13    e2f09a6  eco          112,879   +38.5     0.0       +7.1      0         0      52,031
+R14    395b99a  synthesis    105,192   -         -         -         -         -      27,368
+R14    395b99a  placement    -         +4.5      0.0       +0.1      0         -      52,031
+R14    395b99a  groute       113,294   +31.4     0.0       +6.9      0         -      52,031
+R14    395b99a  eco          113,296   +23.9     0.0       +5.6      0         0      52,031
+R14    22528f0  eco          113,297   +23.9     0.0       +4.9      0         0      52,031
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from
@@ -208,6 +213,16 @@ R13    fe1b2a7  make signoff --record from  SIGNOFF OPEN, 29 pass, open: goals
                 (stages at e2f09a6)         s); every own check passes; setup +38.5
                 (runs/release_2_2.rst)      ps SS, hold +7.1 ps FF; scan_en fall
                                             +137.9 ps against 1 ns
+F8     f497e98  lock, design, bench,        all pass; bench 18 of 18; 98.98% lines,
+                coverage, mutants           98.12% branches; mutants 28 of 30 and
+                                            18 of 20, four survivors (20, 24, 93,
+                                            104)
+R14    9225023  make signoff --record,      SIGNOFF FAIL, 27 pass, failed: slack
+                stages at 395b99a, ECO      (hold shift FF -3.9 ps, scan_in[13]);
+                stage at 22528f0            open: rtl (3,278 registers, tool:
+                (runs/release_2_3.rst)      row), goals (power_mw 96.4 mW); every
+                                            own check passes; setup +23.9 ps SS,
+                                            func hold +6.1 ps FF
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the
