@@ -96,7 +96,7 @@ module latency_change_tb;
   // timed, by the settings held at the strobe before it.
   task automatic play(input int first_period, input int second_period, input int first_latency,
                       input int second_latency, input int change);
-    int     issue [STROBES];
+    int     driven_at [STROBES];
     int     strobe_cycle [STROBES];
     int     held_period [STROBES];
     int     held_latency [STROBES];
@@ -116,22 +116,22 @@ module latency_change_tb;
     failures_before = failures;
     name = $sformatf("period %0d to %0d latency %0d to %0d at %0d", first_period, second_period,
                      first_latency, second_latency, change);
-    issue[0] = LEAD;
+    driven_at[0] = LEAD;
     for (int k = 1; k < STROBES; k++) begin
-      issue[k] = issue[k - 1] + ((k < FIRST_RUN) ? first_period : second_period);
+      driven_at[k] = driven_at[k - 1] + ((k < FIRST_RUN) ? first_period : second_period);
     end
 
     // A setting driven in step c is first seen by a strobe driven in step c + 1
     for (int k = 0; k < STROBES; k++) begin
-      held_period[k]  = (change < issue[k]) ? second_period : first_period;
-      held_latency[k] = (change < issue[k]) ? second_latency : first_latency;
+      held_period[k]  = (change < driven_at[k]) ? second_period : first_period;
+      held_latency[k] = (change < driven_at[k]) ? second_latency : first_latency;
       grouped[k]      = 0;
       lost_at[k]      = 1'b0;
     end
     expect_locked[0]     = 1'b0;
     collision_allowed[0] = 1'b0;
     for (int k = 1; k < STROBES; k++) begin
-      expect_locked[k]     = (issue[k] - issue[k - 1] == held_period[k - 1]);
+      expect_locked[k]     = (driven_at[k] - driven_at[k - 1] == held_period[k - 1]);
       collision_allowed[k] = expect_locked[k] && k >= 2 && expect_locked[k - 1] &&
                              held_latency[k - 1] - held_latency[k - 2] > held_period[k - 1] - GROUP_CYCLES;
     end
@@ -151,7 +151,7 @@ module latency_change_tb;
     // Inputs change at the falling edge, and outputs are read there before
     // the change. A lock loss is flagged in the cycle after the strobe that
     // caused it.
-    for (int c = 0; c < issue[STROBES - 1] + 200; c++) begin
+    for (int c = 0; c < driven_at[STROBES - 1] + 200; c++) begin
       @(negedge clk);
       if (lock_lost && last_strobe >= 0) begin
         lost_at[last_strobe] = 1'b1;
@@ -180,8 +180,8 @@ module latency_change_tb;
       // Strobes and settings
       cycle = cycle + 1;
       index = -1;
-      foreach (issue[k]) begin
-        if (issue[k] == c) begin
+      foreach (driven_at[k]) begin
+        if (driven_at[k] == c) begin
           index = k;
         end
       end
