@@ -703,13 +703,20 @@ then works as follows:
 
 The shift constraints time the scan paths that the functional ones leave
 out, and the tree stage repairs their hold only on placement estimates. A
-fourth session therefore reads ``9_eco.odb`` with the shift constraints and
-the wires just extracted, repairs hold with a 5 ps margin, and legalizes
-and routes the change as in steps 3 and 4. A last session extracts the
-final wires, which the views and the figures after repair read. Run R14
-missed one shift hold path by 3.3 ps at FF without this session
-(scan_in[13] into a scan flop's SI), and a trial of it on R14's database
-added one buffer for two endpoints.
+fourth session therefore reads ``9_eco.odb``, repairs hold under the shift
+constraints with a 10 ps margin, and legalizes and routes the change as in
+steps 3 and 4. The port budgets of the shift constraints count from the
+scan_clk arrival at the register clock pin nearest the mean arrival, and
+the constraints pick that pin from the corners and wires that are loaded
+when they are read. The session therefore times as the sign-off hold check
+does: the FF corner alone, the wires just extracted read before the
+constraints, and on-chip variation. It logs the pin it counts from, the
+worst hold slack and the number of endpoints under the margin, and writes
+the five worst hold paths before repair to
+``reports/eco_shift_hold_before.rpt``. The margin covers the wires that the
+session reroutes and the difference between its extraction and the final
+one. A last session extracts the final wires, which the views and the
+figures after repair read.
 
 The margins are small because the parasitics are the routed wires' own.
 The ``signoff`` configuration's [frozen] table holds the result to the

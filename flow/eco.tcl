@@ -16,20 +16,32 @@ if {$step ni {extract repair shift report}} {
 }
 set_thread_count $::env(THREADS)
 
+# The shift step repairs the hold of the scan paths, which only the shift
+# constraints time. Their port budgets count from the scan_clk arrival at the
+# register clock pin nearest the mean arrival, which the constraints pick
+# from the timing of the corners and wires loaded when they are read. The
+# step therefore times as the sign-off hold check does: the FF corner alone,
+# the extracted wires read before the constraints, and on-chip variation.
 read_platform_lefs
-read_platform_liberty {SS FF}
+if {$step eq "shift"} {
+    read_platform_liberty FF
+} else {
+    read_platform_liberty {SS FF}
+}
 if {$step in {extract repair}} {
     read_db $build/9_route.odb
 } else {
     read_db $build/9_eco.odb
 }
 
-# The shift step repairs the hold of the scan paths, which only the shift
-# constraints time. Run R14 signed off with scan_in[13] into a scan flop's
-# SI 3.3 ps short of hold at FF after the repair under placement estimates.
 set ::clock_tree_built 1
 if {$step eq "shift"} {
+    read_spef $build/reports/eco_after.spef
     read_sdc $::env(ROOT)/constraints/shift.sdc
+    set_operating_conditions -analysis_type on_chip_variation
+    foreach label [lsort [array names ::clock_arrival::chosen]] {
+        puts "eco: port budgets of [lindex [split $label ,] 0] count from [lindex [split $label ,] 1]"
+    }
 } else {
     read_sdc $::env(ROOT)/constraints/func.sdc
 }
@@ -77,9 +89,10 @@ if {$step eq "report"} {
 # Repair on the extracted parasitics
 # ============================================================================
 
-set parasitics [expr {$step eq "shift" ? "eco_after" : "eco_before"}]
-foreach corner {SS FF} {
-    read_spef -corner $corner $build/reports/$parasitics.spef
+if {$step eq "repair"} {
+    foreach corner {SS FF} {
+        read_spef -corner $corner $build/reports/eco_before.spef
+    }
 }
 
 # Each cell's master, place and orientation, and each wire's size, as read
@@ -124,15 +137,26 @@ if {$step eq "shift"} {
     set trimmed_nets {}
     set leaves_split 0
     set trimmed      0
-    repair_timing -hold -hold_margin 5
+    # The margin of 10 ps covers the rerouted wires and the drift of the
+    # extraction between this session and the final database.
+    set to_ps [expr {[sta::unit_scale time] / 1e-12}]
+    set shift_margin 10
+    report_checks -path_delay min -group_path_count 5 > $build/reports/eco_shift_hold_before.rpt
+    set under [find_timing_paths -path_delay min -group_path_count 100000 \
+        -slack_max [expr {$shift_margin / $to_ps}]]
+    puts [format "eco: worst shift hold slack at FF %.2f ps, %d endpoints under %d ps" \
+        [expr {[sta::worst_slack_cmd min] * 1e12}] [llength $under] $shift_margin]
+    repair_timing -hold -hold_margin $shift_margin
+    puts [format "eco: worst shift hold slack at FF %.2f ps after repair, on estimates for new wires" \
+        [expr {[sta::worst_slack_cmd min] * 1e12}]]
 } else {
     # Clock leaves that routing made slow are split as after global route, now
-    # on the extracted wires. Run R2 signed off with one clock pin at 111.18 ps
-    # against the 60 ps limit at TT (u_equalizer/out_valid, on a leaf that also
-    # drives two SRAM read clocks, 46 um from its buffer), which the split after
-    # global route had not seen. The limit here is 70 ps at SS, about 54 ps at
-    # TT by the ratio of 1.29 between the corners measured on run B1's leaves.
-    # repair_design leaves clock nets alone, so nothing else repairs them.
+    # on the extracted wires: a routed leaf that also drives SRAM read clocks
+    # far from its buffer can pass the 60 ps limit at TT, which the estimates
+    # after global route do not show. The limit here is 70 ps at SS, about
+    # 54 ps at TT by the ratio of 1.29 between the corners measured on run
+    # B1's leaves. repair_design leaves clock nets alone, so nothing else
+    # repairs them.
     set eco(clock_sink_slew_ss) 70
     set leaf_pins [dict create]
     foreach net [$block getNets] {
@@ -162,9 +186,9 @@ if {$step eq "shift"} {
     # ----------------------------------------------------------------------------
 
     # The tree builder pads each clock controller's own flops with a chain of
-    # delay buffers to the tree depth that it estimates, which lay 40 to 80 ps
-    # above the routed tree in run R7 (clk_cal controller 340.8 ps against 303.1
-    # ps for the latest other sink at SS, skew 108 ps). Buffers are taken out of
+    # delay buffers to the tree depth that it estimates, which lies 40 to 80 ps
+    # above the routed tree (run R7 measured the clk_cal controller at 340.8 ps
+    # against 303.1 ps for the latest other sink at SS). Buffers are taken out of
     # the chain, nearest the flops first, until the controller's flops are no
     # later than the latest other sink of their domain.
     proc latest_arrival {pins} {
