@@ -59,6 +59,10 @@ R14    395b99a  placement    -         +4.5      0.0       +0.1      0         -
 R14    395b99a  groute       113,294   +31.4     0.0       +6.9      0         -      52,031
 R14    395b99a  eco          113,296   +23.9     0.0       +5.6      0         0      52,031
 R14    22528f0  eco          113,297   +23.9     0.0       +4.9      0         0      52,031
+R15    07e43ff  synthesis    105,192   -         -         -         -         -      27,368
+R15    07e43ff  placement    -         +4.5      0.0       +0.1      0         -      52,031
+R15    07e43ff  groute       113,294   +31.4     0.0       +6.9      0         -      52,031
+R15    07e43ff  eco          113,322   +23.9     0.0       +8.0      0         0      52,031
 =====  =======  ===========  ========  ========  ========  ========  ========  =====  ==========
 
 The placed area is the core. Run B1 (runs/backend_b1.rst) continued from
