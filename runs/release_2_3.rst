@@ -2,9 +2,9 @@
 .. release_2_3.rst : run R14 of release 2.3
 .. ===========================================================================
 
-=================================================
-Run R14: release 2.3, settings changed under lock
-=================================================
+=============================================================
+Runs R14 and R15: release 2.3, settings changed under lock
+=============================================================
 
 Release 2.3 is release 2.2 with two mends in the resampler, both at a
 setting change under lock, and the tests that show them. Run R14 built it
@@ -228,9 +228,109 @@ look. It was not examined in this run.
 2.3 Unchecked and open
 ----------------------
 
-The shift hold miss above is open. The input stage's oldest over-range flag
+R14's shift hold miss is closed on run R15 (section 3). The input stage's oldest over-range flag
 cycle is still unread at TAPS = 4 (``history_ovr[17]``). Release 2.3
 carries only the resampler mends, so the input stage was not resized. No
 ECO or metal change of an earlier layout is needed by this one, so no such
 script is kept. The setting changes of the testbench leave the corners
 listed in the verification plan, section 2.9, untested.
+
+3 Run R15
+=========
+
+Run R15 is the release run of release 2.3. Its ECO stage times the shift
+hold session as the sign-off hold check does (commit 07e43ff, floorplan
+document, section 12.4): the FF corner alone, the extracted wires read
+before the shift constraints, and on-chip variation, with a 10 ps margin.
+With that order the constraints count scan_clk's port budgets from
+u_cal_control/column_word[33], the pin that the sign-off FF session picks.
+
+``make route THREADS=10`` and ``make gds THREADS=10`` built R15 from an
+empty build folder, every stage at 07e43ff. Every stage up to the ECO
+stage's functional repair gave R14's figures (runs/runs.rst). The shift
+session saw the worst shift hold path at FF at -3.25 ps (scan_in[13] into
+u_equalizer/gen_row[2].row.partial_rows[133]/SI) and 26 endpoints under
+its margin, added 26 hold buffers, and rerouted 52 nets with no router
+violation. The views were committed at 9b61d31, and ``make signoff
+THREADS=10 SIGNOFF_FLAGS=--record`` ran at 9b61d31. The record page
+(runs/signoff.rst) names bceb703, a commit made during the run that
+changed only the runs table.
+
+.. code-block:: text
+
+   SIGNOFF OPEN bloemhof_imc (not signed off): 28 passed; open: rtl, goals; not applicable: antenna, levels, faults, record
+   PASS  slack        60 of 60 items passed, 1301 s
+   OPEN  rtl          5 of 6 items passed, 5560 s
+           fail registers: 3278 of 18363 registers' next states differ from the RTL: u_ls_accumulator.g_sum[0].u_sum.carry_out, ...
+   OPEN  goals        7 of 8 items passed, 0 s
+           fail power_mw: 96.38 (at most 60)
+
+The sign-off FF session counts the shift port budgets from
+u_cal_control/column_word[33], as the ECO session did. The worst hold
+path in shift mode at FF is now scan_in[11] into the SI pin of
+u_equalizer/gen_row[1].row.partial_rows[29], +9.4 ps, against the
+session's 10 ps margin. ``rtl`` failed as on R14, on the same synthesized
+netlist; its ``tool:`` row stays, and its stand-in ``tests/rtlcheck``
+passed on the netlist.
+
+3.1 Figures
+-----------
+
+The table compares run R14 with run R15. Timing is the ``signoff``
+report's on its extracted parasitics with 5% derating; clock figures are
+the clock report's at SS, func and capture.
+
+================================  ==================  ==================
+Figure                            R14                 R15
+================================  ==================  ==================
+placed cells                      113,297             113,322
+cell area                         16,432.0 um2        16,433.8 um2
+setup slack SS / TT / FF          +23.9 / +212.2 /    +23.9 / +212.2 /
+                                  +259.7 ps           +259.7 ps
+hold slack FF, func / shift       +6.1 / -3.9 ps      +10.0 / +9.4 ps
+hold slack TT, func / shift       +15.8 / +3.3 ps     +17.8 / +17.8 ps
+hold slack SS                     +31.3 ps            +31.7 ps
+fall of scan_en, capture SS       +148.6 ps           +148.6 ps
+register clock pin slew (TT)      59.1 ps             59.1 ps
+insertion clk_dp / clk_cal       301.6 / 274.6 ps    301.6 / 274.6 ps
+insertion clk_ring                178.3 ps            178.3 ps
+skew clk_dp / clk_cal / clk_ring  42.0 / 43.5 / 21.4  42.0 / 43.5 / 21.4
+SRAM clock pin slew (TT)          25.3 ps             25.3 ps
+scan_clk skew in shift (SS)       119.8 ps            119.8 ps
+IR drop                           0.71%               0.71%
+power, total (``power_mw``)       96.4 mW             96.4 mW
+``rtl``                           fail (tool: row)    fail (tool: row)
+================================  ==================  ==================
+
+The 26 hold buffers of the ECO stage's shift session are the only change
+to the layout after the ECO stage's functional repair, which gave R14's
+figures again. They lengthen paths into SI pins, which the functional
+constraints time as well, so hold at FF in func and capture rises from
++6.1 to +10.0 ps. Setup and the clock trees are unchanged.
+
+3.2 Own checks
+--------------
+
+Every own check of ``make signoff`` passed on R15's final database.
+
+=========================  ========  ==============================================
+Check                      Result    Note
+=========================  ========  ==============================================
+four-state reset           pass
+resampler sweep            pass      70,047 cases
+accumulator lockstep       pass      2 seeds of 2,000 cycles, 0 mismatches
+controller simulation      pass      74 checks, 1,572 ring root edges, every one
+                                     from clk_ring or scan_clk
+clock report               pass      figures in section 3.1
+scan shift                 pass      16 chains, 17,519 flops
+outline and chains         pass      SLVT 1.9%
+abstract (check_lef)       pass
+Liberty models             pass      largest difference 1.5 ps at ideal edges
+picture of the final       pass      runs/route.png
+=========================  ========  ==============================================
+
+``doc/integration.rst`` was regenerated from R15 (``make views
+VIEWS_RUN=R15``). No release-mode run was made, because ``power_mw`` is
+open. ``.ci/run`` was not run on this commit; CI does not run the ECO stage,
+the only flow input that changed.
+

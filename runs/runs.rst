@@ -227,6 +227,11 @@ R14    9225023  make signoff --record,      SIGNOFF FAIL, 27 pass, failed: slack
                 (runs/release_2_3.rst)      row), goals (power_mw 96.4 mW); every
                                             own check passes; setup +23.9 ps SS,
                                             func hold +6.1 ps FF
+R15    9b61d31  make signoff --record from  SIGNOFF OPEN, 28 pass, open: rtl
+                an empty build folder       (3,278 registers, tool: row), goals
+                (stages at 07e43ff)         (power_mw 96.4 mW); every own check
+                (runs/release_2_3.rst)      passes; setup +23.9 ps SS, hold +9.4
+                                            ps FF (shift), +10.0 ps FF (func)
 =====  =======  ==========================  ==========================================
 
 The first mutant run (C1) also showed that the unmutated design failed the

@@ -3,21 +3,21 @@ bloemhof_imc,bench_block_solve_ns,10728.5
 bloemhof_imc,bench_latency_cycles,9
 bloemhof_imc,bench_samples_per_cycle,4
 bloemhof_imc,bench_solve_cycles,2034
-bloemhof_imc,cell_area_um2,16432
+bloemhof_imc,cell_area_um2,16433.8
 bloemhof_imc,core_area_um2,52031.4
 bloemhof_imc,die_area_um2,54033.6
 bloemhof_imc,excepted_endpoints,38310
 bloemhof_imc,exceptions,127
-bloemhof_imc,hold_slack_ns,-0.003921
+bloemhof_imc,hold_slack_ns,0.00942
 bloemhof_imc,latency_spread_cycles,0
 bloemhof_imc,max_delays_ns,1
 bloemhof_imc,multicycles,0
 bloemhof_imc,period_ns,1
-bloemhof_imc,power_mw,96.3793
+bloemhof_imc,power_mw,96.3802
 bloemhof_imc,setup_slack_ns,0.023907
 bloemhof_imc,synth_cells,105176
 bloemhof_imc,timed_endpoints,126449
-bloemhof_imc,wire_length_um,949978
+bloemhof_imc,wire_length_um,949988
 bloemhof_imc_eco,bench_block_solve_ns,9228.7
 bloemhof_imc_eco,bench_latency_cycles,9
 bloemhof_imc_eco,bench_samples_per_cycle,4

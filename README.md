@@ -14,26 +14,22 @@ placed four times on the chip.
 
 ![Routed layout](runs/route.png)
 
-**Status: release 2.3 built, SIGNOFF FAIL, not signed off.**
+**Status: release 2.3 built, SIGNOFF OPEN, not signed off.**
 Release 2.3 is release 2.2 with two RTL mends in the resampler, both at a
 setting change under lock (section Release 2.3 below,
-runs/release_2_3.rst). Its layout misses one hold path in shift mode at FF
-by 3.9 ps, which is open.
+runs/release_2_3.rst).
 
-Run R14 built it with an empty build folder with `make gds THREADS=10`,
-every stage at 395b99a. A first sign-off of its views (6bbd543) failed one
-shift-mode hold path and was stopped. The ECO stage then gained a hold
-repair under the shift constraints (22528f0), `make gds THREADS=10`
-resumed R14 at that stage, the views were committed again (9225023), and
-`make signoff THREADS=10 SIGNOFF_FLAGS=--record` ran at 9225023. The
-`signoff` run gave **SIGNOFF FAIL**: 27 checks pass in func, shift and
-capture at SS, TT and FF, among them `crossings`, `rebuilt` (the
+Run R15 built it from an empty build folder with `make route THREADS=10`
+and `make gds THREADS=10`, every stage at 07e43ff; the views were
+committed at 9b61d31, and `make signoff THREADS=10 SIGNOFF_FLAGS=--record`
+ran at 9b61d31. The
+`signoff` run gave **SIGNOFF OPEN**: 28 checks pass in func, shift and
+capture at SS, TT and FF, among them `slack`, `crossings`, `rebuilt` (the
 committed views), `equiv`, `frozen`, `gatesim`, `drc`, `lvs` and `ir`.
-`slack` fails on scan_in[13] into the SI pin of
-u_equalizer/gen_row[2].row.partial_rows[133] (hold, shift, FF, -3.9 ps,
-1 of 35,026 endpoints), `rtl` failed (open under its `tool:` row) and the
-goal `power_mw` is open (96.4 mW against 60, signoff/pending). Setup is
-+23.9 ps at SS, and functional hold +6.1 ps at FF; IR drop 0.71%. Every
+Two items are open: `rtl` failed under its `tool:` row, and the goal
+`power_mw` is 96.4 mW against 60 (signoff/pending). Setup is +23.9 ps at
+SS, and hold is +9.4 ps at FF in shift mode and +10.0 ps at FF in func and
+capture; IR drop 0.71%. Every
 own check passed, the resampler sweep with 70,047 cases and the controller
 simulation with 74 checks.
 A release-mode run was not made. `make signoff` exits with an error
@@ -46,14 +42,14 @@ are rebuilt from their own commits (below).
 
 ## Targets and results
 
-The release 2.3 figures are from run R14's `signoff` report and own
-checks at 9225023, the release 2.2 figures from run R13. The runs are
+The release 2.3 figures are from run R15's `signoff` report and own
+checks at 9b61d31, the release 2.2 figures from run R13. The runs are
 listed in `runs/runs.rst`; runs/release_2_3.rst holds the record of R14
-and the comparison with release 2.2, runs/release_2_2.rst that of R13,
+and R15 and the comparison with release 2.2, runs/release_2_2.rst that of R13,
 runs/release_2_1.rst that of R12, and runs/release_2_0.rst that of R7 to
 R11.
 
-| Target | Limit | Release 2.3 (run R14) | Release 2.2 (run R13) |
+| Target | Limit | Release 2.3 (run R15) | Release 2.2 (run R13) |
 |---|---|---|---|
 | throughput | 4 samples per clk_dp cycle | 4 (bench, workload) | 4 |
 | latency, sample port to corrected port | 9 cycles, fixed | 9, spread 0 (bench) | 9, spread 0 |
@@ -61,17 +57,17 @@ R11.
 | four phases solved after a block | 25,600 ns | 10,728.5 ns (upper bound, includes ring polling) | 10,728 ns |
 | correction, reference model (not a run figure) | | SNDR 41.6 to 63.7 dB (model/figures.py, TAPS 4) | same |
 | setup, extracted, 5% OCV | 0 ps | SS +23.9 ps (u_ls_accumulator/g_cross[0].u_cross.doubled[7] to g_cross[2].product[29]), TT +212.2 ps, FF +259.7 ps; capture the same; shift SS +184.6 ps | SS +38.5 ps, TT +207.5 ps, FF +258.9 ps; shift SS +219.8 ps |
-| hold, extracted | 0 ps | **shift FF -3.9 ps** (scan_in[13] to u_equalizer/gen_row[2].row.partial_rows[133] SI, 1 of 35,026 endpoints, open); func and capture FF +6.1 ps (u_ls_accumulator/sums[615] to sums[655]), TT +15.8 ps, SS +31.3 ps; shift TT +3.3 ps, SS +17.8 ps | FF +7.1 ps in func, capture and shift, TT +16.2 ps, SS +29.7 ps |
+| hold, extracted | 0 ps | shift FF +9.4 ps (scan_in[11] to u_equalizer/gen_row[1].row.partial_rows[29] SI); func and capture FF +10.0 ps (u_cal_control/group_event[155] to u_cholesky_solver/pivot[3][2] SI); every mode TT +17.8 ps, SS +31.7 ps | FF +7.1 ps in func, capture and shift, TT +16.2 ps, SS +29.7 ps |
 | fall of scan_en, capture mode | 1 clk_dp period from the port | 749.8 ps at most at SS, +148.6 ps (u_taps_p3_hi.u_read_gate.u_icg) | 770.0 ps, +137.9 ps |
 | slew, capacitance | 0.32 ns, Liberty and SDC limits | 0 pins over at SS, TT and FF in every mode (`electrical`) | same |
 | clock slew at TT | 60 ps | 59.1 ps at register clock pins (u_ls_accumulator/g_cross[0].u_cross.doubled[15], `clocks`), 25.3 ps at SRAM clock pins (clock report) | 32.2 ps, 25.3 ps |
 | insertion delay at SS, func and capture | 350 ps per domain | clk_dp 301.6, clk_cal 274.6, clk_ring 178.3 ps | clk_dp 300.2, clk_cal 267.4, clk_ring 169.3 ps |
 | skew at SS, func and capture | 80 ps per domain | clk_dp 42.0, clk_cal 43.5, clk_ring 21.4 ps | clk_dp 38.0, clk_cal 39.3, clk_ring 14.2 ps |
 | synthesized cells | at most 106,000 (goal) | 105,176 (`size`; 105,192 in Yosys's own count) | 104,964 |
-| cells after routing, without taps and fill | | 113,297 | 112,879 |
+| cells after routing, without taps and fill | | 113,322 | 112,879 |
 | die area | at most 56,725 um2 | 54,033.6 um2 (259.902 x 207.900 um), release 2.0's outline | 54,033.6 um2 |
 | utilization at floorplan, aspect | 53%, 1.25:1 | 53.1% of the same core, 1.2501 | 53.1%, 1.2501 |
-| SLVT share | at most 25% of cells | 1.9% of 113,297 | 2.1% |
+| SLVT share | at most 25% of cells | 1.9% of 113,322 | 2.1% |
 | static IR drop | 2% per rail | 0.71% (`ir`) | 0.64% |
 | power at the workload, TT | at most 60 mW (goal) | 96.4 mW, of which 56.0 mW fixed macro figures (pending) | 96.4 mW |
 | DRC, LVS, routing | no marker beyond a stock block's | pass; router 0 violations | same |
@@ -100,7 +96,7 @@ Closed:
   specification, section 1.2), release 2.2's resampler mend (e2f09a6) and
   release 2.3's two (395b99a).
 * The testbench's twelve runs pass on the RTL of release 2.3 (`signoff
-  --only lock,design,bench,coverage,mutants` at f497e98, and inside R14's
+  --only lock,design,bench,coverage,mutants` at f497e98, and inside R15's
   run). The latency run also plays the period case (REF_PERIOD 73, the
   strobes stopping after a block or the next one a cycle early), 47
   changes of REF_LATENCY under lock at REF_PERIOD 196, and changes of
@@ -127,9 +123,9 @@ Closed:
   clk_cal controller under its pin, a BUFx4f by each ring output pin, the
   SRAM clock gates placed by their macros in a leaf buffer's place of the
   tree, and every SRAM clock pin held to 60 ps at TT from the clock tree
-  stage on (25.3 ps at most on R14's final database), a tree stage
+  stage on (25.3 ps at most on R15's final database), a tree stage
   that moves each gate by measured arrival and keeps registers off the
-  nets above the leaf buffers (clk_cal skew 43.5 ps on R14), a scan_en
+  nets above the leaf buffers (clk_cal skew 43.5 ps on R15), a scan_en
   tree built at global route for the capture-mode bound (floorplan
   document, section 12.1), and an ECO stage that repairs the functional
   paths and then the shift-mode hold on the extracted wires (section
@@ -137,11 +133,11 @@ Closed:
 * Early timing models (minimum clock-to-output) beside each Liberty
   model, checked against flat timing (integration notes, sections 3.1
   and 3.5).
-* Run R14 (runs/release_2_3.rst, section 2): `make signoff` gives
-  SIGNOFF FAIL with 27 `signoff` checks passing in func, shift and capture
-  at SS, TT and FF (clocks, electrical, crossings, equivalence, gate-level
-  simulation, DRC, LVS, IR drop, rebuilt views among them), `slack` failing
-  on one shift hold path (open, below), and `rtl` and `power_mw` open. The
+* Run R15 (runs/release_2_3.rst, section 3): `make signoff` gives
+  SIGNOFF OPEN with 28 `signoff` checks passing in func, shift and capture
+  at SS, TT and FF (slack, clocks, electrical, crossings, equivalence,
+  gate-level simulation, DRC, LVS, IR drop, rebuilt views among them), and
+  `rtl` and `power_mw` open. The
   four-state, resampler sweep, accumulator lockstep, controller (74
   checks, the ring root traced across every scan_en edge), clock report,
   scan (16 chains, 17,519 flops), outline, abstract, model and picture
@@ -153,48 +149,41 @@ Closed:
 * Release 1.1's ECO and its configuration are removed, the views check is
   back in `signoff/bloemhof_imc.toml`, and `make signoff` runs one
   `signoff` run and every own check on the final database.
-* doc/integration.rst is regenerated from R14 (`make views VIEWS_RUN=R14`),
-  its hand-written parts brought to R14.
+* doc/integration.rst is regenerated from R15 (`make views VIEWS_RUN=R15`),
+  its hand-written parts brought to R15.
 
 Open:
 
-* Hold in shift mode at FF misses by 3.9 ps on one path, scan_in[13] into
-  the SI pin of u_equalizer/gen_row[2].row.partial_rows[133] (`slack`,
-  R14). The ECO stage's shift session added a buffer on it and saw +5.3
-  ps, but it reads the shift constraints before the extracted wires, so
-  their input delay is referenced to another register clock pin than in
-  sign-off, and it times without the 5% derating
-  (runs/release_2_3.rst, section 2). Reading the wires first and a margin
-  that covers the derating is the next step; it was not run. The next
-  shift paths hold by +6.1 ps at FF, and shift hold at TT is +3.3 ps.
 * Clock slew at TT is 59.1 ps at u_ls_accumulator/g_cross[0].u_cross.doubled[15]
-  against 60 ps on R14 (32.2 ps on R13); `clocks` passes, but with 0.9 ps to
+  against 60 ps on R15, as on R14 (32.2 ps on R13); `clocks` passes, but with 0.9 ps to
   spare. Its leaf was not examined.
 * `power_mw` is 96.4 mW against the goal of 60 mW (signoff/pending), so
   release 2.3 has no SIGNOFF PASS and a release-mode run would fail. The
   power check adds the IR-drop figures of the SRAMs (56.0 mW) to every
   instance whatever its activity, so the goal cannot be met as locked:
   the limit misstates the requirements, which set no power figure.
-  Without them R14 draws 40.4 mW (clock network 11.8, registers 21.5,
+  Without them R15 draws 40.4 mW (clock network 11.8, registers 21.5,
   logic 4.9, SRAM clock pins 2.2).
 * `rtl` (signoff/pending, `tool:` row). On the same final database it
   failed inside R10's `make signoff` and inside a release-mode run (3,277
   registers, after its comparison with the written RTL ran out of time),
   and passed alone twice, inside both of R11's runs, inside R12's run
-  (2,371 s) and inside R13's run (2,409 s). It failed again inside R14's
-  run (2,815 s, 3,278 registers, the accumulator slice carries first).
+  (2,371 s) and inside R13's run (2,409 s). It failed inside R14's
+  run (2,815 s, 3,278 registers, the accumulator slice carries first)
+  and inside R15's (5,560 s, 3,278 registers), which share one
+  synthesized netlist.
   `patience = 3` and four jobs did not change the failure
   (runs/release_2_0.rst, section 9). The row stays until the command decides this design the
   same way every time; its stand-in is `tests/rtlcheck`, which passed on
-  R14's netlist.
+  R15's netlist.
 * The clock report's scan_clk skew has no cap (scan_clk is a test clock at
   100 MHz; the specification, section 10.1, says why); 119.8 ps at SS on
-  R14.
+  R15.
 * The views carry no power data, and no antenna data (the ASAP7 kit has
   no antenna rules, and `signoff` reports `antenna` as not applicable);
   no top-level flow has read them beyond the project's checks.
 * Register banks are not behind functional clock gates. Registers are the
-  largest power group after the SRAMs (21.5 mW on R14), which the
+  largest power group after the SRAMs (21.5 mW on R15), which the
   requirement names as the reason to gate rarely loaded banks; this was
   not done, because no gating can close the power goal while it counts
   56.0 mW of fixed macro figures (runs/release_2_0.rst, section 2).
@@ -212,8 +201,8 @@ Open:
   rows repeats the sample checker's, over a deeper log.
 * The over_range mend leaves the input stage's oldest flag cycle unread at
   TAPS = 4: 4 flops and 4 other cells of `history_ovr[17]` on R12's and
-  R13's final databases (`flow/unread_logic.tcl`, not run on R14), and 4
-  RSZ-0104 warnings of one-pin nets in 8_groute_route.log, R14's as well.
+  R13's final databases (`flow/unread_logic.tcl`, not run on R14 or R15), and 4
+  RSZ-0104 warnings of one-pin nets in 8_groute_route.log, R14's and R15's as well.
   They stay until the input stage's flag history is sized by TAPS.
   Releases 2.2 and 2.3 carry the resampler mends alone, so this was not
   taken up.
@@ -295,14 +284,14 @@ All pass, against 21,515 failing cases on release 2.2's resampler.
 The mends add 17 flops (the latched period and the missed-snapshot
 flag), and the RTL synthesizes to 105,192 cells in Yosys's own count
 (104,980 in release 2.2) within release 2.0's outline. The ECO stage
-gained a hold repair under the shift constraints (22528f0), which did not
-close the one shift hold path (open, above). No ECO or metal change of an
+repairs hold under the shift constraints, timed as the sign-off hold check
+(floorplan document, section 12.4). No ECO or metal change of an
 earlier layout is needed by this one, so no such script is kept. Release
 2.3 is rebuilt in a clean clone with an empty build folder:
 
 ```
 make signoff THREADS=10 SIGNOFF_FLAGS=--record
-make views THREADS=10 VIEWS_RUN=R14
+make views THREADS=10 VIEWS_RUN=R15
 ```
 
 ## Release 2.2
