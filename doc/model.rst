@@ -132,8 +132,11 @@ locked when it comes exactly REF_PERIOD rows after the previous strobe (100
 in every case but ``period``), and only a locked strobe forms a pair group.
 The REF_PERIOD that judges a strobe and the REF_LATENCY that places its
 instant are the values held at the previous strobe. A strobe whose
-REF_LATENCY exceeds that of the previous group by more than
-REF_PERIOD - (13 TAPS + 11) is out of lock (specification, section 4.1).
+REF_LATENCY exceeds that of the group of the previous strobe, REF_PERIOD
+rows earlier, by more than REF_PERIOD - (13 TAPS + 11) is out of lock. The
+model keeps no group across a strobe out of lock. After a stray strobe it
+therefore locks a strobe that the design, counting from the last locked
+strobe, makes out of lock (specification, section 4.1).
 The strobes of every case lie far enough from its commits that neither
 rule changes an expected value, so the model's unit tests exercise them.
 The first locked strobe (normally the second strobe of the stimulus) starts

@@ -224,11 +224,12 @@ previous strobe, so a new value first judges the second strobe that dp
 captures after taking it. A pair group is formed only for a locked strobe.
 A strobe at any other spacing aborts the block under capture (section 4.4)
 and counts as a first strobe again. So does a strobe whose snapshot
-(section 4.2) would fall while the group of the previous strobe is still
-held, which only a rise of ``ref_latency`` by more than ``ref_period`` -
-(13 TAPS + 11) cycles in one commit brings about. A strobe that is missing
-``ref_period`` cycles after the previous one also ends the lock and aborts
-the block, and DP_STATUS then reads lock 0 and count 0.
+(section 4.2) would fall while the group of the last locked strobe is still
+held, even with a stray strobe between them, which only a rise of
+``ref_latency`` by more than ``ref_period`` - (13 TAPS + 11) cycles in one
+commit brings about. A strobe that is missing ``ref_period`` cycles after
+the previous one also ends the lock and aborts the block, and DP_STATUS
+then reads lock 0 and count 0.
 
 4.2 Interpolation
 -----------------

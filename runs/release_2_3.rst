@@ -71,7 +71,8 @@ resampler_period_bad.patch         70,047       17,031 fail
 resampler_collision_bad.patch      70,047       4,979 fail
 =================================  ===========  ===========================
 
-The reference model follows both rules. Every generated case is unchanged,
+The reference model follows both rules, save after a stray strobe
+(reference model, section 2.5). Every generated case is unchanged,
 and two new unit tests, which fail on the model of release 2.2, check a
 period change and a rise of 38 cycles at ref_period 100.
 

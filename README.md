@@ -270,8 +270,9 @@ held is not taken, and its strobe is out of lock: it aborts the block
 under capture and counts as a first strobe. Only a rise of REF_LATENCY by
 more than REF_PERIOD - (13 TAPS + 11) cycles in one commit brings this
 about, and no locked strobe is left without its group (specification,
-section 4.1). The reference model follows both rules, and every
-generated case is unchanged.
+section 4.1). The reference model follows both rules, save after a stray
+strobe (reference model, section 2.5), and every generated case is
+unchanged.
 
 The latency run changes REF_PERIOD and REF_LATENCY between strobes and
 checks the group counts, DP_STATUS and the first pairs of each restarted
