@@ -171,7 +171,8 @@ Open:
   (2,371 s) and inside R13's run (2,409 s). It failed inside R14's
   run (2,815 s, 3,278 registers, the accumulator slice carries first)
   and inside R15's (5,560 s, 3,278 registers), which share one
-  synthesized netlist.
+  synthesized netlist, and passed alone on R15's final database with four
+  jobs (1,487 s, run at d9d5ddd).
   `patience = 3` and four jobs did not change the failure
   (runs/release_2_0.rst, section 9). The row stays until the command decides this design the
   same way every time; its stand-in is `tests/rtlcheck`, which passed on
